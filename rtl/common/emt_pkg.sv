@@ -101,4 +101,19 @@ package emt_pkg;
   localparam int BANK_CHAINS = 2;
   localparam int FRONTEND_CHAINS = 6;
 
+  // bank ports and word fields
+  localparam int OP_W = 4;
+  localparam int INDEX_W = 8;
+  localparam int WAY_INDEX_W = 3;
+  localparam int ROB_INDEX_W = 5;
+  localparam int BKT_VEC_W = 16;
+  localparam int BKT_WIDTH_W = 3;
+  localparam int BKT_OFFSET_W = 2;
+  localparam int BKT_BASE_W = 8;
+  localparam int GRP_ROW_W = 8;
+  localparam int SLOT_RESULT_LSB = 96;
+  localparam int SLOT_CORRECTED = 120;
+  localparam int SLOT_UNCORRECTABLE = 121;
+  localparam int CHECK_W = 8;
+
 endpackage
