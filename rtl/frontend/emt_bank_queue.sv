@@ -1,0 +1,92 @@
+// Per-bank lookup queue: takes both lanes in one cycle, gives one entry a cycle, bypassed when empty
+// Every arrival is written into the ring, and a bypassed one is passed over by the read pointer in
+// the same edge, so the write enables do not wait for the dispatch decision. The pointers are one-hot
+// and the empty flag is its own register, because each of them selects across the whole entry.
+module emt_bank_queue #(
+  parameter int DEPTH = 9,
+  parameter int ENTRY_W = 134
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // both lanes
+  input  logic               write0_valid,
+  input  logic [ENTRY_W-1:0] write0_entry,
+  input  logic               write1_valid,
+  input  logic [ENTRY_W-1:0] write1_entry,
+
+  // oldest entry, or the first arrival when empty
+  output logic               head_valid,
+  output logic [ENTRY_W-1:0] head_entry,
+  input  logic               pop,
+
+  output logic [3:0]         count
+);
+
+  logic [ENTRY_W-1:0] storage [DEPTH];
+  logic [DEPTH-1:0]   read_select;
+  logic [DEPTH-1:0]   write_select;
+  logic [DEPTH-1:0]   write_select_next;
+  logic               stored;
+  logic [3:0]         count_next;
+  logic               first_valid;
+  logic [ENTRY_W-1:0] first_entry;
+  logic               second_valid;
+  logic [ENTRY_W-1:0] oldest_entry;
+
+  // arrivals in order
+  assign first_valid = write0_valid || write1_valid;
+  assign first_entry = write0_valid ? write0_entry : write1_entry;
+  assign second_valid = write0_valid && write1_valid;
+  assign write_select_next = {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+
+  // Ring. The data of a slot is chosen by the write pointer alone, so the lane valids only reach the
+  // load enables.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((first_valid && write_select[i]) || (second_valid && write_select_next[i])) begin
+        storage[i] <= write_select[i] ? first_entry : write1_entry;
+      end
+    end
+  end
+
+  // head
+  always_comb begin
+    oldest_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest_entry = oldest_entry | ({ENTRY_W{read_select[i]}} & storage[i]);
+    end
+  end
+
+  assign head_valid = stored || first_valid;
+  assign head_entry = stored ? oldest_entry : first_entry;
+
+  // pointers and count
+  assign count_next = count + {3'd0, first_valid} + {3'd0, second_valid} - {3'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= DEPTH'(1);
+      write_select <= DEPTH'(1);
+      count <= '0;
+      stored <= 1'b0;
+    end else begin
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      if (second_valid) begin
+        write_select <= {write_select_next[DEPTH-2:0], write_select_next[DEPTH-1]};
+      end else if (first_valid) begin
+        write_select <= write_select_next;
+      end
+      count <= count_next;
+      stored <= (count_next != 4'd0);
+    end
+  end
+
+  // checks
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 4'(DEPTH));
+  a_pop_has_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
+  a_stored_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored == (count != 4'd0));
+
+endmodule

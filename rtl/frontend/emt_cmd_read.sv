@@ -1,0 +1,234 @@
+// Insert queue read side, flush control and completion reports, in the core clock domain
+// The engine reads the queue first-word-fall-through. A core reset, or flush_want from the register
+// side, stops the engine at a command boundary and runs the flush handshake, in which the read
+// pointer and the completion count are cleared. After a core reset the handshake runs while the
+// engine clears the table, and commands start when both are over. Completions are counted here and sent to the
+// register side as a snapshot that is held until the register side toggles report_taken back.
+module emt_cmd_read (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // queue memory
+  output logic         mem_read_enable,
+  output logic [5:0]   mem_read_addr,
+  input  logic [127:0] mem_read_data,
+
+  // pointers
+  output logic [6:0]   read_gray,
+  input  logic [6:0]   write_gray_sync,
+
+  // flush handshake
+  output logic         flush_req,
+  input  logic         flush_ack_sync,
+  input  logic         flush_want_sync,
+
+  // completion reports
+  output logic         report_send,
+  input  logic         report_taken_sync,
+  output logic [2:0]   report_code,
+  output logic [15:0]  report_number,
+  output logic [2:0]   report_events,
+  output logic [127:0] report_raw,
+
+  // engine
+  output logic         q_valid,
+  output logic [127:0] q_data,
+  input  logic         q_pop,
+  output logic         stop,
+  input  logic         idle,
+  input  logic         clearing,
+  input  logic         done,
+  input  logic [2:0]   done_code,
+  input  logic [127:0] engine_raw_rdata,
+  input  logic         ev_overflow,
+  input  logic         ev_no_space,
+  input  logic         ev_bad_word,
+
+  // lookup lanes
+  output logic         lanes_hold
+);
+
+  // Wait this long with flush_req low before a new request or before running again. It covers the
+  // synchroniser delay both ways at 250 MHz, so a stale flush_ack is never taken as an answer.
+  localparam logic [5:0] QUIET_CYCLES = 6'd32;
+
+  // After a core reset we wait longer before the first request, so that a report transfer still in
+  // flight lands on the register side before the counts are cleared.
+  localparam logic [5:0] SETUP_CYCLES = 6'd63;
+
+  typedef enum logic [2:0] {
+    CTRL_SETUP,
+    CTRL_REQUEST,
+    CTRL_ZERO,
+    CTRL_RELEASE,
+    CTRL_RUN,
+    CTRL_STOP,
+    CTRL_DRAIN
+  } control_state_e;
+
+  control_state_e control_state;
+  control_state_e control_state_next;
+  logic [5:0]     timer;
+  logic           zeroing;
+  logic           clear_hold;
+
+  logic [6:0]     read_pointer;
+  logic [6:0]     read_pointer_next;
+
+  logic [15:0]    latest_number;
+  logic [2:0]     latest_code;
+  logic [127:0]   latest_raw;
+  logic [2:0]     latest_events;
+  logic           number_carry;
+  logic           fresh;
+  logic           report_free;
+  logic           report_load;
+  logic           drained;
+
+  // control
+  assign report_free = (report_send == report_taken_sync);
+  assign drained = report_free && !fresh;
+
+  always_comb begin
+    control_state_next = control_state;
+    case (control_state)
+      // The report mailbox is not drained here, because the engine runs no command after a core
+      // reset and the wait outlasts any transfer still in flight.
+      CTRL_SETUP: begin
+        if (timer == SETUP_CYCLES && !flush_ack_sync) begin
+          control_state_next = CTRL_REQUEST;
+        end
+      end
+      CTRL_REQUEST: begin
+        if (flush_ack_sync) begin
+          control_state_next = CTRL_ZERO;
+        end
+      end
+      CTRL_ZERO: begin
+        if (timer >= 6'd3 && write_gray_sync == '0) begin
+          control_state_next = CTRL_RELEASE;
+        end
+      end
+      CTRL_RELEASE: begin
+        if (timer >= QUIET_CYCLES && !flush_ack_sync && !clear_hold) begin
+          control_state_next = CTRL_RUN;
+        end
+      end
+      CTRL_RUN: begin
+        if (flush_want_sync) begin
+          control_state_next = CTRL_STOP;
+        end
+      end
+      CTRL_STOP: begin
+        if (idle) begin
+          control_state_next = CTRL_DRAIN;
+        end
+      end
+      CTRL_DRAIN: begin
+        if (drained && !flush_ack_sync) begin
+          control_state_next = CTRL_REQUEST;
+        end
+      end
+      default: begin
+        control_state_next = CTRL_SETUP;
+      end
+    endcase
+  end
+
+  assign zeroing = (control_state == CTRL_REQUEST) && flush_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_state <= CTRL_SETUP;
+      timer <= '0;
+      flush_req <= 1'b0;
+      clear_hold <= 1'b1;
+    end else begin
+      control_state <= control_state_next;
+      if (idle && !clearing) begin
+        clear_hold <= 1'b0;
+      end
+      flush_req <= (control_state_next == CTRL_REQUEST) || (control_state_next == CTRL_ZERO);
+      if (control_state_next != control_state) begin
+        timer <= '0;
+      end else if (timer != SETUP_CYCLES) begin
+        timer <= timer + 6'd1;
+      end
+    end
+  end
+
+  assign stop = (control_state != CTRL_RUN);
+  assign lanes_hold = clear_hold;
+
+  // queue read, comparing the Gray forms
+  assign q_valid = ((control_state == CTRL_RUN) || (control_state == CTRL_STOP)) && (write_gray_sync != read_gray);
+  assign q_data = mem_read_data;
+
+  always_comb begin
+    read_pointer_next = read_pointer;
+    if (zeroing) begin
+      read_pointer_next = '0;
+    end else if (q_pop) begin
+      read_pointer_next = read_pointer + 7'd1;
+    end
+  end
+
+  // The read pointer has no reset, because it must match the write side until the handshake
+  // clears both.
+  always_ff @(posedge clk) begin
+    read_pointer <= read_pointer_next;
+    read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+  end
+
+  assign mem_read_enable = 1'b1;
+  assign mem_read_addr = read_pointer_next[5:0];
+
+  // Completions. The count's upper byte takes its carry one cycle late to keep the adder short, and
+  // no report is sent in that cycle.
+  assign report_load = fresh && report_free && !number_carry;
+
+  always_ff @(posedge clk) begin
+    if (zeroing) begin
+      latest_number <= '0;
+      number_carry <= 1'b0;
+      latest_code <= '0;
+      latest_raw <= '0;
+      latest_events <= '0;
+      fresh <= 1'b0;
+      report_send <= 1'b0;
+      report_code <= '0;
+      report_number <= '0;
+      report_events <= '0;
+      report_raw <= '0;
+    end else begin
+      number_carry <= done && (latest_number[7:0] == 8'hFF);
+      if (done) begin
+        latest_number[7:0] <= latest_number[7:0] + 8'd1;
+      end
+      if (number_carry) begin
+        latest_number[15:8] <= latest_number[15:8] + 8'd1;
+      end
+      if (done) begin
+        latest_code <= done_code;
+        latest_raw <= engine_raw_rdata;
+      end
+      if (report_load) begin
+        latest_events <= done ? {ev_bad_word, ev_no_space, ev_overflow} : 3'b000;
+      end else if (done) begin
+        latest_events <= latest_events | {ev_bad_word, ev_no_space, ev_overflow};
+      end
+      fresh <= done || (fresh && !report_load);
+      if (report_load) begin
+        report_send <= !report_send;
+        report_code <= latest_code;
+        report_number <= latest_number;
+        report_events <= latest_events;
+        report_raw <= latest_raw;
+      end
+    end
+  end
+
+  // checks
+  a_pop_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !q_pop || q_valid);
+
+endmodule

@@ -1,0 +1,237 @@
+// Insert queue write side and flush answer, in the register clock domain
+// A command is written into the queue memory entry by entry, and the write pointer that the core
+// side reads moves only with the last entry, so a raw write pair appears whole or not at all and a
+// register reset between its entries only drops the unpublished first entry. A register reset leaves
+// the write pointer and the pushed count alone and raises flush_want. Both are cleared only inside the
+// flush handshake, after the core side has stopped reading, so no pointer can cross ahead of the flush
+// request and make the engine run old entries.
+module emt_cmd_write (
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+
+  // register port side
+  input  logic         cmd_valid,
+  input  logic         cmd_last,
+  input  logic [127:0] cmd_data,
+  output logic [6:0]   cmd_space,
+  output logic         cmd_flushing,
+  output logic [15:0]  cmd_pushed,
+  output logic [15:0]  cmd_completed,
+  output logic [18:0]  cmd_result,
+  output logic [3:0]   cmd_status,
+  output logic [127:0] raw_rdata,
+
+  // queue memory
+  output logic         mem_write_enable,
+  output logic [5:0]   mem_write_addr,
+  output logic [127:0] mem_write_data,
+
+  // pointers
+  output logic [6:0]   write_gray,
+  input  logic [6:0]   read_gray_sync,
+
+  // flush handshake
+  input  logic         core_reset_sync,
+  input  logic         flush_req_sync,
+  output logic         flush_ack,
+  output logic         flush_want,
+
+  // completion reports
+  input  logic         report_send_sync,
+  output logic         report_taken,
+  input  logic [2:0]   report_code,
+  input  logic [15:0]  report_number,
+  input  logic [2:0]   report_events,
+  input  logic [127:0] report_raw
+);
+
+  // The read pointer copy and the request cross separately, so we wait a few cycles after the
+  // request before trusting the copy.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_SETTLE,
+    FLUSH_ACK
+  } flush_state_e;
+
+  flush_state_e flush_state;
+  flush_state_e flush_state_next;
+  logic [2:0]   settle_count;
+  logic         settle_done;
+
+  logic [6:0]   write_pointer;
+  logic [6:0]   write_pointer_next;
+  logic         pending;
+  logic         pending_next;
+  logic [15:0]  pushed_count;
+  logic [15:0]  pushed_count_next;
+  logic [6:0]   read_pointer;
+  logic [6:0]   used_next;
+  logic         accept;
+  logic         commit;
+  logic         flushing;
+
+  logic         counts_known;
+  logic         report_new;
+  logic [15:0]  completed_copy;
+  logic [2:0]   result_code;
+
+  // read pointer from Gray
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      read_pointer[i] = ^(read_gray_sync >> i);
+    end
+  end
+
+  // pushes
+  assign accept = cmd_valid && reg_rst_n && (flush_state != FLUSH_ACK);
+  assign commit = accept && cmd_last;
+
+  assign mem_write_enable = accept;
+  assign mem_write_addr = write_pointer[5:0] + {5'd0, pending};
+  assign mem_write_data = cmd_data;
+
+  // flush answer
+  assign settle_done = (flush_state == FLUSH_SETTLE) && flush_req_sync && (settle_count == SETTLE_CYCLES)
+                       && !pending && !cmd_valid;
+
+  always_comb begin
+    flush_state_next = flush_state;
+    case (flush_state)
+      FLUSH_IDLE: begin
+        if (flush_req_sync) begin
+          flush_state_next = FLUSH_SETTLE;
+        end
+      end
+      FLUSH_SETTLE: begin
+        if (!flush_req_sync) begin
+          flush_state_next = FLUSH_IDLE;
+        end else if (settle_done) begin
+          flush_state_next = FLUSH_ACK;
+        end
+      end
+      FLUSH_ACK: begin
+        if (!flush_req_sync) begin
+          flush_state_next = FLUSH_IDLE;
+        end
+      end
+      default: begin
+        flush_state_next = FLUSH_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      flush_state <= FLUSH_IDLE;
+      settle_count <= '0;
+      flush_ack <= 1'b0;
+      flush_want <= 1'b1;
+    end else begin
+      flush_state <= flush_state_next;
+      flush_ack <= (flush_state_next == FLUSH_ACK);
+      if (flush_state != FLUSH_SETTLE) begin
+        settle_count <= '0;
+      end else if (settle_count != SETTLE_CYCLES) begin
+        settle_count <= settle_count + 3'd1;
+      end
+      if (settle_done) begin
+        flush_want <= 1'b0;
+      end
+    end
+  end
+
+  // Write pointer and pushed count have no reset of their own; see above.
+  always_comb begin
+    write_pointer_next = write_pointer;
+    pushed_count_next = pushed_count;
+    if (settle_done) begin
+      write_pointer_next = '0;
+      pushed_count_next = '0;
+    end else if (commit) begin
+      write_pointer_next = write_pointer + {6'd0, pending} + 7'd1;
+      pushed_count_next = pushed_count + 16'd1;
+    end
+  end
+
+  assign pending_next = accept ? !cmd_last : pending;
+
+  always_ff @(posedge reg_clk) begin
+    write_pointer <= write_pointer_next;
+    pushed_count <= pushed_count_next;
+    write_gray <= write_pointer ^ (write_pointer >> 1);
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || settle_done) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= pending_next;
+    end
+  end
+
+  // completion reports
+  assign report_new = (report_send_sync != report_taken) && (flush_state != FLUSH_ACK);
+
+  always_ff @(posedge reg_clk) begin
+    if (settle_done) begin
+      report_taken <= 1'b0;
+      completed_copy <= '0;
+      result_code <= '0;
+      raw_rdata <= '0;
+    end else if (report_new) begin
+      report_taken <= report_send_sync;
+      completed_copy <= report_number;
+      result_code <= report_code;
+      raw_rdata <= report_raw;
+    end
+  end
+
+  // The pushed and completed counts are trusted once a flush has cleared them. A register reset that
+  // meets a core reset, as at power-up, drops that trust, so until the first flush the counts read 0
+  // and that flush flags no discarded commands from counts that were never set.
+  always_ff @(posedge reg_clk) begin
+    if (settle_done) begin
+      counts_known <= 1'b1;
+    end else if (!reg_rst_n && core_reset_sync) begin
+      counts_known <= 1'b0;
+    end
+  end
+
+  // outputs
+  assign flushing = flush_want || flush_req_sync || (flush_state != FLUSH_IDLE);
+  assign used_next = write_pointer_next - read_pointer + {6'd0, pending_next};
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      cmd_flushing <= 1'b1;
+      cmd_space <= '0;
+      cmd_pushed <= '0;
+      cmd_completed <= '0;
+      cmd_result <= '0;
+      cmd_status <= '0;
+    end else begin
+      cmd_flushing <= flushing;
+      cmd_status[2:0] <= (report_new && !flushing) ? report_events : 3'b000;
+      cmd_status[3] <= settle_done && counts_known && (pushed_count != completed_copy);
+      cmd_space <= flushing ? 7'd0 : 7'd64 - used_next;
+      if (counts_known) begin
+        cmd_pushed <= pushed_count_next;
+        cmd_completed <= report_new ? report_number : completed_copy;
+        cmd_result <= report_new ? {report_number, report_code} : {completed_copy, result_code};
+      end else begin
+        cmd_pushed <= '0;
+        cmd_completed <= '0;
+        cmd_result <= '0;
+      end
+    end
+  end
+
+  // checks
+  a_push_has_room : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+                                     !accept || (write_pointer - read_pointer + {6'd0, pending}) < 7'd64);
+  a_no_push_in_ack : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+                                      flush_state != FLUSH_ACK || !cmd_valid);
+
+endmodule
