@@ -1,0 +1,2515 @@
+// Badger-EMT top-level testbench
+module emt_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import emt_pkg::WAYS;
+  import emt_model_pkg::*;
+
+  // register map
+  localparam bit [5:0] KEY0 = 6'h00;
+  localparam bit [5:0] KEY1 = 6'h01;
+  localparam bit [5:0] KEY2 = 6'h02;
+  localparam bit [5:0] CMD = 6'h03;
+  localparam bit [5:0] RAW_WDATA0 = 6'h04;
+  localparam bit [5:0] RAW_RDATA0 = 6'h08;
+  localparam bit [5:0] PUSHED = 6'h0C;
+  localparam bit [5:0] COMPLETED = 6'h0D;
+  localparam bit [5:0] STATUS = 6'h0E;
+  localparam bit [5:0] LAST_RESULT = 6'h0F;
+  localparam bit [5:0] ERR_CORRECTED = 6'h10;
+  localparam bit [5:0] ERR_UNCORRECTABLE = 6'h11;
+  localparam bit [5:0] ERR_PARITY = 6'h12;
+  localparam bit [5:0] LOOKUPS = 6'h13;
+  localparam bit [5:0] HITS = 6'h14;
+
+  // opcodes and result codes
+  localparam bit [3:0] OP_INSERT = 4'd1;
+  localparam bit [3:0] OP_CLEAR = 4'd2;
+  localparam bit [3:0] OP_RAW_READ = 4'd3;
+  localparam bit [3:0] OP_RAW_WRITE = 4'd4;
+  localparam bit [2:0] CODE_INSERTED = 3'd0;
+  localparam bit [2:0] CODE_UPDATED = 3'd1;
+  localparam bit [2:0] CODE_OVERFLOW = 3'd2;
+  localparam bit [2:0] CODE_NO_SPACE = 3'd3;
+  localparam bit [2:0] CODE_BAD_WORD = 3'd4;
+  localparam bit [2:0] CODE_CLEARED = 3'd5;
+  localparam bit [2:0] CODE_RAW_DONE = 3'd6;
+
+  // STATUS bits
+  localparam int BIT_OVERFLOW = 0;
+  localparam int BIT_NO_SPACE = 1;
+  localparam int BIT_BAD_WORD = 2;
+  localparam int BIT_DISCARDED = 3;
+  localparam int BIT_FLUSHING = 8;
+
+  localparam int MAX_KEYS = 8;
+  localparam int QUEUE_ENTRIES = 64;
+  localparam int LIMIT_ENTRIES = 56;
+
+  // lane modes
+  localparam int LANE_OFF = 0;
+  localparam int LANE_RANDOM = 1;
+  localparam int LANE_SCRIPT = 2;
+
+  // ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+  logic lkp0_valid;
+  logic lkp1_valid;
+  wire lkp0_ready;
+  wire lkp1_ready;
+  logic [95:0] lkp0_key;
+  logic [95:0] lkp1_key;
+  logic [7:0] lkp0_tag;
+  logic [7:0] lkp1_tag;
+  wire res0_valid;
+  wire res0_hit;
+  wire res0_error;
+  wire [23:0] res0_result;
+  wire [7:0] res0_tag;
+  wire res1_valid;
+  wire res1_hit;
+  wire res1_error;
+  wire [23:0] res1_result;
+  wire [7:0] res1_tag;
+  logic reg_req;
+  logic reg_write;
+  logic [5:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  emt_top dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .lkp0_valid(lkp0_valid),
+    .lkp0_ready(lkp0_ready),
+    .lkp0_key(lkp0_key),
+    .lkp0_tag(lkp0_tag),
+    .lkp1_valid(lkp1_valid),
+    .lkp1_ready(lkp1_ready),
+    .lkp1_key(lkp1_key),
+    .lkp1_tag(lkp1_tag),
+    .res0_valid(res0_valid),
+    .res0_hit(res0_hit),
+    .res0_error(res0_error),
+    .res0_result(res0_result),
+    .res0_tag(res0_tag),
+    .res1_valid(res1_valid),
+    .res1_hit(res1_hit),
+    .res1_error(res1_error),
+    .res1_result(res1_result),
+    .res1_tag(res1_tag),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name;
+  int seed;
+  int errors = 0;
+  bit checking = 1'b0;
+  bit finished = 1'b0;
+  real period_ns;
+  int clk_high_ps;
+  int clk_low_ps;
+  real watchdog_us;
+
+  // edge count
+  int unsigned edge_count;
+
+  // reference
+
+  typedef struct packed {
+    bit hit;
+    bit error;
+    bit [23:0] result;
+  } outcome_t;
+
+  typedef struct packed {
+    bit [15:0] number;
+    bit [3:0] opcode;
+    bit [95:0] key;
+    bit [23:0] result;
+    bit [13:0] raw_address;
+    bit [127:0] raw_data;
+  } command_t;
+
+  bit [23:0] held [bit [95:0]];
+  int place_keys [int];
+  outcome_t fixed [bit [95:0]];
+  command_t pending [$];
+  emt_table_model shadow;
+  bit shadow_in_step;
+  bit [15:0] pushed_count;
+  bit [15:0] completed_seen;
+  bit hold_pending;
+  bit bad_places [int];
+  int no_space_count;
+  int overflow_count;
+  int first_no_space_held;
+  int first_no_space_offered;
+  int inserts_offered;
+
+  // lookup lanes
+
+  typedef struct packed {
+    bit [95:0] key;
+    bit [7:0] tag;
+    int unsigned accept_edge;
+    bit any;
+    bit record;
+    bit [2:0] count;
+    outcome_t [3:0] options;
+  } expect_t;
+
+  int lane_mode [2];
+  int lane_load;
+  int pool_percent;
+  bit record_lookups;
+  bit [95:0] pool [$];
+  bit [95:0] script0 [$];
+  bit [95:0] script1 [$];
+  bit lane_valid [2];
+  bit [95:0] lane_key [2];
+  bit [7:0] lane_tag [2];
+  bit lane_take [2];
+  expect_t lane_expect0 [$];
+  expect_t lane_expect1 [$];
+  longint offered [2];
+  longint accepted [2];
+  longint results_seen;
+  longint hits_seen;
+  int latency_max [4];
+  int latency_min [4];
+  outcome_t observed [bit [95:0]];
+  int unsigned not_ready_from;
+  int unsigned not_ready_until;
+  bit not_ready_reported;
+  bit watch_first_ready;
+  int unsigned first_ready_edge;
+  bit first_ready_taken;
+  int stall_cycles [2];
+
+  assign lkp0_valid = lane_valid[0];
+  assign lkp0_key = lane_key[0];
+  assign lkp0_tag = lane_tag[0];
+  assign lkp1_valid = lane_valid[1];
+  assign lkp1_key = lane_key[1];
+  assign lkp1_tag = lane_tag[1];
+
+  // register port
+
+  typedef struct packed {
+    bit write;
+    bit [5:0] address;
+    bit [31:0] data;
+    bit command;
+    bit refused;
+    command_t detail;
+  } access_t;
+
+  access_t reg_queue [$];
+  access_t reg_current;
+  bit reg_active;
+  int reg_wait;
+  int reg_issued;
+  int reg_done;
+  bit [31:0] reg_data_by_id [64];
+  bit reg_aborted_by_id [64];
+  bit reg_ack_before;
+  int reg_reset_edges;
+
+  bit [95:0] place_pool [int][$];
+
+  string fill_paths [12];
+
+  // Every step is a static method, so that the simulator builds each one once instead of
+  // copying it into every caller.
+  class bench;
+
+    static function automatic void error(string text);
+      errors++;
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    endfunction
+
+    static function automatic int place_of(bit [95:0] key);
+      return int'(bank_of(key)) * 256 + int'(bucket_of(key));
+    endfunction
+
+    static function automatic int keys_at(int place);
+      return place_keys.exists(place) ? place_keys[place] : 0;
+    endfunction
+
+    static function automatic outcome_t outcome_now(bit [95:0] key);
+      outcome_t outcome;
+      outcome = '0;
+      if (fixed.exists(key)) begin
+        outcome = fixed[key];
+      end else if (held.exists(key)) begin
+        outcome.hit = 1'b1;
+        outcome.result = held[key];
+      end
+      return outcome;
+    endfunction
+
+    static function automatic bit covers(bit [15:0] count, bit [15:0] number);
+      bit [15:0] distance;
+      distance = count - number;
+      return distance < 16'h8000;
+    endfunction
+
+    static function automatic int entries_of(bit [3:0] opcode);
+      return opcode == OP_RAW_WRITE ? 2 : 1;
+    endfunction
+
+    static function automatic int pending_entries();
+      int total;
+      total = 0;
+      foreach (pending[i]) begin
+        if (!covers(completed_seen, pending[i].number)) begin
+          total += entries_of(pending[i].opcode);
+        end
+      end
+      return total;
+    endfunction
+
+    static function automatic bit raw_touches(command_t command, bit [95:0] key);
+      if (command.raw_address[13:12] != bank_of(key)) begin
+        return 1'b0;
+      end
+      if (command.raw_address[11:8] == 4'd0) begin
+        return command.raw_address[7:0] == bucket_of(key);
+      end
+      return 1'b1;
+    endfunction
+
+    static function automatic void forget_all();
+      held.delete();
+      place_keys.delete();
+      fixed.delete();
+      shadow.clear();
+      shadow_in_step = 1'b1;
+    endfunction
+
+    // Bucket emptied by a raw write of its word: its keys are gone, though the engine still owns their ways.
+    static function automatic void forget_place(int place);
+      bit [95:0] gone [$];
+      foreach (held[key]) begin
+        if (place_of(key) == place) begin
+          gone.push_back(key);
+        end
+      end
+      foreach (gone[i]) begin
+        held.delete(gone[i]);
+        fixed.delete(gone[i]);
+      end
+      place_keys[place] = 0;
+    endfunction
+
+    static function automatic void mirror_raw_write(bit [13:0] address, bit [127:0] data);
+      bit [1:0] bank;
+      bit [3:0] memory;
+      bit [7:0] index;
+      bank = address[13:12];
+      memory = address[11:8];
+      index = address[7:0];
+      if (memory == 4'd0) begin
+        shadow.bucket[bank][index] = data[33:0];
+      end else if (memory == 4'd1) begin
+        shadow.indir[bank][index] = data[31:0];
+      end else if (int'(memory) - 2 < WAYS) begin
+        shadow.slot[bank][int'(memory) - 2][index] = data;
+      end
+    endfunction
+
+    // Apply one insert outcome. With actual set, the code came from LAST_RESULT or from a lookup of
+    // the key and is checked; otherwise it is the prediction for a command completed in a batch.
+    static function automatic bit [2:0] apply_insert(bit [95:0] key, bit [23:0] result, bit [2:0] code, bit actual);
+      int place;
+      bit was_held;
+      bit [2:0] expected;
+      bit [2:0] model_code;
+      place = place_of(key);
+      was_held = held.exists(key);
+      inserts_offered++;
+      model_code = shadow_in_step ? shadow.insert(key, result) : 3'd7;
+
+      if (bad_places.exists(place)) begin
+        expected = was_held ? CODE_UPDATED : CODE_BAD_WORD;
+      end else if (was_held) begin
+        expected = CODE_UPDATED;
+      end else if (keys_at(place) >= MAX_KEYS) begin
+        expected = CODE_OVERFLOW;
+      end else if (shadow_in_step && model_code == CODE_NO_SPACE) begin
+        expected = CODE_NO_SPACE;
+      end else begin
+        expected = CODE_INSERTED;
+      end
+
+      if (!actual) begin
+        code = expected;
+      end else if (code != expected && !(expected == CODE_INSERTED && code == CODE_NO_SPACE)
+                   && !(expected == CODE_NO_SPACE && code == CODE_INSERTED)) begin
+        error($sformatf("insert key %h gave code %0d, expected %0d (bucket %0d of bank %0d holds %0d keys%s)",
+                        key, code, expected, place % 256, place / 256, keys_at(place),
+                        was_held ? ", key held" : ""));
+      end
+
+      if (shadow_in_step && code != model_code) begin
+        $display("note %0.3f ns: insert key %h code %0d where the table model gives %0d; model left out of step",
+                 $realtime, key, code, model_code);
+        shadow_in_step = 1'b0;
+      end
+
+      case (code)
+        CODE_INSERTED: begin
+          if (!was_held) begin
+            place_keys[place] = keys_at(place) + 1;
+          end
+          held[key] = result;
+          fixed.delete(key);
+        end
+        CODE_UPDATED: begin
+          held[key] = result;
+          fixed.delete(key);
+        end
+        CODE_OVERFLOW: begin
+          overflow_count++;
+        end
+        CODE_NO_SPACE: begin
+          no_space_count++;
+          if (first_no_space_held < 0) begin
+            first_no_space_held = held.num();
+            first_no_space_offered = inserts_offered;
+          end
+        end
+        default: begin
+        end
+      endcase
+      return code;
+    endfunction
+
+    static function automatic void apply_command(command_t command, bit [2:0] code, bit actual);
+      case (command.opcode)
+        OP_INSERT: begin
+          void'(apply_insert(command.key, command.result, code, actual));
+        end
+        OP_CLEAR: begin
+          if (actual && code != CODE_CLEARED) begin
+            error($sformatf("clear gave code %0d", code));
+          end
+          forget_all();
+        end
+        OP_RAW_WRITE: begin
+          if (actual && code != CODE_RAW_DONE) begin
+            error($sformatf("raw write gave code %0d", code));
+          end
+          mirror_raw_write(command.raw_address, command.raw_data);
+          if (command.raw_address[11:8] == 4'd0 && command.raw_data[33:0] == 34'd0) begin
+            forget_place(int'(command.raw_address[13:12]) * 256 + int'(command.raw_address[7:0]));
+          end
+        end
+        default: begin
+          if (actual && code != CODE_RAW_DONE) begin
+            error($sformatf("raw read gave code %0d", code));
+          end
+        end
+      endcase
+    endfunction
+
+    // Commands up to count completed; those not resolved one by one take their predicted outcome.
+    static function automatic void acknowledge(bit [15:0] count);
+      completed_seen = count;
+      if (hold_pending) begin
+        return;
+      end
+      while (pending.size() > 0 && covers(count, pending[0].number)) begin
+        apply_command(pending.pop_front(), 3'd0, 1'b0);
+      end
+    endfunction
+
+    static function automatic expect_t add_option(expect_t entry, outcome_t outcome);
+      for (int i = 0; i < int'(entry.count); i++) begin
+        if (entry.options[i] == outcome) begin
+          return entry;
+        end
+      end
+      if (entry.count == 3'd4) begin
+        entry.any = 1'b1;
+      end else begin
+        entry.options[entry.count] = outcome;
+        entry.count++;
+      end
+      return entry;
+    endfunction
+
+    static function automatic expect_t expectation(bit [95:0] key, bit [7:0] tag);
+      expect_t entry;
+      outcome_t outcome;
+      entry = '0;
+      entry.key = key;
+      entry.tag = tag;
+      entry.accept_edge = edge_count;
+      entry.record = record_lookups;
+      entry = add_option(entry, outcome_now(key));
+      foreach (pending[i]) begin
+        case (pending[i].opcode)
+          OP_INSERT: begin
+            if (pending[i].key == key) begin
+              outcome = '0;
+              outcome.hit = 1'b1;
+              outcome.result = pending[i].result;
+              entry = add_option(entry, outcome);
+            end
+          end
+          OP_CLEAR: begin
+            entry = add_option(entry, '0);
+          end
+          OP_RAW_WRITE: begin
+            if (raw_touches(pending[i], key)) begin
+              entry.any = 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      return entry;
+    endfunction
+
+    static function automatic bit [95:0] random_key();
+      return {$urandom(), $urandom(), $urandom()};
+    endfunction
+
+    static function automatic bit [95:0] pick_key();
+      if (pool.size() > 0 && int'($urandom_range(99)) < pool_percent) begin
+        return pool[$urandom_range(pool.size() - 1)];
+      end
+      return random_key();
+    endfunction
+
+    static function automatic void check_result(int lane, expect_t entry, bit hit, bit err, bit [23:0] result,
+                                                bit [7:0] tag);
+      outcome_t got;
+      bit found;
+      int bank;
+      int latency;
+
+      results_seen++;
+      if (hit) begin
+        hits_seen++;
+      end
+
+      bank = int'(bank_of(entry.key));
+      latency = int'(edge_count - entry.accept_edge);
+      if (latency > latency_max[bank]) begin
+        latency_max[bank] = latency;
+      end
+      if (latency < latency_min[bank]) begin
+        latency_min[bank] = latency;
+      end
+
+      got.hit = hit;
+      got.error = err;
+      got.result = result;
+      if (entry.record) begin
+        observed[entry.key] = got;
+      end
+
+      if (tag != entry.tag) begin
+        error($sformatf("lane %0d result tag %h, expected %h (key %h): out of order or lost", lane, tag,
+                        entry.tag, entry.key));
+        return;
+      end
+      if (!hit && result != 24'd0) begin
+        error($sformatf("lane %0d miss with result %h (key %h)", lane, result, entry.key));
+      end
+      if (entry.any) begin
+        return;
+      end
+      found = 1'b0;
+      for (int i = 0; i < int'(entry.count); i++) begin
+        if (entry.options[i] == got) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        error($sformatf("lane %0d key %h tag %h: hit %0d error %0d result %h, expected hit %0d error %0d result %h%s",
+                        lane, entry.key, tag, hit, err, result, entry.options[0].hit, entry.options[0].error,
+                        entry.options[0].result, entry.count > 1 ? " or a pending change" : ""));
+      end
+    endfunction
+
+    static function automatic void next_request(int lane);
+      bit want;
+      want = 1'b0;
+      case (lane_mode[lane])
+        LANE_RANDOM: begin
+          want = int'($urandom_range(99)) < lane_load;
+          if (want) begin
+            lane_key[lane] = pick_key();
+          end
+        end
+        LANE_SCRIPT: begin
+          if (lane == 0 && script0.size() > 0) begin
+            want = 1'b1;
+            lane_key[lane] = script0.pop_front();
+          end
+          if (lane == 1 && script1.size() > 0) begin
+            want = 1'b1;
+            lane_key[lane] = script1.pop_front();
+          end
+        end
+        default: begin
+        end
+      endcase
+      lane_valid[lane] = want;
+      if (want) begin
+        lane_tag[lane] = lane_tag[lane] + 8'd1;
+      end
+    endfunction
+
+    static function automatic int outstanding_lookups();
+      return lane_expect0.size() + lane_expect1.size();
+    endfunction
+
+    static task automatic lanes_quiet(int limit_cycles = 4000);
+      int waited;
+      lane_mode[0] = LANE_OFF;
+      lane_mode[1] = LANE_OFF;
+      waited = 0;
+      while ((lane_valid[0] || lane_valid[1] || outstanding_lookups() > 0) && waited < limit_cycles) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= limit_cycles) begin
+        error($sformatf("%0d lookups still outstanding after %0d cycles", outstanding_lookups(), limit_cycles));
+        lane_expect0.delete();
+        lane_expect1.delete();
+      end
+      repeat (2) @(negedge clk);
+    endtask
+
+    // Look up every key once through both lanes and wait for the results.
+    static task automatic sweep(bit [95:0] keys [$], bit record = 1'b0);
+      record_lookups = record;
+      for (int i = 0; i < keys.size(); i++) begin
+        if (i % 2 == 0) begin
+          script0.push_back(keys[i]);
+        end else begin
+          script1.push_back(keys[i]);
+        end
+      end
+      lane_mode[0] = LANE_SCRIPT;
+      lane_mode[1] = LANE_SCRIPT;
+      wait (script0.size() == 0 && script1.size() == 0);
+      lanes_quiet(4000 + keys.size());
+      record_lookups = 1'b0;
+    endtask
+
+    static function automatic void start_lanes(int load, int percent);
+      lane_load = load;
+      pool_percent = percent;
+      lane_mode[0] = LANE_RANDOM;
+      lane_mode[1] = LANE_RANDOM;
+    endfunction
+
+    static function automatic void held_keys(ref bit [95:0] keys [$]);
+      keys.delete();
+      foreach (held[key]) begin
+        keys.push_back(key);
+      end
+    endfunction
+
+    static function automatic void command_presented(access_t access);
+      command_t command;
+      command = access.detail;
+      if (access.refused) begin
+        return;
+      end
+      pushed_count++;
+      command.number = pushed_count;
+      pending.push_back(command);
+    endfunction
+
+    static task automatic reg_enqueue(access_t access, output int id);
+      while (reg_queue.size() >= 2) begin
+        @(negedge reg_clk);
+      end
+      id = reg_issued;
+      reg_issued++;
+      reg_queue.push_back(access);
+    endtask
+
+    static task automatic reg_write_word(bit [5:0] address, bit [31:0] data);
+      access_t access;
+      int id;
+      access = '0;
+      access.write = 1'b1;
+      access.address = address;
+      access.data = data;
+      reg_enqueue(access, id);
+    endtask
+
+    static task automatic reg_wait_id(int id);
+      while (reg_done <= id) begin
+        @(negedge reg_clk);
+      end
+    endtask
+
+    static task automatic reg_read_word(bit [5:0] address, output bit [31:0] data);
+      access_t access;
+      int id;
+      access = '0;
+      access.address = address;
+      reg_enqueue(access, id);
+      reg_wait_id(id);
+      data = reg_data_by_id[id % 64];
+    endtask
+
+    static task automatic reg_settle();
+      reg_wait_id(reg_issued - 1);
+    endtask
+
+    static task automatic push_command(command_t command, bit refused = 1'b0);
+      access_t access;
+      int id;
+      access = '0;
+      access.write = 1'b1;
+      access.address = CMD;
+      access.data = {command.opcode, 4'd0, command.result};
+      if (command.opcode != OP_INSERT) begin
+        access.data[23:0] = {10'd0, command.raw_address};
+      end
+      access.command = 1'b1;
+      access.refused = refused;
+      access.detail = command;
+      reg_enqueue(access, id);
+    endtask
+
+    static task automatic read_completed(output bit [15:0] count);
+      bit [31:0] data;
+      reg_read_word(COMPLETED, data);
+      count = data[15:0];
+    endtask
+
+    // Keep the queue below its depth from the bench's own count, so no push is refused for room.
+    static task automatic make_room(int entries);
+      bit [15:0] count;
+      int polls;
+      polls = 0;
+      while (pending_entries() + entries > LIMIT_ENTRIES) begin
+        read_completed(count);
+        acknowledge(count);
+        polls++;
+        if (polls > 2000) begin
+          error("insert queue does not drain");
+          return;
+        end
+      end
+    endtask
+
+    static task automatic send_insert(bit [95:0] key, bit [23:0] result, bit refused = 1'b0);
+      command_t command;
+      if (!refused) begin
+        make_room(1);
+      end
+      command = '0;
+      command.opcode = OP_INSERT;
+      command.key = key;
+      command.result = result;
+      reg_write_word(KEY0, key[31:0]);
+      reg_write_word(KEY1, key[63:32]);
+      reg_write_word(KEY2, key[95:64]);
+      push_command(command, refused);
+    endtask
+
+    static task automatic send_clear();
+      command_t command;
+      make_room(1);
+      command = '0;
+      command.opcode = OP_CLEAR;
+      push_command(command);
+    endtask
+
+    static task automatic send_raw_read(bit [13:0] address);
+      command_t command;
+      make_room(1);
+      command = '0;
+      command.opcode = OP_RAW_READ;
+      command.raw_address = address;
+      push_command(command);
+    endtask
+
+    static task automatic send_raw_write(bit [13:0] address, bit [127:0] data);
+      command_t command;
+      make_room(2);
+      command = '0;
+      command.opcode = OP_RAW_WRITE;
+      command.raw_address = address;
+      command.raw_data = data;
+      for (int i = 0; i < 4; i++) begin
+        reg_write_word(RAW_WDATA0 + 6'(i), data[32*i +: 32]);
+      end
+      push_command(command);
+    endtask
+
+    // Wait until COMPLETED covers every command pushed, acknowledging batch commands by prediction.
+    static task automatic drain(int limit_polls = 4000);
+      bit [15:0] count;
+      int polls;
+      reg_settle();
+      polls = 0;
+      while (pending.size() > 0 && polls < limit_polls) begin
+        read_completed(count);
+        acknowledge(count);
+        polls++;
+      end
+      if (pending.size() > 0) begin
+        error($sformatf("%0d commands not completed (COMPLETED %0d, pushed %0d)", pending.size(), count,
+                        pushed_count));
+        pending.delete();
+      end
+    endtask
+
+    // Wait for the last command pushed and check its own result code; earlier ones take their prediction.
+    static task automatic finish_last(output bit [2:0] code);
+      bit [15:0] count;
+      bit [31:0] last;
+      command_t command;
+      int polls;
+      reg_settle();
+      code = 3'd7;
+      if (pending.size() == 0) begin
+        return;
+      end
+      command = pending[pending.size() - 1];
+      polls = 0;
+      do begin
+        read_completed(count);
+        polls++;
+      end while (!covers(count, command.number) && polls < 4000);
+      if (!covers(count, command.number)) begin
+        error($sformatf("command %0d (opcode %0d) not completed, COMPLETED %0d", command.number,
+                        command.opcode, count));
+        pending.delete();
+        return;
+      end
+      if (count != command.number) begin
+        error($sformatf("COMPLETED %0d ran ahead of the %0d commands pushed", count, command.number));
+      end
+      reg_read_word(LAST_RESULT, last);
+      if (last[31:16] != command.number) begin
+        error($sformatf("LAST_RESULT number %0d, expected %0d", last[31:16], command.number));
+      end
+      code = last[2:0];
+      completed_seen = count;
+      while (pending.size() > 1) begin
+        apply_command(pending.pop_front(), 3'd0, 1'b0);
+      end
+      void'(pending.pop_front());
+      apply_command(command, code, 1'b1);
+    endtask
+
+    static task automatic insert_one(bit [95:0] key, bit [23:0] result, output bit [2:0] code);
+      send_insert(key, result);
+      finish_last(code);
+    endtask
+
+    static task automatic clear_one();
+      bit [2:0] code;
+      send_clear();
+      finish_last(code);
+    endtask
+
+    static task automatic raw_read(bit [13:0] address, output bit [127:0] data);
+      bit [2:0] code;
+      bit [31:0] word;
+      send_raw_read(address);
+      finish_last(code);
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(RAW_RDATA0 + 6'(i), word);
+        data[32*i +: 32] = word;
+      end
+    endtask
+
+    static task automatic raw_write(bit [13:0] address, bit [127:0] data);
+      bit [2:0] code;
+      send_raw_write(address, data);
+      finish_last(code);
+    endtask
+
+    static task automatic read_status(output bit [31:0] status);
+      reg_read_word(STATUS, status);
+    endtask
+
+    static task automatic clear_status();
+      reg_write_word(STATUS, 32'h0000_00FF);
+      reg_settle();
+    endtask
+
+    static task automatic expect_status(bit [7:0] sticky, string where);
+      bit [31:0] status;
+      read_status(status);
+      if (status[7:0] != sticky) begin
+        error($sformatf("%s: STATUS sticky bits %b, expected %b", where, status[7:0], sticky));
+      end
+      clear_status();
+    endtask
+
+    static task automatic wait_flush_done(int limit_polls = 500);
+      bit [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[BIT_FLUSHING] && polls < limit_polls);
+      if (status[BIT_FLUSHING]) begin
+        error("STATUS flushing never clears");
+      end
+    endtask
+
+    // After a core reset the flush follows the clear; its end shows as both counts at zero.
+    static task automatic wait_counts_flushed(int limit_polls = 200);
+      bit [31:0] status;
+      bit [31:0] pushed;
+      bit [31:0] completed;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        reg_read_word(PUSHED, pushed);
+        reg_read_word(COMPLETED, completed);
+        polls++;
+      end while ((status[BIT_FLUSHING] || pushed[15:0] != 16'd0 || completed[15:0] != 16'd0) && polls < limit_polls);
+      if (polls >= limit_polls) begin
+        error($sformatf("flush not done %0d register reads after the clear: STATUS %h PUSHED %0d COMPLETED %0d",
+                        3 * limit_polls, status, pushed[15:0], completed[15:0]));
+      end else if (polls > 1) begin
+        $display("flush done %0d status polls after the lanes became ready", polls);
+      end
+    endtask
+
+    static task automatic expect_counts(bit [15:0] pushed, bit [15:0] completed, string where);
+      bit [31:0] data;
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != pushed) begin
+        error($sformatf("%s: PUSHED %0d, expected %0d", where, data[15:0], pushed));
+      end
+      reg_read_word(COMPLETED, data);
+      if (data[15:0] != completed) begin
+        error($sformatf("%s: COMPLETED %0d, expected %0d", where, data[15:0], completed));
+      end
+    endtask
+
+    // Counters cross into the register clock, so give them a little time to settle.
+    static task automatic expect_counter(bit [5:0] address, bit [31:0] expected, string name);
+      bit [31:0] data;
+      for (int tries = 0; tries < 20; tries++) begin
+        reg_read_word(address, data);
+        if (data == expected) begin
+          return;
+        end
+      end
+      error($sformatf("%s reads %0d, expected %0d", name, data, expected));
+    endtask
+
+    // Counters cross clock domains, so a baseline is taken once two reads agree.
+    static task automatic read_settled(bit [5:0] address, output bit [31:0] data);
+      bit [31:0] again;
+      repeat (100) @(negedge clk);
+      reg_read_word(address, data);
+      for (int tries = 0; tries < 20; tries++) begin
+        reg_read_word(address, again);
+        if (again == data) begin
+          return;
+        end
+        data = again;
+      end
+    endtask
+
+    // Draw random keys until every place in the list has enough of them.
+    static task automatic keys_for_places(int places [$], int per_place);
+      int wanted [int];
+      int missing;
+      bit [95:0] key;
+      int place;
+      foreach (places[i]) begin
+        wanted[places[i]] = per_place;
+        place_pool[places[i]] = {};
+      end
+      missing = places.size() * per_place;
+      while (missing > 0) begin
+        key = random_key();
+        place = place_of(key);
+        if (wanted.exists(place) && wanted[place] > 0 && !held.exists(key)) begin
+          place_pool[place].push_back(key);
+          wanted[place]--;
+          missing--;
+        end
+      end
+    endtask
+
+    static function automatic bit [95:0] key_in_bank(int bank);
+      bit [95:0] key;
+      do begin
+        key = random_key();
+      end while (int'(bank_of(key)) != bank);
+      return key;
+    endfunction
+
+    static function automatic bit [23:0] random_result();
+      return 24'($urandom());
+    endfunction
+
+    static function automatic bit [13:0] raw_address_of(int bank, int memory, int index);
+      return {2'(bank), 4'(memory), 8'(index)};
+    endfunction
+
+    // Outputs are judged once the synchronised resets have acted: from then on no result may appear
+    // and the lanes stay not ready until the clear that follows the reset has ended.
+    static task automatic reset_both();
+      checking = 1'b0;
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (8) @(posedge clk);
+      repeat (4) @(posedge reg_clk);
+      @(negedge clk);
+      checking = 1'b1;
+      not_ready_from = edge_count;
+      not_ready_until = 32'hFFFF_FFFF;
+      not_ready_reported = 1'b0;
+      repeat (12) @(posedge clk);
+      #0.31;
+      rst_n = 1'b1;
+      not_ready_until = edge_count + 256;
+      #1.13;
+      reg_rst_n = 1'b1;
+      forget_all();
+      pending.delete();
+      pushed_count = 16'd0;
+      wait_ready(2000);
+      not_ready_from = 32'hFFFF_FFFF;
+      wait_flush_done();
+    endtask
+
+    static task automatic wait_ready(int limit_cycles);
+      int waited;
+      waited = 0;
+      while (!(lkp0_ready === 1'b1 && lkp1_ready === 1'b1) && waited < limit_cycles) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= limit_cycles) begin
+        error($sformatf("lanes not ready %0d cycles after reset", limit_cycles));
+      end
+    endtask
+
+    static task automatic finish_run();
+      lanes_quiet();
+      drain();
+      if (finished) begin
+        return;
+      end
+      finished = 1'b1;
+      $display("lookups offered %0d accepted %0d results %0d hits %0d, inserts refused overflow %0d no space %0d",
+               offered[0] + offered[1], accepted[0] + accepted[1], results_seen, hits_seen, overflow_count,
+               no_space_count);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    // Find a key through the bank's own words, by raw reads.
+    static task automatic locate(bit [95:0] key, output bit found, output int row, output int way,
+                          output bit [33:0] bucket_word, output int indir_index, output bit [31:0] indir_word);
+      bit [127:0] data;
+      int bank;
+      bit [3:0] tag;
+      bit [3:0] rank;
+      bit [15:0] entry;
+      bit [5:0] valid;
+      found = 1'b0;
+      row = 0;
+      way = 0;
+      indir_index = 0;
+      indir_word = '0;
+      bank = int'(bank_of(key));
+      raw_read(raw_address_of(bank, 0, int'(bucket_of(key))), data);
+      bucket_word = data[33:0];
+      tag = tag_of(tagsrc_of(key), bucket_width(bucket_word), bucket_offset(bucket_word));
+      if (!bucket_vector(bucket_word)[tag]) begin
+        return;
+      end
+      rank = rank_of(bucket_vector(bucket_word), tag);
+      indir_index = int'(indir_address(bucket_base(bucket_word), rank));
+      raw_read(raw_address_of(bank, 1, indir_index), data);
+      indir_word = data[31:0];
+      entry = indir_entry(indir_word, rank[0]);
+      row = int'(group_row(entry));
+      valid = group_valid(entry);
+      for (int w = 0; w < WAYS; w++) begin
+        if (valid[w] && !found) begin
+          raw_read(raw_address_of(bank, 2 + w, row), data);
+          if (data[95:0] == key) begin
+            found = 1'b1;
+            way = w;
+          end
+        end
+      end
+    endtask
+
+    static task automatic test_basic();
+      bit [31:0] data;
+      bit [31:0] written;
+      bit [31:0] status;
+      bit [95:0] keys [$];
+      bit [95:0] key;
+      bit [2:0] code;
+      bit [127:0] word;
+      bit [127:0] saved;
+      bit [127:0] pattern;
+      bit [127:0] mask;
+      bit [31:0] lookups_before;
+      bit [31:0] hits_before;
+      bit [31:0] errors_before [3];
+      longint results_before;
+      longint hits_seen_before;
+      bit found;
+      int row;
+      int way;
+      bit [33:0] bucket_word;
+      int indir_index;
+      bit [31:0] indir_word;
+      int bank;
+      int memory;
+      int index;
+
+      // idle after reset
+      expect_counts(16'd0, 16'd0, "after reset");
+      read_status(status);
+      if (status[7:0] != 8'd0 || status[BIT_FLUSHING] || status[22:16] != 7'(QUEUE_ENTRIES)) begin
+        error($sformatf("STATUS after reset %h, expected no sticky bit, not flushing, %0d free entries", status,
+                        QUEUE_ENTRIES));
+      end
+
+      // register round trips
+      for (int i = 0; i < 3; i++) begin
+        written = $urandom();
+        reg_write_word(KEY0 + 6'(i), written);
+        reg_read_word(KEY0 + 6'(i), data);
+        if (data != written) begin
+          error($sformatf("KEY%0d reads %h after writing %h", i, data, written));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        written = $urandom();
+        reg_write_word(RAW_WDATA0 + 6'(i), written);
+        reg_read_word(RAW_WDATA0 + 6'(i), data);
+        if (data != written) begin
+          error($sformatf("RAW_WDATA%0d reads %h after writing %h", i, data, written));
+        end
+      end
+      reg_read_word(CMD, data);
+      if (data != 32'd0) begin
+        error($sformatf("CMD reads %h", data));
+      end
+      reg_write_word(6'h15, 32'hFFFF_FFFF);
+      reg_write_word(6'h3F, 32'hA5A5_A5A5);
+      reg_write_word(PUSHED, 32'hFFFF_FFFF);
+      reg_read_word(6'h15, data);
+      if (data != 32'd0) begin
+        error($sformatf("unused address 15 reads %h", data));
+      end
+      reg_read_word(6'h3F, data);
+      if (data != 32'd0) begin
+        error($sformatf("unused address 3F reads %h", data));
+      end
+      expect_counts(16'd0, 16'd0, "after writes to read-only and unused registers");
+
+      // unknown opcodes are refused and never queued
+      reg_write_word(CMD, {4'd0, 28'h123});
+      reg_write_word(CMD, {4'd9, 28'h456});
+      reg_write_word(CMD, {4'd15, 28'h0});
+      expect_status(8'h40, "unknown opcodes");
+      expect_counts(16'd0, 16'd0, "unknown opcodes");
+      read_status(status);
+      if (status[7:0] != 8'd0) begin
+        error($sformatf("STATUS sticky bits %b remain after writing ones to clear them", status[7:0]));
+      end
+
+      // counter baseline
+      read_settled(LOOKUPS, lookups_before);
+      read_settled(HITS, hits_before);
+      for (int i = 0; i < 3; i++) begin
+        read_settled(ERR_CORRECTED + 6'(i), errors_before[i]);
+      end
+      results_before = results_seen;
+      hits_seen_before = hits_seen;
+
+      // empty table
+      start_lanes(60, 0);
+      repeat (200) @(negedge clk);
+
+      // inserts one at a time under lookups
+      start_lanes(50, 60);
+      for (int i = 0; i < 48; i++) begin
+        key = random_key();
+        keys.push_back(key);
+        pool.push_back(key);
+        insert_one(key, random_result(), code);
+      end
+      for (int i = 0; i < 8; i++) begin
+        insert_one(keys[i * 5], random_result(), code);
+      end
+      expect_counts(pushed_count, pushed_count, "after inserts");
+      expect_status(8'h00, "after inserts");
+
+      // stored slots carry the key, the result and the check bits
+      for (int i = 0; i < 6; i++) begin
+        key = keys[i * 7];
+        locate(key, found, row, way, bucket_word, indir_index, indir_word);
+        if (!found) begin
+          error($sformatf("key %h not found through its bucket word %h", key, bucket_word));
+          continue;
+        end
+        if (!bucket_parity_ok(bucket_word) || int'(bucket_count(bucket_word)) != keys_at(place_of(key))) begin
+          error($sformatf("bucket word %h of key %h: parity or count wrong, %0d keys held there", bucket_word, key,
+                          keys_at(place_of(key))));
+        end
+        if (!group_parity_ok(indir_entry(indir_word, 1'b0))) begin
+          error($sformatf("indirection word %h at %0d has a bad low entry", indir_word, indir_index));
+        end
+        raw_read(raw_address_of(int'(bank_of(key)), 2 + way, row), word);
+        if (word != slot_make(key, held[key])) begin
+          error($sformatf("key slot %h, expected %h", word, slot_make(key, held[key])));
+        end
+      end
+
+      // raw write and read back in every memory, restoring each word
+      lanes_quiet();
+      for (int i = 0; i < 2 + WAYS; i++) begin
+        bank = int'($urandom_range(3));
+        memory = i;
+        index = int'($urandom_range(255));
+        mask = memory == 0 ? {94'd0, {34{1'b1}}} : memory == 1 ? {96'd0, {32{1'b1}}} : {128{1'b1}};
+        raw_read(raw_address_of(bank, memory, index), saved);
+        pattern = {random_key(), 32'($urandom())} & mask;
+        raw_write(raw_address_of(bank, memory, index), pattern);
+        raw_read(raw_address_of(bank, memory, index), word);
+        if ((word & mask) != pattern) begin
+          error($sformatf("raw memory %0d bank %0d index %0d reads %h after writing %h", memory, bank, index,
+                          word & mask, pattern));
+        end
+        raw_write(raw_address_of(bank, memory, index), saved & mask);
+        raw_read(raw_address_of(bank, memory, index), word);
+        if ((word & mask) != (saved & mask)) begin
+          error($sformatf("raw memory %0d bank %0d index %0d not restored", memory, bank, index));
+        end
+      end
+      sweep(keys);
+
+      // counters
+      expect_counter(LOOKUPS, lookups_before + 32'(results_seen - results_before), "LOOKUPS");
+      expect_counter(HITS, hits_before + 32'(hits_seen - hits_seen_before), "HITS");
+      for (int i = 0; i < 3; i++) begin
+        expect_counter(ERR_CORRECTED + 6'(i), errors_before[i], "error counter");
+      end
+
+      // clear under lookups, then the table is empty
+      start_lanes(60, 80);
+      repeat (50) @(negedge clk);
+      clear_one();
+      repeat (100) @(negedge clk);
+      lanes_quiet();
+      sweep(keys);
+      insert_one(keys[0], 24'h00C0DE, code);
+      if (code != CODE_INSERTED) begin
+        error($sformatf("insert after a clear gave code %0d", code));
+      end
+      sweep(keys);
+      expect_counts(pushed_count, pushed_count, "end of basic");
+    endtask
+
+    static task automatic test_workload();
+      real start_ns;
+      real span_ns;
+      longint offered_start;
+      longint accepted_start;
+      longint offered_span;
+      longint accepted_span;
+      bit [95:0] key;
+      bit [15:0] count;
+      bit [95:0] keys [$];
+      int inserts;
+
+      if (!$value$plusargs("span_us=%f", span_ns)) begin
+        span_ns = 25.0;
+      end
+      span_ns = span_ns * 1000.0;
+
+      // both lanes every cycle, inserts at the port's full rate
+      start_lanes(100, 50);
+      repeat (20) @(negedge clk);
+      start_ns = $realtime;
+      offered_start = offered[0] + offered[1];
+      accepted_start = accepted[0] + accepted[1];
+      inserts = 0;
+      while ($realtime - start_ns < span_ns) begin
+        key = random_key();
+        pool.push_back(key);
+        send_insert(key, random_result());
+        inserts++;
+        if (inserts % 8 == 0) begin
+          read_completed(count);
+          acknowledge(count);
+        end
+      end
+      offered_span = offered[0] + offered[1] - offered_start;
+      accepted_span = accepted[0] + accepted[1] - accepted_start;
+      lanes_quiet();
+      drain();
+      expect_status(overflow_count > 0 ? 8'h01 : 8'h00, "workload");
+      held_keys(keys);
+      sweep(keys);
+      $display("workload: %0d inserts in %0.1f us, %0d keys held, %0d lookups offered, %0d accepted", inserts,
+               span_ns / 1000.0, held.num(), offered_span, accepted_span);
+      $display("FIGURE lookup_rate_pct %0.2f", 100.0 * real'(accepted_span) / real'(offered_span));
+    endtask
+
+    static task automatic test_latency();
+      bit [95:0] hits [4][$];
+      bit [95:0] key;
+      bit [2:0] code;
+      int worst;
+      int planned;
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 3; i++) begin
+          key = key_in_bank(bank);
+          insert_one(key, random_result(), code);
+          hits[bank].push_back(key);
+        end
+      end
+      repeat (20) @(negedge clk);
+      for (int bank = 0; bank < 4; bank++) begin
+        latency_max[bank] = 0;
+        latency_min[bank] = 1 << 30;
+      end
+
+      // one lookup at a time on each lane
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int i = 0; i < 6; i++) begin
+            key = i % 2 == 0 ? hits[bank][i / 2] : key_in_bank(bank);
+            if (lane == 0) begin
+              script0.push_back(key);
+            end else begin
+              script1.push_back(key);
+            end
+            lane_mode[lane] = LANE_SCRIPT;
+            wait (script0.size() == 0 && script1.size() == 0);
+            lanes_quiet();
+            repeat (3) @(negedge clk);
+          end
+        end
+      end
+
+      worst = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        planned = bank < 2 ? 11 : 13;
+        $display("latency bank %0d: %0d to %0d cycles from the accepting edge to the result register", bank,
+                 latency_min[bank], latency_max[bank]);
+        if (latency_max[bank] != planned || latency_min[bank] != planned) begin
+          error($sformatf("bank %0d latency %0d to %0d cycles, the pipeline gives %0d", bank, latency_min[bank],
+                          latency_max[bank], planned));
+        end
+        if (latency_max[bank] > worst) begin
+          worst = latency_max[bank];
+        end
+      end
+      if (worst > 16) begin
+        error($sformatf("latency %0d cycles exceeds 16", worst));
+      end
+      $display("FIGURE latency_cycles %0d", worst);
+    endtask
+
+    static task automatic test_collide();
+      int places [$];
+      int place;
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [23:0] results [3];
+      int overflows;
+
+      // six buckets over the banks, lookups of their keys on both lanes all the time
+      while (places.size() < 6) begin
+        place = int'($urandom_range(1023));
+        if (!(place inside {places})) begin
+          places.push_back(place);
+        end
+      end
+      keys_for_places(places, 14);
+      foreach (places[i]) begin
+        pool = {pool, place_pool[places[i]]};
+      end
+      start_lanes(100, 90);
+
+      // one bucket filled one insert at a time through every regroup, the ninth refused
+      for (int i = 0; i < 9; i++) begin
+        insert_one(place_pool[places[0]][i], random_result(), code);
+      end
+      expect_status(8'h01, "ninth key of a full bucket");
+
+      // back-to-back inserts into one bucket
+      for (int i = 0; i < 7; i++) begin
+        send_insert(place_pool[places[1]][i], random_result());
+      end
+      finish_last(code);
+      expect_status(8'h00, "back-to-back inserts");
+
+      // one key rewritten three times back to back
+      key = place_pool[places[1]][0];
+      for (int i = 0; i < 3; i++) begin
+        results[i] = random_result();
+        send_insert(key, results[i]);
+      end
+      finish_last(code);
+      if (code != CODE_UPDATED || held[key] != results[2]) begin
+        error($sformatf("third rewrite of key %h gave code %0d", key, code));
+      end
+
+      // insert right after a clear: the key is new again
+      for (int i = 0; i < 3; i++) begin
+        insert_one(place_pool[places[2]][i], random_result(), code);
+      end
+      send_clear();
+      send_insert(place_pool[places[2]][0], random_result());
+      finish_last(code);
+      if (code != CODE_INSERTED) begin
+        error($sformatf("insert of a key right after a clear gave code %0d, expected %0d", code, CODE_INSERTED));
+      end
+      send_clear();
+      send_insert(place_pool[places[2]][3], random_result());
+      send_insert(place_pool[places[2]][4], random_result());
+      finish_last(code);
+
+      // insert right after a raw write that empties its bucket
+      for (int i = 0; i < 3; i++) begin
+        insert_one(place_pool[places[3]][i], random_result(), code);
+      end
+      send_raw_write(raw_address_of(places[3] / 256, 0, places[3] % 256), '0);
+      send_insert(place_pool[places[3]][3], random_result());
+      finish_last(code);
+      if (code != CODE_INSERTED) begin
+        error($sformatf("insert right after a raw write emptied its bucket gave code %0d", code));
+      end
+      for (int i = 0; i < 5; i++) begin
+        send_insert(place_pool[places[3]][4 + i], random_result());
+      end
+      finish_last(code);
+
+      // two buckets filled in turns, back to back
+      for (int i = 0; i < 9; i++) begin
+        send_insert(place_pool[places[4]][i], random_result());
+        send_insert(place_pool[places[5]][i], random_result());
+      end
+      finish_last(code);
+      expect_status(8'h01, "two buckets filled in turns");
+
+      // many buckets regrouped under lookups
+      overflows = overflow_count;
+      for (int i = 0; i < 400; i++) begin
+        key = random_key();
+        pool.push_back(key);
+        send_insert(key, random_result());
+      end
+      drain();
+      lanes_quiet();
+      foreach (places[i]) begin
+        keys = {keys, place_pool[places[i]]};
+      end
+      sweep(keys);
+      held_keys(keys);
+      sweep(keys);
+      expect_status(overflow_count > overflows ? 8'h01 : 8'h00, "regroups under lookups");
+    endtask
+
+    // Path that an insert of a new key takes in the table model: S joins an existing group, C regroups.
+    static function automatic byte path_of(bit [95:0] key);
+      int bank;
+      int bucket;
+      bit [33:0] word;
+      bit [3:0] tag;
+      bit [3:0] rank;
+      bit [15:0] entry;
+      bank = int'(bank_of(key));
+      bucket = int'(bucket_of(key));
+      word = shadow.bucket[bank][bucket];
+      tag = tag_of(tagsrc_of(key), bucket_width(word), bucket_offset(word));
+      if (!bucket_vector(word)[tag]) begin
+        return "C";
+      end
+      rank = rank_of(bucket_vector(word), tag);
+      entry = indir_entry(shadow.indir[bank][indir_address(bucket_base(word), rank)], rank[0]);
+      return shadow.way_free[bank][group_row(entry)] != '0 ? "S" : "C";
+    endfunction
+
+    static task automatic test_fill8();
+      int places [$];
+      int place;
+      bit [95:0] candidates [$];
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      int pick;
+      bit simple_eighth;
+      bit colliding_eighth;
+      bit late_regroup_then_simple;
+
+      while (places.size() < 12) begin
+        place = int'($urandom_range(1023));
+        if (!(place inside {places})) begin
+          places.push_back(place);
+        end
+      end
+      keys_for_places(places, 48);
+      foreach (places[i]) begin
+        for (int j = 0; j < 16; j++) begin
+          pool.push_back(place_pool[places[i]][j]);
+        end
+      end
+      start_lanes(100, 90);
+
+      // wanted paths per bucket; the first key of an empty bucket always regroups
+
+      // buckets 0-3 alone, 4-11 in turns so that their groups share rows
+      for (int i = 0; i < 4; i++) begin
+        fill_paths[i] = "";
+        for (int step = 0; step < MAX_KEYS; step++) begin
+          fill_step(places[i], pattern_of(i).getc(step), i);
+        end
+      end
+      for (int i = 4; i < 12; i++) begin
+        fill_paths[i] = "";
+      end
+      for (int step = 0; step < MAX_KEYS; step++) begin
+        for (int i = 4; i < 12; i++) begin
+          fill_step(places[i], pattern_of(i).getc(step), i);
+        end
+      end
+
+      // ninth key refused, an existing key still rewritten
+      simple_eighth = 1'b0;
+      colliding_eighth = 1'b0;
+      late_regroup_then_simple = 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        $display("fill8 bank %0d bucket %0d: paths %s (wanted %s), %0d keys", places[i] / 256, places[i] % 256,
+                 fill_paths[i], pattern_of(i), keys_at(places[i]));
+        if (keys_at(places[i]) != MAX_KEYS) begin
+          error($sformatf("bucket %0d of bank %0d holds %0d keys after eight inserts", places[i] % 256,
+                          places[i] / 256, keys_at(places[i])));
+        end
+        simple_eighth |= fill_paths[i].getc(7) == "S";
+        colliding_eighth |= fill_paths[i].getc(7) == "C";
+        late_regroup_then_simple |= fill_paths[i].substr(4, 7) == "CSSS";
+        key = unused_key(places[i]);
+        insert_one(key, random_result(), code);
+        if (code != CODE_OVERFLOW) begin
+          error($sformatf("ninth key into a full bucket gave code %0d", code));
+        end
+        expect_status(8'h01, "ninth key");
+        foreach (held[k]) begin
+          if (place_of(k) == places[i]) begin
+            key = k;
+          end
+        end
+        insert_one(key, random_result(), code);
+      end
+      if (!(simple_eighth && colliding_eighth && late_regroup_then_simple)) begin
+        error("fill8 did not reach an eighth key by each path and a regroup at five followed by simple inserts");
+      end
+      lanes_quiet();
+      held_keys(keys);
+      sweep(keys);
+    endtask
+
+    static function automatic bit [95:0] unused_key(int place);
+      for (int i = 0; i < place_pool[place].size(); i++) begin
+        if (!held.exists(place_pool[place][i])) begin
+          return place_pool[place][i];
+        end
+      end
+      return '0;
+    endfunction
+
+    // Insert into the bucket the first unused key whose path is the wanted one, else any unused key.
+    static task automatic fill_step(int place, byte wanted, int slot);
+      bit [95:0] key;
+      bit [95:0] choice;
+      bit chosen;
+      byte path;
+      bit [2:0] code;
+      chosen = 1'b0;
+      choice = '0;
+      for (int i = 0; i < place_pool[place].size(); i++) begin
+        key = place_pool[place][i];
+        if (!held.exists(key) && !chosen) begin
+          if (choice == '0) begin
+            choice = key;
+          end
+          if (path_of(key) == wanted) begin
+            choice = key;
+            chosen = 1'b1;
+          end
+        end
+      end
+      path = path_of(choice);
+      insert_one(choice, random_result(), code);
+      fill_paths[slot] = $sformatf("%s%c", fill_paths[slot], path);
+    endtask
+
+    // The fill keys come from their own xorshift sequence, so the figures depend on the seed alone
+    // and not on how many random draws the lanes made meanwhile.
+    static function automatic bit [63:0] next_state(bit [63:0] value);
+      bit [63:0] mixed;
+      mixed = value ^ (value << 13);
+      mixed = mixed ^ (mixed >> 7);
+      mixed = mixed ^ (mixed << 17);
+      return mixed;
+    endfunction
+
+    static task automatic test_occupancy();
+      int offered_keys;
+      int chunk;
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [95:0] chunk_keys [$];
+      bit seen [bit [95:0]];
+      bit [15:0] count;
+      bit [31:0] status;
+      bit [31:0] last;
+      bit [2:0] code;
+      bit chunk_overflow;
+      bit chunk_no_space;
+      command_t command;
+      outcome_t outcome;
+      emt_table_model reference_fill;
+      int model_first;
+      int model_first_offered;
+      int differing;
+      bit [2:0] model_code;
+      bit [63:0] state;
+
+      if (!$value$plusargs("keys=%d", offered_keys)) begin
+        offered_keys = 4096;
+      end
+      chunk = 64;
+      state = 64'h9E37_79B9_7F4A_7C15 * 64'(seed);
+      reference_fill = new();
+      model_first = -1;
+      model_first_offered = -1;
+      differing = 0;
+      hold_pending = 1'b1;
+      start_lanes(30, 90);
+
+      for (int offered_count = 0; offered_count < offered_keys; offered_count += chunk) begin
+        chunk_keys.delete();
+        for (int i = 0; i < chunk && offered_count + i < offered_keys; i++) begin
+          do begin
+            state = next_state(state);
+            key[63:0] = state;
+            state = next_state(state);
+            key[95:64] = state[31:0];
+          end while (seen.exists(key));
+          seen[key] = 1'b1;
+          chunk_keys.push_back(key);
+          pool.push_back(key);
+          send_insert(key, 24'(offered_count + i + 1));
+        end
+
+        // wait for the chunk, then learn each outcome from a lookup of its key
+        reg_settle();
+        do begin
+          read_completed(count);
+        end while (!covers(count, pushed_count));
+        reg_read_word(LAST_RESULT, last);
+        read_status(status);
+        clear_status();
+        sweep(chunk_keys, 1'b1);
+        start_lanes(30, 90);
+        chunk_overflow = 1'b0;
+        chunk_no_space = 1'b0;
+        while (pending.size() > 0) begin
+          command = pending.pop_front();
+          outcome = observed[command.key];
+          if (outcome.hit && outcome.result == command.result && !outcome.error) begin
+            code = CODE_INSERTED;
+          end else if (!outcome.hit && !outcome.error) begin
+            code = keys_at(place_of(command.key)) >= MAX_KEYS ? CODE_OVERFLOW : CODE_NO_SPACE;
+          end else begin
+            error($sformatf("key %h offered once reads hit %0d error %0d result %h", command.key, outcome.hit,
+                            outcome.error, outcome.result));
+            code = CODE_INSERTED;
+          end
+          chunk_overflow |= code == CODE_OVERFLOW;
+          chunk_no_space |= code == CODE_NO_SPACE;
+          model_code = reference_fill.insert(command.key, command.result);
+          if (model_code != code) begin
+            differing++;
+          end
+          if (model_code == CODE_NO_SPACE && model_first < 0) begin
+            model_first = reference_fill.keys_held;
+            model_first_offered = inserts_offered + 1;
+          end
+          void'(apply_insert(command.key, command.result, code, 1'b1));
+          if (pending.size() == 0 && (last[31:16] != command.number || last[2:0] != code)) begin
+            error($sformatf("LAST_RESULT %h, expected command %0d with code %0d", last, command.number, code));
+          end
+        end
+        if (status[BIT_OVERFLOW] != chunk_overflow || status[BIT_NO_SPACE] != chunk_no_space
+            || status[7:2] != 6'd0) begin
+          error($sformatf("STATUS %b after a fill chunk that refused overflow %0d no space %0d", status[7:0],
+                          chunk_overflow, chunk_no_space));
+        end
+
+        // every key held so far still hits
+        if ((offered_count + chunk) % 1024 == 0) begin
+          held_keys(keys);
+          sweep(keys);
+          start_lanes(30, 90);
+          $display("occupancy: %0d offered, %0d held, %0d refused overflow, %0d refused no space",
+                   offered_count + chunk, held.num(), overflow_count, no_space_count);
+        end
+      end
+      hold_pending = 1'b0;
+      lanes_quiet();
+
+      $display("table model on the same keys: %0d held, first no-space refusal with %0d held at offer %0d, %s %0d",
+               reference_fill.keys_held, model_first, model_first_offered,
+               "codes differing", differing);
+      if (first_no_space_held < 0) begin
+        $display("occupancy: no refusal for lack of space in %0d offered keys", offered_keys);
+        $display("FIGURE occupancy_first_refusal %0d", held.num());
+      end else begin
+        $display("occupancy: first refusal for lack of space at offer %0d with %0d keys held",
+                 first_no_space_offered, first_no_space_held);
+        $display("FIGURE occupancy_first_refusal %0d", first_no_space_held);
+      end
+      $display("FIGURE occupancy_held %0d", held.num());
+    endtask
+
+    static function automatic string counter_name(int index);
+      case (index)
+        0: return "ERR_CORRECTED";
+        1: return "ERR_UNCORRECTABLE";
+        default: return "ERR_PARITY";
+      endcase
+    endfunction
+
+    static function automatic string injection_name(int index);
+      case (index)
+        0: return "single-bit key error";
+        1: return "double-bit key error";
+        2: return "bucket parity error";
+        default: return "group parity error";
+      endcase
+    endfunction
+
+    static function automatic string pattern_of(int index);
+      case (index % 4)
+        0: return "CSSSCSSS";
+        1: return "CSSSCCCC";
+        2: return "CSSSCSCS";
+        default: return "CSSSCCSC";
+      endcase
+    endfunction
+
+    // Look up the keys through lane 0 and check the error counters against the table model.
+    static task automatic counted_lookups(bit [95:0] keys [$], string where);
+      bit [31:0] start_values [3];
+      bit [31:0] expected [3];
+      lookup_t detail;
+      for (int i = 0; i < 3; i++) begin
+        read_settled(ERR_CORRECTED + 6'(i), start_values[i]);
+        expected[i] = start_values[i];
+      end
+      foreach (keys[i]) begin
+        detail = shadow.lookup_detail(keys[i]);
+        expected[0] += 32'(detail.corrected);
+        expected[1] += 32'(detail.uncorrectable);
+        expected[2] += 32'(detail.parity);
+        script0.push_back(keys[i]);
+      end
+      lane_mode[0] = LANE_SCRIPT;
+      wait (script0.size() == 0);
+      lanes_quiet();
+      for (int i = 0; i < 3; i++) begin
+        expect_counter(ERR_CORRECTED + 6'(i), expected[i], {counter_name(i), " after ", where});
+      end
+    endtask
+
+    static task automatic test_errors();
+      int places [$];
+      int place;
+      bit [95:0] keys [$];
+      bit [95:0] looked [$];
+      bit [95:0] key;
+      bit [2:0] code;
+      bit found;
+      int row;
+      int way;
+      bit [33:0] bucket_word;
+      int indir_index;
+      bit [31:0] indir_word;
+      bit [127:0] slot;
+      int bank;
+      outcome_t error_miss;
+
+      error_miss = '0;
+      error_miss.error = 1'b1;
+      while (places.size() < 4) begin
+        place = int'($urandom_range(1023));
+        if (!(place inside {places})) begin
+          places.push_back(place);
+        end
+      end
+      keys_for_places(places, 8);
+
+      for (int injection = 0; injection < 4; injection++) begin
+        place = places[injection];
+        bank = place / 256;
+        keys.delete();
+        for (int i = 0; i < 4; i++) begin
+          keys.push_back(place_pool[place][i]);
+          insert_one(keys[i], random_result(), code);
+        end
+        key = keys[0];
+        locate(key, found, row, way, bucket_word, indir_index, indir_word);
+        if (!found) begin
+          error($sformatf("key %h not found through its bucket", key));
+          continue;
+        end
+
+        // inject
+        case (injection)
+          0: begin
+            raw_read(raw_address_of(bank, 2 + way, row), slot);
+            slot[17] = ~slot[17];
+            raw_write(raw_address_of(bank, 2 + way, row), slot);
+          end
+          1: begin
+            raw_read(raw_address_of(bank, 2 + way, row), slot);
+            slot[5] = ~slot[5];
+            slot[77] = ~slot[77];
+            raw_write(raw_address_of(bank, 2 + way, row), slot);
+            fixed[key] = error_miss;
+            fixed[place_pool[place][5]] = error_miss;
+          end
+          2: begin
+            raw_write(raw_address_of(bank, 0, place % 256), {94'd0, bucket_word ^ (34'd1 << 33)});
+            foreach (keys[i]) begin
+              fixed[keys[i]] = error_miss;
+            end
+            fixed[place_pool[place][5]] = error_miss;
+          end
+          default: begin
+            raw_write(raw_address_of(bank, 1, indir_index), {96'd0, indir_word ^ (32'd1 << (8 + way))});
+            foreach (keys[i]) begin
+              fixed[keys[i]] = error_miss;
+            end
+            fixed[place_pool[place][5]] = error_miss;
+          end
+        endcase
+
+        // lookups of the damaged bucket and their counters
+        looked.delete();
+        looked.push_back(key);
+        looked.push_back(key);
+        looked.push_back(keys[1]);
+        looked.push_back(place_pool[place][5]);
+        looked.push_back(key);
+        counted_lookups(looked, injection_name(injection));
+
+        // a colliding insert into the damaged bucket
+        if (injection > 0) begin
+          bad_places[place] = 1'b1;
+          fixed[place_pool[place][4]] = error_miss;
+        end
+        insert_one(place_pool[place][4], random_result(), code);
+        expect_status(injection > 0 ? 8'h04 : 8'h00, injection_name(injection));
+        if (injection == 0) begin
+          locate(key, found, row, way, bucket_word, indir_index, indir_word);
+          raw_read(raw_address_of(bank, 2 + way, row), slot);
+          if (!found || slot != slot_make(key, held[key])) begin
+            error($sformatf("after a regroup the key with a corrected bit is stored as %h, expected %h", slot,
+                            slot_make(key, held[key])));
+          end
+        end
+        looked.delete();
+        for (int i = 0; i < 6; i++) begin
+          looked.push_back(place_pool[place][i]);
+        end
+        counted_lookups(looked, {injection_name(injection), " and an insert"});
+      end
+
+      // a clear makes every bucket good again
+      clear_one();
+      bad_places.delete();
+      keys.delete();
+      foreach (places[i]) begin
+        for (int j = 0; j < 6; j++) begin
+          keys.push_back(place_pool[places[i]][j]);
+          insert_one(place_pool[places[i]][j], random_result(), code);
+        end
+      end
+      counted_lookups(keys, "clear and refill");
+      expect_status(8'h00, "clear and refill");
+    endtask
+
+    static task automatic test_threshold();
+      bit [95:0] bank_keys [4][$];
+      bit [95:0] key;
+      bit [2:0] code;
+      longint offered_start;
+      longint accepted_start;
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 120; i++) begin
+          key = key_in_bank(bank);
+          bank_keys[bank].push_back(key);
+          if (i < 30) begin
+            send_insert(key, random_result());
+          end
+        end
+      end
+      drain();
+
+      // every lookup to bank 3, the farthest, while inserts to it run
+      offered_start = offered[0] + offered[1];
+      accepted_start = accepted[0] + accepted[1];
+      pool = bank_keys[3];
+      start_lanes(100, 100);
+      for (int i = 0; i < 60; i++) begin
+        key = key_in_bank(3);
+        bank_keys[3].push_back(key);
+        send_insert(key, random_result());
+      end
+      drain();
+      repeat (1000) @(negedge clk);
+      $display("threshold: bank 3 alone, %0d of %0d lookups accepted", accepted[0] + accepted[1] - accepted_start,
+               offered[0] + offered[1] - offered_start);
+
+      // then bank 0, then bursts that move between banks
+      pool = bank_keys[0];
+      repeat (1000) @(negedge clk);
+      for (int burst = 0; burst < 60; burst++) begin
+        pool = bank_keys[burst % 2 == 0 ? 3 : burst % 4 == 1 ? 0 : 2];
+        repeat (37 + burst % 5) @(negedge clk);
+      end
+      for (int burst = 0; burst < 20; burst++) begin
+        lane_load = burst % 2 == 0 ? 100 : 0;
+        pool = bank_keys[burst % 4];
+        repeat (53) @(negedge clk);
+      end
+      lanes_quiet();
+      $display("threshold: %0d of %0d lookups accepted over the run", accepted[0] + accepted[1] - accepted_start,
+               offered[0] + offered[1] - offered_start);
+    endtask
+
+    static task automatic test_core_reset();
+      bit [95:0] keys [$];
+      bit [95:0] key;
+      bit [95:0] doomed [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      bit [31:0] data;
+      bit [31:0] lookups_before;
+      longint results_before;
+      int unsigned assert_edge;
+      int unsigned release_edge;
+      int id;
+      access_t access;
+
+      for (int i = 0; i < 24; i++) begin
+        key = random_key();
+        keys.push_back(key);
+        pool.push_back(key);
+        insert_one(key, random_result(), code);
+      end
+      start_lanes(100, 60);
+      repeat (100) @(negedge clk);
+
+      // a clear executing and inserts queued behind it
+      send_clear();
+      for (int i = 0; i < 5; i++) begin
+        key = random_key();
+        doomed.push_back(key);
+        pool.push_back(key);
+        send_insert(key, random_result());
+      end
+      reg_settle();
+
+      // core reset alone, asserted between edges
+      @(negedge clk);
+      #0.29;
+      rst_n = 1'b0;
+      assert_edge = edge_count + 1;
+      not_ready_from = assert_edge + 4;
+      not_ready_until = 32'hFFFF_FFFF;
+      not_ready_reported = 1'b0;
+
+      // Lookups in flight are dropped; results within the synchroniser's delay are let through.
+      repeat (5) @(posedge clk);
+      @(negedge clk);
+      lane_expect0.delete();
+      lane_expect1.delete();
+      pending.delete();
+      forget_all();
+
+      // a push while the core is in reset is refused or discarded, never run
+      key = random_key();
+      doomed.push_back(key);
+      send_insert(key, random_result(), 1'b1);
+      reg_settle();
+      while (edge_count < assert_edge + 40) begin
+        @(negedge clk);
+      end
+      #0.17;
+      rst_n = 1'b1;
+      release_edge = edge_count + 1;
+      not_ready_until = release_edge + 256;
+      watch_first_ready = 1'b1;
+
+      // register access in the first cycle after the reset
+      access = '0;
+      access.address = STATUS;
+      reg_enqueue(access, id);
+      reg_wait_id(id);
+      if (reg_aborted_by_id[id % 64]) begin
+        error("register access after the core reset was not completed");
+      end
+
+      // the first ready cycle takes a lookup
+      while (watch_first_ready && edge_count < release_edge + 5000) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      if (watch_first_ready) begin
+        error("lanes not ready 5000 cycles after the core reset");
+      end else if (!first_ready_taken) begin
+        error("no lookup taken in the first ready cycle although both lanes offer one");
+      end
+      $display("core reset: lanes ready again %0d edges after release", first_ready_edge - release_edge);
+      not_ready_from = 32'hFFFF_FFFF;
+
+      wait_counts_flushed();
+      read_status(status);
+      if (!status[BIT_DISCARDED] || status[BIT_NO_SPACE:BIT_OVERFLOW] != 2'd0 || status[BIT_BAD_WORD]) begin
+        error($sformatf("STATUS %b after a core reset with commands queued, expected discarded", status[7:0]));
+      end
+      clear_status();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      expect_counts(16'd0, 16'd0, "after the core reset flush");
+
+      // table empty, counts start again
+      lanes_quiet();
+      read_settled(LOOKUPS, lookups_before);
+      results_before = results_seen;
+      sweep(keys);
+      sweep(doomed);
+      expect_counter(LOOKUPS, lookups_before + 32'(results_seen - results_before), "LOOKUPS after the core reset");
+      key = random_key();
+      insert_one(key, random_result(), code);
+      expect_counts(16'd1, 16'd1, "first insert after the core reset");
+      keys.push_back(key);
+      sweep(keys);
+      start_lanes(100, 60);
+      repeat (300) @(negedge clk);
+      lanes_quiet();
+    endtask
+
+    // Register reset alone, asserted once the access to address is under way.
+    static task automatic pulse_register_reset(bit [5:0] address, bit write, int cycles, output int next_id);
+      access_t access;
+      int id;
+      access = '0;
+      access.address = address;
+      access.write = write;
+      access.data = 32'h1234_5678;
+      reg_enqueue(access, id);
+      do begin
+        @(negedge reg_clk);
+        #0.1;
+      end while (!(reg_active && reg_done == id) && reg_done <= id);
+      #0.6;
+      reg_rst_n = 1'b0;
+      repeat (cycles) @(posedge reg_clk);
+      #0.5;
+      reg_rst_n = 1'b1;
+
+      // access in the first cycle after the reset
+      access = '0;
+      access.address = STATUS;
+      reg_enqueue(access, next_id);
+    endtask
+
+    static task automatic test_reg_reset();
+      bit [95:0] dummies [$];
+      bit [95:0] trap;
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [95:0] late [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      bit [31:0] data;
+      longint offered_start;
+      longint accepted_start;
+      int id;
+      command_t command;
+      access_t access;
+
+      // An old insert of the trap key stays in a queue slot behind the pointers: slot 60 holds it with
+      // result 1, slot 3 of the next lap with result 2. Pointers then rest at 4.
+      trap = random_key();
+      for (int i = 0; i < 66; i++) begin
+        dummies.push_back(random_key());
+      end
+      for (int slot = 0; slot < 68; slot++) begin
+        if (slot == 60) begin
+          send_insert(trap, 24'h000001);
+        end else if (slot == 67) begin
+          send_insert(trap, 24'h000002);
+        end else begin
+          send_insert(dummies[slot < 60 ? slot : slot - 1], random_result());
+        end
+      end
+      drain();
+      keys = dummies;
+      keys.push_back(trap);
+      sweep(keys);
+      pool = keys;
+      start_lanes(100, 70);
+      repeat (100) @(negedge clk);
+
+      // register reset in the middle of a read, lookups running
+      offered_start = offered[0] + offered[1];
+      accepted_start = accepted[0] + accepted[1];
+      pulse_register_reset(LOOKUPS, 1'b0, 6, id);
+      reg_wait_id(id);
+      if (reg_aborted_by_id[id % 64]) begin
+        error("register access in the first cycle after the register reset was not completed");
+      end
+      wait_flush_done();
+      $display("register reset: %0d of %0d lookups accepted from the reset to the end of the flush",
+               accepted[0] + accepted[1] - accepted_start, offered[0] + offered[1] - offered_start);
+      if (real'(accepted[0] + accepted[1] - accepted_start)
+          < 0.9 * real'(offered[0] + offered[1] - offered_start)) begin
+        error("lookups held back by a register reset");
+      end
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      expect_status(8'h00, "register reset with the queue empty");
+      expect_counts(16'd0, 16'd0, "after the register reset flush");
+
+      // nothing old runs again
+      repeat (2000) @(negedge clk);
+      expect_counts(16'd0, 16'd0, "2000 cycles after the register reset");
+      lanes_quiet();
+      sweep(keys);
+      if (held[trap] != 24'h000002) begin
+        error("trap key lost from the reference");
+      end
+
+      // A clear runs with inserts queued behind it; the register reset lets the clear finish and
+      // the queued inserts are discarded. A push while the flush is pending is refused.
+      start_lanes(100, 70);
+      send_clear();
+      for (int i = 0; i < 3; i++) begin
+        key = random_key();
+        late.push_back(key);
+        pool.push_back(key);
+        send_insert(key, random_result());
+      end
+      key = random_key();
+      late.push_back(key);
+      reg_write_word(KEY0, key[31:0]);
+      pulse_register_reset(KEY1, 1'b1, 5, id);
+      reg_wait_id(id);
+      read_status(status);
+      if (!status[BIT_FLUSHING]) begin
+        error("STATUS not flushing while a clear runs after a register reset");
+      end
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != pushed_count) begin
+        error($sformatf("PUSHED reads %0d after a register reset with the flush still pending, %0d were pushed",
+                        data[15:0], pushed_count));
+      end
+      command = '0;
+      command.opcode = OP_INSERT;
+      push_command(command, 1'b1);
+      reg_settle();
+      wait_flush_done();
+      command = pending[0];
+      pending.delete();
+      apply_command(command, CODE_CLEARED, 1'b0);
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      expect_status(8'h28, "register reset with a clear running and inserts queued");
+      expect_counts(16'd0, 16'd0, "after the second register reset");
+      lanes_quiet();
+      sweep(keys);
+      sweep(late);
+
+      // register reset between the raw write data and its command
+      for (int i = 0; i < 4; i++) begin
+        reg_write_word(RAW_WDATA0 + 6'(i), $urandom());
+      end
+      reg_settle();
+      pulse_register_reset(RAW_WDATA0 + 6'd3, 1'b0, 4, id);
+      reg_wait_id(id);
+      wait_flush_done();
+      expect_status(8'h00, "register reset between raw data and command");
+      expect_counts(16'd0, 16'd0, "after the third register reset");
+      start_lanes(100, 70);
+      for (int i = 0; i < 6; i++) begin
+        key = random_key();
+        keys.push_back(key);
+        pool.push_back(key);
+        insert_one(key, random_result(), code);
+      end
+      raw_write(raw_address_of(0, 0, 0), '0);
+      key = random_key();
+      keys.push_back(key);
+      insert_one(key, random_result(), code);
+      lanes_quiet();
+      sweep(keys);
+    endtask
+
+    static task automatic test_random();
+      real start_ns;
+      real span_ns;
+      int choice;
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [127:0] data;
+      bit [15:0] count;
+      bit [31:0] lookups_before;
+      bit [31:0] hits_before;
+      longint results_before;
+      longint hits_seen_before;
+
+      if (!$value$plusargs("span_us=%f", span_ns)) begin
+        span_ns = 15.0;
+      end
+      span_ns = span_ns * 1000.0;
+      read_settled(LOOKUPS, lookups_before);
+      read_settled(HITS, hits_before);
+      results_before = results_seen;
+      hits_seen_before = hits_seen;
+      start_lanes(70, 60);
+      start_ns = $realtime;
+      while ($realtime - start_ns < span_ns) begin
+        choice = int'($urandom_range(99));
+        if (choice < 55 || held.num() == 0) begin
+          key = random_key();
+          pool.push_back(key);
+          send_insert(key, random_result());
+        end else if (choice < 65) begin
+          key = pool[$urandom_range(pool.size() - 1)];
+          send_insert(key, random_result());
+        end else if (choice < 72) begin
+          key = random_key();
+          pool.push_back(key);
+          send_insert(key, random_result());
+          finish_last(code);
+        end else if (choice < 74) begin
+          send_clear();
+        end else if (choice < 79) begin
+          finish_last(code);
+          key = pool[$urandom_range(pool.size() - 1)];
+          raw_read(raw_address_of(int'(bank_of(key)), 0, int'(bucket_of(key))), data);
+          if (!bucket_parity_ok(data[33:0]) || int'(bucket_count(data[33:0])) != keys_at(place_of(key))) begin
+            error($sformatf("bucket word %h, %0d keys held there", data[33:0], keys_at(place_of(key))));
+          end
+        end else if (choice < 88) begin
+          read_completed(count);
+          acknowledge(count);
+        end else if (choice < 93) begin
+          drain();
+          expect_counts(pushed_count, pushed_count, "random run");
+        end else begin
+          lane_load = int'($urandom_range(20, 100));
+          pool_percent = int'($urandom_range(0, 100));
+        end
+      end
+      lanes_quiet();
+      drain();
+      held_keys(keys);
+      sweep(keys);
+      expect_counter(LOOKUPS, lookups_before + 32'(results_seen - results_before), "LOOKUPS");
+      expect_counter(HITS, hits_before + 32'(hits_seen - hits_seen_before), "HITS");
+    endtask
+
+  endclass
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 0.001);
+      clk = 1'b1;
+      #(clk_high_ps * 0.001);
+      clk = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd offset so that its edges walk across the core clock.
+  initial begin
+    reg_clk = 1'b0;
+    #1.377;
+    forever begin
+      #2.0;
+      reg_clk = 1'b1;
+      #2.0;
+      reg_clk = 1'b0;
+    end
+  end
+
+  // acceptance at the edge
+  always @(posedge clk) begin
+    edge_count++;
+    if (lane_take[0]) begin
+      lane_expect0.push_back(bench::expectation(lane_key[0], lane_tag[0]));
+    end
+    if (lane_take[1]) begin
+      lane_expect1.push_back(bench::expectation(lane_key[1], lane_tag[1]));
+    end
+  end
+
+  // results, then the next request
+  always @(negedge clk) begin
+    if (checking && $isunknown({lkp0_ready, lkp1_ready, res0_valid, res1_valid})) begin
+      bench::error("lane ready or result valid unknown after reset");
+    end
+    if (checking) begin
+      if (res0_valid === 1'b1 && lane_expect0.size() == 0) begin
+        bench::error($sformatf("lane 0 result with no lookup outstanding (tag %h)", res0_tag));
+      end else if (res0_valid === 1'b1) begin
+        bench::check_result(0, lane_expect0.pop_front(), res0_hit, res0_error, res0_result, res0_tag);
+      end
+      if (res1_valid === 1'b1 && lane_expect1.size() == 0) begin
+        bench::error($sformatf("lane 1 result with no lookup outstanding (tag %h)", res1_tag));
+      end else if (res1_valid === 1'b1) begin
+        bench::check_result(1, lane_expect1.pop_front(), res1_hit, res1_error, res1_result, res1_tag);
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_take[lane] || !lane_valid[lane]) begin
+        bench::next_request(lane);
+      end
+      if (lane_valid[lane]) begin
+        offered[lane]++;
+      end
+      lane_take[lane] = lane_valid[lane] && (lane == 0 ? lkp0_ready === 1'b1 : lkp1_ready === 1'b1);
+      if (lane_take[lane]) begin
+        accepted[lane]++;
+      end
+      stall_cycles[lane] = lane_valid[lane] && !lane_take[lane] ? stall_cycles[lane] + 1 : 0;
+      if (checking && stall_cycles[lane] == 2000) begin
+        bench::error($sformatf("lane %0d offered a lookup for 2000 cycles without it being taken", lane));
+      end
+    end
+
+    // core reset window and the first ready cycle after it
+    if (checking && edge_count >= not_ready_from && edge_count <= not_ready_until && !not_ready_reported
+        && (lkp0_ready !== 1'b0 || lkp1_ready !== 1'b0)) begin
+      bench::error($sformatf("lane ready %0d %0d at edge %0d after the core reset was asserted", lkp0_ready, lkp1_ready,
+                      edge_count - not_ready_from));
+      not_ready_reported = 1'b1;
+    end
+    if (watch_first_ready && (lkp0_ready === 1'b1 || lkp1_ready === 1'b1)) begin
+      watch_first_ready = 1'b0;
+      first_ready_edge = edge_count;
+      first_ready_taken = lane_take[0] || lane_take[1];
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_reset_edges++;
+      if (reg_active) begin
+        reg_aborted_by_id[reg_done % 64] = 1'b1;
+        reg_done++;
+        reg_active = 1'b0;
+      end
+      reg_req = 1'b0;
+      if (checking && reg_reset_edges > 3 && reg_ack === 1'b1) begin
+        bench::error("register port acknowledged while its reset was asserted");
+      end
+      reg_ack_before = 1'b0;
+    end else begin
+      reg_reset_edges = 0;
+      if (checking && $isunknown(reg_ack)) begin
+        bench::error("reg_ack unknown after reset");
+      end
+      if (reg_ack === 1'b1 && checking) begin
+        if (reg_ack_before) begin
+          bench::error("reg_ack high in two consecutive cycles");
+        end else if (reg_active) begin
+          reg_data_by_id[reg_done % 64] = reg_rdata;
+          reg_aborted_by_id[reg_done % 64] = 1'b0;
+          reg_done++;
+          reg_active = 1'b0;
+        end else begin
+          bench::error("reg_ack with no access outstanding");
+        end
+      end
+      reg_ack_before = reg_ack === 1'b1;
+      if (reg_active) begin
+        reg_wait++;
+        if (reg_wait == 100) begin
+          bench::error($sformatf("register access to %h not acknowledged in 100 cycles", reg_current.address));
+        end
+      end
+      if (!reg_active && reg_queue.size() > 0) begin
+        reg_current = reg_queue.pop_front();
+        reg_active = 1'b1;
+        reg_wait = 0;
+        reg_req = 1'b1;
+        reg_write = reg_current.write;
+        reg_addr = reg_current.address;
+        reg_wdata = reg_current.data;
+        if (reg_current.command) begin
+          bench::command_presented(reg_current);
+        end
+      end else if (!reg_active) begin
+        reg_req = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    #1;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = test_name == "occupancy" ? 600.0 : 150.0;
+    end
+    #(watchdog_us * 1000.0);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("ERROR %0.3f ns: watchdog expired in test %s", $realtime, test_name);
+      $display("BENCH FAIL watchdog expired after %0.0f us", watchdog_us);
+      $finish;
+    end
+  end
+
+  initial begin
+    errors = 0;
+    checking = 1'b0;
+    finished = 1'b0;
+    edge_count = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 6'd0;
+    reg_wdata = 32'd0;
+    reg_active = 1'b0;
+    reg_issued = 0;
+    reg_done = 0;
+    reg_ack_before = 1'b0;
+    reg_reset_edges = 0;
+    record_lookups = 1'b0;
+    lane_load = 0;
+    pool_percent = 0;
+    not_ready_from = 32'hFFFF_FFFF;
+    not_ready_until = 0;
+    not_ready_reported = 1'b0;
+    watch_first_ready = 1'b0;
+    first_ready_edge = 0;
+    first_ready_taken = 1'b0;
+    completed_seen = 16'd0;
+    hold_pending = 1'b0;
+    results_seen = 0;
+    hits_seen = 0;
+    no_space_count = 0;
+    overflow_count = 0;
+    first_no_space_held = -1;
+    first_no_space_offered = -1;
+    inserts_offered = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_mode[lane] = LANE_OFF;
+      lane_valid[lane] = 1'b0;
+      lane_key[lane] = '0;
+      lane_tag[lane] = 8'(lane * 128);
+      lane_take[lane] = 1'b0;
+      offered[lane] = 0;
+      accepted[lane] = 0;
+      stall_cycles[lane] = 0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      latency_max[bank] = 0;
+      latency_min[bank] = 1 << 30;
+    end
+    shadow = new();
+    shadow_in_step = 1'b1;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d clk period %0d ps", test_name, seed, clk_high_ps + clk_low_ps);
+
+    bench::reset_both();
+    case (test_name)
+      "basic": bench::test_basic();
+      "workload": bench::test_workload();
+      "latency": bench::test_latency();
+      "collide": bench::test_collide();
+      "fill8": bench::test_fill8();
+      "occupancy": bench::test_occupancy();
+      "errors": bench::test_errors();
+      "threshold": bench::test_threshold();
+      "core_reset": bench::test_core_reset();
+      "reg_reset": bench::test_reg_reset();
+      "random": bench::test_random();
+      default: bench::error($sformatf("unknown test %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
