@@ -1,0 +1,221 @@
+========================
+Badger-EMT design review
+========================
+
+The plan was reviewed before any design work, with only the requirements
+and the plan to hand, by working concrete cases through it and recomputing
+its budgets. Each row below gives a failing case found that way, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. R1 to R14 come from the review of the plan and
+R15 to R18 from a second reading of the revised plan. R19 came up while the
+specification was written, and R20 to R24 are counterexamples of the flush
+model. Later findings follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - When a group took a whole key row and a whole indirection word, a bank
+       needed about 350 groups for 4,096 uniform keys against 256 of each, so
+       the first refusal came at 56% to 59% of the table.
+     - serious
+     - Groups own only the ways in their mask and share rows, with a
+       free-way mask per row. An indirection word holds two group entries and
+       the rank's low bit picks the half. The estimate is now 3,790 keys held
+       and the first refusal near 3,450.
+     - Reference model before the RTL, ``occupancy`` run
+   * - R2
+     - A bucket's group entries must be adjacent, but a free list hands out
+       single words in release order, so a bucket got words 5 and 9 and its
+       second group read another bucket's word 6.
+     - serious
+     - A free map of indirection words per bank, with runs of up to four
+       words taken first-fit.
+     - ``collide`` run
+   * - R3
+     - Insert A extended a group by writing way 2 and then the group entry.
+       Insert B to the same bucket read the group entry before A's write
+       executed, saw way 2 free and overwrote A, which had been acknowledged.
+       Forwarding the bucket word could not cover group and key words, and a
+       forwarded word outlived a clear or a raw write.
+     - serious
+     - The engine issues a command's first bank access only after every
+       response of the previous command, and forwards nothing.
+     - Pipeline model, ``collide`` run
+   * - R4
+     - The engine rehashed uncorrected keys. A key with one flipped bit still
+       hit, but a colliding insert filed it under the wrong tag and rewrote it
+       with fresh check bits, losing it without an error. A parity error in a
+       group entry's row field made the rebuild free another bucket's live
+       row.
+     - serious
+     - The read-back is taken after ECC correction, with each way's flags.
+       The engine checks the parity of every word it reads, and a command
+       that meets a bad word is refused with code 4 and frees nothing.
+     - ``errors`` run
+   * - R5
+     - The simple insert did not rewrite the bucket word, so a bucket
+       re-grouped at five keys and filled to eight by simple inserts still
+       counted five and accepted a ninth.
+     - serious
+     - The simple path writes the bucket word with the count plus one after
+       the group entry.
+     - ``fill8`` run
+   * - R6
+     - A register reset alone cleared the queue pointers while the engine
+       later completed an old command, so a new command read as done while
+       it was still queued. A core reset alone could drop a push that had
+       just been acknowledged.
+     - serious
+     - A flush handshake between the domains, started by either reset, which
+       aligns the pointers and counts, flags discarded commands in STATUS and
+       refuses pushes until it ends.
+     - Message model, ``core_reset`` and ``reg_reset`` runs
+   * - R7
+     - Four request buses of about 155 wires needed 620 tracks east of the
+       front-end, where a 12 um channel has 437 on M4 and M6, and a front-end
+       north edge of 25 to 34 um could not hold the pins.
+     - serious
+     - A 25 um north bay, a front-end of 65 x 90 um and a die of
+       426 x 213 um.
+     - Trial placement and global route of the top, overflow and pin density
+   * - R8
+     - A registered ready that decided on old queue state let in up to eight
+       requests that all landed in one bank queue with one free entry, so
+       requests were lost and the reorder buffer hung.
+     - moderate
+     - The front-end counts every request in flight and keeps ready high only
+       while every queue and the reorder buffer can take all of them.
+     - ``threshold`` run
+   * - R9
+     - A split of 20%, 60% and 20% left nothing for 28 ps of uncertainty,
+       about 54 ps of derate on two long clock branches and up to 60 ps
+       between latencies, so a path inside every budget failed flat by 80 to
+       140 ps.
+     - moderate
+     - 17% in each partition, 51% for the top's run and 15% held back, with
+       each partition's latency in its SDC.
+     - Flat timing at SS and FF
+   * - R10
+     - 300 ps in the top and 240 ps in a partition, with the 20 ps tolerances
+       and the 5% late derate, came to about 609 ps against 595 ps.
+     - moderate
+     - 270 ps and 230 ps, 567 ps at worst.
+     - Per-instance insertion and skew table from the routed levels
+   * - R11
+     - The bank's two columns hold only four key SRAMs, so the cell-count
+       rule could pick a ``WAYS`` that the floorplan cannot hold.
+     - moderate
+     - A bank about 95 um wide is specified for 5 or 6 ways, and the die is
+       redrawn by the same rules.
+     - First synthesis count and the ``WAYS`` decision in the run records
+   * - R12
+     - The bank needs seven register edges (input, three SRAM captures, raw
+       words, ECC and output), not six, so the latency table was one short.
+     - moderate
+     - 11 cycles for banks 0 and 1 and 13 for banks 2 and 3, with the lookup
+       pins going straight to the front-end's input register and a parallel
+       rank in stage 7.
+     - ``latency`` run
+   * - R13
+     - Bank 3's read-back input lay on the die edge, where nothing could
+       drive its ties.
+     - moderate
+     - A 5 um strip of the top east of bank 3.
+     - Trial placement of the top
+   * - R14
+     - A raw write of a 128-bit key slot did not fit one 128-bit queue entry
+       together with its address and opcode.
+     - moderate
+     - A raw write takes two entries.
+     - ``errors`` run
+   * - R15
+     - A register reset between the two entries of a raw write left the
+       engine waiting for a data entry that never came, so the insert path
+       hung.
+     - serious
+     - The raw data has registers of its own and the pair is pushed at once,
+       with the write pointer moving only after the data entry, so either
+       reset discards a partial pair.
+     - ``reg_reset`` run
+   * - R16
+     - A register reset cleared the write pointer, and when the cleared
+       pointer reached the clock side ahead of the flush request, the engine
+       executed old commands left in the queue memory.
+     - serious
+     - A register reset leaves the write pointer and PUSHED alone until the
+       clock side has stopped taking commands, and the flush clears them.
+     - ``reg_reset`` run, message model
+   * - R17
+     - The result and ready outputs seemed unable to meet the 380 ps output
+       delay with 500 ps of clock insertion.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       port registers, so an output register has 943 - 28 - 380 = 535 ps from
+       its own clock edge.
+     - Flat timing at SS and FF
+   * - R18
+     - The top's IR analysis had no current for the partitions, so it would
+       pass on the top's own cells alone.
+     - moderate
+     - The top takes each partition instance with the power of its own
+       sign-off run, cells and SRAMs with the specified additions, and the sum
+       of the levels' drops is checked against 3%.
+     - Top's sign-off run, IR sum script
+   * - R19
+     - A clear that wrote all four banks every cycle and then waited for
+       every response hung. Bank 1's response of one cycle and bank 0's of the
+       next meet at bank 0's read-back register, which keeps its own, so some
+       responses never arrive.
+     - serious
+     - The clear does not count its write responses. It waits 32 cycles
+       after its last write, longer than any op takes to come back. Every
+       other command issues its ops to one bank, whose responses never meet.
+     - ``basic`` and ``core_reset`` runs, which complete a clear
+   * - R20
+     - With pushes resumed as soon as ``flush_req`` fell, the register side
+       still held a read pointer copy from before the flush, so a queue of
+       two looked three entries full and software could read a completion
+       with nothing pushed.
+     - serious
+     - Pushes resume only after a whole handshake, once the copies of the
+       read pointer and of COMPLETED both read 0.
+     - Flush model, ``reg_reset`` run
+   * - R21
+     - A core reset that cleared the read pointer and the completion count
+       left the register side counting free entries from a stale copy, and it
+       overfilled the queue.
+     - serious
+     - Only the flush clears them.
+     - Flush model, ``core_reset`` run
+   * - R22
+     - With the read pointer moved when the engine takes a command, a command
+       aborted by a core reset left the queue empty, and the flush reported no
+       discard.
+     - serious
+     - The flush compares the pushed and completed counts, so an aborted
+       command counts as discarded and sets STATUS[3].
+     - Flush model, ``core_reset`` run
+   * - R23
+     - A core reset cut a handshake short and left ``flush_ack`` high. After
+       the clear the clock side took that old answer for its new request and
+       ran, and the register side then discarded a command that the clock
+       side executed.
+     - serious
+     - The clock side raises ``flush_req`` only while it sees ``flush_ack``
+       low.
+     - Flush model, ``core_reset`` run
+   * - R24
+     - A register reset in mid-handshake made the register side answer a
+       request that the clock side had already withdrawn, and a discarded
+       command later ran.
+     - serious
+     - After a register reset the register side holds off for longer than a
+       round trip through the synchronisers before it answers ``flush_req``.
+     - Flush model, ``reg_reset`` run
