@@ -1,0 +1,99 @@
+# Synthesis with gatesyn and layout with laypnr, level by level
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+NUM_CORES ?= 4
+export NUM_CORES
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+VT_TAGS := R L SL
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+               OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(subst _SS_,_$(1)_,$(CELL_GROUPS)))))
+SS_LIBS := $(call corner_libs,SS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export PLATFORM_DIR TECH_LEF
+
+# hooks that the layout scripts source, for settings of laypnr's own
+export PRE_REPAIR_TIMING_TCL := tools/pre_repair_timing.tcl
+
+# macros of each level
+emt_bank_MACROS := fakeram_256x128 fakeram7_256x34 fakeram7_256x32
+emt_frontend_MACROS := fakeregfile_64x64
+emt_top_MACROS :=
+emt_top_BLACKBOXES := emt_frontend emt_bank
+
+# partitions as the top sees them, from their placed layouts
+PARTITIONS := emt_bank emt_frontend
+VIEW_CORNERS := SS TT FF
+partition_lefs = $(foreach p,$(1),build/$(p)/views/$(p).lef)
+partition_libs = $(foreach p,$(1),build/$(p)/views/$(p)_$(2).lib)
+
+# sources of each level, the package first
+RTL_PKGS := rtl/common/emt_pkg.sv $(filter-out rtl/common/emt_pkg.sv,$(sort $(wildcard rtl/common/*_pkg.sv)))
+RTL_COMMON := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/common/*.sv)))
+emt_bank_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+emt_frontend_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv))
+emt_top_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv rtl/frontend/*.sv rtl/top/*.sv))
+
+# synthesis settings
+SYNTH_EFFORT ?= medium
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# build/LEVEL/synth.v
+build/%/synth.v: tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL)
+	mkdir -p $(@D)
+	THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SS_LIBS)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl $* $(@D) flow/constraints/$*.sdc "$($*_BLACKBOXES)" $($*_RTL) \
+	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+
+# build/LEVEL/placed.def
+# The front-end lines its read-back pins up with the bank's, and the top places the partitions.
+build/emt_frontend/placed.def: $(call partition_lefs,emt_bank)
+build/emt_top/placed.def: $(call partition_lefs,$(PARTITIONS)) $(call partition_libs,$(PARTITIONS),SS)
+
+build/%/placed.def: build/%/synth.v flow/constraints/%.sdc $$(wildcard flow/$$*/*.tcl) $$(wildcard flow/common/*.tcl) \
+                    $(PRE_REPAIR_TIMING_TCL)
+	LEVEL=$* RESULTS_DIR=$(@D) \
+	LIB_FILES="$(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib) $(call partition_libs,$($*_BLACKBOXES),SS)" \
+	SC_LEF="$(SC_LEFS)" \
+	ADDITIONAL_LEFS="$(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($*_BLACKBOXES))" \
+	BANK_LEF=$(call partition_lefs,emt_bank) \
+	$(LAYPNR) -exit flow/$*/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
+
+# build/PARTITION/views: the abstract, and one timing view a corner, each in a session of its
+# own, because with several corners loaded every view takes the slow clock-to-output
+view_level = $(word 2,$(subst /, ,$@))
+
+$(call partition_lefs,$(PARTITIONS)): build/%.lef: $$(subst /views/,/,$$(dir $$@))placed.def flow/common/abstract.tcl
+	mkdir -p $(@D)
+	LEVEL=$(view_level) RESULTS_DIR=build/$(view_level) \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(view_level)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	$(LAYPNR) -exit flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; false)
+
+$(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(PARTITIONS),$(corner))): build/%.lib: \
+                    $$(subst /views/,/,$$(dir $$@))placed.def flow/common/timing_view.tcl flow/constraints/$$(word 2,$$(subst /, ,$$@)).sdc
+	mkdir -p $(@D)
+	LEVEL=$(view_level) RESULTS_DIR=build/$(view_level) CORNER=$(lastword $(subst _, ,$*)) \
+	LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*))) $(foreach m,$($(view_level)_MACROS),$(LIB_DIR)/$(m).lib)" \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(view_level)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	$(LAYPNR) -exit flow/common/timing_view.tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; false)
+
+# layout picture
+runs/%_placed.png: build/%/placed.def flow/common/picture.tcl
+	LEVEL=$* DEF_FILE=$< IMAGE=$@ \
+	SC_LEF="$(SC_LEFS)" \
+	ADDITIONAL_LEFS="$(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($*_BLACKBOXES))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl > build/$*/picture.log 2>&1
+
+# four-state simulation for the project's own checks: $(call SIM_FOUR_STATE,TOP,FILES)
+SIM_FOUR_STATE = poppy sim --seed 1 --top $(1) $(2)
