@@ -1,0 +1,41 @@
+# Badger-EMT build: synthesis and layout of each level, and the sign-off runs
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
+        cts route gds views signoff early
+
+all: synth place-bank
+
+include tools/tools.mk
+-include model/model.mk
+include checks/checks.mk
+
+# synthesis
+synth: synth-bank synth-frontend synth-top
+synth-bank: build/emt_bank/synth.v
+synth-frontend: build/emt_frontend/synth.v
+synth-top: build/emt_top/synth.v
+
+# placement
+place: place-bank place-frontend place-top
+place-bank: build/emt_bank/placed.def runs/emt_bank_placed.png
+place-frontend: build/emt_frontend/placed.def runs/emt_frontend_placed.png
+place-top: build/emt_top/placed.def runs/emt_top_placed.png
+
+# partitions' abstracts and timing views, from their placed layouts
+views: $(call partition_lefs,$(PARTITIONS)) \
+       $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(PARTITIONS),$(corner)))
+
+# clock tree, routing and GDS
+cts route gds:
+	@echo "$@: not written yet" >&2; false
+
+# sign-off
+early: build/emt_bank/placed.def build/emt_frontend/placed.def build/emt_top/placed.def
+	signoff run signoff/emt_bank.toml --early build/emt_bank/placed.def
+	signoff run signoff/emt_frontend.toml --early build/emt_frontend/placed.def
+	signoff run signoff/emt_top.toml --early build/emt_top/placed.def
+
+signoff:
+	@echo "signoff: the levels are not routed yet" >&2; false
