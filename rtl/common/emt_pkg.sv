@@ -53,21 +53,21 @@ package emt_pkg;
 
   // register port
   localparam int REG_ADDR_W = 6;
-  localparam int REG_KEY0 = 6'h00;
-  localparam int REG_KEY1 = 6'h01;
-  localparam int REG_KEY2 = 6'h02;
-  localparam int REG_CMD = 6'h03;
-  localparam int REG_RAW_WDATA0 = 6'h04;
-  localparam int REG_RAW_RDATA0 = 6'h08;
-  localparam int REG_PUSHED = 6'h0C;
-  localparam int REG_COMPLETED = 6'h0D;
-  localparam int REG_STATUS = 6'h0E;
-  localparam int REG_LAST_RESULT = 6'h0F;
-  localparam int REG_ERR_CORRECTED = 6'h10;
-  localparam int REG_ERR_UNCORRECTABLE = 6'h11;
-  localparam int REG_ERR_PARITY = 6'h12;
-  localparam int REG_LOOKUPS = 6'h13;
-  localparam int REG_HITS = 6'h14;
+  localparam int REG_KEY0 = 'h00;
+  localparam int REG_KEY1 = 'h01;
+  localparam int REG_KEY2 = 'h02;
+  localparam int REG_CMD = 'h03;
+  localparam int REG_RAW_WDATA0 = 'h04;
+  localparam int REG_RAW_RDATA0 = 'h08;
+  localparam int REG_PUSHED = 'h0C;
+  localparam int REG_COMPLETED = 'h0D;
+  localparam int REG_STATUS = 'h0E;
+  localparam int REG_LAST_RESULT = 'h0F;
+  localparam int REG_ERR_CORRECTED = 'h10;
+  localparam int REG_ERR_UNCORRECTABLE = 'h11;
+  localparam int REG_ERR_PARITY = 'h12;
+  localparam int REG_LOOKUPS = 'h13;
+  localparam int REG_HITS = 'h14;
 
   // commands
   localparam int CMD_W = 128;
