@@ -89,11 +89,11 @@ module emt_engine
   state_e state;
 
   // word helpers
-  function automatic logic [GRP_W-1:0] group_entry(input logic [7:0] row, input logic [WAYS-1:0] ways);
+  function automatic logic [GRP_W-1:0] group_entry(input logic [7:0] row, input logic [GRP_VALID_W-1:0] ways);
     logic [GRP_W-1:0] entry;
     entry = '0;
     entry[GRP_ROW_LSB +: 8] = row;
-    entry[GRP_VALID_LSB +: WAYS] = ways;
+    entry[GRP_VALID_LSB +: GRP_VALID_W] = ways;
     entry[GRP_PARITY] = ^entry[GRP_PARITY-1:0];
     return entry;
   endfunction
@@ -174,12 +174,11 @@ module emt_engine
   logic [3:0]              decide_rank;
   logic                    decide_exists;
   logic [7:0]              decide_row;
-  logic [WAYS-1:0]         decide_ways;
+  logic [GRP_VALID_W-1:0]  decide_ways;
   logic                    decide_bad;
   logic                    decide_overflow;
   logic                    decide_uncorrectable;
   logic [4:0]              decide_groups;
-  logic [WAYS-1:0]         entry_ways;
   logic                    probe_row_used;
   logic [2:0]              simple_way;
   logic [GRP_W-1:0]        simple_entry;
@@ -315,7 +314,6 @@ module emt_engine
     entry_now = probe_half ? probe_indir[GRP_W +: GRP_W] : probe_indir[0 +: GRP_W];
   end
 
-  assign entry_ways = decide_ways;
   assign probe_row_used = decide_groups == 5'd1 && decide_exists;
   assign simple_way = lowest_way(read_ways);
   assign simple_chosen = !decide_bad && !probe_hit && !decide_uncorrectable && !decide_overflow
@@ -337,6 +335,8 @@ module emt_engine
   end
 
   // packing of a read-back row into the key buffer
+  // A damaged bucket whose groups name more than seven old keys is refused as a bad word, because
+  // the buffer holds those seven and the new key.
   always_comb begin
     if (state == S_PROBE_WAIT) begin
       collect_ways = rb_half ? rb_indir[GRP_W + GRP_VALID_LSB +: WAYS] : rb_indir[GRP_VALID_LSB +: WAYS];
@@ -724,7 +724,7 @@ module emt_engine
           decide_tag <= key_tag_now;
           decide_exists <= old_vector[key_tag_now];
           decide_row <= entry_now[GRP_ROW_LSB +: 8];
-          decide_ways <= entry_now[GRP_VALID_LSB +: WAYS];
+          decide_ways <= entry_now[GRP_VALID_LSB +: GRP_VALID_W];
           decide_bad <= (^probe_bucket) || (old_vector[key_tag_now] && (^entry_now));
           decide_overflow <= old_count >= 4'(MAX_KEYS);
           decide_uncorrectable <= old_vector[key_tag_now]
@@ -754,7 +754,7 @@ module emt_engine
           end else if (simple_chosen) begin
             req_valid <= BANKS'(1 << cmd_bank);
             req_way <= simple_way;
-            simple_entry <= group_entry(decide_row, entry_ways | WAYS'(1 << simple_way));
+            simple_entry <= group_entry(decide_row, decide_ways | GRP_VALID_W'(1 << simple_way));
             state <= S_SIMPLE_INDIR;
           end else begin
             state <= S_COLLIDE;
@@ -801,7 +801,7 @@ module emt_engine
             state <= S_APPEND;
           end else if (probe_row_used) begin
             old_row[0] <= decide_row;
-            old_ways[0] <= decide_ways;
+            old_ways[0] <= decide_ways[WAYS-1:0];
             state <= S_APPEND;
           end else begin
             state <= S_READ_INDIR;
@@ -977,7 +977,8 @@ module emt_engine
           req_data <= '0;
           for (int h = 0; h < 2; h++) begin
             if (5'({word_index, 1'b0}) + 5'(h) < select_groups) begin
-              req_data[h*GRP_W +: GRP_W] <= group_entry(group_row[{word_index[1:0], 1'(h)}], group_ways[{word_index[1:0], 1'(h)}]);
+              req_data[h*GRP_W +: GRP_W] <= group_entry(group_row[{word_index[1:0], 1'(h)}],
+                                                        GRP_VALID_W'(group_ways[{word_index[1:0], 1'(h)}]));
             end
           end
           word_index <= word_index + 3'd1;
