@@ -288,16 +288,15 @@ module emt_frontend
     end
   end
 
+  // The read-back fields are taken every cycle, so rb_valid drives one flop and no wide enable.
   always_ff @(posedge clk) begin
-    if (rb_valid) begin
-      rb_op_q <= rb_op;
-      rb_hit_q <= rb_hit;
-      rb_way_q <= rb_way;
-      rb_half_q <= rb_half;
-      rb_bucket_q <= rb_bucket;
-      rb_indir_q <= rb_indir;
-      rb_row_q <= rb_row;
-    end
+    rb_op_q <= rb_op;
+    rb_hit_q <= rb_hit;
+    rb_way_q <= rb_way;
+    rb_half_q <= rb_half;
+    rb_bucket_q <= rb_bucket;
+    rb_indir_q <= rb_indir;
+    rb_row_q <= rb_row;
   end
 
   // insert engine
