@@ -207,13 +207,6 @@ module emt_tb;
   bit first_ready_taken;
   int stall_cycles [2];
 
-  assign lkp0_valid = lane_valid[0];
-  assign lkp0_key = lane_key[0];
-  assign lkp0_tag = lane_tag[0];
-  assign lkp1_valid = lane_valid[1];
-  assign lkp1_key = lane_key[1];
-  assign lkp1_tag = lane_tag[1];
-
   // register port
 
   typedef struct packed {
@@ -238,7 +231,17 @@ module emt_tb;
 
   bit [95:0] place_pool [int][$];
 
+  // flush cases: sticky STATUS bits gathered by polls, and the forked core reset
+  bit [7:0] sticky_seen;
+  int core_pulse_delay;
+  bit core_pulse_done;
+
   string fill_paths [12];
+
+  // Reset levels wanted by the tests. The steps below are class methods, whose writes the simulator
+  // does not schedule logic on, so every port is driven by a process of this module instead.
+  bit rst_n_level;
+  bit reg_rst_n_level;
 
   // Every step is a static method, so that the simulator builds each one once instead of
   // copying it into every caller.
@@ -887,24 +890,22 @@ module emt_tb;
       end
     endtask
 
-    // After a core reset the flush follows the clear; its end shows as both counts at zero.
+    // After a core reset the flush follows the clear. PUSHED and COMPLETED read 0 during a flush, so
+    // its end is taken from STATUS alone, once the flush has shown or had its chance to.
     static task automatic wait_counts_flushed(int limit_polls = 200);
       bit [31:0] status;
-      bit [31:0] pushed;
-      bit [31:0] completed;
       int polls;
       polls = 0;
       do begin
         read_status(status);
-        reg_read_word(PUSHED, pushed);
-        reg_read_word(COMPLETED, completed);
         polls++;
-      end while ((status[BIT_FLUSHING] || pushed[15:0] != 16'd0 || completed[15:0] != 16'd0) && polls < limit_polls);
-      if (polls >= limit_polls) begin
-        error($sformatf("flush not done %0d register reads after the clear: STATUS %h PUSHED %0d COMPLETED %0d",
-                        3 * limit_polls, status, pushed[15:0], completed[15:0]));
-      end else if (polls > 1) begin
-        $display("flush done %0d status polls after the lanes became ready", polls);
+      end while (!status[BIT_FLUSHING] && polls < 8);
+      while (status[BIT_FLUSHING] && polls < limit_polls) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[BIT_FLUSHING]) begin
+        error($sformatf("flush not done %0d STATUS reads after the clear", limit_polls));
       end
     endtask
 
@@ -988,8 +989,8 @@ module emt_tb;
     // and the lanes stay not ready until the clear that follows the reset has ended.
     static task automatic reset_both();
       checking = 1'b0;
-      rst_n = 1'b0;
-      reg_rst_n = 1'b0;
+      rst_n_level = 1'b0;
+      reg_rst_n_level = 1'b0;
       repeat (8) @(posedge clk);
       repeat (4) @(posedge reg_clk);
       @(negedge clk);
@@ -999,10 +1000,10 @@ module emt_tb;
       not_ready_reported = 1'b0;
       repeat (12) @(posedge clk);
       #0.31;
-      rst_n = 1'b1;
+      rst_n_level = 1'b1;
       not_ready_until = edge_count + 256;
       #1.13;
-      reg_rst_n = 1'b1;
+      reg_rst_n_level = 1'b1;
       forget_all();
       pending.delete();
       pushed_count = 16'd0;
@@ -1939,6 +1940,491 @@ module emt_tb;
                offered[0] + offered[1] - offered_start);
     endtask
 
+    // Flush cases
+
+    // STATUS poll that checks the live fields and gathers the sticky bits, clearing those it saw.
+    static task automatic poll_status(output bit [31:0] status, input string where);
+      reg_read_word(STATUS, status);
+      if (status[22:16] > 7'd64) begin
+        error($sformatf("%s: STATUS shows %0d free queue entries", where, status[22:16]));
+      end
+      if (status[BIT_FLUSHING] && status[22:16] != 7'd0) begin
+        error($sformatf("%s: STATUS shows %0d free entries during a flush", where, status[22:16]));
+      end
+      if (status[7:0] != 8'd0) begin
+        sticky_seen |= status[7:0];
+        reg_write_word(STATUS, {24'd0, status[7:0]});
+      end
+    endtask
+
+    // Both counts must read 0: nothing has been pushed since the last flush, or a flush is running.
+    static task automatic poll_counts_zero(string where);
+      bit [31:0] data;
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != 16'd0) begin
+        error($sformatf("%s: PUSHED reads %0d", where, data[15:0]));
+      end
+      reg_read_word(COMPLETED, data);
+      if (data[15:0] != 16'd0) begin
+        error($sformatf("%s: COMPLETED reads %0d", where, data[15:0]));
+      end
+    endtask
+
+    // A push that the bench does not track; its fate is judged from STATUS.
+    static task automatic try_push(command_t command, output bit accepted, input string where);
+      bit [31:0] status;
+      bit [7:0] earlier;
+      if (command.opcode == OP_INSERT) begin
+        reg_write_word(KEY0, command.key[31:0]);
+        reg_write_word(KEY1, command.key[63:32]);
+        reg_write_word(KEY2, command.key[95:64]);
+      end
+      push_command(command, 1'b1);
+      earlier = sticky_seen;
+      sticky_seen = 8'd0;
+      poll_status(status, where);
+      accepted = sticky_seen[6:4] == 3'd0;
+      sticky_seen |= earlier;
+    endtask
+
+    static function automatic command_t insert_command(bit [95:0] key);
+      command_t command;
+      command = '0;
+      command.opcode = OP_INSERT;
+      command.key = key;
+      command.result = random_result();
+      return command;
+    endfunction
+
+    static function automatic command_t clear_command();
+      command_t command;
+      command = '0;
+      command.opcode = OP_CLEAR;
+      return command;
+    endfunction
+
+    // Register reset alone at the pin, with no access in progress. The next access starts once the
+    // synchronised reset has ended.
+    static task automatic register_reset_pulse(int cycles);
+      reg_settle();
+      @(negedge reg_clk);
+      #0.6;
+      reg_rst_n_level = 1'b0;
+      repeat (cycles) @(posedge reg_clk);
+      #0.5;
+      reg_rst_n_level = 1'b1;
+      repeat (4) @(posedge reg_clk);
+    endtask
+
+    // Core reset alone at the pin, core_pulse_delay clk edges from now, in its own process.
+    static task automatic core_reset_pulse();
+      core_pulse_done = 1'b0;
+      fork
+        begin
+          repeat (core_pulse_delay) @(posedge clk);
+          #0.29;
+          rst_n_level = 1'b0;
+          repeat (10) @(posedge clk);
+          #0.17;
+          rst_n_level = 1'b1;
+          core_pulse_done = 1'b1;
+        end
+      join_none
+    endtask
+
+    // The table is empty after a core reset and the numbering starts again after its flush.
+    static function automatic void forget_after_core_reset();
+      lane_expect0.delete();
+      lane_expect1.delete();
+      pending.delete();
+      forget_all();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+    endfunction
+
+    // After a core reset's clear the lanes come back and the flush follows; wait for both.
+    static task automatic wait_core_flush(string where);
+      bit [31:0] status;
+      int polls;
+      wait (core_pulse_done);
+      wait_ready(5000);
+      polls = 0;
+      do begin
+        poll_status(status, where);
+        polls++;
+      end while (!status[BIT_FLUSHING] && polls < 8);
+      while (status[BIT_FLUSHING] && polls < 300) begin
+        poll_status(status, where);
+        polls++;
+      end
+      if (status[BIT_FLUSHING]) begin
+        error($sformatf("%s: flush not done %0d STATUS reads after the clear", where, polls));
+      end else if (status[22:16] != 7'd64) begin
+        error($sformatf("%s: %0d free queue entries after the flush, expected 64", where, status[22:16]));
+      end
+    endtask
+
+    // A first insert after a flush is number 1, and COMPLETED reaches it only with its LAST_RESULT.
+    static task automatic first_insert_after_flush(bit [95:0] key, string where, bit key_written = 1'b0);
+      bit [31:0] data;
+      bit [31:0] last;
+      command_t command;
+      int polls;
+      command = insert_command(key);
+      if (!key_written) begin
+        reg_write_word(KEY0, key[31:0]);
+        reg_write_word(KEY1, key[63:32]);
+        reg_write_word(KEY2, key[95:64]);
+      end
+      push_command(command, 1'b1);
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != 16'd1) begin
+        error($sformatf("%s: first push after the flush numbered %0d", where, data[15:0]));
+      end
+      polls = 0;
+      do begin
+        reg_read_word(COMPLETED, data);
+        polls++;
+      end while (data[15:0] == 16'd0 && polls < 400);
+      reg_read_word(LAST_RESULT, last);
+      if (data[15:0] != 16'd1) begin
+        error($sformatf("%s: COMPLETED reads %0d for one push", where, data[15:0]));
+      end else if (last[31:16] != 16'd1) begin
+        error($sformatf("%s: COMPLETED reads 1 with LAST_RESULT number %0d", where, last[31:16]));
+      end
+      void'(apply_insert(key, command.result, last[2:0], 1'b1));
+      pushed_count = 16'd1;
+      completed_seen = 16'd1;
+    endtask
+
+    // The counterexample of pushes resumed as soon as flush_req falls, with the core reset swept
+    // over the register reset's handshake, and pushes as soon as they are accepted.
+    static task automatic core_reset_in_register_flush(int delay);
+      bit [95:0] key;
+      bit [95:0] tried [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      bit [31:0] data;
+      bit accepted;
+      int accepted_count;
+      string where;
+
+      where = $sformatf("core reset %0d cycles into a register reset's flush", delay);
+      insert_one(random_key(), random_result(), code);
+      clear_status();
+      sticky_seen = 8'd0;
+
+      register_reset_pulse(2);
+      core_pulse_delay = delay;
+      core_reset_pulse();
+
+      accepted_count = 0;
+      while (!core_pulse_done || !(lkp0_ready === 1'b1 && lkp1_ready === 1'b1)) begin
+        poll_status(status, where);
+        reg_read_word(PUSHED, data);
+        if (int'(data[15:0]) > accepted_count) begin
+          error($sformatf("%s: PUSHED reads %0d after %0d pushes", where, data[15:0], accepted_count));
+        end
+        reg_read_word(COMPLETED, data);
+        if (data[15:0] != 16'd0) begin
+          error($sformatf("%s: COMPLETED reads %0d with nothing run since the register reset", where, data[15:0]));
+        end
+        if (!status[BIT_FLUSHING] && tried.size() < 3) begin
+          key = random_key();
+          tried.push_back(key);
+          try_push(insert_command(key), accepted, where);
+          if (accepted) begin
+            accepted_count++;
+          end
+        end
+      end
+      forget_after_core_reset();
+      wait_core_flush(where);
+
+      if (sticky_seen[BIT_DISCARDED] != (accepted_count > 0)) begin
+        error($sformatf("%s: STATUS[3] %0d with %0d pushes accepted before the core reset's flush", where,
+                        sticky_seen[BIT_DISCARDED], accepted_count));
+      end
+      if (sticky_seen[BIT_BAD_WORD:BIT_OVERFLOW] != 3'd0) begin
+        error($sformatf("%s: STATUS sticky bits %b", where, sticky_seen));
+      end
+      poll_counts_zero(where);
+      sweep(tried);
+    endtask
+
+    // Core reset with commands queued behind a completed one and the queue full. The read pointer
+    // keeps its value, the aborted command keeps its entry, and every queued command is discarded.
+    static task automatic core_reset_queue_full();
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      bit [31:0] again;
+      bit [31:0] pushed;
+      bit [31:0] completed;
+      bit accepted;
+      int clears;
+      string where;
+
+      where = "core reset with the queue full";
+      keys.push_back(random_key());
+      insert_one(keys[0], random_result(), code);
+      clear_status();
+      sticky_seen = 8'd0;
+
+      // two clears keep the engine busy while the queue fills
+      try_push(clear_command(), accepted, where);
+      try_push(clear_command(), accepted, where);
+      keys.push_back(random_key());
+      try_push(insert_command(keys[1]), accepted, where);
+      if (!accepted) begin
+        error($sformatf("%s: insert refused with the queue nearly empty", where));
+      end
+      clears = 0;
+      do begin
+        try_push(clear_command(), accepted, where);
+        clears++;
+      end while (accepted && clears < 80);
+      if (accepted) begin
+        error($sformatf("%s: %0d pushes accepted into a queue of 64", where, clears + 3));
+      end
+      sticky_seen[6:4] = 3'd0;
+
+      core_pulse_delay = 0;
+      core_reset_pulse();
+      wait (core_pulse_done);
+      repeat (20) @(negedge clk);
+
+      // nothing moves on the core side now, so the four reads agree
+      poll_status(status, where);
+      reg_read_word(PUSHED, pushed);
+      reg_read_word(COMPLETED, completed);
+      poll_status(again, where);
+      if (!status[BIT_FLUSHING] && !again[BIT_FLUSHING]
+          && int'(status[22:16]) != 64 - int'(pushed[15:0] - completed[15:0])) begin
+        error($sformatf("%s: %0d free entries with PUSHED %0d and COMPLETED %0d after the core reset", where,
+                        status[22:16], pushed[15:0], completed[15:0]));
+      end
+      keys.push_back(random_key());
+      try_push(insert_command(keys[2]), accepted, where);
+      if (accepted && !again[BIT_FLUSHING] && again[22:16] == 7'd0) begin
+        error($sformatf("%s: push accepted with no free entry", where));
+      end
+
+      forget_after_core_reset();
+      wait_core_flush(where);
+      if (!sticky_seen[BIT_DISCARDED]) begin
+        error($sformatf("%s: queued commands discarded without STATUS[3]", where));
+      end
+      poll_counts_zero(where);
+      clear_status();
+      sweep(keys);
+      keys.push_back(random_key());
+      first_insert_after_flush(keys[3], where);
+      repeat (2000) @(negedge clk);
+      expect_counts(16'd1, 16'd1, $sformatf("%s, 2000 cycles after the first insert", where));
+      sweep(keys);
+    endtask
+
+    // Core reset while a colliding insert runs. The aborted insert stays queued, so the flush
+    // reports it discarded, and COMPLETED reads 0 afterwards.
+    static task automatic core_reset_in_collision(int delay);
+      int places [$];
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      bit [31:0] again;
+      bit [31:0] pushed;
+      bit [31:0] completed;
+      bit known;
+      string where;
+
+      where = $sformatf("core reset %0d cycles after a colliding insert's push", delay);
+      places.push_back(int'($urandom_range(1023)));
+      keys_for_places(places, WAYS + 1);
+      keys = place_pool[places[0]];
+      for (int i = 0; i < WAYS; i++) begin
+        insert_one(keys[i], random_result(), code);
+      end
+      clear_status();
+      sticky_seen = 8'd0;
+
+      // the key that finds its group's row full and regroups the bucket
+      reg_write_word(KEY0, keys[WAYS][31:0]);
+      reg_write_word(KEY1, keys[WAYS][63:32]);
+      reg_write_word(KEY2, keys[WAYS][95:64]);
+      reg_settle();
+      push_command(insert_command(keys[WAYS]), 1'b1);
+      reg_settle();
+      core_pulse_delay = delay;
+      core_reset_pulse();
+      wait (core_pulse_done);
+      repeat (20) @(negedge clk);
+
+      poll_status(status, where);
+      reg_read_word(PUSHED, pushed);
+      reg_read_word(COMPLETED, completed);
+      poll_status(again, where);
+      known = !status[BIT_FLUSHING] && !again[BIT_FLUSHING];
+      if (known && int'(status[22:16]) != 64 - int'(pushed[15:0] - completed[15:0])) begin
+        error($sformatf("%s: %0d free entries with PUSHED %0d and COMPLETED %0d after the core reset", where,
+                        status[22:16], pushed[15:0], completed[15:0]));
+      end
+
+      forget_after_core_reset();
+      wait_core_flush(where);
+      if (known && sticky_seen[BIT_DISCARDED] != (pushed[15:0] != completed[15:0])) begin
+        error($sformatf("%s: STATUS[3] %0d with PUSHED %0d and COMPLETED %0d at the core reset", where,
+                        sticky_seen[BIT_DISCARDED], pushed[15:0], completed[15:0]));
+      end
+      if (!known) begin
+        $display("note %0.3f ns: %s: counts not read before the flush", $realtime, where);
+      end
+      poll_counts_zero(where);
+      clear_status();
+      sweep(keys);
+    endtask
+
+    // Register reset alone after a completion: the counts read 0 through the flush and after it, and
+    // the first push after the flush is number 1.
+    static task automatic register_reset_after_completion();
+      bit [95:0] key;
+      bit [2:0] code;
+      bit [31:0] status;
+      int polls;
+      string where;
+
+      where = "register reset after a completion";
+      insert_one(random_key(), random_result(), code);
+      expect_counts(pushed_count, pushed_count, where);
+      register_reset_pulse(2);
+      sticky_seen = 8'd0;
+
+      // the key is written during the flush, so the push follows the first STATUS read without it
+      key = random_key();
+      reg_write_word(KEY0, key[31:0]);
+      reg_write_word(KEY1, key[63:32]);
+      reg_write_word(KEY2, key[95:64]);
+      polls = 0;
+      do begin
+        poll_counts_zero(where);
+        poll_status(status, where);
+        polls++;
+      end while (status[BIT_FLUSHING] && polls < 300);
+      if (status[BIT_FLUSHING]) begin
+        error($sformatf("%s: flush not done after %0d polls", where, polls));
+      end
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      first_insert_after_flush(key, where, 1'b1);
+      if (sticky_seen != 8'd0) begin
+        error($sformatf("%s: STATUS sticky bits %b with nothing queued", where, sticky_seen));
+      end
+      sweep({key});
+    endtask
+
+    // Register reset with about 60 entries queued behind two clears: the clear in progress finishes,
+    // everything behind it is discarded and reported, and nothing old runs afterwards.
+    static task automatic register_reset_queue_full();
+      bit [95:0] keys [$];
+      bit [95:0] key;
+      bit [31:0] status;
+      bit accepted;
+      int polls;
+      string where;
+
+      where = "register reset with 60 entries queued";
+      clear_status();
+      try_push(clear_command(), accepted, where);
+      try_push(clear_command(), accepted, where);
+      key = random_key();
+      reg_write_word(KEY1, key[63:32]);
+      reg_write_word(KEY2, key[95:64]);
+      for (int i = 0; i < 58; i++) begin
+        key[31:0] = $urandom();
+        keys.push_back(key);
+        reg_write_word(KEY0, key[31:0]);
+        push_command(insert_command(key), 1'b1);
+      end
+      reg_read_word(STATUS, status);
+      if (status[6:4] != 3'd0 || status[22:16] > 7'd6) begin
+        error($sformatf("%s: STATUS %h after 60 pushes", where, status));
+      end
+
+      register_reset_pulse(2);
+      sticky_seen = 8'd0;
+      polls = 0;
+      do begin
+        poll_counts_zero(where);
+        poll_status(status, where);
+        polls++;
+      end while (status[BIT_FLUSHING] && polls < 500);
+      if (status[BIT_FLUSHING]) begin
+        error($sformatf("%s: flush not done after %0d polls", where, polls));
+      end
+      if (!sticky_seen[BIT_DISCARDED]) begin
+        error($sformatf("%s: commands discarded without STATUS[3]", where));
+      end
+      pending.delete();
+      forget_all();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      sweep(keys);
+      repeat (2000) @(negedge clk);
+      poll_counts_zero($sformatf("%s, 2000 cycles after the flush", where));
+      sweep(keys);
+      key = random_key();
+      first_insert_after_flush(key, where);
+      keys.push_back(key);
+      sweep(keys);
+      expect_status(8'h00, where);
+    endtask
+
+    // Register reset for one cycle at a sweep of points through a core reset's flush. Pushes stay
+    // refused until a whole handshake has completed, and no later command is discarded.
+    static task automatic register_reset_in_core_flush(int delay);
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      int polls;
+      string where;
+
+      where = $sformatf("register reset %0d cycles into a core reset's flush", delay);
+      clear_status();
+      sticky_seen = 8'd0;
+      core_pulse_delay = 0;
+      core_reset_pulse();
+      wait (core_pulse_done);
+      forget_after_core_reset();
+      wait_ready(5000);
+      repeat (delay) @(posedge reg_clk);
+      register_reset_pulse(1);
+
+      polls = 0;
+      do begin
+        poll_counts_zero(where);
+        poll_status(status, where);
+        polls++;
+      end while (status[BIT_FLUSHING] && polls < 300);
+      if (status[BIT_FLUSHING]) begin
+        error($sformatf("%s: flush not done after %0d polls", where, polls));
+      end else if (status[22:16] != 7'd64) begin
+        error($sformatf("%s: %0d free entries after the flush", where, status[22:16]));
+      end
+
+      for (int i = 0; i < 3; i++) begin
+        keys.push_back(random_key());
+        send_insert(keys[i], random_result());
+      end
+      finish_last(code);
+      repeat (500) @(negedge clk);
+      expect_counts(16'd3, 16'd3, where);
+      if (sticky_seen != 8'd0) begin
+        error($sformatf("%s: STATUS sticky bits %b with nothing queued", where, sticky_seen));
+      end
+      expect_status(8'h00, where);
+      sweep(keys);
+    endtask
+
     static task automatic test_core_reset();
       bit [95:0] keys [$];
       bit [95:0] key;
@@ -1975,7 +2461,7 @@ module emt_tb;
       // core reset alone, asserted between edges
       @(negedge clk);
       #0.29;
-      rst_n = 1'b0;
+      rst_n_level = 1'b0;
       assert_edge = edge_count + 1;
       not_ready_from = assert_edge + 4;
       not_ready_until = 32'hFFFF_FFFF;
@@ -1998,7 +2484,7 @@ module emt_tb;
         @(negedge clk);
       end
       #0.17;
-      rst_n = 1'b1;
+      rst_n_level = 1'b1;
       release_edge = edge_count + 1;
       not_ready_until = release_edge + 256;
       watch_first_ready = 1'b1;
@@ -2050,6 +2536,15 @@ module emt_tb;
       start_lanes(100, 60);
       repeat (300) @(negedge clk);
       lanes_quiet();
+
+      // cases from the flush model
+      core_reset_queue_full();
+      for (int delay = 0; delay <= 60; delay += 10) begin
+        core_reset_in_collision(delay);
+      end
+      for (int delay = 16; delay <= 40; delay++) begin
+        core_reset_in_register_flush(delay);
+      end
     endtask
 
     // Register reset alone, asserted once the access to address is under way.
@@ -2066,10 +2561,10 @@ module emt_tb;
         #0.1;
       end while (!(reg_active && reg_done == id) && reg_done <= id);
       #0.6;
-      reg_rst_n = 1'b0;
+      reg_rst_n_level = 1'b0;
       repeat (cycles) @(posedge reg_clk);
       #0.5;
-      reg_rst_n = 1'b1;
+      reg_rst_n_level = 1'b1;
 
       // access in the first cycle after the reset
       access = '0;
@@ -2164,9 +2659,8 @@ module emt_tb;
         error("STATUS not flushing while a clear runs after a register reset");
       end
       reg_read_word(PUSHED, data);
-      if (data[15:0] != pushed_count) begin
-        error($sformatf("PUSHED reads %0d after a register reset with the flush still pending, %0d were pushed",
-                        data[15:0], pushed_count));
+      if (data[15:0] != 16'd0) begin
+        error($sformatf("PUSHED reads %0d after a register reset with the flush still pending", data[15:0]));
       end
       command = '0;
       command.opcode = OP_INSERT;
@@ -2207,6 +2701,13 @@ module emt_tb;
       insert_one(key, random_result(), code);
       lanes_quiet();
       sweep(keys);
+
+      // cases from the flush model
+      register_reset_after_completion();
+      register_reset_queue_full();
+      for (int delay = 0; delay < 16; delay++) begin
+        register_reset_in_core_flush(delay);
+      end
     endtask
 
     static task automatic test_random();
@@ -2362,6 +2863,23 @@ module emt_tb;
       first_ready_edge = edge_count;
       first_ready_taken = lane_take[0] || lane_take[1];
     end
+
+    // lane ports
+    lkp0_valid = lane_valid[0];
+    lkp0_key = lane_key[0];
+    lkp0_tag = lane_tag[0];
+    lkp1_valid = lane_valid[1];
+    lkp1_key = lane_key[1];
+    lkp1_tag = lane_tag[1];
+  end
+
+  // reset pins
+  always @(rst_n_level) begin
+    rst_n = rst_n_level;
+  end
+
+  always @(reg_rst_n_level) begin
+    reg_rst_n = reg_rst_n_level;
   end
 
   always @(negedge reg_clk) begin
@@ -2437,8 +2955,16 @@ module emt_tb;
     checking = 1'b0;
     finished = 1'b0;
     edge_count = 0;
+    rst_n_level = 1'b0;
+    reg_rst_n_level = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    lkp0_valid = 1'b0;
+    lkp0_key = '0;
+    lkp0_tag = '0;
+    lkp1_valid = 1'b0;
+    lkp1_key = '0;
+    lkp1_tag = '0;
     scan_en = 1'b0;
     scan_in = 16'd0;
     reg_req = 1'b0;

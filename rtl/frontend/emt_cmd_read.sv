@@ -1,9 +1,10 @@
 // Insert queue read side, flush control and completion reports, in the core clock domain
-// The engine reads the queue first-word-fall-through. A core reset, or flush_want from the register
-// side, stops the engine at a command boundary and runs the flush handshake, in which the read
-// pointer and the completion count are cleared. After a core reset the handshake runs while the
-// engine clears the table, and commands start when both are over. Completions are counted here and sent to the
-// register side as a snapshot that is held until the register side toggles report_taken back.
+// The engine reads the queue first-word-fall-through through the fetch pointer, and the read pointer
+// that frees entries on the register side follows it only when a command completes. A core reset, or
+// flush_want from the register side, stops the engine at a command boundary and runs the flush
+// handshake. Only the handshake clears the read pointer and the completion count, never a core reset
+// alone. Completions are counted here and sent to the register side as a snapshot that is held until
+// the register side toggles report_taken back.
 module emt_cmd_read (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,8 +53,8 @@ module emt_cmd_read (
   // synchroniser delay both ways at 250 MHz, so a stale flush_ack is never taken as an answer.
   localparam logic [5:0] QUIET_CYCLES = 6'd32;
 
-  // After a core reset we wait longer before the first request, so that a report transfer still in
-  // flight lands on the register side before the counts are cleared.
+  // After a core reset the first request waits for the table clear and for at least this long, so
+  // that flush_req has been seen low and flush_ack has fallen on both sides before it rises.
   localparam logic [5:0] SETUP_CYCLES = 6'd63;
 
   typedef enum logic [2:0] {
@@ -72,6 +73,9 @@ module emt_cmd_read (
   logic           zeroing;
   logic           clear_hold;
 
+  logic [6:0]     fetch_pointer;
+  logic [6:0]     fetch_pointer_next;
+  logic [6:0]     fetch_gray;
   logic [6:0]     read_pointer;
   logic [6:0]     read_pointer_next;
 
@@ -93,9 +97,9 @@ module emt_cmd_read (
     control_state_next = control_state;
     case (control_state)
       // The report mailbox is not drained here, because the engine runs no command after a core
-      // reset and the wait outlasts any transfer still in flight.
+      // reset and the clear outlasts any transfer still in flight.
       CTRL_SETUP: begin
-        if (timer == SETUP_CYCLES && !flush_ack_sync) begin
+        if (timer == SETUP_CYCLES && !flush_ack_sync && !clear_hold) begin
           control_state_next = CTRL_REQUEST;
         end
       end
@@ -110,7 +114,7 @@ module emt_cmd_read (
         end
       end
       CTRL_RELEASE: begin
-        if (timer >= QUIET_CYCLES && !flush_ack_sync && !clear_hold) begin
+        if (timer >= QUIET_CYCLES && !flush_ack_sync) begin
           control_state_next = CTRL_RUN;
         end
       end
@@ -161,27 +165,41 @@ module emt_cmd_read (
   assign lanes_hold = clear_hold;
 
   // queue read, comparing the Gray forms
-  assign q_valid = ((control_state == CTRL_RUN) || (control_state == CTRL_STOP)) && (write_gray_sync != read_gray);
+  assign q_valid = ((control_state == CTRL_RUN) || (control_state == CTRL_STOP)) && (write_gray_sync != fetch_gray);
   assign q_data = mem_read_data;
 
+  always_comb begin
+    fetch_pointer_next = fetch_pointer;
+    if (zeroing) begin
+      fetch_pointer_next = '0;
+    end else if (q_pop) begin
+      fetch_pointer_next = fetch_pointer + 7'd1;
+    end
+  end
+
+  // The engine takes its next command no earlier than the cycle of the done pulse, so the fetch
+  // pointer then stands just past the completed command's entries.
   always_comb begin
     read_pointer_next = read_pointer;
     if (zeroing) begin
       read_pointer_next = '0;
-    end else if (q_pop) begin
-      read_pointer_next = read_pointer + 7'd1;
+    end else if (done) begin
+      read_pointer_next = fetch_pointer;
     end
   end
 
-  // The read pointer has no reset, because it must match the write side until the handshake
-  // clears both.
+  // Neither pointer has a reset, because the read pointer must match the write side until the
+  // handshake clears both, and a command that a core reset aborts must stay queued for the flush
+  // to report it.
   always_ff @(posedge clk) begin
+    fetch_pointer <= fetch_pointer_next;
+    fetch_gray <= fetch_pointer_next ^ (fetch_pointer_next >> 1);
     read_pointer <= read_pointer_next;
     read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
   end
 
   assign mem_read_enable = 1'b1;
-  assign mem_read_addr = read_pointer_next[5:0];
+  assign mem_read_addr = fetch_pointer_next[5:0];
 
   // Completions. The count's upper byte takes its carry one cycle late to keep the adder short, and
   // no report is sent in that cycle.
@@ -230,5 +248,7 @@ module emt_cmd_read (
 
   // checks
   a_pop_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !q_pop || q_valid);
+  a_read_behind_fetch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                         control_state != CTRL_RUN || (fetch_pointer - read_pointer) <= 7'd2);
 
 endmodule

@@ -4,7 +4,8 @@
 // register reset between its entries only drops the unpublished first entry. A register reset leaves
 // the write pointer and the pushed count alone and raises flush_want. Both are cleared only inside the
 // flush handshake, after the core side has stopped reading, so no pointer can cross ahead of the flush
-// request and make the engine run old entries.
+// request and make the engine run old entries. Pushes resume only after a whole handshake since the
+// last register reset, once the copies of the read pointer and the completion count both read 0.
 module emt_cmd_write (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
@@ -59,6 +60,10 @@ module emt_cmd_write (
   flush_state_e flush_state_next;
   logic [2:0]   settle_count;
   logic         settle_done;
+  logic         released;
+  logic         push_hold;
+  logic         flush_end;
+  logic         pushed_since_flush;
 
   logic [6:0]   write_pointer;
   logic [6:0]   write_pointer_next;
@@ -72,7 +77,7 @@ module emt_cmd_write (
   logic         commit;
   logic         flushing;
 
-  logic         counts_known;
+  logic         pointers_known;
   logic         report_new;
   logic [15:0]  completed_copy;
   logic [2:0]   result_code;
@@ -93,8 +98,11 @@ module emt_cmd_write (
   assign mem_write_data = cmd_data;
 
   // flush answer
+  // The copy of flush_req starts from 0 after a register reset and must then hold for the whole
+  // settle wait, which together outlast a round trip through the synchronisers. A request that the
+  // core side withdrew during our reset is therefore never answered.
   assign settle_done = (flush_state == FLUSH_SETTLE) && flush_req_sync && (settle_count == SETTLE_CYCLES)
-                       && !pending && !cmd_valid;
+                       && !pending && !cmd_valid && reg_rst_n;
 
   always_comb begin
     flush_state_next = flush_state;
@@ -171,6 +179,39 @@ module emt_cmd_write (
     end
   end
 
+  // End of the flush
+  // The core side clears its read pointer and count only after it sees flush_ack, and a core reset
+  // can cut the handshake short before it does. So after flush_req falls we keep refusing pushes
+  // until our copies read 0, and a handshake cut short leaves us waiting for the next one.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || settle_done) begin
+      released <= 1'b0;
+    end else if (flush_state == FLUSH_ACK && !flush_req_sync) begin
+      released <= 1'b1;
+    end
+  end
+
+  assign flush_end = push_hold && released && (flush_state == FLUSH_IDLE) && !flush_req_sync
+                     && (read_pointer == '0) && (completed_copy == '0) && (report_send_sync == report_taken);
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || settle_done) begin
+      push_hold <= 1'b1;
+    end else if (flush_end) begin
+      push_hold <= 1'b0;
+    end
+  end
+
+  // Only commands pushed since the last answer can be discarded by the next one. This keeps a stale
+  // read pointer copy, left by a handshake cut short, from flagging a discard.
+  always_ff @(posedge reg_clk) begin
+    if (settle_done) begin
+      pushed_since_flush <= 1'b0;
+    end else if (commit) begin
+      pushed_since_flush <= 1'b1;
+    end
+  end
+
   // completion reports
   assign report_new = (report_send_sync != report_taken) && (flush_state != FLUSH_ACK);
 
@@ -188,19 +229,19 @@ module emt_cmd_write (
     end
   end
 
-  // The pushed and completed counts are trusted once a flush has cleared them. A register reset that
-  // meets a core reset, as at power-up, drops that trust, so until the first flush the counts read 0
-  // and that flush flags no discarded commands from counts that were never set.
+  // The pointers are trusted once a flush has cleared them. A register reset that meets a core reset,
+  // as at power-up, drops that trust, so the first flush flags no discarded commands from pointers
+  // that were never set.
   always_ff @(posedge reg_clk) begin
     if (settle_done) begin
-      counts_known <= 1'b1;
+      pointers_known <= 1'b1;
     end else if (!reg_rst_n && core_reset_sync) begin
-      counts_known <= 1'b0;
+      pointers_known <= 1'b0;
     end
   end
 
   // outputs
-  assign flushing = flush_want || flush_req_sync || (flush_state != FLUSH_IDLE);
+  assign flushing = push_hold || flush_req_sync || (flush_state != FLUSH_IDLE);
   assign used_next = write_pointer_next - read_pointer + {6'd0, pending_next};
 
   always_ff @(posedge reg_clk) begin
@@ -214,16 +255,16 @@ module emt_cmd_write (
     end else begin
       cmd_flushing <= flushing;
       cmd_status[2:0] <= (report_new && !flushing) ? report_events : 3'b000;
-      cmd_status[3] <= settle_done && counts_known && (pushed_count != completed_copy);
+      cmd_status[3] <= settle_done && pointers_known && pushed_since_flush && (write_pointer != read_pointer);
       cmd_space <= flushing ? 7'd0 : 7'd64 - used_next;
-      if (counts_known) begin
-        cmd_pushed <= pushed_count_next;
-        cmd_completed <= report_new ? report_number : completed_copy;
-        cmd_result <= report_new ? {report_number, report_code} : {completed_copy, result_code};
-      end else begin
+      if (flushing) begin
         cmd_pushed <= '0;
         cmd_completed <= '0;
         cmd_result <= '0;
+      end else begin
+        cmd_pushed <= pushed_count_next;
+        cmd_completed <= report_new ? report_number : completed_copy;
+        cmd_result <= report_new ? {report_number, report_code} : {completed_copy, result_code};
       end
     end
   end
@@ -233,5 +274,7 @@ module emt_cmd_write (
                                      !accept || (write_pointer - read_pointer + {6'd0, pending}) < 7'd64);
   a_no_push_in_ack : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
                                       flush_state != FLUSH_ACK || !cmd_valid);
+  a_zero_after_flush : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+                                        !flush_end || (write_pointer == '0 && pushed_count == '0));
 
 endmodule
