@@ -21,12 +21,20 @@ export PLATFORM_DIR TECH_LEF
 
 # hooks that the layout scripts source, for settings of laypnr's own
 export PRE_REPAIR_TIMING_TCL := tools/pre_repair_timing.tcl
+export POST_PLACE_TCL := tools/post_place.tcl
+
+# A placement run stops at any dropped or guessed input (an SDC name that matches nothing, a
+# missing master) and its record fails on the checks that tools/post_place.tcl names.
+PLACE_RUN_FLAGS ?= --no-guess --run-record $(@D)/place_record.json
 
 # macros of each level
 emt_bank_MACROS := fakeram_256x128 fakeram7_256x34 fakeram7_256x32
 emt_frontend_MACROS := fakeregfile_64x64
 emt_top_MACROS :=
 emt_top_BLACKBOXES := emt_frontend emt_bank
+
+# Bank 3's read-back input is tied off by design, which the timer notes on the bank's view.
+emt_top_PLACE_ALLOW := STA-3793
 
 # partitions as the top sees them, from their placed layouts
 PARTITIONS := emt_bank emt_frontend
@@ -68,7 +76,8 @@ build/%/placed.def: build/%/synth.v flow/constraints/%.sdc $$(wildcard flow/$$*/
 	SC_LEF="$(SC_LEFS)" \
 	ADDITIONAL_LEFS="$(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($*_BLACKBOXES))" \
 	BANK_LEF=$(call partition_lefs,emt_bank) \
-	$(LAYPNR) -exit flow/$*/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
+	$(LAYPNR) $(PLACE_RUN_FLAGS) $(addprefix --allow ,$($*_PLACE_ALLOW)) -exit flow/$*/place.tcl \
+	  > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
 
 # build/PARTITION/views: the abstract, and one timing view a corner, each in a session of its
 # own, because with several corners loaded every view takes the slow clock-to-output
@@ -97,3 +106,6 @@ runs/%_placed.png: build/%/placed.def flow/common/picture.tcl
 
 # four-state simulation for the project's own checks: $(call SIM_FOUR_STATE,TOP,FILES)
 SIM_FOUR_STATE = poppy sim --seed 1 --top $(1) $(2)
+
+# equivalence of placed netlists with the RTL, and placement records
+include tools/verify.mk
