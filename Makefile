@@ -3,13 +3,14 @@
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
-        cts route gds views signoff early
+        equiv-bank cts route gds views signoff early
 
 all: synth place-bank
 
 include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
+include ci.mk
 
 # synthesis
 synth: synth-bank synth-frontend synth-top
@@ -22,6 +23,9 @@ place: place-bank place-frontend place-top
 place-bank: build/emt_bank/placed.def runs/emt_bank_placed.png
 place-frontend: build/emt_frontend/placed.def runs/emt_frontend_placed.png
 place-top: build/emt_top/placed.def runs/emt_top_placed.png
+
+# equivalence of the placed bank with its RTL
+equiv-bank: build/emt_bank/equiv/verdict.txt
 
 # partitions' abstracts and timing views, from their placed layouts
 views: $(call partition_lefs,$(PARTITIONS)) \

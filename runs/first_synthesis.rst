@@ -60,3 +60,30 @@ path left would then be the stage-7 path from the bucket SRAM to the indirection
 
 Not run yet: clock tree, routing, hold repair at the fast corner, and sign-off beyond the
 early checks, which passed on every level.
+
+Count on the complete RTL and the choice of WAYS
+------------------------------------------------
+
+The counts above were taken while the insert engine was still being written. Once every unit
+was complete (commit ``cd61d48`` and the engine of the commit after it), the three levels were
+synthesized again the same way at 4, 5 and 6 ways, 5 and 6 from scratch copies of the package.
+
+=====  ======  =========  ======  =========================
+WAYS   bank    front-end  top     front-end + 4 banks + top
+=====  ======  =========  ======  =========================
+4      9,206   72,403     17,735  126,962
+5      11,326  78,278     17,768  141,350
+6      12,918  86,514     17,821  156,007
+=====  ======  =========  ======  =========================
+
+Three ways still come nearest 113,000 cells by the count alone, but three ways hold at most
+3 x 256 x 4 = 3,072 keys, 75% of the 4,096 that the table must offer, and the reference model
+held 2,936 (71.7%) at three ways against 3,785 (92.4%) at four. The specification asks for at
+least 90% of 4,096 held, so three ways cannot serve, and we keep ``WAYS = 4``, the next nearest.
+The bank keeps its two columns of two key SRAMs, and the die keeps the plan's arrangement.
+
+The front-end is the level that moves the total. Its free maps cost about 29,000 cells, and
+the count above is over the sign-off's size bar for that level (1.5 times 42,000 logic cells
+is the most that the synthesized netlist may hold, buffers aside). The free-map searches are
+being made sequential, which trades a few cycles per insert for area; the new count will be
+recorded here.

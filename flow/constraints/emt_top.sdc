@@ -91,6 +91,11 @@ if {$mode eq "shift"} {
     # hold has no meaning from an asynchronous pin
     set_false_path -hold -from [get_ports rst_n]
 }
+if {$mode eq "flow"} {
+    # The layout tool counts a path from an unclocked pin as unconstrained, bound or not, so
+    # in the flow the pin is launched by the core clock. The bound above still sets its time.
+    set_input_delay {*}$core_ref 0 [get_ports rst_n]
+}
 
 # scan
 set_input_delay {*}$core_ref -max $lookup_in $core_scan_in

@@ -46,16 +46,22 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.270
 set utilization 0.54
+# Taps, repair buffers and upsizing add about 8% of cell area between here and the placed
+# design (58.3% placed from a 54% floorplan in the first run), so the core is sized for that.
+set growth 1.08
 set halo 1.5
 set least_channel 3.0
 set core_height [expr {ceil((2 * $key_height + 4.0) / $row_height) * $row_height}]
-set core_area [expr {$sram_area + $cell_area / $utilization}]
+set core_area [expr {$sram_area + $growth * $cell_area / $utilization}]
 set least_width [expr {2 * $key_width + $bucket_width + 4 * $halo + 2 * $least_channel}]
 set core_width [expr {ceil(max($core_area / $core_height, $least_width) / $site_width) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# routing layers of a partition
+set_routing_layers -signal M2-M6 -clock M2-M6
 
 # The die snaps to the common grid of sites and tracks, so read back what it became.
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]

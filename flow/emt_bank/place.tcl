@@ -5,13 +5,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF
 source flow/emt_bank/floorplan.tcl
 source flow/common/scan_swap.tcl
 
+# The halos and channel blockages around the SRAMs leave about 70% of the free area to the
+# cells, so the target density sits above that with room for repair.
+set density 0.80
+
 # first placement, for the chain order
-global_placement -density 0.65
+global_placement -density $density
 set scan_chains {clk {0 1}}
 source flow/common/scan_stitch.tcl
 
 # timing-driven placement
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
@@ -50,3 +54,8 @@ puts [format "placed: utilization %.1f%%, cells %.1f um2, core %.1f um2, SRAMs %
 
 write_def $results/placed.def
 write_verilog $results/placed.v
+
+# checks that end the run
+if {[info exists ::env(POST_PLACE_TCL)]} {
+    source $::env(POST_PLACE_TCL)
+}

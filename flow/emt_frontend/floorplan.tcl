@@ -42,10 +42,12 @@ foreach inst [$block getInsts] {
 # Outline. The north edge must hold the four request buses on every other M5 track, and the
 # east edge the read-back on every other M6 track, of which the M6 straps take 0.48 um in
 # each 5.4 um. Beyond these least sizes the core is square, at 55% utilization of the core
-# less the register files.
+# less the register files once placed. Taps, repair and upsizing added 5% of cell area
+# between the floorplan and the placed design (55.0% to 57.8% in the first runs).
 set site_width 0.054
 set row_height 0.270
 set utilization 0.55
+set growth 1.05
 set pin_margin 2.0
 set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
 set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
@@ -53,7 +55,7 @@ set request_pins [port_names bank*_req_*]
 set readback_pins [port_names rb_*]
 set least_width [expr {2 * $m5_pitch * [llength $request_pins] + 2 * $pin_margin}]
 set least_height [expr {2 * $m6_pitch * [llength $readback_pins] / (1 - 0.48 / 5.4) + 2 * $pin_margin}]
-set core_area [expr {$sram_area + $cell_area / $utilization}]
+set core_area [expr {$sram_area + $growth * $cell_area / $utilization}]
 set core_width [expr {max($least_width, sqrt($core_area))}]
 set core_height [expr {max($least_height, $core_area / $core_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -62,7 +64,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M6
+set_routing_layers -signal M2-M6 -clock M2-M6
 
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]

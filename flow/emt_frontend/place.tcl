@@ -50,3 +50,8 @@ puts [format "placed: utilization %.1f%%, cells %.1f um2, core %.1f um2, registe
 
 write_def $results/placed.def
 write_verilog $results/placed.v
+
+# checks that end the run
+if {[info exists ::env(POST_PLACE_TCL)]} {
+    source $::env(POST_PLACE_TCL)
+}

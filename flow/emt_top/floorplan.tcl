@@ -31,7 +31,7 @@ lassign [size_um [$frontend getMaster]] frontend_width frontend_height
 # Die. The height is the bank row between the south bay (12 um, responses and the clock trunk)
 # and the north bay (25 um, the four request buses on M4 and M6). The width is twice that,
 # unless the east row (four banks, three 10 um channels and the 5 um strip for bank 3's
-# read-back ties) and the west region (the front-end, its channel to bank 0 and at least a
+# read-back ties) and the west region (the front-end, its channel to bank 0 and another
 # channel's width toward the lookup pins) need more. Then the die grows to 2:1 again and the
 # north bay takes the extra height. The 4-way bank (54.4 x 172.3 um) and a front-end of
 # 147 x 147 um give 420 x 210 um.
@@ -55,7 +55,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 set die_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
 

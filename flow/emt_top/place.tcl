@@ -1,4 +1,4 @@
-# Top placement: floorplan with the partitions as macros, scan, timing-driven placement and repair, at the slow corner
+# Top placement: the partitions as macros, scan, timing-driven placement and repair at SS
 source flow/common/read.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 
@@ -10,12 +10,15 @@ global_placement -density 0.65
 set scan_chains {clk {14} reg_clk {15}}
 source flow/common/scan_stitch.tcl
 
-# timing-driven placement
-global_placement -timing_driven -density 0.65
+# Timing-driven placement from the first one's places. From a fresh start, the spreading
+# carried the reorder buffers into the north bay, 170 um from their pins.
+global_placement -timing_driven -skip_initial_place -density 0.65
 
 # Bank 3's read-back input is tied off. Each of its pins gets a tie of its own in the strip
 # east of the bank, in place of one tie that would fan out over the bank's whole height.
-repair_tie_fanout -separation 0.5
+foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 0.5 $tie
+}
 estimate_parasitics -placement
 repair_design
 if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
@@ -54,3 +57,8 @@ puts [format "placed: utilization %.1f%%, cells %.1f um2, core %.1f um2, partiti
 
 write_def $results/placed.def
 write_verilog $results/placed.v
+
+# checks that end the run
+if {[info exists ::env(POST_PLACE_TCL)]} {
+    source $::env(POST_PLACE_TCL)
+}
