@@ -1,0 +1,24 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS with 5% derates and 28 ps of setup
+uncertainty, with ideal clocks at each level's latency budget until the clock tree exists, so
+every placed figure is an estimate. Hold is read before any hold repair. Overflow and DRC
+count come with routing, which no run has reached yet.
+
+============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
+Run (commit)                  Level, stage reached   WNS (ps)     TNS (ns)   Hold (ps)   Overflow         DRC       Area (cells, um2)
+============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
+first_synthesis (a5714c3)     bank, placed           -46.1        -0.70      -8.9        not routed       none run  9,537 cells, 1,768 um2
+frontend_top_placement        front-end, placed      -66.3        -33.5      -47.2       not routed       none run  72,403 cells
+place-bank (75e78f0)          bank, placed           +16.8        0.00       -9.1        not routed       none run  1,766 um2, 55.0% of core
+============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts at 3 to 6 ways, the choice of 4 ways, and the bank's
+  first placement.
+- ``model-occupancy.rst``: occupancy of the reference model at 4 ways.
+- ``model-murphi.rst``: the two Murphi models, as designed and with each rule broken.
+- ``frontend_top_placement.rst``: the front-end's and the top's first placements.

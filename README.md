@@ -1,0 +1,67 @@
+# Badger-EMT
+
+Badger-EMT is a 4,096-entry exact-match table for one packet pipeline of a router ASIC, in
+ASAP7 at a 943 ps core clock. Two lanes each offer one lookup a cycle (96-bit key, 8-bit
+request tag) and get hit, error, a 24-bit result and the tag back in request order. Keys are
+hashed by CRC-32C to one of four banks, a bucket and a tag, and each bank reads its bucket,
+indirection and key SRAMs in three dependent stages, corrects the key words with SEC-DED and
+compares four ways in parallel. Inserts arrive through a 32-bit register port on its own
+250 MHz clock and are run by an insert engine in the front-end. The design has three levels:
+the top `emt_top`, the front-end partition `emt_frontend` (`u_frontend`) and four instances
+of the bank partition `emt_bank` (`u_bank0` to `u_bank3`), with 26 SRAMs.
+
+![Placed bank partition](runs/emt_bank_placed.png)
+
+The specification is in `doc/plan.rst`, the ports, registers and commands in
+`doc/interface.rst`, and the design review in `doc/design_review.rst`.
+
+## Targets and results
+
+The design is **not signed off**. No level has been routed yet: the figures below come from
+the RTL bench, the reference model, synthesis and placement, and every placed timing figure
+is an estimate with ideal clocks at the planned latencies and typical-only SRAM views.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lookup rate, both lanes, inserts running | at least 99% | 99.80% | bench `workload`, sign-off bench group, commit `3ac3b68` |
+| Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, same run |
+| Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
+| Cells, all levels | about 113,000 | 126,962 at 4 ways | `runs/first_synthesis.rst` |
+| Core clock at SS, bank placed | 943 ps, slack at least 0 | +16.8 ps | `make place-bank`, commit `75e78f0` |
+| Core clock at SS, front-end placed | 943 ps | -66.3 ps | `runs/frontend_top_placement.rst` |
+| Core clock at SS, top placed | 943 ps | not yet | |
+| Utilization, bank | 54% | 55.0% placed | `make place-bank`, commit `75e78f0` |
+| Utilization, front-end | 55% | 57.8% placed | `runs/frontend_top_placement.rst` |
+| Clock insertion, skew, instance latency | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
+| Hold buffers | under 10% of cell area | not measured (no hold repair yet) | |
+| SLVT share | at most 35% of cells | 10.3% (bank synthesis) | `checks/slvt_share.py` |
+| Static IR per rail | 3% in total, 1.5% per level | not measured (no routed grid yet) | |
+| Channels between partitions | at most 12 um | 10 um planned | `flow/emt_top/floorplan.tcl` |
+| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; early checks partial | `make ci` |
+
+Open items stand in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS
+counts. Synthesis, the router, the simulator and the equivalence checker are named, with
+their versions and which one runs each step, in `tools/README.rst`. OpenROAD draws the
+layout pictures, and Verilator runs the testbench.
+
+## Building and testing
+
+The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
+and bench groups at every level, synthesizes and places the bank with the layout tool's run
+record, proves the placed bank equal to its RTL, runs the early sign-off checks of every
+level and the floorplan check, and closes with a line `N passed, N failed`.
+
+| Command | What it builds |
+|---|---|
+| `make synth-bank`, `synth-frontend`, `synth-top` | synthesized netlists under `build/LEVEL/` |
+| `make place-bank`, `place-frontend`, `place-top` | placed DEFs and pictures in `runs/` |
+| `make views` | the partitions' abstracts and timing views for the top |
+| `make equiv-bank` | equivalence of the placed bank with its RTL |
+| `make model`, `make model-occupancy` | the Murphi models and the occupancy run |
+| `make check-bad` | every own check on its bad input, each of which must fail |
+
+`build/` may be a link to a cache folder; every result rebuilds from the committed files.
