@@ -121,6 +121,20 @@ module emt_engine
     return total;
   endfunction
 
+  // The buffer holds the old keys only, and the new key, always last, is read from the command.
+  function automatic logic [SLOT_DATA_W-1:0] collected_key(input logic [OLD_KEYS-1:0][SLOT_DATA_W-1:0] buffer,
+                                                          input logic [3:0] index, input logic [3:0] count,
+                                                          input logic [SLOT_DATA_W-1:0] new_key);
+    logic [SLOT_DATA_W-1:0] slot;
+    slot = new_key;
+    for (int k = 0; k < OLD_KEYS; k++) begin
+      if (index == 4'(k) && index != count) begin
+        slot = buffer[k];
+      end
+    end
+    return slot;
+  endfunction
+
   function automatic logic [2:0] lowest_way(input logic [WAYS-1:0] ways);
     logic [2:0] way;
     way = '0;
@@ -196,13 +210,13 @@ module emt_engine
   logic [3:0]                        issue_index;
 
   // collected keys
-  logic [MAX_KEYS-1:0][SLOT_DATA_W-1:0] key_buffer;
+  logic [OLD_KEYS-1:0][SLOT_DATA_W-1:0] key_buffer;
   logic [MAX_KEYS-1:0][TAGSRC_W-1:0]    tag_source_buffer;
   logic [3:0]                           old_keys;
   logic [3:0]                           key_count;
   logic                                 collect_bad;
-  logic [MAX_KEYS-1:0]                  collect_write;
-  logic [MAX_KEYS-1:0][2:0]             collect_way;
+  logic [OLD_KEYS-1:0]                  collect_write;
+  logic [OLD_KEYS-1:0][2:0]             collect_way;
   logic [3:0]                           collect_total;
   logic                                 collect_error;
   logic [WAYS-1:0]                      collect_ways;
@@ -237,14 +251,17 @@ module emt_engine
   logic [MAX_KEYS-1:0][7:0]          group_row;
   logic [MAX_KEYS-1:0][WAYS-1:0]     group_ways;
   logic [MAX_KEYS-1:0][WAYS-1:0]     group_unused;
-  logic [WAYS-1:0]                   picked_ways;
-  logic [2:0]                        picked_count;
   logic [3:0]                        lowest_tag;
 
   // commit
   logic [3:0]              key_index;
   logic [2:0]              word_index;
   logic [2:0]              write_rank;
+  logic [2:0]              next_key;
+  logic [15:0][2:0]        tag_rank;
+  logic [3:0][2:0]         nibble_count;
+  logic [3:0][3:0]         nibble_base;
+  logic [3:0]              nibble_total;
   logic [2:0]              write_way;
   logic [2:0]              release_index;
   logic [SLOT_DATA_W-1:0]  write_slot;
@@ -253,22 +270,27 @@ module emt_engine
 
   // free maps
   logic                    map_clear;
-  logic                    alloc_valid;
-  logic [7:0]              alloc_row;
-  logic [WAYS-1:0]         alloc_ways;
-  logic                    alloc_run_valid;
+  logic                    simple_alloc;
   logic                    release_valid;
   logic [7:0]              release_row;
   logic [7:0]              release_word;
+  logic [7:0]              base_shift;
   logic [3:0]              release_rank;
   logic [WAYS-1:0]         release_ways;
-  logic                    release_run_valid;
-  logic [7:0]              read_row;
+  logic                    free_ready;
+  logic                    free_busy;
+  logic                    run_write_valid;
+  logic                    run_write_free;
+  logic [7:0]              run_write_base;
+  logic [2:0]              run_write_length;
+  logic                    run_write_busy;
+  logic                    read_aligned;
   logic [WAYS-1:0]         read_ways;
   logic                    row_search_start;
   logic                    row_done;
   logic                    row_found;
   logic [7:0]              row_index;
+  logic [WAYS-1:0]         row_ways;
   logic                    run_search_start;
   logic                    run_searching;
   logic [3:0]              run_found;
@@ -318,7 +340,12 @@ module emt_engine
   assign simple_way = lowest_way(read_ways);
   assign simple_chosen = !decide_bad && !probe_hit && !decide_uncorrectable && !decide_overflow
                          && decide_exists && read_ways != '0;
-  assign decide_rank = 4'(count_bits(old_vector & 16'((17'd1 << decide_tag) - 17'd1)));
+
+  // The group's rank is registered, because its word is written at least a cycle after the tag
+  // is decided.
+  always_ff @(posedge clk) begin
+    decide_rank <= 4'(count_bits(old_vector & 16'((17'd1 << decide_tag) - 17'd1)));
+  end
 
   // group entries of the old run
   always_comb begin
@@ -336,7 +363,7 @@ module emt_engine
 
   // packing of a read-back row into the key buffer
   // A damaged bucket whose groups name more than seven old keys is refused as a bad word, because
-  // the buffer holds those seven and the new key.
+  // the buffer holds seven.
   always_comb begin
     if (state == S_PROBE_WAIT) begin
       collect_ways = rb_half ? rb_indir[GRP_W + GRP_VALID_LSB +: WAYS] : rb_indir[GRP_VALID_LSB +: WAYS];
@@ -394,13 +421,11 @@ module emt_engine
     end else if ((state == S_PROBE_WAIT || state == S_READ_ROW || state == S_READ_ROW_WAIT) && rb_valid) begin
       old_keys <= collect_total;
       collect_bad <= collect_bad || collect_error;
-      for (int s = 0; s < MAX_KEYS; s++) begin
+      for (int s = 0; s < OLD_KEYS; s++) begin
         if (collect_write[s]) begin
           key_buffer[s] <= rb_row[collect_way[s]*SLOT_W +: SLOT_DATA_W];
         end
       end
-    end else if (state == S_APPEND) begin
-      key_buffer[old_keys[2:0]] <= {cmd_result, cmd_key};
     end
   end
 
@@ -491,59 +516,76 @@ module emt_engine
     end
   end
 
-  // lowest free ways for the group being placed
-  always_comb begin
-    picked_ways = '0;
-    picked_count = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (read_ways[w] && picked_count < group_size) begin
-        picked_ways[w] = 1'b1;
-        picked_count = picked_count + 3'd1;
-      end
+  // way of the key being written
+  // Group ranks are kept for every tag of the chosen select, two register steps behind its
+  // vector, which holds still for more cycles than that before the first group is picked. Each
+  // key's rank is looked up a cycle ahead, so the rank and the way pick of one key fall in
+  // separate cycles.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      nibble_count[n] <= 3'(count_bits({12'd0, select_vector[4*n +: 4]}));
     end
   end
 
-  // way of the key being written
   always_comb begin
-    write_rank = 3'(count_bits(select_vector & 16'((17'd1 << select_key_tag[key_index[2:0]]) - 17'd1)));
-    write_way = lowest_way(group_unused[write_rank]);
+    nibble_total = '0;
+    for (int n = 0; n < 4; n++) begin
+      nibble_base[n] = nibble_total;
+      nibble_total = nibble_total + 4'(nibble_count[n]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 16; t++) begin
+      tag_rank[t] <= 3'(nibble_base[t / 4] + 4'(count_bits({12'd0, select_vector[t - t % 4 +: 4] & 4'((5'd1 << (t % 4)) - 5'd1)})));
+    end
+  end
+
+  assign next_key = (state == S_WRITE_KEYS) ? 3'(key_index + 4'd1) : '0;
+  assign write_way = lowest_way(group_unused[write_rank]);
+
+  always_ff @(posedge clk) begin
+    if (state == S_GROUP_PICK || state == S_WRITE_KEYS) begin
+      write_rank <= tag_rank[select_key_tag[next_key]];
+    end
   end
 
   // free map ports
-  assign map_clear = state == S_CLEAR && clear_index == '0;
-  assign read_row = (state == S_GROUP_PICK) ? group_row_found : decide_row;
+  // The row search takes a group's ways as it finds the row, so the next group's search sees them
+  // taken and may still share the row. A candidate that fails later gives them back.
+  assign map_clear = state == S_CLEAR;
   assign row_search_start = state == S_GROUP_SEARCH;
   assign run_search_start = state == S_COLLIDE;
+  assign simple_alloc = state == S_DECIDE_PATH && read_aligned && simple_chosen;
 
-  // A group's ways are taken in the cycle after its row is picked, before the next group's search
-  // starts, so that group sees them taken and may still share the row. A candidate that fails
-  // later gives them back.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_valid <= 1'b0;
-    end else begin
-      alloc_valid <= (state == S_DECIDE_PATH && simple_chosen) || state == S_GROUP_PICK;
+  // new run taken as the keys start, old run freed once the commit is back
+  always_comb begin
+    run_write_valid = 1'b0;
+    run_write_free = 1'b0;
+    run_write_base = new_base;
+    run_write_length = new_words;
+    if (state == S_WRITE_KEYS && key_index == '0) begin
+      run_write_valid = 1'b1;
+    end
+    if (state == S_COMMIT_WAIT && quiet && old_words != '0) begin
+      run_write_valid = 1'b1;
+      run_write_free = 1'b1;
+      run_write_base = old_base;
+      run_write_length = old_words;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (state == S_GROUP_PICK) begin
-      alloc_row <= group_row_found;
-      alloc_ways <= picked_ways;
-    end else begin
-      alloc_row <= decide_row;
-      alloc_ways <= WAYS'(1 << simple_way);
-    end
-  end
-
-  assign alloc_run_valid = state == S_WRITE_KEYS && key_index == '0;
-  assign release_run_valid = state == S_RELEASE && release_index == '0 && old_words != '0;
 
   // A bucket word damaged with good parity can name a run that was never allocated, and the new
   // run may then be placed over it. The old entries are then read as the new ones that replaced
   // them, as a release that re-read the old run after the commit would see them.
+  // The distance between the old and new run is registered, because both bases hold still from
+  // the candidate's check to the end of the release.
+  always_ff @(posedge clk) begin
+    base_shift <= old_base - new_base;
+  end
+
   always_comb begin
-    release_word = old_base + 8'(release_index >> 1) - new_base;
+    release_word = base_shift + 8'(release_index >> 1);
     release_rank = {release_word[2:0], release_index[0]};
     release_valid = 1'b0;
     release_row = old_row[release_index];
@@ -567,27 +609,28 @@ module emt_engine
     .rst_n              (rst_n),
     .clear              (map_clear),
     .bank               (cmd_bank),
-    .alloc_valid        (alloc_valid),
-    .alloc_bank         (cmd_bank),
-    .alloc_row          (alloc_row),
-    .alloc_ways         (alloc_ways),
-    .alloc_run_valid    (alloc_run_valid),
-    .alloc_run_base     (new_base),
-    .alloc_run_length   (new_words),
-    .release_valid      (release_valid),
-    .release_bank       (cmd_bank),
-    .release_row        (release_row),
-    .release_ways       (release_ways),
-    .release_run_valid  (release_run_valid),
-    .release_run_base   (old_base),
-    .release_run_length (old_words),
-    .read_row           (read_row),
+    .read_row           (decide_row),
+    .read_aligned       (read_aligned),
     .read_ways          (read_ways),
+    .take_valid         (simple_alloc),
+    .take_row           (decide_row),
+    .take_ways          (WAYS'(1 << simple_way)),
+    .free_valid         (release_valid),
+    .free_row           (release_row),
+    .free_ways_set      (release_ways),
+    .free_ready         (free_ready),
+    .free_busy          (free_busy),
+    .run_write_valid    (run_write_valid),
+    .run_write_free     (run_write_free),
+    .run_write_base     (run_write_base),
+    .run_write_length   (run_write_length),
+    .run_write_busy     (run_write_busy),
     .row_search_start   (row_search_start),
     .row_search_size    (group_size),
     .row_done           (row_done),
     .row_found          (row_found),
     .row_index          (row_index),
+    .row_ways           (row_ways),
     .run_search_start   (run_search_start),
     .run_searching      (run_searching),
     .run_found          (run_found),
@@ -733,11 +776,14 @@ module emt_engine
           state <= S_DECIDE_PATH;
         end
 
+        // The free ways of the group's row are read, and one taken, while its chunk is in the window.
         S_DECIDE_PATH: begin
           req_op <= OP_WRITE_KEY;
           req_addr <= decide_row;
           req_data <= {ecc_check, ecc_data};
-          if (decide_bad) begin
+          if (!read_aligned) begin
+            state <= S_DECIDE_PATH;
+          end else if (decide_bad) begin
             finish_code <= RES_BAD_WORD;
             state <= S_FINISH;
           end else if (probe_hit) begin
@@ -874,7 +920,7 @@ module emt_engine
 
         S_REHASH: begin
           tag_source_buffer[rehash_index[2:0]] <= hash_tag_source;
-          crc_input <= key_buffer[3'(rehash_index + 4'd1)][KEY_W-1:0];
+          crc_input <= collected_key(key_buffer, rehash_index + 4'd1, old_keys, {cmd_result, cmd_key})[KEY_W-1:0];
           rehash_index <= rehash_index + 4'd1;
           if (rehash_index + 4'd1 == old_keys) begin
             state <= S_SELECT;
@@ -933,12 +979,12 @@ module emt_engine
 
         S_GROUP_PICK: begin
           group_row[group_index[2:0]] <= group_row_found;
-          group_ways[group_index[2:0]] <= picked_ways;
-          group_unused[group_index[2:0]] <= picked_ways;
+          group_ways[group_index[2:0]] <= row_ways;
+          group_unused[group_index[2:0]] <= row_ways;
           groups_left[group_tag] <= 1'b0;
           group_index <= group_index + 4'd1;
           key_index <= '0;
-          write_slot <= key_buffer[0];
+          write_slot <= collected_key(key_buffer, '0, old_keys, {cmd_result, cmd_key});
           if ((groups_left & ~(16'd1 << group_tag)) == '0) begin
             state <= S_WRITE_KEYS;
           end else begin
@@ -947,8 +993,10 @@ module emt_engine
         end
 
         S_ROLLBACK: begin
-          release_index <= release_index + 3'd1;
-          if (4'(release_index) >= group_index) begin
+          if (release_valid && free_ready) begin
+            release_index <= release_index + 3'd1;
+          end
+          if (!release_valid && !free_busy) begin
             state <= S_SELECT_WAIT;
           end
         end
@@ -962,7 +1010,7 @@ module emt_engine
           req_data <= {ecc_check, ecc_data};
           group_unused[write_rank] <= group_unused[write_rank] & ~WAYS'(1 << write_way);
           key_index <= key_index + 4'd1;
-          write_slot <= key_buffer[3'(key_index + 4'd1)];
+          write_slot <= collected_key(key_buffer, key_index + 4'd1, old_keys, {cmd_result, cmd_key});
           word_index <= '0;
           if (key_index + 4'd1 == key_count) begin
             state <= S_WRITE_INDIR;
@@ -1004,8 +1052,10 @@ module emt_engine
 
         // old words and ways back to the free maps
         S_RELEASE: begin
-          release_index <= release_index + 3'd1;
-          if (5'(release_index) + 5'd1 >= decide_groups) begin
+          if (release_valid && free_ready) begin
+            release_index <= release_index + 3'd1;
+          end
+          if (!release_valid && !free_busy && !run_write_busy) begin
             finish_code <= RES_INSERTED;
             state <= S_FINISH;
           end

@@ -1,180 +1,407 @@
-// Free indirection words and free key ways of every bank, with first-fit searches. A set bit
-// means free, and allocations and releases arrive on two separate ports. Searches run on the bank
-// of the current command, for runs of one to four words over the word map and for the first of
-// the 256 rows with enough free ways.
+// Free indirection words and free key ways of every bank, a set bit meaning free. Each bank's maps
+// turn as a ring of eight 32-row chunks, one step a cycle, and every read, write and search works on
+// the chunk in the window. A search waits for chunk 0 and then takes one chunk a cycle, and a write
+// waits until its row's chunk comes round.
 module emt_engine_freemap
   import emt_pkg::*;
 (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            clear,
-  input  logic [1:0]      bank,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic [1:0]            bank,
 
-  // allocation and release ports
-  input  logic            alloc_valid,
-  input  logic [1:0]      alloc_bank,
-  input  logic [7:0]      alloc_row,
-  input  logic [WAYS-1:0] alloc_ways,
-  input  logic            alloc_run_valid,
-  input  logic [7:0]      alloc_run_base,
-  input  logic [2:0]      alloc_run_length,
-  input  logic            release_valid,
-  input  logic [1:0]      release_bank,
-  input  logic [7:0]      release_row,
-  input  logic [WAYS-1:0] release_ways,
-  input  logic            release_run_valid,
-  input  logic [7:0]      release_run_base,
-  input  logic [2:0]      release_run_length,
+  // free ways of one row, valid while its chunk is in the window
+  input  logic [7:0]            read_row,
+  output logic                  read_aligned,
+  output logic [WAYS-1:0]       read_ways,
 
-  // free ways of one row
-  input  logic [7:0]      read_row,
-  output logic [WAYS-1:0] read_ways,
+  // ways of one row taken at once, only while its chunk is in the window
+  input  logic                  take_valid,
+  input  logic [7:0]            take_row,
+  input  logic [WAYS-1:0]       take_ways,
 
-  // row search
-  input  logic            row_search_start,
-  input  logic [2:0]      row_search_size,
-  output logic            row_done,
-  output logic            row_found,
-  output logic [7:0]      row_index,
+  // ways of one row freed, held until its chunk comes round
+  input  logic                  free_valid,
+  input  logic [7:0]            free_row,
+  input  logic [WAYS-1:0]       free_ways_set,
+  output logic                  free_ready,
+  output logic                  free_busy,
+
+  // a run of words taken or freed over one turn of the ring
+  input  logic                  run_write_valid,
+  input  logic                  run_write_free,
+  input  logic [7:0]            run_write_base,
+  input  logic [2:0]            run_write_length,
+  output logic                  run_write_busy,
+
+  // row search, which also takes the lowest free ways of the row it finds
+  input  logic                  row_search_start,
+  input  logic [2:0]            row_search_size,
+  output logic                  row_done,
+  output logic                  row_found,
+  output logic [7:0]            row_index,
+  output logic [WAYS-1:0]       row_ways,
 
   // run search for every length, entry k for k + 1 words
-  input  logic            run_search_start,
-  output logic            run_searching,
-  output logic [3:0]      run_found,
-  output logic [3:0][7:0] run_base
+  input  logic                  run_search_start,
+  output logic                  run_searching,
+  output logic [3:0]            run_found,
+  output logic [3:0][7:0]       run_base
 );
 
-  localparam int ROWS = 256;
+  localparam int CHUNKS = 8;
+  localparam int CHUNK = 32;
+  localparam int CARRY = 3;
 
-  logic [BANKS-1:0][ROWS-1:0][WAYS-1:0] free_ways;
-  logic [BANKS-1:0][ROWS-1:0]           free_words;
-  logic [ROWS-1:0]                      row_request;
-  logic [ROWS-1:0]                      run_request;
-  logic [2:0]                           run_length;
-  logic [2:0]                           run_issue;
-  logic [2:0]                           run_collect;
-  logic                                 run_start;
-  logic                                 run_done;
-  logic                                 run_hit;
-  logic [7:0]                           run_index;
-  logic [ROWS-1:0]                      alloc_word;
-  logic [ROWS-1:0]                      release_word;
-  logic [7:0]                           alloc_offset;
-  logic [7:0]                           release_offset;
-  logic [2:0]                           free_count;
+  logic [BANKS-1:0][CHUNKS-1:0][CHUNK-1:0][WAYS-1:0] free_ways;
+  logic [BANKS-1:0][CHUNKS-1:0][CHUNK-1:0]           free_words;
+  logic [2:0]                                        phase;
+  logic [BANKS-1:0]                                  bank_select;
+  logic [BANKS-1:0]                                  window_bank;
+  logic                                              wipe;
 
-  // map update
-  // A release and an allocation meeting on one row in the same cycle both land, because each
-  // row's next value is formed from both ports in one expression (a way in both stays taken).
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      alloc_offset = 8'(i) - alloc_run_base;
-      release_offset = 8'(i) - release_run_base;
-      alloc_word[i] = alloc_run_valid && (alloc_offset < 8'(alloc_run_length));
-      release_word[i] = release_run_valid && (release_offset < 8'(release_run_length));
+  logic [CHUNK-1:0][WAYS-1:0]                        window_ways;
+  logic [CHUNK-1:0]                                  window_words;
+  logic [CHUNK-1:0][WAYS-1:0]                        next_ways;
+  logic [CHUNK-1:0]                                  next_words;
+
+  // pending release
+  logic                                              free_pending;
+  logic [7:0]                                        free_pending_row;
+  logic [WAYS-1:0]                                   free_pending_ways;
+  logic                                              free_now;
+
+  // row search
+  logic                                              row_active;
+  logic                                              row_begun;
+  logic                                              row_scan;
+  logic [CHUNK-1:0]                                  row_request;
+  logic                                              row_hit;
+  logic [4:0]                                        row_low;
+  logic [CHUNK-1:0]                                  row_first;
+  logic [CHUNK-1:0][WAYS-1:0]                        picked_ways;
+  logic [WAYS-1:0]                                   hit_ways;
+  logic [WAYS:0]                                     size_select;
+  logic [WAYS:0]                                     free_at_least;
+  logic [WAYS-1:0][WAYS:0]                           free_below;
+
+  // run search
+  logic                                              run_active;
+  logic                                              run_begun;
+  logic                                              run_scan;
+  logic [CARRY-1:0]                                  run_carry;
+  logic [CHUNK+CARRY-1:0]                            run_words;
+  logic [3:0][CHUNK-1:0]                             run_request;
+  logic [3:0]                                        run_hit;
+  logic [3:0][4:0]                                   run_low;
+  logic [3:0][7:0]                                   run_end;
+
+  // run write
+  logic [3:0]                                        run_write_left;
+  logic                                              run_write_value;
+  logic [3:0][7:0]                                   run_write_word;
+  logic [3:0]                                        run_write_live;
+  logic [CHUNK-1:0]                                  run_write_mask;
+
+  // index of a one-hot chunk position
+  function automatic logic [4:0] chunk_index(input logic [CHUNK-1:0] one_hot);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < CHUNK; i++) begin
+      if (one_hot[i]) begin
+        index = index | 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // lowest set bit as found and index, by halves in five steps
+  function automatic logic [5:0] lowest_set(input logic [CHUNK-1:0] request);
+    logic [CHUNK-1:0]      any;
+    logic [CHUNK-1:0][4:0] index;
+    any = request;
+    index = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (CHUNK >> (level + 1)); i++) begin
+        if (any[2*i]) begin
+          index[i] = index[2*i];
+        end else begin
+          index[i] = index[2*i + 1] | 5'(1 << level);
+        end
+        any[i] = any[2*i] || any[2*i + 1];
+      end
+    end
+    return {any[0], index[0]};
+  endfunction
+
+  // The window is a copy of the command's bank, loaded from the chunk that enters it, so that
+  // no bank select lies on the search and write paths. The bank is taken one-hot a cycle late,
+  // and the copy is right two cycles after a change, long before a command's first map access.
+  // Only the bank whose chunk the copy holds takes it back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+      window_bank <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_select[b] <= bank == 2'(b);
+      end
+      window_bank <= bank_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      free_ways <= '1;
-      free_words <= '1;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int r = 0; r < ROWS; r++) begin
-          free_ways[b][r] <= (free_ways[b][r] | ((release_valid && release_bank == 2'(b) && release_row == 8'(r)) ? release_ways : '0))
-                             & ~((alloc_valid && alloc_bank == 2'(b) && alloc_row == 8'(r)) ? alloc_ways : '0);
-          free_words[b][r] <= (free_words[b][r] | (release_word[r] && release_bank == 2'(b)))
-                              & ~(alloc_word[r] && alloc_bank == 2'(b));
-        end
+    window_ways <= '0;
+    window_words <= '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_select[b]) begin
+        window_ways <= free_ways[b][1];
+        window_words <= free_words[b][1];
       end
     end
   end
 
-  assign read_ways = free_ways[bank][read_row];
+  assign wipe = !rst_n || clear;
 
-  // rows with enough free ways
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      free_count = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        free_count = free_count + 3'(free_ways[bank][r][w]);
+  assign read_aligned = read_row[7:5] == phase;
+  assign read_ways = window_ways[read_row[4:0]];
+
+  // release, applied as its row passes the window
+  assign free_now = free_pending && free_pending_row[7:5] == phase;
+  assign free_ready = !free_pending;
+  assign free_busy = free_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_pending <= 1'b0;
+    end else if (free_valid && free_ready) begin
+      free_pending <= 1'b1;
+    end else if (free_now) begin
+      free_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_valid && free_ready) begin
+      free_pending_row <= free_row;
+      free_pending_ways <= free_ways_set;
+    end
+  end
+
+  // rows of the window with enough free ways
+  assign row_scan = row_active && (row_begun || phase == '0);
+
+  // The size is held one-hot from the start, off the paths through every row.
+  always_ff @(posedge clk) begin
+    if (row_search_start) begin
+      for (int n = 0; n <= WAYS; n++) begin
+        size_select[n] <= row_search_size == 3'(n);
       end
-      row_request[r] = free_count >= row_search_size;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < CHUNK; r++) begin
+      free_at_least = '0;
+      free_at_least[0] = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        free_below[w] = free_at_least;
+        if (window_ways[r][w]) begin
+          free_at_least = {free_at_least[WAYS-1:0], 1'b1};
+        end
+      end
+      row_request[r] = (free_at_least & size_select) != '0;
+      for (int w = 0; w < WAYS; w++) begin
+        picked_ways[r][w] = window_ways[r][w] && (free_below[w] & size_select) == '0;
+      end
     end
   end
 
   emt_engine_first u_row_first (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (row_search_start),
     .request (row_request),
-    .done    (row_done),
-    .found   (row_found),
-    .index   (row_index)
+    .found   (row_hit),
+    .first   (row_first)
   );
 
-  // run search sequence, one length per cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      run_issue <= '0;
-      run_collect <= '0;
-    end else begin
-      if (run_search_start) begin
-        run_issue <= 3'd1;
-      end else if (run_issue == 3'd4) begin
-        run_issue <= '0;
-      end else if (run_issue != '0) begin
-        run_issue <= run_issue + 3'd1;
-      end
-      if (run_search_start) begin
-        run_collect <= 3'd1;
-      end else if (run_done && run_collect == 3'd4) begin
-        run_collect <= '0;
-      end else if (run_done) begin
-        run_collect <= run_collect + 3'd1;
-      end
+  assign row_low = chunk_index(row_first);
+
+  // lowest free ways of the row found
+  always_comb begin
+    hit_ways = '0;
+    for (int r = 0; r < CHUNK; r++) begin
+      hit_ways = hit_ways | (row_first[r] ? picked_ways[r] : '0);
     end
   end
 
-  assign run_start = run_issue != '0;
-  assign run_length = run_issue;
-  assign run_searching = run_collect != '0;
-
-  // words free for a whole run
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      run_request[i] = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        if (k < int'(run_length)) begin
-          if (i + k < ROWS) begin
-            run_request[i] = run_request[i] && free_words[bank][i + k];
-          end else begin
-            run_request[i] = 1'b0;
-          end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_active <= 1'b0;
+      row_begun <= 1'b0;
+      row_done <= 1'b0;
+    end else begin
+      row_done <= 1'b0;
+      if (row_search_start) begin
+        row_active <= 1'b1;
+        row_begun <= 1'b0;
+      end else if (row_scan) begin
+        row_begun <= 1'b1;
+        if (row_hit || phase == 3'(CHUNKS - 1)) begin
+          row_active <= 1'b0;
+          row_done <= 1'b1;
         end
       end
     end
   end
 
-  emt_engine_first u_run_first (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (run_start),
-    .request (run_request),
-    .done    (run_done),
-    .found   (run_hit),
-    .index   (run_index)
-  );
+  always_ff @(posedge clk) begin
+    if (row_scan) begin
+      row_found <= row_hit;
+      row_index <= {phase, row_low};
+      row_ways <= hit_ways;
+    end
+  end
+
+  // words of the window that end a free run of each length, with the last words of the chunk before
+  assign run_scan = run_active && (run_begun || phase == '0);
+  assign run_words = {window_words, run_carry};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < CHUNK; i++) begin
+        run_request[k][i] = 1'b1;
+        for (int j = 0; j <= k; j++) begin
+          run_request[k][i] = run_request[k][i] && run_words[i + CARRY - j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      {run_hit[k], run_low[k]} = lowest_set(run_request[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_found <= '0;
-      run_base <= '0;
-    end else if (run_done) begin
-      run_found[run_collect[1:0] - 2'd1] <= run_hit;
-      run_base[run_collect[1:0] - 2'd1] <= run_index;
+      run_active <= 1'b0;
+      run_begun <= 1'b0;
+    end else if (run_search_start) begin
+      run_active <= 1'b1;
+      run_begun <= 1'b0;
+    end else if (run_scan) begin
+      run_begun <= 1'b1;
+      if (phase == 3'(CHUNKS - 1)) begin
+        run_active <= 1'b0;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (run_search_start) begin
+      run_carry <= '0;
+      run_found <= '0;
+    end else if (run_scan) begin
+      run_carry <= window_words[CHUNK-1 -: CARRY];
+      for (int k = 0; k < 4; k++) begin
+        if (!run_found[k] && run_hit[k]) begin
+          run_found[k] <= 1'b1;
+          run_end[k] <= {phase, run_low[k]};
+        end
+      end
+    end
+  end
+
+  assign run_searching = run_active;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      run_base[k] = run_end[k] - 8'(k);
+    end
+  end
+
+  // run write, held for one turn so that every chunk passes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_write_left <= '0;
+    end else if (run_write_valid) begin
+      run_write_left <= 4'(CHUNKS);
+      run_write_value <= run_write_free;
+      for (int k = 0; k < 4; k++) begin
+        run_write_word[k] <= run_write_base + 8'(k);
+        run_write_live[k] <= 3'(k) < run_write_length;
+      end
+    end else if (run_write_left != '0) begin
+      run_write_left <= run_write_left - 4'd1;
+    end
+  end
+
+  assign run_write_busy = run_write_left != '0;
+
+  // words of the run in the window chunk
+  always_comb begin
+    run_write_mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (run_write_busy && run_write_live[k] && run_write_word[k][7:5] == phase) begin
+        run_write_mask[run_write_word[k][4:0]] = 1'b1;
+      end
+    end
+  end
+
+  // new contents of the window chunk
+  // Allocations and releases never meet in one cycle, because the sequencer takes and frees ways
+  // in different states and waits for every release to land before it searches or finishes.
+  always_comb begin
+    for (int r = 0; r < CHUNK; r++) begin
+      next_ways[r] = window_ways[r];
+      if (free_now && free_pending_row[4:0] == 5'(r)) begin
+        next_ways[r] = next_ways[r] | free_pending_ways;
+      end
+      if (take_valid && take_row[4:0] == 5'(r)) begin
+        next_ways[r] = next_ways[r] & ~take_ways;
+      end
+      if (row_scan && row_first[r]) begin
+        next_ways[r] = next_ways[r] & ~picked_ways[r];
+      end
+      next_words[r] = window_words[r];
+      if (run_write_mask[r]) begin
+        next_words[r] = run_write_value;
+      end
+      if (wipe) begin
+        next_ways[r] = '1;
+        next_words[r] = 1'b1;
+      end
+    end
+  end
+
+  // ring step, the command's bank taking the new window contents
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < CHUNKS - 1; c++) begin
+        free_ways[b][c] <= free_ways[b][c + 1];
+        free_words[b][c] <= free_words[b][c + 1];
+      end
+      if (wipe || window_bank[b]) begin
+        free_ways[b][CHUNKS-1] <= next_ways;
+        free_words[b][CHUNKS-1] <= next_words;
+      end else begin
+        free_ways[b][CHUNKS-1] <= free_ways[b][0];
+        free_words[b][CHUNKS-1] <= free_words[b][0];
+      end
+    end
+  end
+
+  // writes only where they were meant to land
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_valid |-> take_row[7:5] == phase && !free_now && !row_scan);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_now |-> !row_scan);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) run_write_valid |-> !run_write_busy && !run_scan);
 
 endmodule
