@@ -174,9 +174,10 @@ model. Later findings follow them.
        next meet at bank 0's read-back register, which keeps its own, so some
        responses never arrive.
      - serious
-     - The clear does not count its write responses. It waits 32 cycles
-       after its last write, longer than any op takes to come back. Every
-       other command issues its ops to one bank, whose responses never meet.
+     - The clear writes one bank after another and counts every response,
+       so it takes about 1,040 cycles. Every other command also issues its
+       ops to one bank, whose responses never meet. The bank asserts that no
+       two responses meet in its read-back register.
      - ``basic`` and ``core_reset`` runs, which complete a clear
    * - R20
      - With pushes resumed as soon as ``flush_req`` fell, the register side

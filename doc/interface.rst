@@ -918,9 +918,8 @@ Each bank registers ``rb_out`` from its own response when it has one and from
 front-end. A response from bank B reaches the front-end one cycle later for
 each bank between B and the front-end. Where two responses would reach the
 front-end in the same cycle, the bank with its own response drops the other.
-Every command except the clear issues its ops to one bank, so its responses
-never meet. The clear writes all four banks at once, and the engine does not
-count its responses (see the specification, section Inserts). Bank 3's
+Every command issues its ops to one bank at a time, so its responses never
+meet; the clear walks the banks one after another. Bank 3's
 ``rb_in`` is tied to 0.
 
 The bank executes its ops in the order it takes them, one per cycle. Every
@@ -1129,8 +1128,9 @@ the table says so.
        core reset's own flush then discards and reports by STATUS[3]. None of
        them executes.
    * - A lookup during a CLEAR command
-     - The lanes are not held, but the clear's writes take every bank's
-       dispatch for 256 cycles, so ready falls once the bank queues fill.
+     - The lanes are not held, but the clear's writes take each bank's
+       dispatch in turn for 256 cycles, so ready falls once that bank's queue
+       fills.
        Each bucket word is read whole, old or cleared, so a lookup hits only
        on data that the clear has not yet reached. Every lookup accepted
        after COMPLETED covers the CLEAR misses.

@@ -283,11 +283,13 @@ lookups, so a queue also fills while the engine works on its bank.
      - Value
      - Source
    * - Requests counted in flight (threshold)
-     - to be filled
-     - The front-end RTL
+     - 8
+     - Two in the hash register, two in the input register, two taken at the
+       next edge and two taken by the ready being decided
    * - Bank queue depth
-     - to be filled
-     - The front-end RTL
+     - 9
+     - Ready stays high while, for every bank, its count plus the requests in
+       flight that may land there plus 2 is at most 9
    * - Reorder buffer entries per lane
      - 32
      - This page
@@ -369,13 +371,12 @@ bucket.
 
 A CLEAR writes every bucket word of every bank to 0 and resets the free maps.
 The indirection and key memories keep their contents, which no bucket then
-names. A core reset runs the same clear. The clear writes one word in each of the
-four banks every cycle, so it takes 256 cycles. The read-back chain brings one
-response per cycle to the front-end, and a bank that has its own response
-drops the one arriving from the east, so the clear's responses meet and some
-are lost. The engine therefore does not count them, and waits 32 cycles after
-the last write instead, longer than any op takes to come back. Every other
-command issues its ops to one bank, whose responses never meet. RAW_READ
+names. A core reset runs the same clear. The read-back chain carries one
+response a cycle, and a bank that has a response of its own drops the one
+arriving from the east, so the clear walks the banks one after another, 256
+writes each, and counts every response. It takes about 1,040 cycles. Every
+other command also issues its ops to one bank, whose responses never meet.
+RAW_READ
 and RAW_WRITE use the READ_BUCKET, READ_INDIR, READ_ROW_RAW and write ops on
 the stored bits as they are.
 
@@ -402,6 +403,22 @@ so that the reference model and the engine place every key in the same slot.
 * A colliding insert allocates while its old run and ways are still held, and
   frees them only after the commit, so for a moment the bucket needs room
   twice over.
+
+The maps are flip-flops, 5,120 bits over the four banks. To keep their
+searches small, each bank's maps form a ring of eight chunks of 32 rows that
+turns by one chunk every cycle, and the engine reads and writes only the chunk
+that stands in a fixed window. A row search waits for chunk 0 and then checks
+one chunk a cycle, so it finds the lowest fitting row, as the order above
+asks, within 16 cycles. A run search checks all four run lengths in one turn.
+A simple insert's way and each release are written when their row's chunk
+passes the window, and the sequencer waits for every pending release to land
+before it searches again, so an allocation and a release never meet in one
+cycle. The ring turns while the engine is idle too, which costs the clock and
+data power of those flops; gating its clock is left for later. A simple
+insert takes about 35 cycles from the queue to its completion and a colliding
+one 80 to 250, against one insert per 34 cycles that the register port can
+push at its full rate, so sustained inserts fill the queue and later pushes
+are refused until it drains.
 
 Occupancy stops short of 4,096 keys only through the eight-key rule and
 packing. A Monte Carlo estimate of this scheme held about 3,790 of 4,096
