@@ -188,6 +188,7 @@ module emt_frontend
   emt_ready #(.DEPTH(QUEUE_DEPTH_LOOKUP)) u_ready (
     .clk          (clk),
     .rst_n        (reset_n),
+    .pin_rst_n    (rst_n),
     .hold         (lanes_hold),
     .input_valid  (input_valid),
     .input_bank   (input_bank),

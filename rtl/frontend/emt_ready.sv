@@ -15,6 +15,7 @@ module emt_ready
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_rst_n,
   input  logic                  hold,
 
   // lanes
@@ -71,13 +72,14 @@ module emt_ready
       ready_pin <= '0;
     end else begin
       ready_q <= ready_next;
-      ready_pin <= ready_next;
+      ready_pin <= ready_next & {LANES{pin_rst_n}};
     end
   end
 
   assign lane_ready = ready_q;
 
-  // Ready falls in the same cycle as rst_n, so no request is taken by an edge that resets the lane.
-  assign lkp_ready = ready_pin & {LANES{rst_n}};
+  // The pin copy also clears on the unregistered reset input, so it falls at the same edge as the
+  // registered reset and no request is taken by an edge that resets the lane.
+  assign lkp_ready = ready_pin;
 
 endmodule
