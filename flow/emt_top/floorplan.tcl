@@ -33,8 +33,8 @@ lassign [size_um [$frontend getMaster]] frontend_width frontend_height
 # unless the east row (four banks, three 10 um channels and the 5 um strip for bank 3's
 # read-back ties) and the west region (the front-end, its channel to bank 0 and another
 # channel's width toward the lookup pins) need more. Then the die grows to 2:1 again and the
-# north bay takes the extra height. The 4-way bank (54.4 x 172.3 um) and a front-end of
-# 147 x 147 um give 420 x 210 um.
+# north bay takes the extra height. The 4-way bank (55.5 x 172.3 um) and a front-end of
+# 150 x 150 um give 427 x 214 um.
 set site_width 0.054
 set row_height 0.270
 set south_bay 12.0
