@@ -84,6 +84,17 @@ The bank keeps its two columns of two key SRAMs, and the die keeps the plan's ar
 
 The front-end is the level that moves the total. Its free maps cost about 29,000 cells, and
 the count above is over the sign-off's size bar for that level (1.5 times 42,000 logic cells
-is the most that the synthesized netlist may hold, buffers aside). The free-map searches are
-being made sequential, which trades a few cycles per insert for area; the new count will be
-recorded here.
+is the most that the synthesized netlist may hold, buffers aside). The free maps were then turned
+into rings that pass a window one 32-row chunk a cycle (commit ``7b88ca7``), which trades
+cycles per insert for area, and the front-end came to 51,685 cells at commit ``e03b061``:
+
+=====  ======  =========  ======  =========================
+WAYS   bank    front-end  top     front-end + 4 banks + top
+=====  ======  =========  ======  =========================
+4      9,206   51,685     17,735  106,244
+=====  ======  =========  ======  =========================
+
+That is 6% under the plan's 113,000. Five ways would add about 2,100 cells a bank and some
+6,000 in the front-end's wider maps and read-back, about 120,000 in all, and need a third
+column of key SRAMs in every bank. We keep four ways, which the occupancy target needs and
+the plan's floorplan holds.

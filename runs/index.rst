@@ -12,6 +12,8 @@ Run (commit)                  Level, stage reached   WNS (ps)     TNS (ns)   Hol
 first_synthesis (a5714c3)     bank, placed           -46.1        -0.70      -8.9        not routed       none run  9,537 cells, 1,768 um2
 frontend_top_placement        front-end, placed      -66.3        -33.5      -47.2       not routed       none run  72,403 cells
 place-bank (75e78f0)          bank, placed           +16.8        0.00       -9.1        not routed       none run  1,766 um2, 55.0% of core
+place-frontend (e03b061)      front-end, placed      +30.0        0.00       -47.2       not routed       none run  51,685 cells, 55.1% of core
+place-top (e03b061)           top, placed            +124.2       0.00       -12.2       not routed       none run  17,735 cells, 13.2% of core
 ============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records

@@ -10,7 +10,7 @@ compares four ways in parallel. Inserts arrive through a 32-bit register port on
 the top `emt_top`, the front-end partition `emt_frontend` (`u_frontend`) and four instances
 of the bank partition `emt_bank` (`u_bank0` to `u_bank3`), with 26 SRAMs.
 
-![Placed bank partition](runs/emt_bank_placed.png)
+![Placed top level with its five partitions](runs/emt_top_placed.png)
 
 The specification is in `doc/plan.rst`, the ports, registers and commands in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -26,12 +26,12 @@ is an estimate with ideal clocks at the planned latencies and typical-only SRAM 
 | Lookup rate, both lanes, inserts running | at least 99% | 99.80% | bench `workload`, sign-off bench group, commit `3ac3b68` |
 | Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, same run |
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
-| Cells, all levels | about 113,000 | 126,962 at 4 ways | `runs/first_synthesis.rst` |
+| Cells, all levels | about 113,000 | 106,244 at 4 ways (front-end 51,685, bank 9,206, top 17,735) | synthesis at commit `e03b061`, `runs/first_synthesis.rst` |
 | Core clock at SS, bank placed | 943 ps, slack at least 0 | +16.8 ps | `make place-bank`, commit `75e78f0` |
-| Core clock at SS, front-end placed | 943 ps | -66.3 ps | `runs/frontend_top_placement.rst` |
-| Core clock at SS, top placed | 943 ps | not yet | |
+| Core clock at SS, front-end placed | 943 ps, slack at least 0 | +30.0 ps | `make place-frontend`, commit `e03b061` |
+| Core clock at SS, top placed | 943 ps, slack at least 0 | +124.2 ps (partitions by their placed views) | `make place-top`, same run |
 | Utilization, bank | 54% | 55.0% placed | `make place-bank`, commit `75e78f0` |
-| Utilization, front-end | 55% | 57.8% placed | `runs/frontend_top_placement.rst` |
+| Utilization, front-end | 55% | 55.1% placed | `make place-frontend`, same run |
 | Clock insertion, skew, instance latency | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
 | Hold buffers | under 10% of cell area | not measured (no hold repair yet) | |
 | SLVT share | at most 35% of cells | 10.3% (bank synthesis) | `checks/slvt_share.py` |
