@@ -238,8 +238,9 @@ module emt_tb;
 
   string fill_paths [12];
 
-  // Reset levels wanted by the tests. The steps below are class methods, whose writes the simulator
-  // does not schedule logic on, so every port is driven by a process of this module instead.
+  // Reset levels set by the tests. The simulator schedules no logic on writes made inside class
+  // methods, so every input of dut is written by a process of this module: the lanes at the end of
+  // the falling-edge block, the resets by the two processes after it.
   bit rst_n_level;
   bit reg_rst_n_level;
 
@@ -560,33 +561,29 @@ module emt_tb;
       end
     endfunction
 
-    static function automatic void next_request(int lane);
-      bit want;
+    static function automatic void next_request(int lane, output bit want, output bit [95:0] key);
       want = 1'b0;
+      key = '0;
       case (lane_mode[lane])
         LANE_RANDOM: begin
           want = int'($urandom_range(99)) < lane_load;
           if (want) begin
-            lane_key[lane] = pick_key();
+            key = pick_key();
           end
         end
         LANE_SCRIPT: begin
           if (lane == 0 && script0.size() > 0) begin
             want = 1'b1;
-            lane_key[lane] = script0.pop_front();
+            key = script0.pop_front();
           end
           if (lane == 1 && script1.size() > 0) begin
             want = 1'b1;
-            lane_key[lane] = script1.pop_front();
+            key = script1.pop_front();
           end
         end
         default: begin
         end
       endcase
-      lane_valid[lane] = want;
-      if (want) begin
-        lane_tag[lane] = lane_tag[lane] + 8'd1;
-      end
     endfunction
 
     static function automatic int outstanding_lookups();
@@ -974,6 +971,53 @@ module emt_tb;
       do begin
         key = random_key();
       end while (int'(bank_of(key)) != bank);
+      return key;
+    endfunction
+
+    // Key with the given low 26 hash bits (bank, bucket, tag source). The hash is affine in the key
+    // and its last 32 bits map one to one onto the hash, so they are solved for a random rest.
+    static function automatic bit [95:0] key_with_hash(bit [25:0] low);
+      bit [95:0] key;
+      bit [31:0] base;
+      bit [31:0] column;
+      bit [31:0] picks;
+      bit [31:0] basis [32];
+      bit [31:0] basis_picks [32];
+      bit [31:0] basis_set;
+      bit [31:0] remaining;
+      bit [31:0] suffix;
+      key = random_key();
+      key[95:64] = '0;
+      base = crc32c(key);
+      basis_set = '0;
+      for (int j = 0; j < 32; j++) begin
+        column = crc32c(key | (96'd1 << (64 + j))) ^ base;
+        picks = 32'd1 << j;
+        for (int b = 31; b >= 0; b--) begin
+          if (column[b] && basis_set[b]) begin
+            column ^= basis[b];
+            picks ^= basis_picks[b];
+          end else if (column[b]) begin
+            basis[b] = column;
+            basis_picks[b] = picks;
+            basis_set[b] = 1'b1;
+            break;
+          end
+        end
+      end
+      remaining = {6'($urandom()), low} ^ base;
+      suffix = '0;
+      for (int b = 31; b >= 0; b--) begin
+        if (remaining[b]) begin
+          remaining ^= basis[b];
+          suffix ^= basis_picks[b];
+        end
+      end
+      key[95:64] = suffix;
+      column = crc32c(key);
+      if (column[25:0] != low) begin
+        error($sformatf("key %h does not give the hash bits %h", key, low));
+      end
       return key;
     endfunction
 
@@ -1456,6 +1500,62 @@ module emt_tb;
       held_keys(keys);
       sweep(keys);
       expect_status(overflow_count > overflows ? 8'h01 : 8'h00, "regroups under lookups");
+
+      select_cases();
+    endtask
+
+    // Every tag select in every bank. Five keys of one bucket share every tag source bit but the top
+    // one of the select's window, so each earlier select leaves a group of five and this one splits
+    // them three and two.
+    static task automatic select_cases();
+      bit [95:0] keys [$];
+      bit [95:0] key;
+      bit [15:0] source;
+      bit [33:0] word;
+      bit [2:0] code;
+      int places [$];
+      int place;
+      int reached;
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int width = 1; width <= 4; width++) begin
+          for (int offset = 0; offset < 4; offset++) begin
+            do begin
+              place = bank * 256 + int'($urandom_range(255));
+            end while (keys_at(place) != 0 || place inside {places});
+            places.push_back(place);
+            source = 16'($urandom());
+            for (int i = 0; i < 5; i++) begin
+              source[4 * offset + width - 1] = i[0];
+              key = key_with_hash({source, 8'(place % 256), 2'(bank)});
+              keys.push_back(key);
+              send_insert(key, random_result());
+            end
+          end
+        end
+      end
+      finish_last(code);
+      drain();
+
+      // both lanes look up every key
+      sweep(keys);
+      key = keys.pop_front();
+      keys.push_back(key);
+      sweep(keys);
+
+      if (shadow_in_step) begin
+        reached = 0;
+        foreach (places[i]) begin
+          word = shadow.bucket[places[i] / 256][places[i] % 256];
+          if (bucket_width(word) == 3'(1 + (i % 16) / 4) && bucket_offset(word) == 2'(i % 4)) begin
+            reached++;
+          end
+        end
+        $display("tag selects: %0d of %0d buckets took the select they were built for", reached, places.size());
+        if (reached != places.size()) begin
+          error($sformatf("only %0d of %0d buckets took the tag select they were built for", reached, places.size()));
+        end
+      end
     endtask
 
     // Path that an insert of a new key takes in the table model: S joins an existing group, C regroups.
@@ -2819,6 +2919,9 @@ module emt_tb;
 
   // results, then the next request
   always @(negedge clk) begin
+    bit want;
+    bit [95:0] key;
+
     if (checking && $isunknown({lkp0_ready, lkp1_ready, res0_valid, res1_valid})) begin
       bench::error("lane ready or result valid unknown after reset");
     end
@@ -2836,7 +2939,12 @@ module emt_tb;
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_take[lane] || !lane_valid[lane]) begin
-        bench::next_request(lane);
+        bench::next_request(lane, want, key);
+        lane_valid[lane] = want;
+        if (want) begin
+          lane_key[lane] = key;
+          lane_tag[lane] = lane_tag[lane] + 8'd1;
+        end
       end
       if (lane_valid[lane]) begin
         offered[lane]++;
@@ -2873,12 +2981,15 @@ module emt_tb;
     lkp1_tag = lane_tag[1];
   end
 
-  // reset pins
-  always @(rst_n_level) begin
+  // Reset pins. The wait sits inside the body: a sensitivity list would make these plain
+  // combinational copies, with the same scheduling hazard.
+  always begin
+    @(rst_n_level);
     rst_n = rst_n_level;
   end
 
-  always @(reg_rst_n_level) begin
+  always begin
+    @(reg_rst_n_level);
     reg_rst_n = reg_rst_n_level;
   end
 
