@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 CI_LEVELS := emt_bank emt_frontend emt_top
-CI_STEPS := $(addprefix bench-,$(CI_LEVELS)) place-bank equiv-bank $(addprefix early-,$(CI_LEVELS)) floorplan-bank
+CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) place-bank equiv-bank $(addprefix early-,$(CI_LEVELS)) floorplan-bank
 SIGNOFF_JOBS ?= 4
 CI_CHECKS := lock,design,bench
 
@@ -35,6 +35,10 @@ endef
 # lock, design and testbench of each level
 $(CI_DIR)/bench-%.pass:
 	$(call ci_step,signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*)
+
+# mutants, drawn over the whole RTL and judged by the top's bench
+$(CI_DIR)/mutants-emt_top.pass:
+	$(call ci_step,signoff run signoff/emt_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/emt_top_mutants)
 
 # placement of the bank, whose run record must end in a pass too
 $(CI_DIR)/place-bank.pass:
