@@ -159,7 +159,9 @@ model. Later findings follow them.
      - Not a fault. Port budgets count from the mean clock arrival at the
        port registers, so an output register has 943 - 28 - 380 = 535 ps from
        its own clock edge.
-     - Flat timing at SS and FF
+     - Placed top at SS with ideal clocks at 500 ps: result outputs meet by
+       222 ps (``make place-top``, commit ``e03b061``); flat timing at SS and
+       FF once the levels are routed
    * - R18
      - The top's IR analysis had no current for the partitions, so it would
        pass on the top's own cells alone.
