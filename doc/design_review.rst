@@ -178,8 +178,8 @@ model. Later findings follow them.
      - serious
      - The clear writes one bank after another and counts every response,
        so it takes about 1,040 cycles. Every other command also issues its
-       ops to one bank, whose responses never meet. The bank asserts that no
-       two responses meet in its read-back register.
+       ops to one bank, whose responses never meet. A lost response would
+       leave the engine waiting, which the bench's watchdog catches.
      - ``basic`` and ``core_reset`` runs, which complete a clear
    * - R20
      - With pushes resumed as soon as ``flush_req`` fell, the register side

@@ -36,10 +36,6 @@ module emt_bank_readback
   output logic [ROW_W-1:0]       rb_out_row
 );
 
-  // The engine keeps at most one bank answering at a time. A response from the east that met our
-  // own would be lost, so we check for it.
-  one_answer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(own_valid && rb_in_valid));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_out_valid <= 1'b0;

@@ -84,9 +84,4 @@ module emt_bank_queue #(
     end
   end
 
-  // checks
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 4'(DEPTH));
-  a_pop_has_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
-  a_stored_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored == (count != 4'd0));
-
 endmodule

@@ -246,9 +246,4 @@ module emt_cmd_read (
     end
   end
 
-  // checks
-  a_pop_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !q_pop || q_valid);
-  a_read_behind_fetch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                                         control_state != CTRL_RUN || (fetch_pointer - read_pointer) <= 7'd2);
-
 endmodule

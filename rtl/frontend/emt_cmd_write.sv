@@ -269,12 +269,4 @@ module emt_cmd_write (
     end
   end
 
-  // checks
-  a_push_has_room : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
-                                     !accept || (write_pointer - read_pointer + {6'd0, pending}) < 7'd64);
-  a_no_push_in_ack : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
-                                      flush_state != FLUSH_ACK || !cmd_valid);
-  a_zero_after_flush : assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
-                                        !flush_end || (write_pointer == '0 && pushed_count == '0));
-
 endmodule

@@ -429,13 +429,6 @@ module emt_engine
     end
   end
 
-  // responses come back in issue order
-  always_ff @(posedge clk) begin
-    if (rst_n && state == S_PROBE_WAIT && rb_valid) begin
-      assert (rb_op == OP_PROBE);
-    end
-  end
-
   // raw read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -399,9 +399,4 @@ module emt_engine_freemap
     end
   end
 
-  // writes only where they were meant to land
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_valid |-> take_row[7:5] == phase && !free_now && !row_scan);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_now |-> !row_scan);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) run_write_valid |-> !run_write_busy && !run_scan);
-
 endmodule

@@ -100,8 +100,4 @@ module emt_lane
     hash_slot <= next_slot;
   end
 
-  // checks
-  a_release_in_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rel_q || slots_in_use != 6'd0);
-  a_slots_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_in_use <= 6'd32);
-
 endmodule

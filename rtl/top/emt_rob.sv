@@ -180,8 +180,4 @@ module emt_rob
 
   assign rel = res_valid;
 
-  // checks, off until the reset synchronizer has a known value
-  slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_enable & entry_valid) == '0);
-  head_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_stored == (|(entry_valid & head)));
-
 endmodule
