@@ -69,7 +69,9 @@ build/%/synth.v: tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL)
 build/emt_frontend/placed.def: $(call partition_lefs,emt_bank)
 build/emt_top/placed.def: $(call partition_lefs,$(PARTITIONS)) $(call partition_libs,$(PARTITIONS),SS)
 
-build/%/placed.def: build/%/synth.v flow/constraints/%.sdc $$(wildcard flow/$$*/*.tcl) $$(wildcard flow/common/*.tcl) \
+PLACE_SCRIPTS := flow/common/read.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+build/%/placed.def: build/%/synth.v flow/constraints/%.sdc flow/%/floorplan.tcl flow/%/place.tcl $(PLACE_SCRIPTS) \
                     $(PRE_REPAIR_TIMING_TCL)
 	LEVEL=$* RESULTS_DIR=$(@D) \
 	LIB_FILES="$(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib) $(call partition_libs,$($*_BLACKBOXES),SS)" \
@@ -109,3 +111,6 @@ SIM_FOUR_STATE = poppy sim --seed 1 --top $(1) $(2)
 
 # equivalence of placed netlists with the RTL, and placement records
 include tools/verify.mk
+
+# clock tree, routing, fill and GDS
+include tools/route.mk
