@@ -3,7 +3,8 @@
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
-        equiv-bank cts route gds views signoff early
+        equiv-bank cts route gds cts-bank route-bank gds-bank \
+        cts-frontend route-frontend gds-frontend views signoff early
 
 all: synth place-bank
 
@@ -32,6 +33,13 @@ views: $(call partition_lefs,$(PARTITIONS)) \
        $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(PARTITIONS),$(corner)))
 
 # clock tree, routing and GDS
+cts-bank: build/emt_bank/cts.def
+route-bank: build/emt_bank/routed.def
+gds-bank: build/emt_bank/final.def build/emt_bank/final.gds
+cts-frontend: build/emt_frontend/cts.def
+route-frontend: build/emt_frontend/routed.def
+gds-frontend: build/emt_frontend/final.def build/emt_frontend/final.gds
+
 cts route gds:
 	@echo "$@: not written yet" >&2; false
 

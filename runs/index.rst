@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Timing is at SS with 5% derates and 28 ps of setup
 uncertainty, with ideal clocks at each level's latency budget until the clock tree exists, so
 every placed figure is an estimate. Hold is read before any hold repair. Overflow and DRC
-count come with routing, which no run has reached yet.
+count come with routing, which only the bank has reached.
 
 ============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
 Run (commit)                  Level, stage reached   WNS (ps)     TNS (ns)   Hold (ps)   Overflow         DRC       Area (cells, um2)
@@ -14,6 +14,7 @@ frontend_top_placement        front-end, placed      -66.3        -33.5      -47
 place-bank (75e78f0)          bank, placed           +16.8        0.00       -9.1        not routed       none run  1,766 um2, 55.0% of core
 place-frontend (e03b061)      front-end, placed      +30.0        0.00       -47.2       not routed       none run  51,685 cells, 55.1% of core
 place-top (e03b061)           top, placed            +124.2       0.00       -12.2       not routed       none run  17,735 cells, 13.2% of core
+emt_bank_first_signoff        bank, GDS, sign-off    -19.4        -2.92      -14.8 (FF)  0                1         12,745 cells, 1,906 um2
 ============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -24,3 +25,5 @@ Records
 - ``model-occupancy.rst``: occupancy of the reference model at 4 ways.
 - ``model-murphi.rst``: the two Murphi models, as designed and with each rule broken.
 - ``frontend_top_placement.rst``: the front-end's and the top's first placements.
+- ``emt_bank_first_signoff.rst``: the bank's clock tree, routing, GDS and first whole
+  sign-off run, and the window of its input ports.
