@@ -100,8 +100,11 @@ set stack_x [expr {$logic_left + 2 * $halo + 0.6 * $spare}]
 place_macro -macro_name [$bucket_sram getName] -orientation R0 \
     -location [list $stack_x [expr {$core_height - $bucket_height}]]
 set bucket_y [expr {[lindex [$bucket_sram getLocation] 1] / double($dbu)}]
+# The bucket SRAM's lowest read data pin sits 48 nm above its edge on M4, and the wide-metal
+# spacing asks 72 nm from the indirection SRAM's obstruction, so one row separates the two.
+set stack_gap 0.27
 place_macro -macro_name [$indir_sram getName] -orientation R0 \
-    -location [list $stack_x [expr {$bucket_y - $indir_height}]]
+    -location [list $stack_x [expr {$bucket_y - $stack_gap - $indir_height}]]
 
 # rows, halos and taps
 tapcell -distance 25 \

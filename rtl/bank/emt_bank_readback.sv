@@ -1,4 +1,5 @@
-// Read-back pass-through register: the bank's own response when it has one, else the east neighbour's
+// Read-back pass-through: the east neighbour's response is registered at the east pins, then the
+// west register takes the bank's own response when it has one, else that copy
 module emt_bank_readback
   import emt_pkg::*;
 (
@@ -36,6 +37,38 @@ module emt_bank_readback
   output logic [ROW_W-1:0]       rb_out_row
 );
 
+  logic                   east_valid;
+  logic [OP_W-1:0]        east_op;
+  logic                   east_hit;
+  logic [WAY_INDEX_W-1:0] east_way;
+  logic                   east_half;
+  logic [BUCKET_W-1:0]    east_bucket;
+  logic [INDIR_W-1:0]     east_indir;
+  logic [ROW_W-1:0]       east_row;
+
+  // East pin register. The chain crosses the whole bank between its east and west pins, which
+  // the 17% budgets at either end cannot hold, so each side gets a register and the crossing a
+  // whole cycle. The engine counts responses, so the extra cycle a bank costs it nothing else.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_valid <= 1'b0;
+    end else begin
+      east_valid <= rb_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    east_op <= rb_in_op;
+    east_hit <= rb_in_hit;
+    east_way <= rb_in_way;
+    east_half <= rb_in_half;
+    east_bucket <= rb_in_bucket;
+    east_indir <= rb_in_indir;
+    east_row <= rb_in_row;
+  end
+
+  // west register
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_out_valid <= 1'b0;
@@ -50,11 +83,11 @@ module emt_bank_readback
       rb_out_way <= own_way;
       rb_out_half <= own_half;
     end else begin
-      rb_out_valid <= rb_in_valid;
-      rb_out_op <= rb_in_op;
-      rb_out_hit <= rb_in_hit;
-      rb_out_way <= rb_in_way;
-      rb_out_half <= rb_in_half;
+      rb_out_valid <= east_valid;
+      rb_out_op <= east_op;
+      rb_out_hit <= east_hit;
+      rb_out_way <= east_way;
+      rb_out_half <= east_half;
     end
   end
 
@@ -64,9 +97,9 @@ module emt_bank_readback
       rb_out_indir <= own_indir;
       rb_out_row <= own_row;
     end else begin
-      rb_out_bucket <= rb_in_bucket;
-      rb_out_indir <= rb_in_indir;
-      rb_out_row <= rb_in_row;
+      rb_out_bucket <= east_bucket;
+      rb_out_indir <= east_indir;
+      rb_out_row <= east_row;
     end
   end
 
