@@ -17,27 +17,33 @@ The specification is in `doc/plan.rst`, the ports, registers and commands in
 
 ## Targets and results
 
-The design is **not signed off**. No level has been routed yet: the figures below come from
-the RTL bench, the reference model, synthesis and placement, and every placed timing figure
-is an estimate with ideal clocks at the planned latencies and typical-only SRAM views.
+The design is **not signed off**. The bank has been routed to GDS and through two whole
+sign-off runs; the front-end and the top are placed. Placed timing uses ideal clocks at the
+planned latencies, so those figures are estimates, and every SRAM has a typical view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate, both lanes, inserts running | at least 99% | 99.80% | bench `workload`, sign-off bench group, commit `3ac3b68` |
+| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload` in the bank's sign-off run, commit `0121af1` |
 | Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, same run |
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
 | Cells, all levels | about 113,000 | 106,244 at 4 ways (front-end 51,685, bank 9,206, top 17,735) | synthesis at commit `e03b061`, `runs/first_synthesis.rst` |
-| Core clock at SS, bank placed | 943 ps, slack at least 0 | +16.8 ps | `make place-bank`, commit `75e78f0` |
-| Core clock at SS, front-end placed | 943 ps, slack at least 0 | +30.0 ps | `make place-frontend`, commit `e03b061` |
-| Core clock at SS, top placed | 943 ps, slack at least 0 | +124.2 ps (partitions by their placed views) | `make place-top`, same run |
-| Utilization, bank | 54% | 55.0% placed | `make place-bank`, commit `75e78f0` |
-| Utilization, front-end | 55% | 55.1% placed | `make place-frontend`, same run |
-| Clock insertion, skew, instance latency | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
-| Hold buffers | under 10% of cell area | not measured (no hold repair yet) | |
-| SLVT share | at most 35% of cells | 10.3% (bank synthesis) | `checks/slvt_share.py` |
-| Static IR per rail | 3% in total, 1.5% per level | not measured (no routed grid yet) | |
-| Channels between partitions | at most 12 um | 10 um planned | `flow/emt_top/floorplan.tcl` |
-| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; early checks partial | `make ci` |
+| Core clock, bank routed, SS setup / FF hold | 943 ps, slack at least 0 | -40.9 ps / -2.1 ps, all on input registers | bank sign-off, commit `0121af1`, `runs/emt_bank_signoff_2.rst` |
+| Core clock, front-end placed | 943 ps, slack at least 0 | +30.0 ps | `make place-frontend`, commit `e03b061` |
+| Core clock, top placed | 943 ps, slack at least 0 | +124.2 ps (partitions by their placed views) | `make place-top`, same commit |
+| Bank clock latency and skew | 230 ps budget, within 20 ps | 233 ps mean at SS, 17.1 ps skew | bank sign-off, commit `0121af1` |
+| Clock insertion from the top pin, skew | at most 595 ps, 100 ps | not measured (the top has no clock tree yet) | |
+| Utilization, bank | 54% | 54.2% placed, 60.1% routed | `make place-bank`, `make check-util-bank`, commit `0121af1` |
+| Utilization, front-end | 55% | 55.1% placed | `make place-frontend`, commit `e03b061` |
+| Hold buffers | under 10% of cell area | 2.7% in the bank | first bank sign-off run, `runs/emt_bank_first_signoff.rst` |
+| SLVT share | at most 35% of cells | 34.8% in the routed bank | same run |
+| Static IR, bank | 1.5% | 0.57% | bank sign-off, commit `0121af1` |
+| Static IR, sum of the levels | 3% | not measured (only the bank is routed) | |
+| DRC and LVS, bank | clean | 0 markers, LVS passed | bank sign-off, commit `0121af1` |
+| Channels between partitions | at most 12 um | 10 um drawn | `flow/emt_top/floorplan.tcl` |
+| Coverage, lines and branches | at least 90% | 98.4% and 97.6% | `make ci`, coverage step |
+| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make ci`, mutant step |
+| Mutants caught, bank's draw | 26 of 30 | 21 of 30 | bank sign-off, commit `0121af1` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, open on slack and mutants; others not run whole | `runs/emt_bank_signoff_2.rst` |
 
 Open items stand in `signoff/pending`.
 
