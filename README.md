@@ -43,7 +43,7 @@ planned latencies, so those figures are estimates, and every SRAM has a typical 
 | Coverage, lines and branches | at least 90% | 98.4% and 97.6% | `make ci`, coverage step |
 | Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make ci`, mutant step |
 | Mutants caught, bank's draw | 26 of 30 | 21 of 30 | bank sign-off, commit `0121af1` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, open on slack and mutants; others not run whole | `runs/emt_bank_signoff_2.rst` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, on two pending rows that no longer failed (since removed), with slack and mutants open; the other levels not yet run whole | `runs/emt_bank_signoff_2.rst` |
 
 Open items stand in `signoff/pending`.
 
