@@ -109,6 +109,9 @@ runs/%_placed.png: build/%/placed.def flow/common/picture.tcl
 # four-state simulation for the project's own checks: $(call SIM_FOUR_STATE,TOP,FILES)
 SIM_FOUR_STATE = poppy sim --seed 1 --top $(1) $(2)
 
+# the same on a netlist with the kit's cell models, their timing left out: $(call SIM_NETLIST,TOP,FILES)
+SIM_NETLIST = poppy sim --seed 1 -nospecify --top $(1) $(2)
+
 # equivalence of placed netlists with the RTL, and placement records
 include tools/verify.mk
 
