@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk, whose kit and source lists it reads.
 
 .SECONDEXPANSION:
-.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-bad check-good
+.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-scan check-bad check-good
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
@@ -68,6 +68,46 @@ check-clock:
 	REPORT_FILE=$(CHECKS_DIR)/clock_insertion.txt \
 	  $(STA) -no_init -exit checks/clock_insertion.tcl
 
+# Scan shift of each level's netlist in the simulator: check-scan-bank, -frontend, -top. A level
+# runs its routed netlist where there is one, and the top stubs its partitions by their ports.
+SCAN_DIR := $(CHECKS_DIR)/scan
+level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/placed.v)
+emt_bank_SCAN_HOLDS := scan_en=1 rst_n=0
+emt_frontend_SCAN_HOLDS := scan_en=1 rst_n=0 reg_rst_n=0
+emt_top_SCAN_HOLDS := scan_en=1 rst_n=0 reg_rst_n=0
+emt_top_SCAN_STUBS = $(call level_netlist,emt_bank) $(call level_netlist,emt_frontend)
+
+# The kit models its regular-Vt cells only, so a run-time copy renames them for each Vt. Flop
+# outputs get 20 ps there, so that no flop deeper in a zero-delay clock tree takes its
+# neighbour's new value on the same edge.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(wildcard $(CELL_MODEL_DIR)/empty.v)
+SCAN_CELLS := $(foreach vt,R L SL,$(SCAN_DIR)/cells/asap7_$(vt).v)
+
+$(SCAN_DIR)/cells/asap7_%.v: $(CELL_MODELS)
+	@test -n '$(filter %SEQ_RVT_TT_220101.v,$(CELL_MODELS))' || { echo "no cell models in $(CELL_MODEL_DIR)" >&2; exit 2; }
+	mkdir -p $(@D)
+	cat $(CELL_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.02 (\2, \3);/' > $@.tmp
+	grep -q 'buf #0.02 (QN' $@.tmp && mv $@.tmp $@
+
+# $(call scan_run,TABLE,NETLIST,CHAINS,HOLDS,STUBS,FOLDER)
+define scan_run
+	@test -n '$(value SIM_NETLIST)' || { echo "SIM_NETLIST is not set in tools/tools.mk" >&2; exit 2; }
+	mkdir -p $(6)
+	$(PYTHON) checks/scan_shift.py testbench --table $(1) --netlist $(2) --chains $(3) --hold $(4) \
+	  --stub $(5) --out $(6)/scan_tb.sv --plan $(6)/plan.json
+	start=$$(date +%s); $(call SIM_NETLIST,scan_shift_tb,$(6)/scan_tb.sv $(2) $(SCAN_CELLS) $(sort $(wildcard models/*.v))) \
+	  > $(6)/run.log 2>&1 || { tail -20 $(6)/run.log; echo "the run stopped" >&2; exit 2; }; \
+	  echo "run $$(( $$(date +%s) - start )) s"
+	$(PYTHON) checks/scan_shift.py judge --plan $(6)/plan.json --log $(6)/run.log
+endef
+
+check-scan: check-scan-bank check-scan-frontend check-scan-top
+
+check-scan-%: $$(call level_netlist,emt_$$*) build/emt_$$*/scan_chains.txt checks/scan_shift.py checks/emt_$$*.table $(SCAN_CELLS)
+	$(call scan_run,checks/emt_$*.table,$<,build/emt_$*/scan_chains.txt,$(emt_$*_SCAN_HOLDS),$(emt_$*_SCAN_STUBS),$(SCAN_DIR)/emt_$*)
+
 # Every script on its own bad input: each must miss its target (exit 1) and name the miss.
 # $(call expect_miss,NAME,COMMAND,PATTERNS)
 define expect_miss
@@ -103,9 +143,19 @@ clock_case = CHECK_TABLE=$(CASES)/clock/level.table LIB_FILES="$(SS_LIBS) $(LIB_
   SPEF_FILES="$(CASES)/clock/top.spef u_part0=$(CASES)/clock/part.spef u_part1=$(CASES)/clock/$(1).spef" \
   REPORT_FILE=$(CHECKS_DIR)/$(2)/clock_insertion.txt $(STA) -no_init -exit checks/clock_insertion.tcl
 
+scan_case = mkdir -p $(SCAN_DIR)/cases/$(1) && \
+  $(PYTHON) checks/scan_shift.py testbench --table $(CASES)/scan/level.table --netlist $(CASES)/scan/$(1).v \
+    --chains $(CASES)/scan/chains.txt --hold scan_en=1 rst_n=0 \
+    --out $(SCAN_DIR)/cases/$(1)/scan_tb.sv --plan $(SCAN_DIR)/cases/$(1)/plan.json && \
+  { $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR)/cases/$(1)/scan_tb.sv $(CASES)/scan/$(1).v $(SCAN_CELLS)) \
+    > $(SCAN_DIR)/cases/$(1)/run.log 2>&1 || exit 2; } && \
+  $(PYTHON) checks/scan_shift.py judge --plan $(SCAN_DIR)/cases/$(1)/plan.json --log $(SCAN_DIR)/cases/$(1)/run.log
+
 # The reset run's bad input is the RTL with one register's reset taken out, by a patch on a copy.
 RESET_COPY := $(CHECKS_DIR)/bad/reset
 RESET_BAD_SOURCES = $(addprefix $(RESET_COPY)/,$(emt_top_RTL)) $(sort $(wildcard models/*.v)) tests/emt_reset_tb.sv
+
+check-bad check-good: $(SCAN_CELLS)
 
 check-bad:
 	@test -n '$(value SIM_FOUR_STATE)' || { echo "$@: SIM_FOUR_STATE is not set in tools/tools.mk" >&2; exit 2; }
@@ -123,6 +173,8 @@ check-bad:
 	$(call expect_miss,channels,$(call channels_case,bad),'FAIL  channel u_bank1 u_bank2')
 	$(call expect_miss,clock,mkdir -p $(CHECKS_DIR)/bad && $(call clock_case,part_slow,bad),'FAIL  latency u_part1' \
 	  'FAIL  insertion' 'FAIL  skew')
+	$(call expect_miss,scan,$(call scan_case,bad),'FAIL  chain 0: .*parity odd: [0-9]* of 23 bits wrong' \
+	  'FAIL  chain 1: .*path not traced .* bits wrong')
 
 # the same scripts on the good inputs beside the bad ones
 check-good:
@@ -132,3 +184,4 @@ check-good:
 	$(call expect_pass,util,$(call utilization_case,good))
 	$(call expect_pass,channels,$(call channels_case,good))
 	$(call expect_pass,clock,mkdir -p $(CHECKS_DIR)/good && $(call clock_case,part,good))
+	$(call expect_pass,scan,$(call scan_case,good))
