@@ -68,6 +68,8 @@ level and the floorplan check, and closes with a line `N passed, N failed`.
 | `make views` | the partitions' abstracts and timing views for the top |
 | `make equiv-bank` | equivalence of the placed bank with its RTL |
 | `make model`, `make model-occupancy` | the Murphi models and the occupancy run |
+| `make cts-bank`, `route-bank`, `gds-bank` | the bank's clock tree, routing, fill, final DEF and GDS |
+| `make check-floorplan-bank`, `check-util-bank`, `check-scan` | the project's own checks of the floorplan, utilization and scan shift |
 | `make check-bad` | every own check on its bad input, each of which must fail |
 
 `build/` may be a link to a cache folder; every result rebuilds from the committed files.
