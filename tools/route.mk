@@ -21,6 +21,10 @@ build/%/cts.def: build/%/placed.def flow/%/cts.tcl flow/%/repair.tcl $(STAGE_SCR
                  flow/constraints/%.sdc $(PRE_REPAIR_TIMING_TCL)
 	$(call run_stage,flow/$*/cts.tcl,$(@D)/cts.log)
 
+# The front-end's repairs behind the tree take a hook of their own.
+build/emt_frontend/cts.def build/emt_frontend/routed.def: export LEVEL_REPAIR_TCL := tools/frontend_repair.tcl
+build/emt_frontend/cts.def build/emt_frontend/routed.def: tools/frontend_repair.tcl
+
 # build/LEVEL/routed.def: global and detailed route, repair on the extracted wires
 build/%/routed.def: build/%/cts.def flow/%/route.tcl flow/%/repair.tcl $(STAGE_SCRIPTS) \
                     flow/constraints/%.sdc $(PRE_REPAIR_TIMING_TCL)
