@@ -4,18 +4,19 @@ Runs
 One row a run that decided something. Timing is at SS with 5% derates and 28 ps of setup
 uncertainty, with ideal clocks at each level's latency budget until the clock tree exists, so
 every placed figure is an estimate. Hold is read before any hold repair. Overflow and DRC
-count come with routing, which only the bank has reached.
+count come with routing, which the bank and the front-end have reached.
 
-============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
-Run (commit)                  Level, stage reached   WNS (ps)     TNS (ns)   Hold (ps)   Overflow         DRC       Area (cells, um2)
-============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
-first_synthesis (a5714c3)     bank, placed           -46.1        -0.70      -8.9        not routed       none run  9,537 cells, 1,768 um2
-frontend_top_placement        front-end, placed      -66.3        -33.5      -47.2       not routed       none run  72,403 cells
-place-bank (75e78f0)          bank, placed           +16.8        0.00       -9.1        not routed       none run  1,766 um2, 55.0% of core
-place-frontend (e03b061)      front-end, placed      +30.0        0.00       -47.2       not routed       none run  51,685 cells, 55.1% of core
-place-top (e03b061)           top, placed            +124.2       0.00       -12.2       not routed       none run  17,735 cells, 13.2% of core
-emt_bank_first_signoff        bank, GDS, sign-off    -19.4        -2.92      -14.8 (FF)  0                1         12,745 cells, 1,906 um2
-============================  =====================  ===========  =========  ==========  ===============  ========  ===========================
+============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
+Run (commit)                  Level, stage reached      WNS (ps)     TNS (ns)   Hold (ps)   Overflow         DRC       Area (cells, um2)
+============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
+first_synthesis (a5714c3)     bank, placed              -46.1        -0.70      -8.9        not routed       none run  9,537 cells, 1,768 um2
+frontend_top_placement        front-end, placed         -66.3        -33.5      -47.2       not routed       none run  72,403 cells
+place-bank (75e78f0)          bank, placed              +16.8        0.00       -9.1        not routed       none run  1,766 um2, 55.0% of core
+place-frontend (e03b061)      front-end, placed         +30.0        0.00       -47.2       not routed       none run  51,685 cells, 55.1% of core
+place-top (e03b061)           top, placed               +124.2       0.00       -12.2       not routed       none run  17,735 cells, 13.2% of core
+emt_bank_first_signoff        bank, GDS, sign-off       -19.4        -2.92      -14.8 (FF)  0                1         12,745 cells, 1,906 um2
+emt_frontend_first_signoff    front-end, GDS, sign-off  -68.6        -19.28     -0.3 (FF)   0                0         61,658 cells, 10,193 um2
+============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
 -------
@@ -27,3 +28,5 @@ Records
 - ``frontend_top_placement.rst``: the front-end's and the top's first placements.
 - ``emt_bank_first_signoff.rst``: the bank's clock tree, routing, GDS and first whole
   sign-off run, and the window of its input ports.
+- ``emt_frontend_first_signoff.rst``: the front-end's two clock trees, routing, GDS and
+  first whole sign-off run, with hold met first at its input ports.
