@@ -42,6 +42,16 @@ from = ["u_cmd_queue.u_cmd_read.report_send", "u_cmd_queue.u_cmd_write.report_ta
 reason = "levels of the completion report handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reset_n"]
+reason = "the core reset level, registered at the partition's pin, through its own two-flop synchronizer on reg_clk to tell the register side that a power-up flush is due"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_op"]
+reason = "the read-back op echo is part of the chain's format for raw reads of the chain; the engine pairs responses with its ops by count and order, so it reads none of it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_queue.u_cmd_read.report_code", "u_cmd_queue.u_cmd_read.report_number", "u_cmd_queue.u_cmd_read.report_events", "u_cmd_queue.u_cmd_read.report_raw"]
 reason = "completion report fields, held from report_send until report_taken returns"
