@@ -237,6 +237,7 @@ module emt_tb;
   bit core_pulse_done;
 
   string fill_paths [12];
+  int planted_buckets [$];
 
   // Reset levels set by the tests. The simulator schedules no logic on writes made inside class
   // methods, so every input of dut is written by a process of this module: the lanes at the end of
@@ -918,9 +919,12 @@ module emt_tb;
       end
     endtask
 
-    // Counters cross into the register clock, so give them a little time to settle.
+    // Counters cross into the register clock, so give them a little time to settle. A copy taken
+    // before the last lookups can still equal the expected value when they should not count, so the
+    // reads start only once the counters have been still for 16 register clock cycles.
     static task automatic expect_counter(bit [5:0] address, bit [31:0] expected, string name);
       bit [31:0] data;
+      repeat (17) @(posedge reg_clk);
       for (int tries = 0; tries < 20; tries++) begin
         reg_read_word(address, data);
         if (data == expected) begin
@@ -1295,6 +1299,26 @@ module emt_tb;
       end
       sweep(keys);
       expect_counts(pushed_count, pushed_count, "end of basic");
+
+      // every memory of bank 0 holds a pattern and its complement
+      lanes_quiet();
+      for (memory = 0; memory < 2 + WAYS; memory++) begin
+        mask = memory == 0 ? {94'd0, {34{1'b1}}} : memory == 1 ? {96'd0, {32{1'b1}}} : {128{1'b1}};
+        index = int'($urandom_range(255));
+        raw_read(raw_address_of(0, memory, index), saved);
+        pattern = {random_key(), 32'($urandom())} & mask;
+        for (int i = 0; i < 2; i++) begin
+          raw_write(raw_address_of(0, memory, index), pattern);
+          raw_read(raw_address_of(0, memory, index), word);
+          if ((word & mask) != pattern) begin
+            error($sformatf("raw memory %0d bank 0 index %0d reads %h after writing %h", memory, index, word & mask,
+                            pattern));
+          end
+          pattern = ~pattern & mask;
+        end
+        raw_write(raw_address_of(0, memory, index), saved & mask);
+      end
+      sweep(keys);
     endtask
 
     static task automatic test_workload();
@@ -1502,6 +1526,56 @@ module emt_tb;
       expect_status(overflow_count > overflows ? 8'h01 : 8'h00, "regroups under lookups");
 
       select_cases();
+      compare_stored_words("collide");
+    endtask
+
+    // Stored words against the table model, which places every key, group and run exactly as the
+    // engine must. Bucket words of occupied buckets and the indirection words that the engine holds
+    // are read raw; the other indirection words keep whatever the memory held at power-up.
+    static task automatic compare_stored_words(string where);
+      bit [2:0] code;
+      bit [31:0] word;
+      bit [33:0] bucket_word;
+      int compared;
+      int differing;
+
+      drain();
+      if (!shadow_in_step) begin
+        error($sformatf("%s: table model out of step, stored words not compared", where));
+        return;
+      end
+      compared = 0;
+      differing = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 0; index < 256; index++) begin
+          if (shadow.bucket[bank][index] != '0 || keys_at(bank * 256 + index) != 0) begin
+            send_raw_read(raw_address_of(bank, 0, index));
+            finish_last(code);
+            reg_read_word(RAW_RDATA0, word);
+            bucket_word[31:0] = word;
+            reg_read_word(RAW_RDATA0 + 6'd1, word);
+            bucket_word[33:32] = word[1:0];
+            compared++;
+            if (bucket_word != shadow.bucket[bank][index]) begin
+              differing++;
+              error($sformatf("%s: bucket word %0d of bank %0d reads %h, the model placed %h", where, index, bank,
+                              bucket_word, shadow.bucket[bank][index]));
+            end
+          end
+          if (!shadow.word_free[bank][index]) begin
+            send_raw_read(raw_address_of(bank, 1, index));
+            finish_last(code);
+            reg_read_word(RAW_RDATA0, word);
+            compared++;
+            if (word != shadow.indir[bank][index]) begin
+              differing++;
+              error($sformatf("%s: indirection word %0d of bank %0d reads %h, the model placed %h", where, index,
+                              bank, word, shadow.indir[bank][index]));
+            end
+          end
+        end
+      end
+      $display("%s: %0d stored words compared with the table model, %0d differ", where, compared, differing);
     endtask
 
     // Every tag select in every bank. Five keys of one bucket share every tag source bit but the top
@@ -1655,6 +1729,46 @@ module emt_tb;
       lanes_quiet();
       held_keys(keys);
       sweep(keys);
+      shared_groups();
+    endtask
+
+    // For every tag value t, eight keys of one bucket that share every tag source bit but one. Every
+    // select that leaves out the split bit puts all of them in one group, and the widest such select
+    // at offset 0 gives that group the tag t. Seven keys split four and three. The eighth joins the
+    // half of four, whose row is full, so it regroups past a group of eight and is refused for lack
+    // of space, because no select splits that half.
+    static task automatic shared_groups();
+      bit [95:0] keys [$];
+      bit [15:0] source;
+      bit [2:0] code;
+      int places [$];
+      int place;
+      int split;
+
+      for (int t = 0; t < 16; t++) begin
+        do begin
+          place = int'($urandom_range(1023));
+        end while (keys_at(place) != 0 || place inside {places});
+        places.push_back(place);
+        source = 16'($urandom());
+        source[3:0] = 4'(t);
+        split = t < 4 ? 2 : t < 8 ? 3 : 7;
+        for (int i = 0; i < MAX_KEYS; i++) begin
+          source[split] = i[0] && i < MAX_KEYS - 1;
+          keys.push_back(key_with_hash({source, 8'(place % 256), 2'(place / 256)}));
+          send_insert(keys[keys.size() - 1], random_result());
+        end
+      end
+      finish_last(code);
+      drain();
+      foreach (places[i]) begin
+        if (keys_at(places[i]) != MAX_KEYS - 1) begin
+          error($sformatf("bucket %0d of bank %0d holds %0d keys after eight inserts that share one group",
+                          places[i] % 256, places[i] / 256, keys_at(places[i])));
+        end
+      end
+      sweep(keys);
+      expect_status(8'h02, "eight keys that share one group");
     endtask
 
     static function automatic bit [95:0] unused_key(int place);
@@ -1988,6 +2102,151 @@ module emt_tb;
       end
       counted_lookups(keys, "clear and refill");
       expect_status(8'h00, "clear and refill");
+
+      // planted tables in bank 0
+      planted_ranks();
+      planted_slots();
+      expect_status(8'h00, "planted tables");
+    endtask
+
+    // Planted tables
+    // Raw writes build buckets, group entries and key slots in bank 0 directly, in words and rows
+    // above those that the inserts of this run take, and every lookup of them is checked against the
+    // table model, counters included.
+
+    static function automatic int unused_bucket();
+      int bucket;
+      do begin
+        bucket = int'($urandom_range(255));
+      end while (keys_at(bucket) != 0 || shadow.bucket[0][bucket] != '0 || bucket inside {planted_buckets});
+      return bucket;
+    endfunction
+
+    static function automatic void expect_model(bit [95:0] key);
+      lookup_t detail;
+      outcome_t outcome;
+      detail = shadow.lookup_detail(key);
+      outcome.hit = detail.hit;
+      outcome.error = detail.error;
+      outcome.result = detail.result;
+      fixed[key] = outcome;
+    endfunction
+
+    // Full collision vectors, one bucket per nibble offset. At width 4 every tag has a group, so the
+    // ranks run to 15, past the eight groups that inserts can make, and each group owns one way. The
+    // bucket words are then rewritten with every other width, 5 to 7 included, which lookups take
+    // as 4.
+    static task automatic planted_ranks();
+      bit [95:0] keys [$];
+      bit [15:0] source;
+      bit [15:0] low;
+      bit [15:0] high;
+      int buckets [4];
+      int bucket;
+      int base;
+      int row;
+
+      for (int offset = 0; offset < 4; offset++) begin
+        bucket = unused_bucket();
+        planted_buckets.push_back(bucket);
+        buckets[offset] = bucket;
+        base = 200 + 8 * offset;
+        for (int t = 0; t < 16; t++) begin
+          source = 16'($urandom());
+          source[4 * offset +: 4] = 4'(t);
+          row = 200 + 4 * offset + t / 4;
+          keys.push_back(key_with_hash({source, 8'(bucket), 2'd0}));
+          send_raw_write(raw_address_of(0, 2 + t % 4, row), slot_make(keys[keys.size() - 1], random_result()));
+          keys.push_back(key_with_hash({source, 8'(bucket), 2'd0}));
+        end
+        for (int i = 0; i < 8; i++) begin
+          low = group_make(8'(200 + 4 * offset + i / 2), 6'(1 << (2 * i % 4)));
+          high = group_make(8'(200 + 4 * offset + i / 2), 6'(1 << ((2 * i + 1) % 4)));
+          send_raw_write(raw_address_of(0, 1, base + i), {96'd0, high, low});
+        end
+      end
+
+      for (int width = 4; width < 12; width++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          send_raw_write(raw_address_of(0, 0, buckets[offset]),
+                         {94'd0, bucket_make(16'hFFFF, 3'(width), 2'(offset), 8'(200 + 8 * offset), 4'd8)});
+        end
+        drain();
+        foreach (keys[i]) begin
+          expect_model(keys[i]);
+        end
+        counted_lookups(keys, $sformatf("full vectors at width %0d", width % 8));
+      end
+    endtask
+
+    // Eight width-0 buckets, each with a full row of four keys. Every stored bit of every way is
+    // flipped once, eight slots at a time. Then one way of each row gets a double error, and last one
+    // damaged way of each row is left out of its group's mask.
+    static task automatic planted_slots();
+      bit [95:0] keys [$];
+      bit [127:0] clean [32];
+      bit [127:0] damage;
+      bit [127:0] data;
+      bit [5:0] mask;
+      int buckets [8];
+      int e;
+      int w;
+      string where;
+
+      for (e = 0; e < 8; e++) begin
+        buckets[e] = unused_bucket();
+        planted_buckets.push_back(buckets[e]);
+        send_raw_write(raw_address_of(0, 0, buckets[e]),
+                       {94'd0, bucket_make(16'h0001, 3'd0, 2'd0, 8'(232 + e), 4'd4)});
+        send_raw_write(raw_address_of(0, 1, 232 + e), {112'd0, group_make(8'(216 + e), 6'hF)});
+        for (w = 0; w < WAYS; w++) begin
+          keys.push_back(key_with_hash({16'($urandom()), 8'(buckets[e]), 2'd0}));
+          clean[4 * e + w] = slot_make(keys[4 * e + w], random_result());
+        end
+      end
+
+      for (int pass = 0; pass < 18; pass++) begin
+        for (int i = 0; i < 32; i++) begin
+          e = i / 4;
+          w = i % 4;
+          damage = '0;
+          if (pass < 16) begin
+            damage[8 * pass + e] = 1'b1;
+          end else if (w == e % 4) begin
+            damage[(17 * e + 3 * pass) % 128] = 1'b1;
+            damage[(17 * e + 3 * pass + 37 + 11 * e) % 128] = pass == 16 || e >= 4;
+          end
+          send_raw_write(raw_address_of(0, 2 + w, 216 + e), clean[i] ^ damage);
+        end
+        if (pass == 17) begin
+          for (e = 0; e < 8; e++) begin
+            mask = 6'hF & ~(6'd1 << (e % 4));
+            send_raw_write(raw_address_of(0, 1, 232 + e), {112'd0, group_make(8'(216 + e), mask)});
+          end
+        end
+        drain();
+
+        // raw reads return the stored bits, errors and all
+        if (pass == 0) begin
+          for (w = 0; w < WAYS; w++) begin
+            raw_read(raw_address_of(0, 2 + w, 216 + w), data);
+            if (data != shadow.slot[0][w][216 + w]) begin
+              error($sformatf("raw read of way %0d row %0d gives %h, stored %h", w, 216 + w, data,
+                              shadow.slot[0][w][216 + w]));
+            end
+          end
+        end
+
+        foreach (keys[i]) begin
+          expect_model(keys[i]);
+        end
+        if (pass < 16) begin
+          where = $sformatf("single errors in slot bits %0d to %0d", 8 * pass, 8 * pass + 7);
+        end else begin
+          where = pass == 16 ? "double errors" : "damaged ways outside the mask";
+        end
+        counted_lookups(keys, where);
+      end
     endtask
 
     static task automatic test_threshold();
@@ -2645,6 +2904,62 @@ module emt_tb;
       for (int delay = 16; delay <= 40; delay++) begin
         core_reset_in_register_flush(delay);
       end
+      short_core_reset();
+    endtask
+
+    // Core reset of three cycles while bank 0 takes a lookup every cycle. The lookups in the bank's
+    // pipeline must be dropped, so no old response fills a reorder buffer slot after the reset. The
+    // lookups that follow run one bank and both lanes through every slot.
+    static task automatic short_core_reset();
+      bit [95:0] keys [$];
+      bit [95:0] repeated [$];
+      bit [2:0] code;
+      int unsigned assert_edge;
+      string where;
+
+      where = "three-cycle core reset";
+      for (int i = 0; i < 16; i++) begin
+        keys.push_back(key_in_bank(0));
+        insert_one(keys[i], random_result(), code);
+      end
+      clear_status();
+      sticky_seen = 8'd0;
+      pool = keys;
+      start_lanes(100, 100);
+      repeat (200) @(negedge clk);
+
+      @(negedge clk);
+      #0.29;
+      rst_n_level = 1'b0;
+      assert_edge = edge_count + 1;
+      not_ready_from = assert_edge + 4;
+      not_ready_until = 32'hFFFF_FFFF;
+      not_ready_reported = 1'b0;
+      repeat (3) @(posedge clk);
+      #0.17;
+      rst_n_level = 1'b1;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      lane_mode[0] = LANE_OFF;
+      lane_mode[1] = LANE_OFF;
+      lane_expect0.delete();
+      lane_expect1.delete();
+      not_ready_until = edge_count + 256;
+      forget_after_core_reset();
+      core_pulse_done = 1'b1;
+      wait_core_flush(where);
+      not_ready_from = 32'hFFFF_FFFF;
+      if (sticky_seen != 8'd0) begin
+        error($sformatf("%s: STATUS sticky bits %b with nothing queued", where, sticky_seen));
+      end
+      poll_counts_zero(where);
+
+      for (int i = 0; i < 5; i++) begin
+        repeated = {repeated, keys};
+      end
+      sweep(repeated);
+      first_insert_after_flush(keys[0], where);
+      sweep(repeated);
     endtask
 
     // Register reset alone, asserted once the access to address is under way.
@@ -3050,7 +3365,7 @@ module emt_tb;
   initial begin
     #1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      watchdog_us = test_name == "occupancy" ? 600.0 : 150.0;
+      watchdog_us = test_name == "occupancy" ? 600.0 : 300.0;
     end
     #(watchdog_us * 1000.0);
     if (!finished) begin
