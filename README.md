@@ -18,7 +18,7 @@ The specification is in `doc/plan.rst`, the ports, registers and commands in
 ## Targets and results
 
 The design is **not signed off**. The bank has been routed to GDS and through two whole
-sign-off runs; the front-end and the top are placed. Placed timing uses ideal clocks at the
+sign-off runs, the front-end through one; the top is placed. Placed timing uses ideal clocks at the
 planned latencies, so those figures are estimates, and every SRAM has a typical view only.
 
 | Target | Specification | Measured | Run |
@@ -28,22 +28,23 @@ planned latencies, so those figures are estimates, and every SRAM has a typical 
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
 | Cells, all levels | about 113,000 | 106,244 at 4 ways (front-end 51,685, bank 9,206, top 17,735) | synthesis at commit `e03b061`, `runs/first_synthesis.rst` |
 | Core clock, bank routed, SS setup / FF hold | 943 ps, slack at least 0 | -40.9 ps / -2.1 ps, all on input registers | bank sign-off, commit `0121af1`, `runs/emt_bank_signoff_2.rst` |
-| Core clock, front-end placed | 943 ps, slack at least 0 | +30.0 ps | `make place-frontend`, commit `e03b061` |
+| Core clock, front-end routed, SS setup / FF hold | 943 ps, slack at least 0 | -68.6 ps / -0.3 ps, all on input registers | front-end sign-off, commit `17006b0`, `runs/emt_frontend_first_signoff.rst` |
 | Core clock, top placed | 943 ps, slack at least 0 | +124.2 ps (partitions by their placed views) | `make place-top`, same commit |
 | Bank clock latency and skew | 230 ps budget, within 20 ps | 233 ps mean at SS, 17.1 ps skew | bank sign-off, commit `0121af1` |
+| Front-end clock latency and skew | 230 ps budget, within 20 ps | clk 222 ps and reg_clk 217 ps mean at SS, 9.9 ps skew | front-end sign-off, commit `17006b0` |
 | Clock insertion from the top pin, skew | at most 595 ps, 100 ps | not measured (the top has no clock tree yet) | |
 | Utilization, bank | 54% | 54.2% placed, 60.1% routed | `make place-bank`, `make check-util-bank`, commit `0121af1` |
-| Utilization, front-end | 55% | 55.1% placed | `make place-frontend`, commit `e03b061` |
-| Hold buffers | under 10% of cell area | 2.7% in the bank | first bank sign-off run, `runs/emt_bank_first_signoff.rst` |
-| SLVT share | at most 35% of cells | 34.8% in the routed bank | same run |
-| Static IR, bank | 1.5% | 0.57% | bank sign-off, commit `0121af1` |
+| Utilization, front-end | 55% | 55.1% placed, 57.9% routed | `make place-frontend`, commit `e03b061`; front-end sign-off run |
+| Hold buffers | under 10% of cell area | 2.7% in the bank, 1.9% in the front-end | first sign-off run of each, `runs/` |
+| SLVT share | at most 35% of cells | 34.8% in the routed bank, 8.3% in the front-end | same runs |
+| Static IR, partitions | 1.5% each | bank 0.57%, front-end 0.81% | the partitions' sign-off runs |
 | Static IR, sum of the levels | 3% | not measured (only the bank is routed) | |
-| DRC and LVS, bank | clean | 0 markers, LVS passed | bank sign-off, commit `0121af1` |
+| DRC and LVS, partitions | clean | 0 markers and LVS passed in both | the partitions' sign-off runs |
 | Channels between partitions | at most 12 um | 10 um drawn | `flow/emt_top/floorplan.tcl` |
 | Coverage, lines and branches | at least 90% | 98.4% and 97.6% | `make ci`, coverage step |
 | Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make ci`, mutant step |
-| Mutants caught, bank's draw | 26 of 30 | 21 of 30 | bank sign-off, commit `0121af1` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, on two pending rows that no longer failed (since removed), with slack and mutants open; the other levels not yet run whole | `runs/emt_bank_signoff_2.rst` |
+| Mutants caught, partitions' draws | 26 of 30, 14 of 20 in control | bank 30 of 30 and 19 of 20, front-end 27 of 30 and 16 of 20 | `signoff run --only mutants` on the bench of commit `5fc1a70` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL on two pending rows that no longer failed (since removed), slack open; front-end: FAIL on slack, record, and items since fixed (`runs/emt_frontend_first_signoff.rst`); top: not run whole | `runs/emt_bank_signoff_2.rst` |
 
 Open items stand in `signoff/pending`.
 
