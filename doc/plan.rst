@@ -876,7 +876,8 @@ Testbench runs
      - Covers
    * - ``basic``
      - Inserts, rewrites, hits and misses on both lanes, each command and
-       result code, and the register map
+       result code, the register map, and a raw pattern and its complement
+       through every memory of bank 0
    * - ``workload``
      - Both lanes offered a lookup every cycle with uniform keys while inserts
        arrive at the register port's full rate. It prints
@@ -889,10 +890,14 @@ Testbench runs
    * - ``collide``
      - Back-to-back inserts to one bucket, colliding inserts that re-group
        many buckets, inserts right after a CLEAR and after a RAW_WRITE, with
-       every key looked up and checked against the model
+       every key looked up and checked against the model, a bucket forced onto
+       every tag select of every bank, and every bucket and indirection word
+       read back raw and compared with the model's placement
    * - ``fill8``
      - Buckets filled to eight keys by every mix of simple and colliding
-       inserts, and a ninth refused with code 2 and STATUS[0]
+       inserts, and a ninth refused with code 2 and STATUS[0]; for each tag
+       value, eight keys that share all tag-source bits but one, whose last
+       insert must be refused with code 3
    * - ``occupancy``
      - The table filled with uniform keys to the first refusal for lack of
        space and to 4,096 offered. It prints both occupancies as
@@ -902,7 +907,8 @@ Testbench runs
      - Single and double errors in key slots and parity errors in bucket and
        group words planted by RAW_WRITE, then lookups and colliding inserts
        into those buckets, checking every key, every result code and the
-       error counters
+       error counters; buckets with all sixteen groups (ranks up to 15) at
+       every tag width, and rows with every stored bit flipped once
    * - ``threshold``
      - Keys chosen to one bank on both lanes every cycle, with engine ops to
        that bank, checking that no request is lost and nothing hangs
