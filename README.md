@@ -41,8 +41,8 @@ planned latencies, so those figures are estimates, and every SRAM has a typical 
 | Static IR, sum of the levels | 3% | not measured (only the bank is routed) | |
 | DRC and LVS, partitions | clean | 0 markers and LVS passed in both | the partitions' sign-off runs |
 | Channels between partitions | at most 12 um | 10 um drawn | `flow/emt_top/floorplan.tcl` |
-| Coverage, lines and branches | at least 90% | 98.4% and 97.6% | `make ci`, coverage step |
-| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make ci`, mutant step |
+| Coverage, lines and branches | at least 90% | 98.4% and 97.6% | `make ci` coverage step, same clone |
+| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `make ci` mutant step, fresh clone of commit `77e7f58` |
 | Mutants caught, partitions' draws | 26 of 30, 14 of 20 in control | bank 30 of 30 and 19 of 20, front-end 27 of 30 and 16 of 20 | `signoff run --only mutants` on the bench of commit `5fc1a70` |
 | Sign-off | SIGNOFF PASS at every level | bank: FAIL on two pending rows that no longer failed (since removed), slack open; front-end: FAIL on slack, record, and items since fixed (`runs/emt_frontend_first_signoff.rst`); top: not run whole | `runs/emt_bank_signoff_2.rst` |
 
@@ -60,7 +60,9 @@ layout pictures, and Verilator runs the testbench.
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
 and bench groups at every level, synthesizes and places the bank with the layout tool's run
 record, proves the placed bank equal to its RTL, runs the early sign-off checks of every
-level and the floorplan check, and closes with a line `N passed, N failed`.
+level and the floorplan check, and closes with a line `N passed, N failed`. A run from a
+fresh clone of commit `77e7f58` with an empty HOME passed all 11 steps in about 14 minutes,
+12 of them in the mutant check.
 
 | Command | What it builds |
 |---|---|
