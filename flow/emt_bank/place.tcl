@@ -25,37 +25,6 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# reports
-estimate_parasitics -placement
-group_path -name inputs -from [all_inputs]
-group_path -name outputs -to [all_outputs]
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $results/placed_paths.txt
-report_checks -path_delay min -group_path_count 5 > $results/placed_hold.txt
-
-# utilization of the core less the SRAMs
-set cell_area 0.0
-set sram_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set sram_area [expr {$sram_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-puts [format "placed: utilization %.1f%%, cells %.1f um2, core %.1f um2, SRAMs %.1f um2" \
-    [expr {100 * $cell_area / ($core_area - $sram_area)}] $cell_area $core_area $sram_area]
-
-write_def $results/placed.def
-write_verilog $results/placed.v
-
-# checks that end the run
-if {[info exists ::env(POST_PLACE_TCL)]} {
-    source $::env(POST_PLACE_TCL)
-}
+# reports and the placed design
+set macro_kind "SRAMs"
+source flow/common/place_report.tcl
