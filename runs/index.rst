@@ -16,6 +16,7 @@ place-frontend (e03b061)      front-end, placed         +30.0        0.00       
 place-top (e03b061)           top, placed               +124.2       0.00       -12.2       not routed       none run  17,735 cells, 13.2% of core
 emt_bank_first_signoff        bank, GDS, sign-off       -19.4        -2.92      -14.8 (FF)  0                1         12,745 cells, 1,906 um2
 emt_frontend_first_signoff    front-end, GDS, sign-off  -68.6        -19.28     -0.3 (FF)   0                0         61,658 cells, 10,193 um2
+place-top (ebe6ea6)           top, placed               +143.7       0.00       -11.9       not routed       none run  4,201 um2, 13.4% of core
 emt_bank_signoff_2 (0121af1)  bank, GDS, sign-off       -40.9        -11.49     -2.1 (FF)   0                0         2,162 um2, 60.1% of core
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
@@ -33,3 +34,4 @@ Records
   first whole sign-off run, with hold met first at its input ports.
 - ``emt_bank_signoff_2.rst``: the bank after its read-back pin register and SRAM gap, second
   whole sign-off run, recorded in ``signoff.csv``.
+

@@ -29,7 +29,7 @@ planned latencies, so those figures are estimates, and every SRAM has a typical 
 | Cells, all levels | about 113,000 | 106,244 at 4 ways (front-end 51,685, bank 9,206, top 17,735) | synthesis at commit `e03b061`, `runs/first_synthesis.rst` |
 | Core clock, bank routed, SS setup / FF hold | 943 ps, slack at least 0 | -40.9 ps / -2.1 ps, all on input registers | bank sign-off, commit `0121af1`, `runs/emt_bank_signoff_2.rst` |
 | Core clock, front-end routed, SS setup / FF hold | 943 ps, slack at least 0 | -68.6 ps / -0.3 ps, all on input registers | front-end sign-off, commit `17006b0`, `runs/emt_frontend_first_signoff.rst` |
-| Core clock, top placed | 943 ps, slack at least 0 | +124.2 ps (partitions by their placed views) | `make place-top`, same commit |
+| Core clock, top placed | 943 ps, slack at least 0 | +143.7 ps (partitions by their placed views) | `make views place-top`, commit `ebe6ea6` |
 | Bank clock latency and skew | 230 ps budget, within 20 ps | 233 ps mean at SS, 17.1 ps skew | bank sign-off, commit `0121af1` |
 | Front-end clock latency and skew | 230 ps budget, within 20 ps | clk 222 ps and reg_clk 217 ps mean at SS, 9.9 ps skew | front-end sign-off, commit `17006b0` |
 | Clock insertion from the top pin, skew | at most 595 ps, 100 ps | not measured (the top has no clock tree yet) | |
