@@ -34,4 +34,3 @@ Records
   first whole sign-off run, with hold met first at its input ports.
 - ``emt_bank_signoff_2.rst``: the bank after its read-back pin register and SRAM gap, second
   whole sign-off run, recorded in ``signoff.csv``.
-
