@@ -61,9 +61,8 @@ The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lo
 and bench groups at every level, synthesizes and places the bank with the layout tool's run
 record, proves the placed bank equal to its RTL, runs the early sign-off checks of every
 level and the floorplan check, and closes with a line `N passed, N failed`. A run from a
-fresh clone of commit `77e7f58` with an empty HOME passed all 11 steps in about 14 minutes, and
-again at `484fb89`,
-12 of them in the mutant check.
+fresh clone of commit `77e7f58` with an empty HOME passed all 11 steps in about 14 minutes,
+12 of them in the mutant check, and a second run at commit `484fb89` passed them too.
 
 | Command | What it builds |
 |---|---|
