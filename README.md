@@ -58,7 +58,8 @@ layout pictures, and Verilator runs the testbench.
 ## Building and testing
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
-and bench groups at every level, synthesizes and places the bank with the layout tool's run
+and bench groups at every level and the mutant and coverage checks at the top, synthesizes
+and places the bank with the layout tool's run
 record, proves the placed bank equal to its RTL, runs the early sign-off checks of every
 level and the floorplan check, and closes with a line `N passed, N failed`. A run from a
 fresh clone of commit `77e7f58` with an empty HOME passed all 11 steps in about 14 minutes,
