@@ -36,14 +36,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.782]
-output_ns = [0.0, 0.782]
+input_ns = [0.015, 0.782]
+output_ns = [-0.015, 0.782]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.015, 3.0]
+output_ns = [-0.015, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -61,30 +61,30 @@ reason = "completion report fields, held from report_send until report_taken ret
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.782]
-output_ns = [0.0, 0.782]
+input_ns = [0.015, 0.782]
+output_ns = [-0.015, 0.782]
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 3.32]
-output_ns = [0.0, 3.32]
+input_ns = [0.015, 3.32]
+output_ns = [-0.015, 3.32]
 
 [[timing.port]]
 name = "raw_rdata*"
 modes = ["func"]
-output_ns = [0.0, 3.32]
+output_ns = [-0.015, 3.32]
 
 [[timing.port]]
 name = "reg_rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.32]
+input_ns = [0.015, 3.32]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.015, 3.0]
+output_ns = [-0.015, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -40,32 +40,45 @@ set_load 4 [all_outputs]
 # Port budgets. Every port is registered next to its pin, and a path between partitions gives
 # 17% of the period to each partition, 51% to the top and holds 15% back, so the outside of
 # the bank takes 83% of the period (783 ps at 943). In shift mode every port has 3 ns outside.
+
+# Hold budget of the partition ports. Every partition output is a register next to its pin and
+# a port buffer, so it changes no sooner than a register's clock-to-output after its clock,
+# which is at least 21 ps at FF with the early derate in any of the three threshold flavours
+# (22.3 ps in the SLVT DFFHQNx1's table, before the buffer). Each partition output therefore
+# holds its value until 15 ps after the mean clock arrival, and each input
+# counts on that, so the hold fix that the derates on both clock arrivals ask for is shared
+# between the two ends of a path instead of falling on the input register alone. The top
+# delivers at least the same on every partition input that it drives, which its hold repair
+# reads from the partitions' timing views; flat timing across the levels checks the sum.
+set hold_in 15.0
+set hold_out -15.0
+
 source /opt/signoff/sdc.tcl
 set clock_ref [at_mean_arrival clk]
 set outside [expr {$mode eq "shift" ? 3000.0 : 0.83 * $period}]
 
 # request, north edge
 set_input_delay {*}$clock_ref -max $outside [get_ports req_*]
-set_input_delay {*}$clock_ref -min 0 [get_ports req_*]
+set_input_delay {*}$clock_ref -min $hold_in [get_ports req_*]
 
 # response, south edge
 set_output_delay {*}$clock_ref -max $outside [get_ports rsp_*]
-set_output_delay {*}$clock_ref -min 0 [get_ports rsp_*]
+set_output_delay {*}$clock_ref -min $hold_out [get_ports rsp_*]
 
 # read-back chain, in on the east edge and out on the west edge
 set_input_delay {*}$clock_ref -max $outside [get_ports rb_in_*]
-set_input_delay {*}$clock_ref -min 0 [get_ports rb_in_*]
+set_input_delay {*}$clock_ref -min $hold_in [get_ports rb_in_*]
 set_output_delay {*}$clock_ref -max $outside [get_ports rb_out_*]
-set_output_delay {*}$clock_ref -min 0 [get_ports rb_out_*]
+set_output_delay {*}$clock_ref -min $hold_out [get_ports rb_out_*]
 
 # reset and scan
 set_input_delay {*}$clock_ref -max $outside [get_ports {rst_n scan_in*}]
-set_input_delay {*}$clock_ref -min 0 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$clock_ref -min $hold_in [get_ports {rst_n scan_in*}]
 set_output_delay {*}$clock_ref -max $outside [get_ports scan_out*]
-set_output_delay {*}$clock_ref -min 0 [get_ports scan_out*]
+set_output_delay {*}$clock_ref -min $hold_out [get_ports scan_out*]
 
 # The scan enable changes only while the clock runs at the shift rate, so in the flow it has
 # the whole core period for its buffer tree.
 set enable_outside [expr {$mode eq "flow" ? 0.0 : $outside}]
 set_input_delay {*}$clock_ref -max $enable_outside [get_ports scan_en]
-set_input_delay {*}$clock_ref -min 0 [get_ports scan_en]
+set_input_delay {*}$clock_ref -min $hold_in [get_ports scan_en]

@@ -53,6 +53,19 @@ set_load 4 [all_outputs]
 # of its clock's period to each partition, 51% to the top and holds 15% back, so the outside
 # of the front-end takes 83% (783 ps of the core clock, 3320 ps of the register clock). In
 # shift mode every port has 3 ns outside.
+
+# Hold budget of the partition ports. Every partition output is a register next to its pin and
+# a port buffer, so it changes no sooner than a register's clock-to-output after its clock,
+# which is at least 21 ps at FF with the early derate in any of the three threshold flavours
+# (22.3 ps in the SLVT DFFHQNx1's table, before the buffer). Each partition output therefore
+# holds its value until 15 ps after the mean clock arrival, and each input
+# counts on that, so the hold fix that the derates on both clock arrivals ask for is shared
+# between the two ends of a path instead of falling on the input register alone. The top
+# delivers at least the same on every partition input that it drives, which its hold repair
+# reads from the partitions' timing views; flat timing across the levels checks the sum.
+set hold_in 15.0
+set hold_out -15.0
+
 source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival clk]
 set register_ref [at_mean_arrival reg_clk]
@@ -61,47 +74,47 @@ set register_outside [expr {$mode eq "shift" ? 3000.0 : 0.83 * $register_period}
 
 # lookups from the west pins, release pulses from the reorder buffers
 set_input_delay {*}$core_ref -max $core_outside [get_ports {lkp*_valid lkp*_key* lkp*_tag* rel*}]
-set_input_delay {*}$core_ref -min 0 [get_ports {lkp*_valid lkp*_key* lkp*_tag* rel*}]
+set_input_delay {*}$core_ref -min $hold_in [get_ports {lkp*_valid lkp*_key* lkp*_tag* rel*}]
 set_output_delay {*}$core_ref -max $core_outside [get_ports lkp*_ready]
-set_output_delay {*}$core_ref -min 0 [get_ports lkp*_ready]
+set_output_delay {*}$core_ref -min $hold_out [get_ports lkp*_ready]
 
 # bank requests, north edge
 set_output_delay {*}$core_ref -max $core_outside [get_ports bank*_req_*]
-set_output_delay {*}$core_ref -min 0 [get_ports bank*_req_*]
+set_output_delay {*}$core_ref -min $hold_out [get_ports bank*_req_*]
 
 # read-back from bank 0, east edge
 set_input_delay {*}$core_ref -max $core_outside [get_ports rb_*]
-set_input_delay {*}$core_ref -min 0 [get_ports rb_*]
+set_input_delay {*}$core_ref -min $hold_in [get_ports rb_*]
 
 # command queue and status, register clock
 set_input_delay {*}$register_ref -max $register_outside [get_ports {cmd_valid cmd_last cmd_data*}]
-set_input_delay {*}$register_ref -min 0 [get_ports {cmd_valid cmd_last cmd_data*}]
+set_input_delay {*}$register_ref -min $hold_in [get_ports {cmd_valid cmd_last cmd_data*}]
 set_output_delay {*}$register_ref -max $register_outside [get_ports {cmd_space* cmd_flushing cmd_pushed* cmd_completed* cmd_result* cmd_status* raw_rdata*}]
-set_output_delay {*}$register_ref -min 0 [get_ports {cmd_space* cmd_flushing cmd_pushed* cmd_completed* cmd_result* cmd_status* raw_rdata*}]
+set_output_delay {*}$register_ref -min $hold_out [get_ports {cmd_space* cmd_flushing cmd_pushed* cmd_completed* cmd_result* cmd_status* raw_rdata*}]
 
 # resets, each in its own domain
 set_input_delay {*}$core_ref -max $core_outside [get_ports rst_n]
-set_input_delay {*}$core_ref -min 0 [get_ports rst_n]
+set_input_delay {*}$core_ref -min $hold_in [get_ports rst_n]
 set_input_delay {*}$register_ref -max $register_outside [get_ports reg_rst_n]
-set_input_delay {*}$register_ref -min 0 [get_ports reg_rst_n]
+set_input_delay {*}$register_ref -min $hold_in [get_ports reg_rst_n]
 
 # Scan: chain 5 is the register clock's, the others the core clock's.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core_ref -max $core_outside $core_scan_in
-set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_input_delay {*}$core_ref -min $hold_in $core_scan_in
 set_input_delay {*}$register_ref -max $register_outside [get_ports scan_in[5]]
-set_input_delay {*}$register_ref -min 0 [get_ports scan_in[5]]
+set_input_delay {*}$register_ref -min $hold_in [get_ports scan_in[5]]
 set_output_delay {*}$core_ref -max $core_outside $core_scan_out
-set_output_delay {*}$core_ref -min 0 $core_scan_out
+set_output_delay {*}$core_ref -min $hold_out $core_scan_out
 set_output_delay {*}$register_ref -max $register_outside [get_ports scan_out[5]]
-set_output_delay {*}$register_ref -min 0 [get_ports scan_out[5]]
+set_output_delay {*}$register_ref -min $hold_out [get_ports scan_out[5]]
 
 # The scan enable reaches both clocks' flops and changes only while they run at the shift
 # rate, so in the flow it has whole periods for its buffer tree.
 set core_enable [expr {$mode eq "flow" ? 0.0 : $core_outside}]
 set register_enable [expr {$mode eq "flow" ? 0.0 : $register_outside}]
 set_input_delay {*}$core_ref -max $core_enable [get_ports scan_en]
-set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
+set_input_delay {*}$core_ref -min $hold_in [get_ports scan_en]
 set_input_delay {*}$register_ref -max $register_enable -add_delay [get_ports scan_en]
-set_input_delay {*}$register_ref -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_ref -min $hold_in -add_delay [get_ports scan_en]
