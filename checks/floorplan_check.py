@@ -15,10 +15,13 @@ EDGE_TOLERANCE_UM = 0.5
 # utilization
 
 def check_utilization(report, table, design, lef, core):
-    if not table.has('utilization'):
+    # A placed level is held to its placement band where the table gives one, since the clock
+    # tree, hold cells and repair after placement still add to the routed figure.
+    key = 'placed_utilization' if table.has('placed_utilization') else 'utilization'
+    if not table.has(key):
         print("NOTE  utilization: no target for this level")
         return
-    target, band = table.number('utilization', 0), table.number('utilization', 1)
+    target, band = table.number(key, 0), table.number(key, 1)
     figures = utilization(design, lef, core, table.one('fill_masters'))
     report.item(abs(figures['percent'] - target) <= band, 'utilization',
                 describe(figures) + f"; target {target:g}% +-{band:g}")

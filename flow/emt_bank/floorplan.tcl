@@ -46,9 +46,10 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.270
 set utilization 0.54
-# Taps, repair buffers and upsizing add about 8% of cell area between here and the placed
-# design (58.3% placed from a 54% floorplan in the first run), so the core is sized for that.
-set growth 1.08
+# Taps, the clock tree, repair buffers, hold cells and upsizing added 20% of cell area between
+# here and the routed design (1,843 to 2,218 um2, 60.1% of a core sized with 8%, in the second
+# routed run, commit 0121af1), so the core is sized for that.
+set growth 1.20
 set halo 1.5
 set least_channel 3.0
 set core_height [expr {ceil((2 * $key_height + 4.0) / $row_height) * $row_height}]

@@ -42,12 +42,13 @@ foreach inst [$block getInsts] {
 # Outline. The north edge must hold the four request buses on every other M5 track, and the
 # east edge the read-back on every other M6 track, of which the M6 straps take 0.48 um in
 # each 5.4 um. Beyond these least sizes the core is square, at 55% utilization of the core
-# less the register files once placed. Taps, repair and upsizing added 5% of cell area
-# between the floorplan and the placed design (55.0% to 57.8% in the first runs).
+# less the register files once routed. Taps, the scan swap, clock tree, repair and upsizing
+# added 10.5% of cell area between the synthesized netlist and the routed design (9,285 to
+# 10,263 um2, 57.8% of a core sized with 5%, in the first routed run, commit 17006b0).
 set site_width 0.054
 set row_height 0.270
 set utilization 0.55
-set growth 1.05
+set growth 1.105
 set pin_margin 2.0
 set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
 set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
