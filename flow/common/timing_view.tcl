@@ -1,4 +1,4 @@
-# Timing view of a placed partition for the level above, at one corner
+# Timing view of a routed partition for the level above, at one corner
 set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 set views $results/views
@@ -13,7 +13,7 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-read_def $results/placed.def
+read_db $results/final.odb
 
 # The timing view would count the input driver's delay into every arc, the clock's too, so
 # it is written from a copy of the constraints without set_driving_cell.
@@ -26,8 +26,11 @@ foreach line [split [read $source_file] \n] {
 }
 close $source_file
 close $constraints
+
+# extracted wires and the routed clock tree
+read_spef $results/final.spef
+set ::clock_tree_built 1
 read_sdc $views/${level}_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
