@@ -34,6 +34,9 @@ build/%/routed.def: build/%/cts.def flow/%/route.tcl flow/%/repair.tcl $(STAGE_S
 build/%/final.def: build/%/routed.def flow/%/final.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
 	$(call run_stage,flow/$*/final.tcl,$(@D)/final.log)
 
+# the final stage's database, netlist and extracted wires
+build/%/final.odb build/%/final.v build/%/final.spef: build/%/final.def ;
+
 # build/LEVEL/final.gds: the cells' layouts merged into the streamed DEF. The platform ships no
 # layout of its fakeram SRAMs, so they stay empty cells, which sign-off takes as black boxes.
 build/%/final.gds: build/%/final.def flow/common/merge_gds.py

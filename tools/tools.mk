@@ -36,11 +36,13 @@ emt_top_BLACKBOXES := emt_frontend emt_bank
 # Bank 3's read-back input is tied off by design, which the timer notes on the bank's view.
 emt_top_PLACE_ALLOW := STA-3793
 
-# partitions as the top sees them, from their placed layouts
+# partitions as the top sees them, from their routed layouts, and the placed bank's pins, to
+# which the front-end lines up its own
 PARTITIONS := emt_bank emt_frontend
 VIEW_CORNERS := SS TT FF
 partition_lefs = $(foreach p,$(1),build/$(p)/views/$(p).lef)
 partition_libs = $(foreach p,$(1),build/$(p)/views/$(p)_$(2).lib)
+partition_pins = $(foreach p,$(1),build/$(p)/pins/$(p).lef)
 
 # sources of each level, the package first
 RTL_PKGS := rtl/common/emt_pkg.sv $(filter-out rtl/common/emt_pkg.sv,$(sort $(wildcard rtl/common/*_pkg.sv)))
@@ -66,7 +68,7 @@ build/%/synth.v: tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL)
 
 # build/LEVEL/placed.def
 # The front-end lines its read-back pins up with the bank's, and the top places the partitions.
-build/emt_frontend/placed.def: $(call partition_lefs,emt_bank)
+build/emt_frontend/placed.def: $(call partition_pins,emt_bank)
 build/emt_top/placed.def: $(call partition_lefs,$(PARTITIONS)) $(call partition_libs,$(PARTITIONS),SS)
 
 PLACE_SCRIPTS := flow/common/read.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl
@@ -77,7 +79,7 @@ build/%/placed.def: build/%/synth.v flow/constraints/%.sdc flow/%/floorplan.tcl 
 	LIB_FILES="$(SS_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib) $(call partition_libs,$($*_BLACKBOXES),SS)" \
 	SC_LEF="$(SC_LEFS)" \
 	ADDITIONAL_LEFS="$(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($*_BLACKBOXES))" \
-	BANK_LEF=$(call partition_lefs,emt_bank) \
+	BANK_LEF=$(call partition_pins,emt_bank) \
 	$(LAYPNR) $(PLACE_RUN_FLAGS) $(addprefix --allow ,$($*_PLACE_ALLOW)) -exit flow/$*/place.tcl \
 	  > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; false)
 
@@ -85,14 +87,20 @@ build/%/placed.def: build/%/synth.v flow/constraints/%.sdc flow/%/floorplan.tcl 
 # own, because with several corners loaded every view takes the slow clock-to-output
 view_level = $(word 2,$(subst /, ,$@))
 
-$(call partition_lefs,$(PARTITIONS)): build/%.lef: $$(subst /views/,/,$$(dir $$@))placed.def flow/common/abstract.tcl
+$(call partition_lefs,$(PARTITIONS)): build/%.lef: $$(subst /views/,/,$$(dir $$@))final.odb flow/common/abstract.tcl
 	mkdir -p $(@D)
-	LEVEL=$(view_level) RESULTS_DIR=build/$(view_level) \
+	LAYOUT=$< ABSTRACT=$@ \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(view_level)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	$(LAYPNR) -exit flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; false)
+
+$(call partition_pins,$(PARTITIONS)): build/%.lef: $$(subst /pins/,/,$$(dir $$@))placed.def flow/common/abstract.tcl
+	mkdir -p $(@D)
+	LAYOUT=$< ABSTRACT=$@ \
 	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(view_level)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
 	$(LAYPNR) -exit flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; false)
 
 $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(PARTITIONS),$(corner))): build/%.lib: \
-                    $$(subst /views/,/,$$(dir $$@))placed.def flow/common/timing_view.tcl flow/constraints/$$(word 2,$$(subst /, ,$$@)).sdc
+                    $$(subst /views/,/,$$(dir $$@))final.odb flow/common/timing_view.tcl flow/constraints/$$(word 2,$$(subst /, ,$$@)).sdc
 	mkdir -p $(@D)
 	LEVEL=$(view_level) RESULTS_DIR=build/$(view_level) CORNER=$(lastword $(subst _, ,$*)) \
 	LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*))) $(foreach m,$($(view_level)_MACROS),$(LIB_DIR)/$(m).lib)" \
