@@ -81,4 +81,4 @@ set_output_delay {*}$clock_ref -min $hold_out [get_ports scan_out*]
 # the whole core period for its buffer tree.
 set enable_outside [expr {$mode eq "flow" ? 0.0 : $outside}]
 set_input_delay {*}$clock_ref -max $enable_outside [get_ports scan_en]
-set_input_delay {*}$clock_ref -min $hold_in [get_ports scan_en]
+set_input_delay {*}$clock_ref -min [expr {min($hold_in, $enable_outside)}] [get_ports scan_en]
