@@ -100,7 +100,7 @@ model. Later findings follow them.
        140 ps.
      - moderate
      - 17% in each partition, 51% for the top's run and 15% held back, with
-       each partition's latency in its SDC.
+       each partition's latency in its SDC (20% and 45% since R25).
      - Flat timing at SS and FF
    * - R10
      - 300 ps in the top and 240 ps in a partition, with the 20 ps tolerances
@@ -222,3 +222,14 @@ model. Later findings follow them.
      - After a register reset the register side holds off for longer than a
        round trip through the synchronisers before it answers ``flush_req``.
      - Flush model, ``reg_reset`` run
+   * - R25
+     - With 17% inside each partition and a hold bound of 0 at its inputs, a
+       bank read-back register clocked with the mean at SS and 18 ps after
+       it at FF needed 27 ps of hold delay at FF, about 51 ps at SS, where
+       setup left 67 ps for it and the port buffer. The routed bank missed
+       setup by up to 11 ps at such inputs and by up to 6 ps at outputs
+       whose registers sit late on the tree.
+     - moderate
+     - 20% in each partition and 45% for the top, and a hold budget of
+       15 ps after the mean arrival at every partition port.
+     - Whole sign-off runs of both partitions, flat timing at SS and FF

@@ -674,14 +674,14 @@ path between partitions is split as in the table below, at 943 ps.
      - Percent
      - ps
    * - Launching partition, register to pin
-     - 17
-     - 160
+     - 20
+     - 189
    * - Top, pin to pin
-     - 51
-     - 481
+     - 45
+     - 424
    * - Capturing partition, pin to register
-     - 17
-     - 160
+     - 20
+     - 189
    * - Held back
      - 15
      - 141
@@ -694,12 +694,26 @@ The 141 ps held back covers the 28 ps setup uncertainty, up to 50 ps of the
 on the capturing one), and up to 40 ps between two instances' latencies,
 which leaves 23 ps. Port budgets count from the mean clock arrival at the
 port registers. Each partition's SDC therefore gives the outside of the
-partition 83% of the period from that arrival, an input and output delay of
-783 ps on its ``clk`` ports. The partition's own run subtracts its 28 ps
-uncertainty as well, so a partition path has 132 ps for its logic and wires,
-and a path that meets every budget has about 80 ps in hand when timed flat.
-The same shares apply
-on ``reg_clk``, where 83% of 4 ns is 3,320 ps.
+partition 80% of the period from that arrival, an input and output delay of
+754 ps on its ``clk`` ports. The same shares apply on ``reg_clk``, where 80%
+of 4 ns is 3,200 ps.
+
+The first routed partitions had 17% on each side and 51% for the top. Their
+input registers then had no delay that met both corners. The partition's own
+run counts the 5% derate on both clock arrivals, about 25 ps at SS, and a
+register at the bank's east edge is clocked with the mean at SS but 18 ps
+after it at FF, where the tree's wires weigh more. Hold at FF then asked for
+27 ps of delay, which is about 51 ps at SS, while setup left 67 ps for that
+and the port buffer. The read-back inputs missed setup by up to 11 ps, and
+outputs whose registers sit late on the tree by up to 6 ps. The top's
+longest path between partitions, a request bus across the north bay, had
+143 ps in hand at placement with 51%, so the top gives 6% to each partition.
+
+Hold has a budget of its own. A partition output is a register's
+clock-to-output and a buffer, at least 21 ps at FF with the early derate in
+any threshold flavour, so every partition output holds its value until 15 ps
+after the mean clock arrival and every partition input counts on that. The
+top's hold repair sees the same bound through the partitions' timing views.
 
 .. list-table:: Top pins (functional mode)
    :header-rows: 1

@@ -32,12 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
-# Port budgets of the partition: 17% of the period inside, so 83% outside (783 ps at 943)
+# Port budgets of the partition: 20% of the period inside, so 80% outside (754 ps at 943), and
+# every port's data changes no sooner than 15 ps after the mean clock arrival
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.782]
-output_ns = [-0.015, 0.782]
+input_ns = [0.015, 0.754]
+output_ns = [-0.015, 0.754]
 
 [[timing.port]]
 name = "*"

@@ -56,29 +56,30 @@ scheme = "qualified"
 from = ["u_cmd_queue.u_cmd_read.report_code", "u_cmd_queue.u_cmd_read.report_number", "u_cmd_queue.u_cmd_read.report_events", "u_cmd_queue.u_cmd_read.report_raw"]
 reason = "completion report fields, held from report_send until report_taken returns"
 
-# Port budgets of the partition: 17% of each clock's period inside, so 83% outside
-# (783 ps of the core clock, 3320 ps of the register clock)
+# Port budgets of the partition: 20% of each clock's period inside, so 80% outside (754 ps of
+# the core clock, 3200 ps of the register clock), and every port's data changes no sooner
+# than 15 ps after the mean clock arrival
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.782]
-output_ns = [-0.015, 0.782]
+input_ns = [0.015, 0.754]
+output_ns = [-0.015, 0.754]
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.015, 3.32]
-output_ns = [-0.015, 3.32]
+input_ns = [0.015, 3.2]
+output_ns = [-0.015, 3.2]
 
 [[timing.port]]
 name = "raw_rdata*"
 modes = ["func"]
-output_ns = [-0.015, 3.32]
+output_ns = [-0.015, 3.2]
 
 [[timing.port]]
 name = "reg_rst_n"
 modes = ["func"]
-input_ns = [0.015, 3.32]
+input_ns = [0.015, 3.2]
 
 [[timing.port]]
 name = "*"

@@ -38,8 +38,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets. Every port is registered next to its pin, and a path between partitions gives
-# 17% of the period to each partition, 51% to the top and holds 15% back, so the outside of
-# the bank takes 83% of the period (783 ps at 943). In shift mode every port has 3 ns outside.
+# 20% of the period to each partition, 45% to the top and holds 15% back, so the outside of
+# the bank takes 80% of the period (754 ps at 943). In shift mode every port has 3 ns outside.
 
 # Hold budget of the partition ports. Every partition output is a register next to its pin and
 # a port buffer, so it changes no sooner than a register's clock-to-output after its clock,
@@ -55,7 +55,7 @@ set hold_out -15.0
 
 source /opt/signoff/sdc.tcl
 set clock_ref [at_mean_arrival clk]
-set outside [expr {$mode eq "shift" ? 3000.0 : 0.83 * $period}]
+set outside [expr {$mode eq "shift" ? 3000.0 : 0.80 * $period}]
 
 # request, north edge
 set_input_delay {*}$clock_ref -max $outside [get_ports req_*]

@@ -49,9 +49,9 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets. Every port is registered next to its pin, and a path between levels gives 17%
-# of its clock's period to each partition, 51% to the top and holds 15% back, so the outside
-# of the front-end takes 83% (783 ps of the core clock, 3320 ps of the register clock). In
+# Port budgets. Every port is registered next to its pin, and a path between levels gives 20%
+# of its clock's period to each partition, 45% to the top and holds 15% back, so the outside
+# of the front-end takes 80% (754 ps of the core clock, 3200 ps of the register clock). In
 # shift mode every port has 3 ns outside.
 
 # Hold budget of the partition ports. Every partition output is a register next to its pin and
@@ -69,8 +69,8 @@ set hold_out -15.0
 source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival clk]
 set register_ref [at_mean_arrival reg_clk]
-set core_outside [expr {$mode eq "shift" ? 3000.0 : 0.83 * $core_period}]
-set register_outside [expr {$mode eq "shift" ? 3000.0 : 0.83 * $register_period}]
+set core_outside [expr {$mode eq "shift" ? 3000.0 : 0.80 * $core_period}]
+set register_outside [expr {$mode eq "shift" ? 3000.0 : 0.80 * $register_period}]
 
 # lookups from the west pins, release pulses from the reorder buffers
 set_input_delay {*}$core_ref -max $core_outside [get_ports {lkp*_valid lkp*_key* lkp*_tag* rel*}]
