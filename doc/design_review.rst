@@ -231,5 +231,5 @@ model. Later findings follow them.
        whose registers sit late on the tree.
      - moderate
      - 20% in each partition and 45% for the top, and a hold budget of
-       15 ps after the mean arrival at every partition port.
+       20 ps after the mean arrival at every partition port.
      - Whole sign-off runs of both partitions, flat timing at SS and FF

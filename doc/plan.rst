@@ -711,7 +711,7 @@ longest path between partitions, a request bus across the north bay, had
 
 Hold has a budget of its own. A partition output is a register's
 clock-to-output and a buffer, at least 21 ps at FF with the early derate in
-any threshold flavour, so every partition output holds its value until 15 ps
+any threshold flavour, so every partition output holds its value until 20 ps
 after the mean clock arrival and every partition input counts on that. The
 top's hold repair sees the same bound through the partitions' timing views.
 

@@ -33,18 +33,18 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
 # Port budgets of the partition: 20% of the period inside, so 80% outside (754 ps at 943), and
-# every port's data changes no sooner than 15 ps after the mean clock arrival
+# every port's data changes no sooner than 20 ps after the mean clock arrival
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.754]
-output_ns = [-0.015, 0.754]
+input_ns = [0.020, 0.754]
+output_ns = [-0.020, 0.754]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.015, 3.0]
-output_ns = [-0.015, 3.0]
+input_ns = [0.020, 3.0]
+output_ns = [-0.020, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -58,34 +58,34 @@ reason = "completion report fields, held from report_send until report_taken ret
 
 # Port budgets of the partition: 20% of each clock's period inside, so 80% outside (754 ps of
 # the core clock, 3200 ps of the register clock), and every port's data changes no sooner
-# than 15 ps after the mean clock arrival
+# than 20 ps after the mean clock arrival
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.754]
-output_ns = [-0.015, 0.754]
+input_ns = [0.020, 0.754]
+output_ns = [-0.020, 0.754]
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.015, 3.2]
-output_ns = [-0.015, 3.2]
+input_ns = [0.020, 3.2]
+output_ns = [-0.020, 3.2]
 
 [[timing.port]]
 name = "raw_rdata*"
 modes = ["func"]
-output_ns = [-0.015, 3.2]
+output_ns = [-0.020, 3.2]
 
 [[timing.port]]
 name = "reg_rst_n"
 modes = ["func"]
-input_ns = [0.015, 3.2]
+input_ns = [0.020, 3.2]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.015, 3.0]
-output_ns = [-0.015, 3.0]
+input_ns = [0.020, 3.0]
+output_ns = [-0.020, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -45,13 +45,13 @@ set_load 4 [all_outputs]
 # a port buffer, so it changes no sooner than a register's clock-to-output after its clock,
 # which is at least 21 ps at FF with the early derate in any of the three threshold flavours
 # (22.3 ps in the SLVT DFFHQNx1's table, before the buffer). Each partition output therefore
-# holds its value until 15 ps after the mean clock arrival, and each input
+# holds its value until 20 ps after the mean clock arrival, and each input
 # counts on that, so the hold fix that the derates on both clock arrivals ask for is shared
 # between the two ends of a path instead of falling on the input register alone. The top
 # delivers at least the same on every partition input that it drives, which its hold repair
 # reads from the partitions' timing views; flat timing across the levels checks the sum.
-set hold_in 15.0
-set hold_out -15.0
+set hold_in 20.0
+set hold_out -20.0
 
 source /opt/signoff/sdc.tcl
 set clock_ref [at_mean_arrival clk]

@@ -15,7 +15,7 @@ set port_buffers [get_cells -quiet {input* output*}]
 set_dont_touch $port_buffers
 set_dont_use {BUF* HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 unset_dont_use {HB*xp67_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 2 -allow_setup_violations
 unset_dont_touch $port_buffers
 unset_dont_use {BUF*}
 set_dont_use {HB*xp67_ASAP7_75t_*}
