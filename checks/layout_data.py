@@ -13,7 +13,7 @@ class CheckError(Exception):
 # level tables
 
 TABLE_KEYS = {
-    'level', 'utilization', 'fill_masters', 'keepout', 'pin_layers', 'pins', 'pin_span',
+    'level', 'utilization', 'placed_utilization', 'fill_masters', 'keepout', 'pin_layers', 'pins', 'pin_span',
     'macro_pins_face_centre', 'macro_clock_toward_middle', 'macro_orient', 'scan_chain',
     'flop_masters', 'scan_masters', 'scan_pins', 'clock_pin', 'clock_through', 'buffer_masters',
     'routing_top', 'slvt_max_pct', 'vt_suffix', 'physical_masters', 'macro_masters',
