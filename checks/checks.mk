@@ -69,13 +69,21 @@ check-clock:
 	  $(STA) -no_init -exit checks/clock_insertion.tcl
 
 # Scan shift of each level's netlist in the simulator: check-scan-bank, -frontend, -top. A level
-# runs its routed netlist where there is one, and the top stubs its partitions by their ports.
+# runs its routed netlist where there is one. The top runs with its partitions' netlists, one
+# module each, and follows every chain from its pins through the partitions.
 SCAN_DIR := $(CHECKS_DIR)/scan
 level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/placed.v)
+emt_bank_SCAN_NETLIST ?= $(call level_netlist,emt_bank)
+emt_frontend_SCAN_NETLIST ?= $(call level_netlist,emt_frontend)
+emt_top_SCAN_NETLIST ?= $(call level_netlist,emt_top)
+emt_bank_SCAN_CHAINS ?= build/emt_bank/scan_chains.txt
+emt_frontend_SCAN_CHAINS ?= build/emt_frontend/scan_chains.txt
+emt_top_SCAN_CHAINS ?= build/emt_top/scan_chains.txt
 emt_bank_SCAN_HOLDS := scan_en=1 rst_n=0
 emt_frontend_SCAN_HOLDS := scan_en=1 rst_n=0 reg_rst_n=0
 emt_top_SCAN_HOLDS := scan_en=1 rst_n=0 reg_rst_n=0
-emt_top_SCAN_STUBS = $(call level_netlist,emt_bank) $(call level_netlist,emt_frontend)
+emt_top_SCAN_PARTITIONS := $(PARTITIONS)
+scan_partition_files = $(foreach p,$(1),$($(p)_SCAN_NETLIST) $($(p)_SCAN_CHAINS))
 
 # The kit models its regular-Vt cells only, so a run-time copy renames them for each Vt. Flop
 # outputs get 20 ps there, so that no flop deeper in a zero-delay clock tree takes its
@@ -91,22 +99,27 @@ $(SCAN_DIR)/cells/asap7_%.v: $(CELL_MODELS)
 	  -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.02 (\2, \3);/' > $@.tmp
 	grep -q 'buf #0.02 (QN' $@.tmp && mv $@.tmp $@
 
-# $(call scan_run,TABLE,NETLIST,CHAINS,HOLDS,STUBS,FOLDER)
+# $(call scan_run,LEVEL,FOLDER)
 define scan_run
 	@test -n '$(value SIM_NETLIST)' || { echo "SIM_NETLIST is not set in tools/tools.mk" >&2; exit 2; }
-	mkdir -p $(6)
-	$(PYTHON) checks/scan_shift.py testbench --table $(1) --netlist $(2) --chains $(3) --hold $(4) \
-	  --stub $(5) --out $(6)/scan_tb.sv --plan $(6)/plan.json
-	start=$$(date +%s); $(call SIM_NETLIST,scan_shift_tb,$(6)/scan_tb.sv $(2) $(SCAN_CELLS) $(sort $(wildcard models/*.v))) \
-	  > $(6)/run.log 2>&1 || { tail -20 $(6)/run.log; echo "the run stopped" >&2; exit 2; }; \
+	mkdir -p $(2)
+	$(PYTHON) checks/scan_shift.py testbench --table checks/$(1).table --netlist $($(1)_SCAN_NETLIST) \
+	  --chains $($(1)_SCAN_CHAINS) --hold $($(1)_SCAN_HOLDS) \
+	  $(foreach p,$($(1)_SCAN_PARTITIONS),--partition checks/$(p).table $($(p)_SCAN_NETLIST) $($(p)_SCAN_CHAINS)) \
+	  --out $(2)/scan_tb.sv --plan $(2)/plan.json
+	start=$$(date +%s); $(call SIM_NETLIST,scan_shift_tb,$(2)/scan_tb.sv $($(1)_SCAN_NETLIST) \
+	  $(foreach p,$($(1)_SCAN_PARTITIONS),$($(p)_SCAN_NETLIST)) $(SCAN_CELLS) $(sort $(wildcard models/*.v))) \
+	  > $(2)/run.log 2>&1 || { tail -20 $(2)/run.log; echo "the run stopped" >&2; exit 2; }; \
 	  echo "run $$(( $$(date +%s) - start )) s"
-	$(PYTHON) checks/scan_shift.py judge --plan $(6)/plan.json --log $(6)/run.log
+	$(PYTHON) checks/scan_shift.py judge --plan $(2)/plan.json --log $(2)/run.log
 endef
 
 check-scan: check-scan-bank check-scan-frontend check-scan-top
 
-check-scan-%: $$(call level_netlist,emt_$$*) build/emt_$$*/scan_chains.txt checks/scan_shift.py checks/emt_$$*.table $(SCAN_CELLS)
-	$(call scan_run,checks/emt_$*.table,$<,build/emt_$*/scan_chains.txt,$(emt_$*_SCAN_HOLDS),$(emt_$*_SCAN_STUBS),$(SCAN_DIR)/emt_$*)
+check-scan-%: $$(emt_$$*_SCAN_NETLIST) $$(emt_$$*_SCAN_CHAINS) $$(call scan_partition_files,$$(emt_$$*_SCAN_PARTITIONS)) \
+              checks/scan_shift.py checks/emt_$$*.table $$(addprefix checks/,$$(addsuffix .table,$$(emt_$$*_SCAN_PARTITIONS))) \
+              $(SCAN_CELLS)
+	$(call scan_run,emt_$*,$(SCAN_DIR)/emt_$*)
 
 # Every script on its own bad input: each must miss its target (exit 1) and name the miss.
 # $(call expect_miss,NAME,COMMAND,PATTERNS)
@@ -151,6 +164,16 @@ scan_case = mkdir -p $(SCAN_DIR)/cases/$(1) && \
     > $(SCAN_DIR)/cases/$(1)/run.log 2>&1 || exit 2; } && \
   $(PYTHON) checks/scan_shift.py judge --plan $(SCAN_DIR)/cases/$(1)/plan.json --log $(SCAN_DIR)/cases/$(1)/run.log
 
+# a top with two copies of one partition
+scan_top_case = mkdir -p $(SCAN_DIR)/cases/top_$(1) && \
+  $(PYTHON) checks/scan_shift.py testbench --table $(CASES)/scan/top.table --netlist $(CASES)/scan/top_$(1).v \
+    --chains $(CASES)/scan/top_chains.txt --hold scan_en=1 rst_n=0 \
+    --partition $(CASES)/scan/part.table $(CASES)/scan/part.v $(CASES)/scan/part_chains.txt \
+    --out $(SCAN_DIR)/cases/top_$(1)/scan_tb.sv --plan $(SCAN_DIR)/cases/top_$(1)/plan.json && \
+  { $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR)/cases/top_$(1)/scan_tb.sv $(CASES)/scan/top_$(1).v $(CASES)/scan/part.v $(SCAN_CELLS)) \
+    > $(SCAN_DIR)/cases/top_$(1)/run.log 2>&1 || exit 2; } && \
+  $(PYTHON) checks/scan_shift.py judge --plan $(SCAN_DIR)/cases/top_$(1)/plan.json --log $(SCAN_DIR)/cases/top_$(1)/run.log
+
 # The reset run's bad input is the RTL with one register's reset taken out, by a patch on a copy.
 RESET_COPY := $(CHECKS_DIR)/bad/reset
 RESET_BAD_SOURCES = $(addprefix $(RESET_COPY)/,$(emt_top_RTL)) $(sort $(wildcard models/*.v)) tests/emt_reset_tb.sv
@@ -175,6 +198,9 @@ check-bad:
 	  'FAIL  insertion' 'FAIL  skew')
 	$(call expect_miss,scan,$(call scan_case,bad),'FAIL  chain 0: .*parity odd: [0-9]* of 23 bits wrong' \
 	  'FAIL  chain 1: .*path not traced .* bits wrong')
+	$(call expect_miss,scan-top,$(call scan_top_case,bad),'FAIL  chain 1: through u_part0 chain 1. .*path not traced .* bits wrong' \
+	  'FAIL  chain 2: through u_part1 chain 0. .*parity odd: [0-9]* of 20 bits wrong' \
+	  'FAIL  chain 3: through u_part1 chain 1. .*parity odd: [0-9]* of 21 bits wrong')
 
 # the same scripts on the good inputs beside the bad ones
 check-good:
@@ -185,3 +211,4 @@ check-good:
 	$(call expect_pass,channels,$(call channels_case,good))
 	$(call expect_pass,clock,mkdir -p $(CHECKS_DIR)/good && $(call clock_case,part,good))
 	$(call expect_pass,scan,$(call scan_case,good))
+	$(call expect_pass,scan-top,$(call scan_top_case,good))

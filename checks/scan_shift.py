@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift of one level's netlist, run in the simulator"""
+"""Scan shift of one level's netlist with its partitions, run in the simulator"""
 
 import argparse
 import json
@@ -28,6 +28,7 @@ class Netlist:
             raise CheckError(f"{path}: holds {len(modules)} modules, a level's netlist has one")
         self.name, body = modules[0]
         self.ports = {}
+        self.ranges = {}
         self.instances = {}
         self.pins = {}
         self.loads = {}
@@ -36,13 +37,18 @@ class Netlist:
             words = statement.split()
             if not words:
                 continue
-            if words[0] in ('input', 'output', 'inout'):
-                found = re.match(r'\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.+)', statement, re.S)
+            if words[0] in ('input', 'output', 'inout', 'wire'):
+                found = re.match(r'\s*(input|output|inout|wire)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.+)', statement, re.S)
+                if not found:
+                    raise CheckError(f"{path}: unparsed declaration: {' '.join(words)[:120]}")
                 for name in found.group(5).replace(',', ' ').split():
-                    width = abs(int(found.group(3)) - int(found.group(4))) + 1 if found.group(2) else 0
-                    self.ports[name] = (found.group(1), width)
+                    if found.group(2):
+                        self.ranges[name] = (int(found.group(3)), int(found.group(4)))
+                    if found.group(1) != 'wire':
+                        width = abs(int(found.group(3)) - int(found.group(4))) + 1 if found.group(2) else 0
+                        self.ports[name] = (found.group(1), width)
                 continue
-            if words[0] in ('wire', 'reg', 'supply0', 'supply1'):
+            if words[0] in ('reg', 'supply0', 'supply1'):
                 continue
             if words[0] == 'assign':
                 found = re.match(r'\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]\']+)\s*$', statement, re.S)
@@ -56,12 +62,54 @@ class Netlist:
             master, name, connections = found.groups()
             name = plain(name)
             self.instances[name] = master
-            for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)', connections):
-                if net:
-                    self.pins[(name, pin)] = net.strip()
+            for pin, expression in re.findall(r'\.(\w+)\s*\(([^()]*)\)', connections):
+                nets = self.bits(expression, path)
+                if len(nets) == 1 and not expression.strip().startswith('{') and not self.is_bus(expression):
+                    self.pins[(name, pin)] = nets[0]
+                    continue
+                for index, net in enumerate(reversed(nets)):
+                    self.pins[(name, f"{pin}[{index}]")] = net
         self.aliases = aliases
         for (name, pin), net in self.pins.items():
             self.loads.setdefault(self.net(net), []).append((name, pin))
+
+    def is_bus(self, expression):
+        expression = expression.strip()
+        return expression in self.ranges or bool(re.fullmatch(r'\S+\[\d+:\d+\]', expression))
+
+    # Nets of a connection, most significant bit first; an open connection has none.
+    def bits(self, expression, path):
+        expression = expression.strip()
+        if expression.startswith('{'):
+            if not expression.endswith('}'):
+                raise CheckError(f"{path}: unparsed connection: {expression[:120]}")
+            nets = []
+            for term in expression[1:-1].split(','):
+                nets += self.bits(term, path)
+            return nets
+        if not expression:
+            return []
+        if expression.startswith('\\'):
+            return [expression]
+        constant = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-FxXzZ]+)", expression)
+        if constant:
+            size, base, digits = constant.groups()
+            if base == 'h':
+                digits = ''.join(f"{int(digit, 16):04b}" if digit not in 'xXzZ' else digit * 4 for digit in digits)
+            digits = digits.rjust(int(size), '0')[-int(size):]
+            return [f"1'b{digit.lower()}" for digit in digits]
+        part = re.fullmatch(r'(\w+)\[(\d+):(\d+)\]', expression)
+        if part:
+            name, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)]
+        if expression in self.ranges:
+            high, low = self.ranges[expression]
+            step = -1 if high >= low else 1
+            return [f"{expression}[{index}]" for index in range(high, low + step, step)]
+        if re.fullmatch(r"[\w\[\]']+", expression):
+            return [expression]
+        raise CheckError(f"{path}: unparsed connection: {expression[:120]}")
 
     def net(self, name):
         for _ in range(100):
@@ -69,14 +117,6 @@ class Netlist:
                 return name
             name = self.aliases[name]
         raise CheckError(f"assignments to {name} loop")
-
-    def header(self):
-        """The module's ports alone, for a stub of a partition."""
-        lines = [f"module {self.name} ({', '.join(self.ports)});"]
-        for name, (direction, width) in self.ports.items():
-            lines.append(f"  {direction} {f'[{width - 1}:0] ' if width else ''}{name};")
-        lines.append("endmodule")
-        return '\n'.join(lines) + '\n'
 
 
 def read_chains(path):
@@ -151,6 +191,91 @@ def trace_chain(netlist, table, number, members):
     return (flops, inverters), None
 
 
+# The net behind a net through buffers, with the inverters on the way.
+def trace_back(netlist, passes, net):
+    inverters = 0
+    for _ in range(1000):
+        if net is None:
+            return None, inverters
+        net = netlist.net(net)
+        driver = next(((name, pin) for name, pin in netlist.loads.get(net, [])
+                       if pin == 'Y' and matches(netlist.instances[name], passes)), None)
+        if driver is None:
+            return net, inverters
+        inverters += netlist.instances[driver[0]].startswith('INV')
+        net = netlist.pins.get((driver[0], 'A'))
+    raise CheckError(f"buffers behind {net} loop")
+
+
+class Level:
+    def __init__(self, table_path, netlist_path, chains_path):
+        self.table = layout_data.read_table(table_path)
+        self.name = self.table.one('level')[0]
+        self.netlist = Netlist(netlist_path)
+        if self.netlist.name != self.name:
+            raise CheckError(f"{netlist_path} holds {self.netlist.name}, the table {table_path} is for {self.name}")
+        scan_in = self.netlist.ports.get('scan_in', ('', 0))
+        scan_out = self.netlist.ports.get('scan_out', ('', 0))
+        if scan_in[0] != 'input' or scan_out[0] != 'output' or not scan_in[1] or not scan_out[1]:
+            raise CheckError(f"{self.name} has no scan_in and scan_out buses")
+        self.chains = read_chains(chains_path)
+        stated = {int(number): clock for number, clock, *blocks in self.table.all('scan_chain') if not blocks}
+        if set(stated) != set(self.chains):
+            raise CheckError(f"{chains_path} has chains {sorted(self.chains)}, the table gives {self.name}'s own {sorted(stated)}")
+        for number, chain in self.chains.items():
+            if chain['clock'] != stated[number]:
+                raise CheckError(f"chain {number} is on {chain['clock']} in {chains_path}, on {stated[number]} in the table")
+        self.traced = {}
+
+    def trace(self, number):
+        if number not in self.traced:
+            self.traced[number] = trace_chain(self.netlist, self.table, number, self.chains[number]['members'])
+        return self.traced[number]
+
+
+# A top chain enters a partition at one of its scan inputs, runs through that partition's own
+# chain and leaves at the scan output of the same number.
+def trace_through(top, number, clock, instance, partitions, taken):
+    netlist = top.netlist
+    passes = top.table.one('buffer_masters')
+    master = netlist.instances.get(instance)
+    if master is None:
+        return None, (instance, 0), f"{instance} is not in the netlist"
+    if master not in partitions:
+        raise CheckError(f"chain {number} passes through {instance} ({master}), and no netlist of {master} was given")
+    part = partitions[master]
+
+    entry = netlist.net(f"scan_in[{number}]")
+    reached = []
+    for bit in range(part.netlist.ports['scan_in'][1]):
+        root, inverters = trace_back(netlist, passes, netlist.pins.get((instance, f"scan_in[{bit}]")))
+        if root == entry:
+            reached.append((bit, inverters))
+    if len(reached) != 1:
+        return None, (instance, 0), f"scan_in[{number}] reaches {len(reached)} scan inputs of {instance} through buffers, not one"
+    (bit, entry_inverters), = reached
+    if bit not in part.chains:
+        return None, (instance, 0), f"scan_in[{number}] reaches scan_in[{bit}] of {instance}, which has no chain {bit}"
+    chain = part.chains[bit]
+    through = (f"{instance} chain {bit}", chain['length'])
+    if (instance, bit) in taken:
+        return None, through, f"{instance} chain {bit} is on chain {taken[(instance, bit)]} already"
+    taken[(instance, bit)] = number
+
+    root, _ = trace_back(netlist, passes, netlist.pins.get((instance, chain['clock'])))
+    if root != netlist.net(clock):
+        return None, through, f"{chain['clock']} of {instance} comes from {root}, not from {clock}"
+    stages, fault = part.trace(bit)
+    if fault:
+        return None, through, f"{instance} chain {bit}: {fault}"
+    root, exit_inverters = trace_back(netlist, passes, f"scan_out[{number}]")
+    if (instance, f"scan_out[{bit}]") not in netlist.loads.get(root, []):
+        others = [f"{name}.{pin}" for name, pin in netlist.loads.get(root, [])][:3]
+        return None, through, (f"scan_out[{number}] is on net {root}, not reached from scan_out[{bit}] of {instance} "
+                               f"through buffers (net has {others})")
+    return (stages[0], stages[1] + entry_inverters + exit_inverters), through, None
+
+
 # testbench
 
 def bits(value, width):
@@ -158,27 +283,29 @@ def bits(value, width):
 
 
 def write_testbench(options):
-    table = layout_data.read_table(options.table)
-    level = table.one('level')[0]
-    netlist = Netlist(options.netlist)
-    if netlist.name != level:
-        raise CheckError(f"{options.netlist} holds {netlist.name}, the table is for {level}")
-    chains = read_chains(options.chains)
-    stated = {int(number): clock for number, clock, *blocks in table.all('scan_chain') if not blocks}
-    if set(stated) != set(chains):
-        raise CheckError(f"{options.chains} has chains {sorted(chains)}, the table gives this level's own {sorted(stated)}")
-    for number, chain in chains.items():
-        if chain['clock'] != stated[number]:
-            raise CheckError(f"chain {number} is on {chain['clock']} in {options.chains}, on {stated[number]} in the table")
+    top = Level(options.table, options.netlist, options.chains)
+    level = top.name
+    netlist = top.netlist
+    partitions = {}
+    for paths in options.partition:
+        part = Level(*paths)
+        partitions[part.name] = part
 
     plan = {'level': level, 'chains': {}}
-    for number, chain in sorted(chains.items()):
-        stages, fault = trace_chain(netlist, table, number, chain['members'])
-        plan['chains'][number] = {'clock': chain['clock'], 'length': chain['length'],
-                                  'stages': stages, 'fault': fault}
-    width = netlist.ports.get('scan_in', (None, 0))[1]
-    if netlist.ports.get('scan_in', ('',))[0] != 'input' or netlist.ports.get('scan_out', ('',))[0] != 'output':
-        raise CheckError(f"{level} has no scan_in and scan_out buses")
+    taken = {}
+    for number, clock, *blocks in top.table.all('scan_chain'):
+        number = int(number)
+        if len(blocks) > 1:
+            raise CheckError(f"{top.table.path}: chain {number} names {len(blocks)} partitions, one at most")
+        if blocks:
+            stages, (through, length), fault = trace_through(top, number, clock, blocks[0], partitions, taken)
+        else:
+            through, length = None, top.chains[number]['length']
+            stages, fault = top.trace(number)
+        plan['chains'][number] = {'clock': clock, 'length': length, 'through': through, 'stages': stages, 'fault': fault}
+    chains = plan['chains']
+    if max(chains) >= netlist.ports['scan_in'][1]:
+        raise CheckError(f"{level} has {netlist.ports['scan_in'][1]} scan inputs, too few for chain {max(chains)}")
     clocks = sorted({chain['clock'] for chain in chains.values()})
     holds = dict(hold.split('=', 1) for hold in options.hold)
     for name in clocks + list(holds):
@@ -218,7 +345,7 @@ def write_testbench(options):
     lines.append(f"  localparam int CYCLES = {cycles};")
     lines.append(f"  int number [CHAINS] = '{{{', '.join(str(n) for n in numbers)}}};")
     lines.append(f"  int length [CHAINS] = '{{{', '.join(str(chains[n]['length']) for n in numbers)}}};")
-    parities = [sum(plan['chains'][n]['stages'] or (chains[n]['length'], 0)) % 2 for n in numbers]
+    parities = [sum(chains[n]['stages'] or (chains[n]['length'], 0)) % 2 for n in numbers]
     lines.append(f"  bit invert [CHAINS] = '{{{', '.join(str(p) for p in parities)}}};")
     lines.append("  bit pattern [CHAINS][CYCLES];")
     lines.append("  int compared [CHAINS];")
@@ -275,8 +402,6 @@ def write_testbench(options):
 
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
-        for path in options.stub:
-            handle.write('\n' + Netlist(path).header())
     with open(options.plan, 'w') as handle:
         json.dump(plan, handle, indent=1)
     print(f"{level}: {count} chains, {cycles} shifts, testbench {options.out}")
@@ -318,6 +443,8 @@ def judge(options):
         _, invert, compared, wrong, first, value = results[number]
         parity = 'odd' if invert else 'even'
         text = f"length {length} on {chain['clock']}, "
+        if chain.get('through'):
+            text = f"through {chain['through']}, " + text
         if chain['fault']:
             outcome = (f"{wrong} of {compared} bits wrong, first after {first} shifts (got {value})" if wrong
                        else f"all {compared} bits as expected")
@@ -343,7 +470,8 @@ def main():
     bench.add_argument('--table', required=True, help="the level's table in checks/")
     bench.add_argument('--netlist', required=True, help="the level's netlist")
     bench.add_argument('--chains', required=True, help='scan_chains.txt of the level')
-    bench.add_argument('--stub', nargs='*', default=[], help='netlists of partitions, stubbed by their ports')
+    bench.add_argument('--partition', nargs=3, action='append', default=[], metavar=('TABLE', 'NETLIST', 'CHAINS'),
+                       help="a partition's table, netlist and scan_chains.txt, for the chains of the top through it")
     bench.add_argument('--hold', nargs='*', default=[], help='PORT=VALUE held through the run')
     bench.add_argument('--out', required=True, help='testbench to write')
     bench.add_argument('--plan', required=True, help='chains and their traced inversions, for the verdict')
