@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 CI_LEVELS := emt_bank emt_frontend emt_top
-CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) coverage-emt_top place-bank equiv-bank $(addprefix early-,$(CI_LEVELS)) floorplan-bank
+CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) place-bank equiv-bank $(addprefix early-,$(CI_LEVELS)) floorplan-bank
 SIGNOFF_JOBS ?= 4
 CI_CHECKS := lock,design,bench
 
@@ -40,9 +40,9 @@ $(CI_DIR)/bench-%.pass:
 $(CI_DIR)/mutants-emt_top.pass:
 	$(call ci_step,signoff run signoff/emt_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/emt_top_mutants)
 
-# line and branch coverage of the whole RTL by the top's bench
-$(CI_DIR)/coverage-emt_top.pass:
-	$(call ci_step,signoff run signoff/emt_top.toml --only coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/emt_top_coverage)
+# line and branch coverage of each level's RTL by the top's bench
+$(CI_DIR)/coverage-%.pass:
+	$(call ci_step,signoff run signoff/$*.toml --only coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*_coverage)
 
 # placement of the bank, whose run record must end in a pass too
 $(CI_DIR)/place-bank.pass:
