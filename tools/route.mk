@@ -30,8 +30,12 @@ build/%/routed.def: build/%/cts.def flow/%/route.tcl flow/%/repair.tcl $(STAGE_S
                     flow/constraints/%.sdc $(PRE_REPAIR_TIMING_TCL)
 	$(call run_stage,flow/$*/route.tcl,$(@D)/route.log)
 
+# build/LEVEL/eco.def: hold cells on the last setup misses swapped for faster ones
+build/%/eco.def: build/%/routed.def flow/common/eco.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
+	$(call run_stage,flow/common/eco.tcl,$(@D)/eco.log)
+
 # build/LEVEL/final.def: filler cells and the final database
-build/%/final.def: build/%/routed.def flow/%/final.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
+build/%/final.def: build/%/eco.def flow/%/final.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
 	$(call run_stage,flow/$*/final.tcl,$(@D)/final.log)
 
 # the final stage's database, netlist and extracted wires
