@@ -1,7 +1,8 @@
 # Timing ECO on the routed layout. The last setup misses at SS run through hold cells that the
 # repair put in for FF, and the repair never takes one out again. Each hold cell on a failing
-# path is swapped for a faster one where the path's hold at FF keeps its margin, and only the
-# nets of the swapped cells are routed again.
+# path is swapped for a faster one where the path's hold at FF keeps its margin, the path's
+# other cells are sized where that is not enough, and only the changed cells' nets are routed
+# again.
 set ::clock_tree_built 1
 set layout $::env(RESULTS_DIR)/routed.odb
 source flow/common/read_layout.tcl
@@ -12,7 +13,8 @@ set_propagated_clock [all_clocks]
 # hold cells from slowest to fastest, in the threshold flavour that hold repair uses
 set faster {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set hold_margin 1.0
-# Routing the swapped cells' nets again moved slack by up to 3 ps either way on the bank.
+# A swapped cell's nets come back from the router up to 6 ps slower than they were read, so the
+# ECO takes 3 ps of margin and goes round again on the extracted wires.
 set setup_target 3.0
 set block [ord::get_db_block]
 
@@ -44,64 +46,151 @@ proc hold_cells_before {pin} {
     return $found
 }
 
-global_route -start_incremental
-set changed {}
-set log [open $results/eco_changes.txt w]
-foreach round {1 2 3} {
+# cells that the flow never uses
+set banned {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+# A flop keeps its size and changes only its threshold, since wider ones pushed their locked
+# neighbours' wiring about and left other read-back outputs 11 ps short.
+proc variants {master} {
+    global banned
+    if {![regexp {^([A-Z0-9]+?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive]} {
+        return {}
+    }
+    set sizes {x[0-9p]+f?}
+    if {[regexp {^(SDF|DFF)} $base]} {
+        set sizes $drive
+    }
+    set names {}
+    foreach cell [get_lib_cells -quiet */${base}x*] {
+        set name [get_name $cell]
+        if {![regexp "^${base}${sizes}_ASAP7_75t_(R|L|SL)\$" $name]} continue
+        set allowed 1
+        foreach pattern $banned {
+            if {[string match $pattern $name]} {
+                set allowed 0
+            }
+        }
+        if {$allowed} {
+            lappend names $name
+        }
+    }
+    lsort -unique $names
+}
+
+# One round: swaps and sizing on the paths under the target, then the changed cells legalized
+# and their nets routed again
+proc eco_round {round log} {
+    global setup_target faster hold_margin block results
+    set changed {}
+    global_route -start_incremental
+    foreach pass {1 2 3} {
+        set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
+        puts "eco: round $round pass $pass, [llength $ends] ends under $setup_target ps of setup slack at SS"
+        if {![llength $ends]} break
+        foreach end $ends {
+            set pin [$end pin]
+            foreach cell [hold_cells_before $pin] {
+                set name [get_full_name $cell]
+                set master [get_name [get_lib_cells -of_objects $cell]]
+                set from [lsearch $faster $master]
+                if {$from < 0} continue
+                foreach candidate [lrange $faster [expr {$from + 1}] end] {
+                    set setup_before [worst_ps $pin max ss]
+                    replace_cell $cell $candidate
+                    if {[worst_ps $pin min ff] >= $hold_margin && [worst_ps $pin max ss] > $setup_before} {
+                        puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
+                            $setup_before [worst_ps $pin max ss]]
+                        set master $candidate
+                        dict set changed $name 1
+                    } else {
+                        replace_cell $cell $master
+                        break
+                    }
+                }
+                if {[worst_ps $pin max ss] >= $setup_target} break
+            }
+        }
+    }
+
+    # Where hold cells alone do not do it, the other cells on the path are sized, in any threshold
+    # flavour, while hold at both corners stays where it was or above the margin.
+    set hold_floor_ff [expr {min($hold_margin, [worst_slack -min -scene ff])}]
+    set hold_floor_ss [expr {min($hold_margin, [worst_slack -min -scene ss])}]
     set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
-    puts "eco: round $round, [llength $ends] ends under $setup_target ps of setup slack at SS"
-    if {![llength $ends]} break
+    puts "eco: [llength $ends] ends left for sizing"
     foreach end $ends {
         set pin [$end pin]
-        foreach cell [hold_cells_before $pin] {
+        set cells {}
+        foreach path_pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $path_pin]
+            if {$cell ne "" && ![string match hold* [get_full_name $cell]]} {
+                lappend cells $cell
+            }
+        }
+        foreach cell [lsort -unique $cells] {
+            if {[worst_ps $pin max ss] >= $setup_target} break
             set name [get_full_name $cell]
             set master [get_name [get_lib_cells -of_objects $cell]]
-            set from [lsearch $faster $master]
-            if {$from < 0} continue
-            foreach candidate [lrange $faster [expr {$from + 1}] end] {
-                set setup_before [worst_ps $pin max ss]
+            set best $master
+            set best_setup [worst_ps $pin max ss]
+            foreach candidate [variants $master] {
+                if {$candidate eq $master} continue
                 replace_cell $cell $candidate
-                if {[worst_ps $pin min ff] >= $hold_margin && [worst_ps $pin max ss] > $setup_before} {
-                    puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
-                        $setup_before [worst_ps $pin max ss]]
-                    set master $candidate
-                    dict set changed $name 1
-                } else {
-                    replace_cell $cell $master
-                    break
+                set setup [worst_ps $pin max ss]
+                if {$setup > $best_setup + 0.2 && [worst_slack -min -scene ff] >= $hold_floor_ff \
+                        && [worst_slack -min -scene ss] >= $hold_floor_ss} {
+                    set best $candidate
+                    set best_setup $setup
                 }
             }
-            if {[worst_ps $pin max ss] >= $setup_target} break
+            replace_cell $cell $best
+            if {$best ne $master} {
+                puts $log [format "%s %s -> %s: setup at the end %.2f ps" $name $master $best $best_setup]
+                dict set changed $name 1
+            }
         }
     }
+    puts "eco: round $round, [dict size $changed] cells swapped or sized"
+    if {![dict size $changed]} {
+        global_route -end_incremental
+        return 0
+    }
+
+    # Only the swapped cells move in legalization, and their nets are routed again.
+    set swapped [lmap name [dict keys $changed] {$block findInst $name}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    foreach inst $swapped {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+    detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+    return [dict size $changed]
+}
+
+set log [open $results/eco_changes.txt w]
+foreach round {1 2 3} {
+    puts $log "round $round"
+    if {![eco_round $round $log]} break
+    set stage eco
+    source flow/common/extract.tcl
 }
 close $log
-puts "eco: [dict size $changed] hold cells swapped"
-
-# Only the swapped cells move in legalization, and their nets are routed again.
-set swapped [lmap name [dict keys $changed] {$block findInst $name}]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
-foreach inst $swapped {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
-detailed_route -output_drc $results/eco_drc.rpt -verbose 1
 check_antennas -report_file $results/eco_antenna.rpt
 
 global_connect
