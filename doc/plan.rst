@@ -472,7 +472,8 @@ its width. The first synthesis gives the real cell area, and the die is then
 redrawn by the same rules if it differs. That synthesis, in the run record
 "First synthesis and the number of ways", found about 9,500 cells in a bank
 and 71,000 in the front-end at 4 ways, on RTL that was still being written,
-so the sizes below are redrawn once the RTL is frozen and ``WAYS`` is set.
+so the sizes below are the plan's estimates, redrawn in "Outlines at RTL
+freeze" below.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +570,91 @@ The die's height is the bank's 172 um, the north bay's 25 um, the south bay's
      - 421
      - 14
      - 5 x 172
+
+Outlines at RTL freeze
+----------------------
+
+The RTL was frozen at commit ``42b0c67`` (see the run record "RTL freeze").
+The outlines below follow from its synthesis at 4 ways and the utilization
+targets, counted as standard-cell area over the core less the SRAMs on the
+routed partition. The floorplan scripts size each core from the synthesized
+cell area with the scan flops swapped in, and allow for the growth up to the
+routed design that the first routed runs showed: 20% in the bank (clock
+tree, hold cells, port buffers and repair) and 10.5% in the front-end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Bank
+     - Front-end
+     - Top
+   * - Cells after synthesis
+     - 9,736
+     - 51,810
+     - 17,735
+   * - Cell area with scan flops
+     - 1,856 um2
+     - 9,289 um2
+     - 2,548 um2
+   * - Allowed growth to routing
+     - 20%
+     - 10.5%
+     -
+   * - Utilization target
+     - 54%
+     - 55%
+     -
+   * - SRAMs
+     - 6,344 um2
+     - 468 um2
+     -
+   * - Outline
+     - 60.804 x 172.260 um
+     - 138.348 x 138.510 um
+     - 436.860 x 218.430 um
+   * - Routed utilization (run G of "Partition timing closure")
+     - 54.7%
+     - 54.5%
+     -
+
+The bank keeps the height of two key SRAMs and their 4 um gap, and takes the
+width that the area asks for. The front-end is square above its least edges
+for the request and read-back pins. The top's die is then set by the east
+row (four banks, three 10 um channels and the 5 um strip) and the west
+region (the front-end and two channels), 436.9 um long, and is 2:1, so it
+is 218.4 um tall. The partitions stand at the places below, and the
+front-end's north edge is level with the banks'.
+
+.. list-table:: Placement at RTL freeze (lower left corners, um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Block
+     - x
+     - y
+   * - ``u_frontend``
+     - 10.128
+     - 45.888
+   * - ``u_bank0``
+     - 158.496
+     - 12.160
+   * - ``u_bank1``
+     - 229.344
+     - 12.160
+   * - ``u_bank2``
+     - 300.192
+     - 12.160
+   * - ``u_bank3``
+     - 371.040
+     - 12.160
+
+These outlines are a goal on die area from the freeze on: a later change
+that needs a larger outline must show why in a run record.
+
+Arrangement
+-----------
 
 Inside the bank, the key SRAMs stand in two columns of two, ways 0 and 1 in
 the lower row. The west column is mirrored so that the pin edges of both
