@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk, whose kit and source lists it reads.
 
 .SECONDEXPANSION:
-.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-scan check-bad check-good
+.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-flat check-scan check-bad check-good
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
@@ -52,14 +52,23 @@ check-channels:
 	$(PYTHON) checks/channel_widths.py --table checks/emt_top.table --def build/emt_top/final.def \
 	  --lef $(TECH_LEF) $(PARTITION_LEFS)
 
-# Clock insertion, skew and latencies, flat, from sign-off's routed netlists and slow-corner
-# parasitics of each level. Each partition copy takes its level's SPEF at its instance path.
-CLOCK_CORNER ?= slow
-CLOCK_NETLISTS ?= $(foreach level,emt_top emt_frontend emt_bank,build/signoff/$(level)/layout/final.v)
-CLOCK_SPEFS ?= build/signoff/emt_top/parasitics/$(CLOCK_CORNER).spef \
-               u_frontend=build/signoff/emt_frontend/parasitics/$(CLOCK_CORNER).spef \
-               $(foreach n,0 1 2 3,u_bank$(n)=build/signoff/emt_bank/parasitics/$(CLOCK_CORNER).spef)
-CLOCK_LIBS = $(SS_LIBS) $(foreach m,$(emt_bank_MACROS) $(emt_frontend_MACROS),$(LIB_DIR)/$(m).lib)
+# A whole sign-off run of a level leaves its netlist and extracted wires in its output folder.
+SIGNOFF_OUT ?= build/signoff
+emt_top_OUT ?= $(SIGNOFF_OUT)/emt_top
+emt_frontend_OUT ?= $(SIGNOFF_OUT)/emt_frontend
+emt_bank_OUT ?= $(SIGNOFF_OUT)/emt_bank
+LEVEL_NETLISTS = $(foreach level,emt_top emt_frontend emt_bank,$($(level)_OUT)/layout/final.v)
+MACRO_LIBS = $(foreach m,$(emt_bank_MACROS) $(emt_frontend_MACROS),$(LIB_DIR)/$(m).lib)
+
+# $(call level_spefs,CORNER): the top's SPEF, then each partition copy's at its instance path
+level_spefs = $(emt_top_OUT)/parasitics/$(1).spef u_frontend=$(emt_frontend_OUT)/parasitics/$(1).spef \
+              $(foreach n,0 1 2 3,u_bank$(n)=$(emt_bank_OUT)/parasitics/$(1).spef)
+
+# Clock insertion, skew and latencies, flat, at the slow corner
+CLOCK_CORNER ?= SS
+CLOCK_NETLISTS ?= $(LEVEL_NETLISTS)
+CLOCK_SPEFS ?= $(call level_spefs,$(CLOCK_CORNER))
+CLOCK_LIBS = $(call corner_libs,$(CLOCK_CORNER)) $(MACRO_LIBS)
 
 check-clock:
 	mkdir -p $(CHECKS_DIR)
@@ -67,6 +76,35 @@ check-clock:
 	SDC_FILES=flow/constraints/emt_top.sdc SIGNOFF_MODE=func SPEF_FILES="$(CLOCK_SPEFS)" \
 	REPORT_FILE=$(CHECKS_DIR)/clock_insertion.txt \
 	  $(STA) -no_init -exit checks/clock_insertion.tcl
+
+# Flat setup and hold across the levels, one session for each corner and mode:
+# check-flat-SS-func, -SS-shift, -FF-func and -FF-shift. check-flat runs all four, even past a miss.
+FLAT_RUNS := SS-func SS-shift FF-func FF-shift
+FLAT_THREADS ?= 4
+
+# The SRAMs have a typical view only and take the partitions' doubled derate, which the top's
+# constraints cannot set because no SRAM sits at the top.
+FLAT_TYPICAL_CELLS = $(emt_bank_MACROS) $(emt_frontend_MACROS)
+FLAT_TYPICAL_DERATE := 0.90 1.10
+FLAT_DIR := $(CHECKS_DIR)/flat
+flat_corner = $(firstword $(subst -, ,$(1)))
+flat_mode = $(lastword $(subst -, ,$(1)))
+
+check-flat:
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory check-flat-$$run || status=1; done; exit $$status
+
+check-flat-%:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing at $(call flat_corner,$*) in $(call flat_mode,$*) mode, log in $(FLAT_DIR)/$*.log"
+	@start=$$(date +%s); \
+	CORNER=$(call flat_corner,$*) SIGNOFF_MODE=$(call flat_mode,$*) TOP=emt_top \
+	TYPICAL_CELLS="$(FLAT_TYPICAL_CELLS)" TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" \
+	LIB_FILES="$(call corner_libs,$(call flat_corner,$*)) $(MACRO_LIBS)" NETLISTS="$(LEVEL_NETLISTS)" \
+	SDC_FILES=flow/constraints/emt_top.sdc SPEF_FILES="$(call level_spefs,$(call flat_corner,$*))" \
+	THREADS=$(FLAT_THREADS) REPORT_FILE=$(FLAT_DIR)/$*.txt \
+	  $(STA) -no_init -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|PASS|FAIL|flat timing)' $(FLAT_DIR)/$*.log; \
+	  echo "run $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # Scan shift of each level's netlist in the simulator: check-scan-bank, -frontend, -top. A level
 # runs its routed netlist where there is one. The top runs with its partitions' netlists, one
@@ -133,6 +171,18 @@ define expect_miss
 	echo "$(1): fails on its bad input, as it must"
 endef
 
+# A script that cannot judge its input must stop (exit 2) and say why.
+# $(call expect_stop,NAME,COMMAND,PATTERNS)
+define expect_stop
+	@mkdir -p $(CHECKS_DIR)/bad
+	@( $(2) ) > $(CHECKS_DIR)/bad/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ]; then cat $(CHECKS_DIR)/bad/$(1).log >&2; echo "$(1): exit $$status, not 2" >&2; exit 1; fi; \
+	for pattern in $(3); do \
+	  grep -q -- "$$pattern" $(CHECKS_DIR)/bad/$(1).log || { cat $(CHECKS_DIR)/bad/$(1).log >&2; echo "$(1): no '$$pattern'" >&2; exit 1; }; \
+	done; \
+	echo "$(1): stops on its incomplete input, as it must"
+endef
+
 # $(call expect_pass,NAME,COMMAND)
 define expect_pass
 	@mkdir -p $(CHECKS_DIR)/good
@@ -155,6 +205,11 @@ clock_case = CHECK_TABLE=$(CASES)/clock/level.table LIB_FILES="$(SS_LIBS) $(LIB_
   NETLISTS=$(CASES)/clock/mini.v TOP=mini_top SDC_FILES=$(CASES)/clock/mini.sdc \
   SPEF_FILES="$(CASES)/clock/top.spef u_part0=$(CASES)/clock/part.spef u_part1=$(CASES)/clock/$(1).spef" \
   REPORT_FILE=$(CHECKS_DIR)/$(2)/clock_insertion.txt $(STA) -no_init -exit checks/clock_insertion.tcl
+
+flat_case = CORNER=$(3) SIGNOFF_MODE=func TOP=mini_top TYPICAL_CELLS=fakeram_256x128 TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" \
+  LIB_FILES="$(call corner_libs,$(3)) $(LIB_DIR)/fakeram_256x128.lib" NETLISTS="$(CASES)/flat/top.v $(CASES)/flat/$(1).v" \
+  SDC_FILES=$(CASES)/flat/mini.sdc SPEF_FILES="$(CASES)/flat/top.spef $(foreach n,$(4),u_part$(n)=$(CASES)/flat/$(1).spef)" \
+  REPORT_FILE=$(CHECKS_DIR)/$(2)/flat_timing_$(3).txt $(STA) -no_init -exit checks/flat_timing.tcl
 
 scan_case = mkdir -p $(SCAN_DIR)/cases/$(1) && \
   $(PYTHON) checks/scan_shift.py testbench --table $(CASES)/scan/level.table --netlist $(CASES)/scan/$(1).v \
@@ -196,6 +251,10 @@ check-bad:
 	$(call expect_miss,channels,$(call channels_case,bad),'FAIL  channel u_bank1 u_bank2')
 	$(call expect_miss,clock,mkdir -p $(CHECKS_DIR)/bad && $(call clock_case,part_slow,bad),'FAIL  latency u_part1' \
 	  'FAIL  insertion' 'FAIL  skew')
+	$(call expect_miss,flat,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,bad,bad,SS,0 1),'FAIL  setup SS func' \
+	  'FAIL  hold SS func')
+	$(call expect_stop,flat-spef,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,good,bad,SS,0), \
+	  'ERROR  no SPEF file for the partition instance u_part1')
 	$(call expect_miss,scan,$(call scan_case,bad),'FAIL  chain 0: .*parity odd: [0-9]* of 23 bits wrong' \
 	  'FAIL  chain 1: .*path not traced .* bits wrong')
 	$(call expect_miss,scan-top,$(call scan_top_case,bad),'FAIL  chain 1: through u_part0 chain 1. .*path not traced .* bits wrong' \
@@ -210,5 +269,7 @@ check-good:
 	$(call expect_pass,util,$(call utilization_case,good))
 	$(call expect_pass,channels,$(call channels_case,good))
 	$(call expect_pass,clock,mkdir -p $(CHECKS_DIR)/good && $(call clock_case,part,good))
+	$(call expect_pass,flat-SS,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,SS,0 1))
+	$(call expect_pass,flat-FF,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,FF,0 1))
 	$(call expect_pass,scan,$(call scan_case,good))
 	$(call expect_pass,scan-top,$(call scan_top_case,good))
