@@ -18,6 +18,10 @@ emt_bank_first_signoff        bank, GDS, sign-off       -19.4        -2.92      
 emt_frontend_first_signoff    front-end, GDS, sign-off  -68.6        -19.28     -0.3 (FF)   0                0         61,658 cells, 10,193 um2
 place-top (ebe6ea6)           top, placed               +143.7       0.00       -11.9       not routed       none run  4,201 um2, 13.4% of core
 emt_bank_signoff_2 (0121af1)  bank, GDS, sign-off       -40.9        -11.49     -2.1 (FF)   0                0         2,162 um2, 60.1% of core
+closure A (45acabe)           bank, front-end, GDS      -13.5/-28.5  -0.2/-0.4  -4.1 (FF)   0                0         not measured
+closure G (f118e31)           bank, front-end, GDS      +2.4/+3.1    0.00       +4.6/+2.5   0                0         54.7%, 54.5% of core
+emt_bank_signoff_3 (f118e31)  bank, sign-off PASS       +5.0         0.00       +3.5        0                0         2,202 um2, 54.7% of core
+emt_frontend_signoff_2        front-end, sign-off PASS  +6.6         0.00       +2.3 (FF)   0                0         10,117 um2, 54.5% of core
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -34,3 +38,9 @@ Records
   first whole sign-off run, with hold met first at its input ports.
 - ``emt_bank_signoff_2.rst``: the bank after its read-back pin register and SRAM gap, second
   whole sign-off run, recorded in ``signoff.csv``.
+- ``partition_closure.rst``: seven layout runs of both partitions from the first routed
+  misses to met timing (hold budget, 20% inside each partition, the ECO stage).
+- ``emt_bank_signoff_3.rst`` and ``emt_frontend_signoff_2.rst``: the partitions' whole
+  sign-off runs at commit ``f118e31``, both SIGNOFF PASS and recorded in ``signoff.csv``.
+- ``rtl_freeze.rst``: the RTL freeze, coverage at every level and the known weaknesses.
+
