@@ -4,7 +4,7 @@
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
         equiv-bank cts route gds cts-bank route-bank gds-bank \
-        cts-frontend route-frontend gds-frontend views signoff early
+        cts-frontend route-frontend gds-frontend cts-top route-top gds-top views early
 
 all: synth place-bank
 
@@ -12,6 +12,7 @@ include tools/tools.mk
 -include model/model.mk
 include checks/checks.mk
 include ci.mk
+include signoff.mk
 
 # synthesis
 synth: synth-bank synth-frontend synth-top
@@ -39,6 +40,9 @@ gds-bank: build/emt_bank/final.def build/emt_bank/final.gds
 cts-frontend: build/emt_frontend/cts.def
 route-frontend: build/emt_frontend/routed.def
 gds-frontend: build/emt_frontend/final.def build/emt_frontend/final.gds
+cts-top: build/emt_top/cts.def
+route-top: build/emt_top/routed.def runs/emt_top_routed.png
+gds-top: build/emt_top/final.def build/emt_top/final.gds
 
 cts route gds:
 	@echo "$@: not written yet" >&2; false
@@ -49,5 +53,3 @@ early: build/emt_bank/placed.def build/emt_frontend/placed.def build/emt_top/pla
 	signoff run signoff/emt_frontend.toml --early build/emt_frontend/placed.def
 	signoff run signoff/emt_top.toml --early build/emt_top/placed.def
 
-signoff:
-	@echo "signoff: the levels are not routed yet" >&2; false

@@ -88,12 +88,15 @@ if {$mode eq "shift"} {
     # The core reset pin is asynchronous and is sampled by a two-flop synchronizer. Its path
     # to the first stage is bounded to one core period.
     set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+}
+if {$mode eq "func"} {
     # hold has no meaning from an asynchronous pin
     set_false_path -hold -from [get_ports rst_n]
 }
 if {$mode eq "flow"} {
     # The layout tool counts a path from an unclocked pin as unconstrained, bound or not, so
-    # in the flow the pin is launched by the core clock. The bound above still sets its time.
+    # in the flow the pin is launched by the core clock. The bound above still sets its time,
+    # and hold is kept, because shift mode times the pin as a scan input behind the tree.
     set_input_delay {*}$core_ref 0 [get_ports rst_n]
 }
 

@@ -90,16 +90,63 @@ puts [format "floorplan: die %.3f x %.3f um, partitions %.1f um2, top cells %.1f
 puts [format "floorplan: front-end at (%.3f, %.3f), west margin %.1f um, below the front-end %.1f um" \
     $frontend_x $frontend_y $frontend_x [expr {$frontend_y - $bank_y}]]
 
-# The channels between the partitions are kept free for the wires that cross them, so the
-# top's own logic gathers in the west region and the bays. Soft blockages are used because a
-# fence around the reorder buffers' registers would shut out their own logic, and repair may
-# still put a buffer in a channel.
+# The channels between the partitions have no rows, so that the wires that cross them have the
+# room, and the top's own logic gathers in the west region and the bays. They have no M6
+# supply straps of the top's either (see the grid below). With soft blockages there, the tree
+# builder put clock buffers in the channels that sagged 2.1% on VSS, fed along them on M5 alone.
 set partitions_top [expr {$bank_y + $bank_height}]
-create_blockage -soft \
-    -region [list [expr {$frontend_x + $frontend_width}] $frontend_y $bank0_x $partitions_top]
+set channels [list [list [expr {$frontend_x + $frontend_width}] $frontend_y $bank0_x $partitions_top]]
 foreach bank [lrange $banks 1 end] {
     set bank_left [expr {[lindex [$bank getLocation] 0] / double($dbu)}]
-    create_blockage -soft -region [list [expr {$bank_left - $channel}] $bank_y $bank_left $partitions_top]
+    lappend channels [list [expr {$bank_left - $channel}] $bank_y $bank_left $partitions_top]
+}
+foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_box [$row getBBox]
+    set pieces [list [list [$row_box xMin] [$row_box xMax]]]
+    foreach channel_box $channels {
+        lassign [lmap value $channel_box {expr {round($value * $dbu)}}] left bottom right top
+        if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} continue
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece start end
+            if {$left > $start} {
+                lappend kept [list $start [expr {min($end, $start + ($left - $start) / $site_width * $site_width)}]]
+            }
+            if {$right < $end} {
+                set from [expr {max($start, $start + ($right - $start + $site_width - 1) / $site_width * $site_width)}]
+                lappend kept [list $from $end]
+            }
+        }
+        set pieces $kept
+    }
+    if {[llength $pieces] == 1} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece start end
+        set sites [expr {($end - $start) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$index $site $start $y $orient $direction $sites $spacing
+        }
+        incr index
+    }
+}
+
+# A ring of the halo's width round each partition holds no cells, so that wires have room to
+# turn into the pins. Port and hold buffers packed against the front-end's west edge left the
+# lookup wires no way in but one track along the edge.
+foreach inst [concat $banks [list $frontend]] {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 
 # rows, halos and taps
@@ -124,9 +171,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 10.8
+set mesh_offset 2.0
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer \
+        -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -134,17 +187,169 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name partitions -macro -cells {emt_bank emt_frontend} -voltage_domains CORE
+# The halo keeps the core grid out of the partitions. Without it the core's M6 straps ran on
+# into a partition wherever its abstract showed no shape near the edge, and both grids put vias
+# on the same M7 strap there.
+define_pdn_grid -name partitions -macro -cells {emt_bank emt_frontend} -voltage_domains CORE -halo 0.1
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
+
+# The top's own straps keep clear of the partitions' pins, and their vias go with them. M6
+# straps stay 5 um from a partition's sides, since in a channel they would run along the
+# read-back and request wires that cross it on M6, and at a side they hem in its pins. M5 and
+# M6 straps stay 1 um from its north and south edges, so that a wire from a pin there can turn.
+# The rails stay, and the M5 straps in the channels join them to the M6 straps in the bays.
+# The partitions' own grid has vias from M6 to M7 only, so those inside an outline are kept.
+set side_margin [expr {round(5.0 * $dbu)}]
+set edge_margin [expr {round(1.0 * $dbu)}]
+set clearances {M5 {} M6 {}}
+set outlines {}
+foreach inst [concat $banks [list $frontend]] {
+    set box [$inst getBBox]
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict lappend clearances M5 [list [$box xMin] [expr {[$box yMin] - $edge_margin}] \
+        [$box xMax] [expr {[$box yMax] + $edge_margin}]]
+    dict lappend clearances M6 [list [expr {[$box xMin] - $side_margin}] [expr {[$box yMin] - $edge_margin}] \
+        [expr {[$box xMax] + $side_margin}] [expr {[$box yMax] + $edge_margin}]]
+}
+
+proc inside {boxes x y} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                set bottom_layer [[$via getBottomLayer] getName]
+                set top_layer [[$via getTopLayer] getName]
+                set x [$sbox xCenter]
+                set y [$sbox yCenter]
+                if {$top_layer in {M3 M4 M5}} {
+                    set clear [inside [dict get $clearances M5] $x $y]
+                } elseif {$bottom_layer eq "M5"} {
+                    set clear [inside [dict get $clearances M6] $x $y]
+                } elseif {$bottom_layer eq "M6"} {
+                    set clear [expr {[inside [dict get $clearances M6] $x $y] && ![inside $outlines $x $y]}]
+                } else {
+                    set clear 0
+                }
+                if {$clear} {
+                    odb::dbSBox_destroy $sbox
+                }
+                continue
+            }
+
+            # the strap less the clearances that it crosses, cut along its own direction
+            set layer [$sbox getTechLayer]
+            set name [$layer getName]
+            if {$name ni {M5 M6}} continue
+            set horizontal [expr {$name eq "M6"}]
+            lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] left bottom right top
+            set whole [expr {$horizontal ? [list $left $right] : [list $bottom $top]}]
+            set pieces [list $whole]
+            foreach clearance [dict get $clearances $name] {
+                lassign $clearance clear_left clear_bottom clear_right clear_top
+                if {$horizontal} {
+                    if {$top <= $clear_bottom || $bottom >= $clear_top} continue
+                    set cut [list $clear_left $clear_right]
+                } else {
+                    if {$right <= $clear_left || $left >= $clear_right} continue
+                    set cut [list $clear_bottom $clear_top]
+                }
+                set kept {}
+                foreach piece $pieces {
+                    lassign $piece start end
+                    if {[lindex $cut 0] > $start} {
+                        lappend kept [list $start [expr {min($end, [lindex $cut 0])}]]
+                    }
+                    if {[lindex $cut 1] < $end} {
+                        lappend kept [list [expr {max($start, [lindex $cut 1])}] $end]
+                    }
+                }
+                set pieces $kept
+            }
+            if {$pieces eq [list $whole]} continue
+            odb::dbSBox_destroy $sbox
+            foreach piece $pieces {
+                lassign $piece start end
+                if {$end - $start < $dbu} continue
+                if {$horizontal} {
+                    odb::dbSBox_create $swire $layer $start $bottom $end $top STRIPE
+                } else {
+                    odb::dbSBox_create $swire $layer $left $start $right $end STRIPE
+                }
+            }
+        }
+    }
+}
+
+# The straps that ran out to the die's edge east of bank 3 leave supply pin shapes there.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M6" && [inside [dict get $clearances M6] [$box xCenter] [$box yCenter]]} {
+                odb::dbBox_destroy $box
+            }
+        }
+        if {![llength [$pin getBoxes]]} {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+
+# Bumps: 16 um pads on M9 in a checkerboard of eight rows, on columns every other strap pair.
+# VSS takes the even columns and VDD the odd ones, each in every other row, so each supply has
+# a bump every 43.2 um across and 52.9 um up, and no pad reaches past the die. A bump is
+# centred on its own supply's strap and feeds it along the pad's 16 um. The list goes to
+# bumps.txt, from which the sign-off configuration takes its feed points.
+set bump_size 16.0
+set bump_rows 8
+set bump_pitch [expr {$die_height / $bump_rows}]
+set column_pitch [expr {2 * $mesh_pitch}]
+set bumps {}
+for {set row 0} {$row < $bump_rows} {incr row} {
+    set y [expr {($row + 0.5) * $bump_pitch}]
+    for {set column 1} {$column * $column_pitch < $die_width} {incr column} {
+        if {($column + $row) % 2 == 0} continue
+        set net [expr {$column % 2 ? "VDD" : "VSS"}]
+        set x [expr {$mesh_offset + $column * $column_pitch}]
+        if {$net eq "VDD"} {
+            set x [expr {$x + $mesh_width + $mesh_spacing}]
+        }
+        if {$x + $bump_size / 2 > $die_width} continue
+        lappend bumps [format "%s %.3f %.3f" $net $x $y]
+    }
+}
+set bump_file [open $results/bumps.txt w]
+puts $bump_file [join $bumps \n]
+close $bump_file
+puts "floorplan: [llength $bumps] bumps of $bump_size um on M9, listed in $results/bumps.txt"
 
 # Clock at the southwest corner, where the chip's clock spine ends.
 place_pin -pin_name clk -layer M5 -location {1.0 0.0} -force_to_die_boundary
 
-# Lookups on the west edge at the front-end's height, so that they run straight to its
-# input registers, and results on the west edge below it, at the reorder buffers.
-set_io_pin_constraint -pin_names [port_names lkp*] \
-    -region left:$frontend_y-[expr {$frontend_y + $frontend_height}]
+# Lookups on the west edge, each level with its pin on the front-end's west edge and on the
+# same layer, so that its wire runs straight across the west margin to the input registers.
+# Spread over the front-end's whole height, they crossed the margin in jogs that it could not
+# hold. Results go on the west edge below the front-end, at the reorder buffers.
+foreach port [port_names lkp*] {
+    set term [$frontend findITerm $port]
+    set pin_layer [[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set pin_y [expr {[[$term getBBox] yCenter] / double($dbu)}]
+    place_pin -pin_name $port -layer [$pin_layer getName] -location [list 0.0 $pin_y] -force_to_die_boundary
+}
 set_io_pin_constraint -pin_names [port_names res*] \
     -region left:$bank_y-[expr {$frontend_y - $channel}]
 

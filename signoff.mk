@@ -1,0 +1,25 @@
+# Whole sign-off: every level rebuilt to GDS, the sign-off command at every level, bank first,
+# and the project's own checks. Included by the Makefile.
+
+.PHONY: signoff
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR := build/signoff
+SIGNOFF_LEVELS := emt_bank emt_frontend emt_top
+OWN_CHECKS := check-util check-channels check-clock check-flat check-slvt check-holdbuf check-scan check-reset
+
+# A level's whole run goes to build/signoff/LEVEL, where the top's levels check and the flat
+# checks find it. Every step runs even when one before it fails, and the summary names each.
+signoff: gds-bank gds-frontend views gds-top
+	@rm -f $(SIGNOFF_DIR)/summary.txt
+	@mkdir -p $(SIGNOFF_DIR)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  status=$$?; verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log); \
+	  printf '%-16s exit %d  %s\n' $$level $$status "$$verdict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; status=$$?; \
+	  printf '%-16s exit %d\n' $$check $$status | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	done
+	@! grep -v -E 'exit 0  SIGNOFF PASS|^check-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
