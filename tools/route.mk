@@ -4,12 +4,14 @@
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FF_LIBS := $(call corner_libs,FF)
 
-# Later stages time at SS and FF together. The SRAMs have one view, read at both corners.
+# Later stages time at SS and FF together. The SRAMs have one view, read at both corners, and
+# the partitions one view a corner.
 # $(call stage_env,LEVEL)
 stage_env = LEVEL=$(1) RESULTS_DIR=build/$(1) \
-  SLOW_LIB_FILES="$(SS_LIBS) $(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)" \
-  FAST_LIB_FILES="$(FF_LIBS) $(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)" \
-  SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)"
+  SLOW_LIB_FILES="$(SS_LIBS) $(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $(call partition_libs,$($(1)_BLACKBOXES),SS)" \
+  FAST_LIB_FILES="$(FF_LIBS) $(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $(call partition_libs,$($(1)_BLACKBOXES),FF)" \
+  SC_LEF="$(SC_LEFS)" \
+  ADDITIONAL_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($(1)_BLACKBOXES))"
 
 STAGE_SCRIPTS := flow/common/read_layout.tcl flow/common/extract.tcl flow/common/stage_report.tcl
 
@@ -20,6 +22,18 @@ run_stage = $(call stage_env,$*) $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $
 build/%/cts.def: build/%/placed.def flow/%/cts.tcl flow/%/repair.tcl $(STAGE_SCRIPTS) \
                  flow/constraints/%.sdc $(PRE_REPAIR_TIMING_TCL)
 	$(call run_stage,flow/$*/cts.tcl,$(@D)/cts.log)
+
+# The top times the partitions by their views, and reports and sets its clock arrivals with
+# scripts of its own.
+TOP_VIEWS := $(call partition_lefs,$(PARTITIONS)) $(call partition_libs,$(PARTITIONS),SS) \
+             $(call partition_libs,$(PARTITIONS),FF)
+build/emt_top/cts.def build/emt_top/routed.def build/emt_top/final.def: $(TOP_VIEWS) \
+                      flow/emt_top/clock_report.tcl flow/emt_top/root_delay.tcl
+
+# The top goes from routing to fill without the timing ECO. Its misses at SS are the scan
+# enable's paths into the partitions, which no hold cell lies on, and the ECO stops on them.
+build/emt_top/final.def: build/emt_top/routed.def flow/emt_top/final.tcl $(STAGE_SCRIPTS) flow/constraints/emt_top.sdc
+	$(call stage_env,emt_top) $(LAYPNR) -exit flow/emt_top/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; false)
 
 # The front-end's repairs behind the tree take a hook of their own.
 build/emt_frontend/cts.def build/emt_frontend/routed.def: export LEVEL_REPAIR_TCL := tools/frontend_repair.tcl
@@ -50,3 +64,23 @@ build/%/final.gds: build/%/final.def flow/common/merge_gds.py
 	  --gds $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
 	  --allow-empty '$(subst $(space),|,$($*_MACROS))' \
 	  > $(@D)/gds.log 2>&1 || (tail -30 $(@D)/gds.log; false)
+
+# The top's GDS: the cells merged as above, the partitions left empty, and then each
+# partition's own GDS put into its cell.
+build/emt_top/final.gds: build/emt_top/final.def flow/common/merge_gds.py flow/emt_top/merge_partitions.py \
+                         $(call partition_lefs,$(PARTITIONS)) $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
+	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $< --top emt_top --out $(@D)/cells.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(call partition_lefs,$(PARTITIONS)) \
+	  --gds $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	  --allow-empty '$(subst $(space),|,$(PARTITIONS))' \
+	  > $(@D)/gds.log 2>&1 || (tail -30 $(@D)/gds.log; false)
+	$(KLAYOUT_PYTHON) flow/emt_top/merge_partitions.py --gds $(@D)/cells.gds --top emt_top --out $@ \
+	  $(foreach p,$(PARTITIONS),--partition $(p) build/$(p)/final.gds) \
+	  >> $(@D)/gds.log 2>&1 || (tail -30 $(@D)/gds.log; false)
+
+# picture of the routed top
+runs/emt_top_routed.png: build/emt_top/routed.def flow/common/picture.tcl
+	LEVEL=emt_top DEF_FILE=$< IMAGE=$@ \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call partition_lefs,$(PARTITIONS))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl > build/emt_top/picture_routed.log 2>&1
