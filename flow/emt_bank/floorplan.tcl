@@ -186,4 +186,8 @@ set north_pins [lmap port [get_ports {req_* rst_n}] {get_full_name $port}]
 set south_pins [lmap port [get_ports {rsp_* clk scan_*}] {get_full_name $port}]
 set_io_pin_constraint -pin_names $north_pins -region top:$pin_span
 set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_span
+# Pins reach 0.4 um into the partition, as the read-back pins do, so that the top's wires can
+# land on them clear of the partition's own metal.
+set_pin_length -hor_length 0.4 -ver_length 0.4
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+source flow/common/edge_ring.tcl

@@ -194,4 +194,8 @@ for {set bank_index 0} {$bank_index < 4} {incr bank_index} {
 # south edge, west of the register files, toward the register port and the reorder buffers.
 set_io_pin_constraint -pin_names [port_names {lkp*}] -region left:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_margin-[expr {$pair_x - $halo}]
+# Pins reach 0.4 um into the partition, as the read-back pins do, so that the top's wires can
+# land on them clear of the partition's own metal.
+set_pin_length -hor_length 0.4 -ver_length 0.4
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+source flow/common/edge_ring.tcl
