@@ -6,7 +6,7 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR := build/signoff
 SIGNOFF_LEVELS := emt_bank emt_frontend emt_top
-OWN_CHECKS := check-util check-channels check-clock check-flat check-slvt check-holdbuf check-scan check-reset
+OWN_CHECKS := check-util check-channels check-clock check-flat check-irsum check-slvt check-holdbuf check-scan check-reset
 
 # A level's whole run goes to build/signoff/LEVEL, where the top's levels check and the flat
 # checks find it. Every step runs even when one before it fails, and the summary names each.

@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk, whose kit and source lists it reads.
 
 .SECONDEXPANSION:
-.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-flat check-scan check-bad check-good
+.PHONY: check-reset check-slvt check-holdbuf check-util check-channels check-clock check-flat check-irsum check-scan check-bad check-good
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
@@ -63,6 +63,14 @@ MACRO_LIBS = $(foreach m,$(emt_bank_MACROS) $(emt_frontend_MACROS),$(LIB_DIR)/$(
 # $(call level_spefs,CORNER): the top's SPEF, then each partition copy's at its instance path
 level_spefs = $(emt_top_OUT)/parasitics/$(1).spef u_frontend=$(emt_frontend_OUT)/parasitics/$(1).spef \
               $(foreach n,0 1 2 3,u_bank$(n)=$(emt_bank_OUT)/parasitics/$(1).spef)
+
+# Static IR drop of the levels added per rail, the worst partition's onto the top's, from their
+# whole sign-off runs
+IR_SUM_LIMIT := 3.0
+
+check-irsum:
+	$(PYTHON) checks/ir_sum.py --top $(emt_top_OUT)/report.json \
+	  --partition $(emt_frontend_OUT)/report.json $(emt_bank_OUT)/report.json --limit $(IR_SUM_LIMIT)
 
 # Clock insertion, skew and latencies, flat, at the slow corner
 CLOCK_CORNER ?= SS
@@ -206,6 +214,9 @@ clock_case = CHECK_TABLE=$(CASES)/clock/level.table LIB_FILES="$(SS_LIBS) $(LIB_
   SPEF_FILES="$(CASES)/clock/top.spef u_part0=$(CASES)/clock/part.spef u_part1=$(CASES)/clock/$(1).spef" \
   REPORT_FILE=$(CHECKS_DIR)/$(2)/clock_insertion.txt $(STA) -no_init -exit checks/clock_insertion.tcl
 
+irsum_case = $(PYTHON) checks/ir_sum.py --top $(CASES)/ir/top.json \
+  --partition $(foreach case,$(1),$(CASES)/ir/partition_$(case).json) --limit $(IR_SUM_LIMIT)
+
 flat_case = CORNER=$(3) SIGNOFF_MODE=func TOP=mini_top TYPICAL_CELLS=fakeram_256x128 TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" \
   LIB_FILES="$(call corner_libs,$(3)) $(LIB_DIR)/fakeram_256x128.lib" NETLISTS="$(CASES)/flat/top.v $(CASES)/flat/$(1).v" \
   SDC_FILES=$(CASES)/flat/mini.sdc SPEF_FILES="$(CASES)/flat/top.spef $(foreach n,$(4),u_part$(n)=$(CASES)/flat/$(1).spef)" \
@@ -249,6 +260,7 @@ check-bad:
 	$(call expect_miss,holdbuf,$(call holdbuf_case,bad),'FAIL  hold buffer area')
 	$(call expect_miss,util,$(call utilization_case,bad),'FAIL  utilization')
 	$(call expect_miss,channels,$(call channels_case,bad),'FAIL  channel u_bank1 u_bank2')
+	$(call expect_miss,irsum,$(call irsum_case,good bad),'FAIL  sum VDD')
 	$(call expect_miss,clock,mkdir -p $(CHECKS_DIR)/bad && $(call clock_case,part_slow,bad),'FAIL  latency u_part1' \
 	  'FAIL  insertion' 'FAIL  skew')
 	$(call expect_miss,flat,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,bad,bad,SS,0 1),'FAIL  setup SS func' \
@@ -268,6 +280,7 @@ check-good:
 	$(call expect_pass,holdbuf,$(call holdbuf_case,good))
 	$(call expect_pass,util,$(call utilization_case,good))
 	$(call expect_pass,channels,$(call channels_case,good))
+	$(call expect_pass,irsum,$(call irsum_case,good))
 	$(call expect_pass,clock,mkdir -p $(CHECKS_DIR)/good && $(call clock_case,part,good))
 	$(call expect_pass,flat-SS,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,SS,0 1))
 	$(call expect_pass,flat-FF,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,FF,0 1))
