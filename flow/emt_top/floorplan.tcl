@@ -299,7 +299,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M6" && [inside [dict get $clearances M6] [$box xCenter] [$box yCenter]]} {
+            if {[[$box getTechLayer] getName] eq "M6" && [inside [dict get $clearances M6] [$box xMin] [$box yCenter]]} {
                 odb::dbBox_destroy $box
             }
         }
