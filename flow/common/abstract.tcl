@@ -1,7 +1,8 @@
-# Abstract of a partition for the level above. Every layer that the partition uses is blocked
-# over its whole outline, since the partition owns M1 to M6, except for the last micron along
-# its edges, where the partition's own shapes stand as they are. A wholly blocked edge left the
-# top's router no legal way onto the 84 nm pins (6,989 markers on the top).
+# Abstract of a partition for the level above. Each layer that the partition uses is closed
+# over its outline except for the last micron along its edges, where the partition's own
+# shapes stand as they are. A wholly blocked edge left the top's router no legal way onto the
+# pins (6,989 markers on the top), and the blocking option overrides the edge detail. The
+# shapes grow only a little, since the usual growth merged them over rows of pins.
 set layout $::env(LAYOUT)
 
 read_lef $::env(TECH_LEF)
@@ -14,4 +15,4 @@ if {[file extension $layout] eq ".odb"} {
     read_def $layout
 }
 
-write_abstract_lef -bloat_occupied_layers -edge_detail 1.0 $::env(ABSTRACT)
+write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $::env(ABSTRACT)
