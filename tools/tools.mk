@@ -88,11 +88,13 @@ build/%/placed.def: build/%/synth.v flow/constraints/%.sdc flow/%/floorplan.tcl 
 # own, because with several corners loaded every view takes the slow clock-to-output
 view_level = $(word 2,$(subst /, ,$@))
 
-$(call partition_lefs,$(PARTITIONS)): build/%.lef: $$(subst /views/,/,$$(dir $$@))final.odb flow/common/abstract.tcl
+$(call partition_lefs,$(PARTITIONS)): build/%.lef: $$(subst /views/,/,$$(dir $$@))final.odb flow/common/abstract.tcl \
+                                                   flow/common/abstract_pins.py
 	mkdir -p $(@D)
 	LAYOUT=$< ABSTRACT=$@ \
 	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(foreach m,$($(view_level)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
 	$(LAYPNR) -exit flow/common/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; false)
+	python3 flow/common/abstract_pins.py $@ >> $(@D)/abstract.log
 
 $(call partition_pins,$(PARTITIONS)): build/%.lef: $$(subst /pins/,/,$$(dir $$@))placed.def flow/common/abstract.tcl
 	mkdir -p $(@D)
