@@ -521,7 +521,7 @@ def _read_blockage(design, words):
     soft = 'SOFT' in words or 'PARTIAL' in words
     for index, word in enumerate(words):
         if word == 'RECT':
-            points = _points(words[index + 1:index + 7])
+            points = _points(words[index + 1:index + 9])
             box = tuple(design.um(value) for point in points[:2] for value in point)
             design.blockages.append((kind, layer, component, soft, box))
 

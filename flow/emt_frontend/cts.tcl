@@ -23,15 +23,14 @@ clock_tree_synthesis \
     -max_skew 20
 report_cts -out_file $results/cts_tree.txt
 
-# Root delays. Built alone, the core clock's tree reached its sinks 196 ps after the clock pin
-# on the routed layout (late at SS), and the register clock's tree of 276 sinks 106 ps after it
-# by the estimate. The estimates read the trees 15 to 30 ps later than the extracted wires do,
-# so the cells below were chosen by the routed layout. Each new cell goes in next to the port,
-# so each chain is inserted from the root outward.
+# Root delays. With the lookup registers spread along the west edge, the core clock's tree
+# alone reaches its sinks about 250 ps after the clock pin on the routed layout (late at SS),
+# so it takes none. The register clock's tree of 276 sinks reached them 106 ps after it by the
+# estimate. The estimates read the trees 15 to 30 ps later than the extracted wires do, so the
+# cells below were chosen by the routed layout. Each new cell goes in next to the port, so the
+# chain is inserted from the root outward.
 set root_cells {}
 foreach {net name cell} {
-    clk     clkbuf_root     BUFx12f_ASAP7_75t_SL
-    clk     clk_delay_0     BUFx2_ASAP7_75t_L
     reg_clk reg_clk_delay_2 BUFx4_ASAP7_75t_R
     reg_clk reg_clk_delay_1 BUFx2_ASAP7_75t_R
     reg_clk reg_clk_delay_0 HB2xp67_ASAP7_75t_R

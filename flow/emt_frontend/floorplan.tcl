@@ -190,9 +190,20 @@ for {set bank_index 0} {$bank_index < 4} {incr bank_index} {
         -region top:[expr {$east - $segment}]-$east
 }
 
-# Lookups on the west edge. Release pulses, the register side, clocks, resets and scan on the
-# south edge, west of the register files, toward the register port and the reorder buffers.
-set_io_pin_constraint -pin_names [port_names {lkp*}] -region left:*
+# Lookups on the west edge, a dozen pins to each slice of its length. Left to gather by their
+# logic, 185 of the 212 took 20 um of the edge, and the top's wires to them could not route.
+set lookup_pins [port_names {lkp*}]
+set slice_pins 12
+set slices [expr {int(ceil([llength $lookup_pins] / double($slice_pins)))}]
+set slice_height [expr {($core_height - 2 * $pin_margin) / $slices}]
+for {set slice 0} {$slice < $slices} {incr slice} {
+    set low [expr {$pin_margin + $slice * $slice_height}]
+    set_io_pin_constraint -pin_names [lrange $lookup_pins [expr {$slice * $slice_pins}] [expr {($slice + 1) * $slice_pins - 1}]] \
+        -region left:$low-[expr {$low + $slice_height}]
+}
+
+# Release pulses, the register side, clocks, resets and scan on the south edge, west of the
+# register files, toward the register port and the reorder buffers.
 set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_margin-[expr {$pair_x - $halo}]
 # Pins reach 0.4 um into the partition, as the read-back pins do, so that the top's wires can
 # land on them clear of the partition's own metal.
