@@ -357,7 +357,9 @@ def check_scan(report, table, design, lef):
             for member in members:
                 source = clock_source(netlist, member, clock_pin, through)
                 domains.setdefault(source, []).append(plain(member))
-            if set(domains) != {clock}:
+            # A chain that runs through a partition alone has no flops here, and its clock was
+            # checked at the partition's pin.
+            if members and set(domains) != {clock}:
                 others = {source: names[:2] for source, names in domains.items() if source != clock}
                 fault = f"{len(members)} flops on clocks {sorted(str(source) for source in domains)}, not only {clock}: {others}"
         if fault is None and blocks and passed != blocks:
