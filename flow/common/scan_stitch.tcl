@@ -112,9 +112,14 @@ dict for {clock flops} $domains {
         }
         set order [lmap step [lsort -integer -index 0 [lsort -real -index 1 $walk]] {lindex $step 2}]
 
-        # A chain must not end on a synchronizer's first stage.
-        if {[regexp {sync[^.]*\.stage\[0\]} [string map {\\ {}} [[lindex $order end] getName]]]} {
-            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        # A chain must not end on a synchronizer's first stage, so the last flop that is none
+        # moves to the end. Several first stages can stand together at a chain's end.
+        set last [llength $order]
+        while {$last > 0 && [regexp {sync[^.]*\.stage\[0\]} [string map {\\ {}} [[lindex $order $last-1] getName]]]} {
+            incr last -1
+        }
+        if {$last > 0 && $last < [llength $order]} {
+            set order [concat [lreplace $order $last-1 $last-1] [list [lindex $order $last-1]]]
         }
 
         # SDFH has only QN, so every flop passes the chain's value on inverted.
