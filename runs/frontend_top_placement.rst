@@ -95,14 +95,14 @@ Four faults of the first floorplans were met and fixed:
   as unconstrained, although it is bounded to one period. In the flow the pin is now launched
   by the core clock, under the same bound.
 
-=======================================  ========  =========  ================
-Top run                                  WNS       TNS        max displacement
-=======================================  ========  =========  ================
-first floorplan, pin latency 270 ps      -337 ps   -1.0 ns    28 um
-clock latency 500 ps, enable 2 periods   +44 ps    0          not kept
-regions for the top's logic              -460 ps   -4.1 ns    158 um
-soft blockages, placement from the first +76.5 ps  0          62 um
-=======================================  ========  =========  ================
+========================================  ========  ========  ================
+Top run                                   WNS       TNS       max displacement
+========================================  ========  ========  ================
+first floorplan, pin latency 270 ps       -337 ps   -1.0 ns   28 um
+clock latency 500 ps, enable 2 periods    +44 ps    0         not kept
+regions for the top's logic               -460 ps   -4.1 ns   158 um
+soft blockages, placement from the first  +76.5 ps  0         62 um
+========================================  ========  ========  ================
 
 The first three rows used front-end views of the first netlist. In the last run the worst
 end is ``u_rob1.entry_hit[4]`` (+76.5 ps), the enable into the front-end keeps +84.1 ps and
