@@ -26,6 +26,25 @@ proc worst_ps {pin kind corner} {
     expr {[[lindex $paths 0] slack] * 1e12}
 }
 
+# The database's instance of a cell. The timer's names of flops carry escapes that the
+# database's lookup by name does not take, so the instance is mapped across directly.
+proc db_inst {cell} {
+    sta::sta_to_db_inst $cell
+}
+
+# The timer's path ends go stale once a cell changes, so ends are kept by name and found again.
+proc end_names {ends} {
+    lmap end $ends {get_full_name [$end pin]}
+}
+
+proc end_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    return $pin
+}
+
 # The hold cells that drive an end, through port buffers too.
 proc hold_cells_before {pin} {
     set found {}
@@ -87,11 +106,12 @@ proc eco_round {round log} {
         set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
         puts "eco: round $round pass $pass, [llength $ends] ends under $setup_target ps of setup slack at SS"
         if {![llength $ends]} break
-        foreach end $ends {
-            set pin [$end pin]
+        foreach end_name [end_names $ends] {
+            set pin [end_pin $end_name]
             foreach cell [hold_cells_before $pin] {
                 set name [get_full_name $cell]
-                set master [get_name [get_lib_cells -of_objects $cell]]
+                set inst [db_inst $cell]
+                set master [[$inst getMaster] getName]
                 set from [lsearch $faster $master]
                 if {$from < 0} continue
                 foreach candidate [lrange $faster [expr {$from + 1}] end] {
@@ -101,7 +121,7 @@ proc eco_round {round log} {
                         puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
                             $setup_before [worst_ps $pin max ss]]
                         set master $candidate
-                        dict set changed $name 1
+                        dict set changed $name $inst
                     } else {
                         replace_cell $cell $master
                         break
@@ -118,19 +138,25 @@ proc eco_round {round log} {
     set hold_floor_ss [expr {min($hold_margin, [worst_slack -min -scene ss])}]
     set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
     puts "eco: [llength $ends] ends left for sizing"
+    set work {}
     foreach end $ends {
-        set pin [$end pin]
-        set cells {}
+        set names {}
         foreach path_pin [[$end path] pins] {
             set cell [get_cells -quiet -of_objects $path_pin]
-            if {$cell ne "" && ![string match hold* [get_full_name $cell]]} {
-                lappend cells $cell
+            if {[llength $cell] == 1 && ![string match hold* [get_full_name $cell]]} {
+                lappend names [get_full_name $cell]
             }
         }
-        foreach cell [lsort -unique $cells] {
+        lappend work [get_full_name [$end pin]] [lsort -unique $names]
+    }
+    foreach {end_name names} $work {
+        set pin [end_pin $end_name]
+        foreach name $names {
             if {[worst_ps $pin max ss] >= $setup_target} break
-            set name [get_full_name $cell]
-            set master [get_name [get_lib_cells -of_objects $cell]]
+            set cell [get_cells -quiet $name]
+            if {[llength $cell] != 1} continue
+            set inst [db_inst $cell]
+            set master [[$inst getMaster] getName]
             set best $master
             set best_setup [worst_ps $pin max ss]
             foreach candidate [variants $master] {
@@ -146,7 +172,7 @@ proc eco_round {round log} {
             replace_cell $cell $best
             if {$best ne $master} {
                 puts $log [format "%s %s -> %s: setup at the end %.2f ps" $name $master $best $best_setup]
-                dict set changed $name 1
+                dict set changed $name $inst
             }
         }
     }
@@ -157,7 +183,7 @@ proc eco_round {round log} {
     }
 
     # Only the swapped cells move in legalization, and their nets are routed again.
-    set swapped [lmap name [dict keys $changed] {$block findInst $name}]
+    set swapped [dict values $changed]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
             $inst setPlacementStatus LOCKED
