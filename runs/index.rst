@@ -22,6 +22,9 @@ closure A (45acabe)           bank, front-end, GDS      -13.5/-28.5  -0.2/-0.4  
 closure G (f118e31)           bank, front-end, GDS      +2.4/+3.1    0.00       +4.6/+2.5   0                0         54.7%, 54.5% of core
 emt_bank_signoff_3 (f118e31)  bank, sign-off PASS       +5.0         0.00       +3.5        0                0         2,202 um2, 54.7% of core
 emt_frontend_signoff_2        front-end, sign-off PASS  +6.6         0.00       +2.3 (FF)   0                0         10,117 um2, 54.5% of core
+emt_bank (b5887d1)            bank, sign-off PASS       +4.6         0.00       +3.1 (FF)   0                0         2,230 um2, 55.4% of core
+emt_frontend (a7d150e)        front-end, sign-off PASS  +1.1         0.00       +2.7 (FF)   0                0         10,042 um2, 54.3% of core
+emt_top_signoff               top, GDS, sign-off FAIL   +86.7        0.00       +8.3        0                5         17,730 cells
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -43,4 +46,8 @@ Records
 - ``emt_bank_signoff_3.rst`` and ``emt_frontend_signoff_2.rst``: the partitions' whole
   sign-off runs at commit ``f118e31``, both SIGNOFF PASS and recorded in ``signoff.csv``.
 - ``rtl_freeze.rst``: the RTL freeze, coverage at every level and the known weaknesses.
+- ``emt_top_routed.rst``: the top from placement to a routed GDS, with the pin access, lookup
+  pin, supply net and grid fixes.
+- ``emt_top_signoff.rst``: the top's whole sign-off run, the flat clock and timing checks and
+  the other own checks; ``clock_insertion.txt`` and ``flat_timing_*.txt`` are their outputs.
 

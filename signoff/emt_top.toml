@@ -130,12 +130,6 @@ modes = ["func"]
 reason = "the raw reset pins, each sampled by a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are scan flops, shifted like the rest"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_counters.snapshot_request", "u_counters.snapshot_ack"]
 reason = "levels of the counter snapshot handshake"
