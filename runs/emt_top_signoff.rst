@@ -55,7 +55,7 @@ Clock insertion
 ---------------
 
 ``make check-clock`` on the three runs' outputs (SS, late, 5% derate, from the top's pin),
-table in ``clock_insertion.txt``:
+table of the second run in ``clock_insertion.txt``:
 
 ==========================  ===================  ===================
 Figure                      Limit                Measured
@@ -75,7 +75,7 @@ Flat timing
 -----------
 
 ``make check-flat`` linked the three runs' netlists, read the top's parasitics and each
-partition copy's at its instance path, and met every check (excerpts in
+partition copy's at its instance path, and met every check (excerpts of the second run in
 ``flat_timing_SS-func.txt`` and ``flat_timing_FF-func.txt``):
 
 ==========  ==============  ==============
@@ -100,5 +100,23 @@ are SLVT. ``make check-scan``: every chain shifts, 16 of 16 at the top through t
 partitions. ``make check-reset``: no control output unknown after reset. ``make check-util``:
 bank 55.4%, front-end 54.3%. The floorplan checks of all three levels pass.
 
-Not run: ``make signoff`` from a clean checkout, and the top's whole run after the crossing
-entry was fixed.
+Second run
+----------
+
+The bank was run whole again on its rebuilt layout (SIGNOFF PASS, +9.3 ps setup, +0.6 ps
+hold, recorded), the crossing entry was gone, and the top was run whole again at commit
+``da3b5f8``. It ended in SIGNOFF FAIL with 25 checks passed, failed on ``ir`` and open on the
+pending LVS, routing and DRC rows, which read as in the first run. Crossings and levels now
+pass. With the bank's run judging its GDS, the top took every partition's current from its
+own run (255.3 mW in all), and the drop on VSS rose to 1.61% at ``u_bank3`` against the top's
+1.5% share. The first run had read 0.97% without the bank's current.
+
+The flat checks on these outputs: setup +41.6 ps at SS and +261.1 ps at FF, hold +13.7 ps at
+SS and +1.7 ps at FF, in both modes. Insertion 524.0 ps and skew 41.2 ps pass, but the banks'
+latency is now 203.6 to 204.5 ps, under the 210 ps edge of their band, with a spread of
+34.8 ps inside each bank (14.6 ps before). The rebuilt bank's ECO had swapped flops and then
+destroyed and routed again every net on their pins, clock nets too, so the leaf clock nets
+came back as plain signal wires. The ECO must keep clock nets' wires. The sum of the drops is
+2.19% on VDD and 2.67% on VSS, against 3%.
+
+Not run: ``make signoff`` from a clean checkout.

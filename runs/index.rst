@@ -25,6 +25,8 @@ emt_frontend_signoff_2        front-end, sign-off PASS  +6.6         0.00       
 emt_bank (b5887d1)            bank, sign-off PASS       +4.6         0.00       +3.1 (FF)   0                0         2,230 um2, 55.4% of core
 emt_frontend (a7d150e)        front-end, sign-off PASS  +1.1         0.00       +2.7 (FF)   0                0         10,042 um2, 54.3% of core
 emt_top_signoff               top, GDS, sign-off FAIL   +86.7        0.00       +8.3        0                5         17,730 cells
+emt_bank (da3b5f8)            bank, sign-off PASS       +9.3         0.00       +0.6        0                0         2,232 um2
+emt_top_signoff 2             top, GDS, sign-off FAIL   +86.7        0.00       +8.3        0                5         17,730 cells
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records

@@ -44,7 +44,7 @@ emt_top,exceptions,8
 emt_top,hold_slack_ns,0.008265
 emt_top,max_delays_ns,0.943
 emt_top,period_ns,0.943
-emt_top,power_mw,54.1798
+emt_top,power_mw,255.275
 emt_top,setup_slack_ns,0.086666
 emt_top,synth_cells,17730
 emt_top,timed_endpoints,22430

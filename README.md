@@ -18,40 +18,40 @@ commit `42b0c67` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. The bank and the front-end each passed their whole sign-off
-run (SIGNOFF PASS). The top is routed to a merged GDS, and its whole sign-off run at commit
-`a7d150e` fails on crossings (a configuration entry, since fixed and not run again), LVS (two
-shorts), routing and DRC (spacing where the top's wires meet partition pins) and levels (the
-bank's layout was rebuilt after its own run). Flat timing across the levels meets setup and
-hold at SS and FF in both modes, and every own check passes except the front-end's clock
-latency. The top's record is `runs/emt_top_signoff.rst`.
+The design is **not signed off**. The bank and the front-end each pass their whole sign-off
+run (SIGNOFF PASS). The top is routed to a merged GDS, and its second whole sign-off run, at
+commit `da3b5f8`, fails on static IR (VSS 1.61% against its 1.5% share) and stays open on LVS
+(two shorts), routing and DRC (spacing where the top's wires meet partition pins). Flat timing
+across the levels meets setup and hold at SS and FF in both modes. Of the own checks, only
+the per-instance clock latency misses (banks 204 ps, front-end 262 ps, against 230 ps +-20).
+The top's record is `runs/emt_top_signoff.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload`, bank sign-off run at `b5887d1` |
+| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload`, bank sign-off run at `da3b5f8` |
 | Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, same run |
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
 | Cells, all levels | about 113,000 | 108,458 at 4 ways (front-end 51,808, bank 9,730, top 17,730) | sign-off runs of the levels, `runs/signoff.csv` |
-| Bank, SS setup / hold | 943 ps, slack at least 0 | +4.6 ps / +3.1 ps (FF) | bank sign-off, SIGNOFF PASS, layout of `b5887d1`, `runs/signoff.csv` |
+| Bank, SS setup / hold | 943 ps, slack at least 0 | +9.3 ps / +0.6 ps | bank sign-off, SIGNOFF PASS, run at `da3b5f8`, `runs/signoff.csv` |
 | Front-end, SS setup / hold | 943 ps, slack at least 0 | +1.1 ps / +2.7 ps (FF) | front-end sign-off, SIGNOFF PASS, layout of `a7d150e` |
-| Top, SS setup / hold (partitions by their views) | 943 ps, slack at least 0 | +86.7 ps / +8.3 ps, every corner and mode | top sign-off run at `a7d150e`, `runs/emt_top_signoff.rst` |
-| Flat timing across the levels, SS / FF | slack at least 0 | setup +44.4 / +264.2 ps, hold +17.2 / +1.5 ps in func; hold +17.2 / +1.5 ps in shift | `make check-flat` on the levels' sign-off outputs (bank from its run on the layout of `b5887d1`), `runs/flat_timing_*.txt` |
-| Clock insertion from the top pin | at most 595 ps | 555.1 ps (late, 5% derate, SS) | `make check-clock`, `runs/clock_insertion.txt` |
-| Clock skew over all sinks | within 100 ps | 57.3 ps | same |
-| Each instance's latency against its budget | within 20 ps of 230 ps | banks 239.0 to 239.9 ps; **front-end 262.4 ps (miss)** | same |
+| Top, SS setup / hold (partitions by their views) | 943 ps, slack at least 0 | +86.7 ps / +8.3 ps, every corner and mode | top sign-off run at `da3b5f8`, `runs/emt_top_signoff.rst` |
+| Flat timing across the levels, SS / FF | slack at least 0 | setup +41.6 / +261.1 ps, hold +13.7 / +1.7 ps in func; hold +13.7 / +1.7 ps in shift | `make check-flat` on the levels' sign-off outputs at `da3b5f8`, `runs/flat_timing_*.txt` |
+| Clock insertion from the top pin | at most 595 ps | 524.0 ps (late, 5% derate, SS) | `make check-clock`, `runs/clock_insertion.txt` |
+| Clock skew over all sinks | within 100 ps | 41.2 ps | same |
+| Each instance's latency against its budget | within 20 ps of 230 ps | **banks 203.6 to 204.5 ps, front-end 262.4 ps (misses)** | same |
 | Utilization, bank | 54% | 55.4% routed | `make check-util`, layout of `b5887d1` |
 | Utilization, front-end | 55% | 54.3% routed | `make check-util`, layout of `a7d150e` |
 | Hold buffers | under 10% of cell area | 3.0% | `make check-holdbuf`, final layouts of `a7d150e` |
 | SLVT share | at most 35% of cells | 17.1% | `make check-slvt`, same |
-| Static IR, each level | 1.5% per level | bank 0.70%, front-end 1.17%, top 0.97% | the levels' sign-off runs |
-| Static IR, sum of the levels | 3% per rail | VDD 1.93%, VSS 2.03% (top plus the worst partition) | `make check-irsum` |
+| Static IR, each level | 1.5% per level | bank 0.70%, front-end 1.17%, **top 1.61% on VSS (miss)** | the levels' sign-off runs |
+| Static IR, sum of the levels | 3% per rail | VDD 2.19%, VSS 2.67% (top plus the worst partition) | `make check-irsum` |
 | Channels between partitions | at most 12 um | 10.0 um | `make check-channels` |
 | DRC and LVS | clean | partitions: 0 markers, LVS passed; top: **5 markers** (M5 and V5 spacing at the front-end's pins), **LVS 2 shorts** | the levels' sign-off runs |
 | Scan shift through every chain | all chains | 16 of 16 at the top through the partitions, 2 of 2 bank, 6 of 6 front-end | `make check-scan` |
 | Four-state reset run | no control output unknown | passed | `make check-reset` |
 | Coverage, lines and branches | at least 90% at every level | bank 100% and 100%, front-end 97.7% and 97.0%, top 98.4% and 97.6% | the levels' sign-off runs and `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 19 of 20, front-end 27 of 30 and 16 of 20, top 26 of 30 and 15 of 20 | the levels' sign-off runs |
-| Sign-off | SIGNOFF PASS at every level | bank PASS, front-end PASS, top **FAIL** on crossings, LVS, routing, DRC and levels | `runs/emt_top_signoff.rst` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS, front-end PASS, top **FAIL** on IR, open on LVS, routing and DRC | `runs/emt_top_signoff.rst` |
 
 Open items stand in `signoff/pending`. Every SRAM has a typical view only, so paths through
 the SRAMs, their power and the IR drop are estimates.
