@@ -17,6 +17,7 @@ set hold_margin 1.0
 # ECO takes 3 ps of margin and goes round again on the extracted wires.
 set setup_target 3.0
 set block [ord::get_db_block]
+source flow/common/eco_route.tcl
 
 proc worst_ps {pin kind corner} {
     set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner]
@@ -63,6 +64,17 @@ proc hold_cells_before {pin} {
         if {$pin eq ""} break
     }
     return $found
+}
+
+# A cell of the clock trees: sizing one would move the arrival at every register below it.
+proc drives_clock {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # cells that the flow never uses
@@ -114,6 +126,7 @@ proc eco_round {round log} {
                 set master [[$inst getMaster] getName]
                 set from [lsearch $faster $master]
                 if {$from < 0} continue
+                set origin [eco_origin $inst]
                 foreach candidate [lrange $faster [expr {$from + 1}] end] {
                     set setup_before [worst_ps $pin max ss]
                     replace_cell $cell $candidate
@@ -121,7 +134,7 @@ proc eco_round {round log} {
                         puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
                             $setup_before [worst_ps $pin max ss]]
                         set master $candidate
-                        dict set changed $name $inst
+                        eco_note changed $name $origin
                     } else {
                         replace_cell $cell $master
                         break
@@ -133,7 +146,8 @@ proc eco_round {round log} {
     }
 
     # Where hold cells alone do not do it, the other cells on the path are sized, in any threshold
-    # flavour, while hold at both corners stays where it was or above the margin.
+    # flavour, while hold at both corners stays where it was or above the margin. The clock trees'
+    # cells keep their size, since each sets the arrival at every register below it.
     set hold_floor_ff [expr {min($hold_margin, [worst_slack -min -scene ff])}]
     set hold_floor_ss [expr {min($hold_margin, [worst_slack -min -scene ss])}]
     set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
@@ -156,7 +170,9 @@ proc eco_round {round log} {
             set cell [get_cells -quiet $name]
             if {[llength $cell] != 1} continue
             set inst [db_inst $cell]
+            if {[drives_clock $inst]} continue
             set master [[$inst getMaster] getName]
+            set origin [eco_origin $inst]
             set best $master
             set best_setup [worst_ps $pin max ss]
             foreach candidate [variants $master] {
@@ -172,7 +188,7 @@ proc eco_round {round log} {
             replace_cell $cell $best
             if {$best ne $master} {
                 puts $log [format "%s %s -> %s: setup at the end %.2f ps" $name $master $best $best_setup]
-                dict set changed $name $inst
+                eco_note changed $name $origin
             }
         }
     }
@@ -182,28 +198,8 @@ proc eco_round {round log} {
         return 0
     }
 
-    # Only the swapped cells move in legalization, and their nets are routed again.
-    set swapped [dict values $changed]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement
-    foreach inst $swapped {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
+    # Only the changed cells move in legalization, and only nets whose pins moved are routed again.
+    eco_legalize_and_unwire $changed $block
     global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
     detailed_route -output_drc $results/eco_drc.rpt -verbose 1
     return [dict size $changed]

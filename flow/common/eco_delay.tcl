@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set hold_margin 1.0
 set setup_target 3.0
 set block [ord::get_db_block]
+source flow/common/eco_route.tcl
 
 proc worst_ps {pin kind corner} {
     set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner]
@@ -64,6 +65,7 @@ foreach {end_name names} $work {
         if {[llength $cell] != 1} continue
         set inst [sta::sta_to_db_inst $cell]
         set master [[$inst getMaster] getName]
+        set origin [eco_origin $inst]
         foreach candidate [faster_than $master] {
             set setup_before [worst_ps $pin max ss]
             replace_cell $cell $candidate
@@ -71,7 +73,7 @@ foreach {end_name names} $work {
                 puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
                     $setup_before [worst_ps $pin max ss]]
                 set master $candidate
-                dict set changed $name $inst
+                eco_note changed $name $origin
             } else {
                 replace_cell $cell $master
                 break
@@ -82,28 +84,8 @@ foreach {end_name names} $work {
 close $log
 puts "eco: [dict size $changed] delay cells swapped"
 
-# Only the swapped cells move in legalization, and their nets are routed again.
-set swapped [dict values $changed]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
-foreach inst $swapped {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
+# Only the changed cells move in legalization, and only nets whose pins moved are routed again.
+eco_legalize_and_unwire $changed $block
 global_route -end_incremental -congestion_report_file $results/congestion_eco_delay.rpt
 detailed_route -output_drc $results/eco_delay_drc.rpt -verbose 1
 check_antennas -report_file $results/eco_delay_antenna.rpt
