@@ -45,11 +45,11 @@ build/%/routed.def: build/%/cts.def flow/%/route.tcl flow/%/repair.tcl $(STAGE_S
 	$(call run_stage,flow/$*/route.tcl,$(@D)/route.log)
 
 # build/LEVEL/eco.def: hold cells on the last setup misses swapped for faster ones
-build/%/eco.def: build/%/routed.def flow/common/eco.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
+build/%/eco.def: build/%/routed.def flow/common/eco.tcl flow/common/eco_route.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
 	$(call run_stage,flow/common/eco.tcl,$(@D)/eco.log)
 
 # build/emt_frontend/eco_delay.def: the front-end's delay cells from repair on its last misses
-build/emt_frontend/eco_delay.def: build/emt_frontend/eco.def flow/common/eco_delay.tcl $(STAGE_SCRIPTS) \
+build/emt_frontend/eco_delay.def: build/emt_frontend/eco.def flow/common/eco_delay.tcl flow/common/eco_route.tcl $(STAGE_SCRIPTS) \
                                   flow/constraints/emt_frontend.sdc
 	$(call stage_env,emt_frontend) $(LAYPNR) -exit flow/common/eco_delay.tcl > $(@D)/eco_delay.log 2>&1 || \
 	  (tail -30 $(@D)/eco_delay.log; false)
