@@ -81,7 +81,10 @@ def main():
           f"{sum(1 for _ in merged_top.each_inst())} placements in the top")
     if errors:
         sys.exit(f"{errors} errors, no GDS written")
-    merged.write(options.out)
+    # No time stamps, so that an unchanged layout gives the same GDS, byte for byte.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(options.out, save)
     print(f"wrote {options.out}")
 
 

@@ -95,7 +95,10 @@ def main():
         sys.exit(f"top cells {' '.join(tops)}, expected {options.top} alone; no GDS written")
     empty = sorted(cell.name for cell in target.each_cell() if cell.is_empty())
     print(f"{options.top}: {target.cells()} cells, empty: {' '.join(empty) or 'none'}")
-    target.write(options.out)
+    # No time stamps, so that an unchanged layout gives the same GDS, byte for byte.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    target.write(options.out, save)
     print(f"wrote {options.out}")
 
 
