@@ -3,13 +3,17 @@
 
 # The abstract writer keeps each pin's own metal, and the wires that leave it, as obstructions
 # too, and merges those of neighbouring pins, so the level above can reach no pin without a
-# short. Every obstruction is cut back from each pin on its layer by the layer's spacing.
+# short. Every obstruction is cut back from each pin on its layer: along the pin's sides by more
+# than the side reach of the end-of-line keep-out rules of M4 to M6 (32.25 nm at most), and past
+# the pin's ends by more than their forward reach (48 nm), since a pin's inner end is a line end
+# to the level above. Inside the partition the pin's own wire fills that room.
 
 import argparse
 import re
 import sys
 
-CLEARANCE = 0.03
+SIDE_CLEARANCE = 0.04
+END_CLEARANCE = 0.06
 # Pieces narrower than any metal's minimum width that a cut leaves are growth between pins.
 SLIVER = 0.018
 
@@ -79,7 +83,11 @@ def main():
             order.append(layer)
         parts = [rect]
         for pin in pins.get(layer, []):
-            cut = (pin[0] - CLEARANCE, pin[1] - CLEARANCE, pin[2] + CLEARANCE, pin[3] + CLEARANCE)
+            if pin[2] - pin[0] >= pin[3] - pin[1]:
+                grow_x, grow_y = END_CLEARANCE, SIDE_CLEARANCE
+            else:
+                grow_x, grow_y = SIDE_CLEARANCE, END_CLEARANCE
+            cut = (pin[0] - grow_x, pin[1] - grow_y, pin[2] + grow_x, pin[3] + grow_y)
             split = []
             for part in parts:
                 split.extend(subtract(part, cut))
