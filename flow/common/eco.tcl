@@ -1,8 +1,9 @@
 # Timing ECO on the routed layout. The last setup misses at SS run through hold cells that the
 # repair put in for FF, and the repair never takes one out again. Each hold cell on a failing
-# path is swapped for a faster one where the path's hold at FF keeps its margin, the path's
-# other cells are sized where that is not enough, and only the changed cells' nets are routed
-# again.
+# path is swapped for a faster one where the path's hold at FF keeps its margin, then the delay
+# cells that repair put on the path under other names (rebuffer*), and the path's other cells
+# are sized where that is not enough. Only the changed cells' nets are routed again, and rounds
+# go on, on the extracted wires, until no end is under the target.
 set ::clock_tree_built 1
 set layout $::env(RESULTS_DIR)/routed.odb
 source flow/common/read_layout.tcl
@@ -77,6 +78,45 @@ proc drives_clock {inst} {
     return 0
 }
 
+# delay cells from slowest to fastest in the cell's own threshold flavour
+proc faster_than {master} {
+    if {![regexp {^HB([1-4])xp67_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        return {}
+    }
+    set names {}
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+        lappend names HB${smaller}xp67_ASAP7_75t_$vt
+    }
+    lappend names BUFx2_ASAP7_75t_$vt
+}
+
+# Swaps a cell along a list of faster cells while the end's setup gains and its hold at FF keeps
+# the margin. Returns 1 if the cell changed.
+proc swap_faster {cell pin candidates changes_var log} {
+    global hold_margin
+    upvar 1 $changes_var changes
+    set name [get_full_name $cell]
+    set inst [db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set origin [eco_origin $inst]
+    set swapped 0
+    foreach candidate $candidates {
+        set setup_before [worst_ps $pin max ss]
+        replace_cell $cell $candidate
+        if {[worst_ps $pin min ff] >= $hold_margin && [worst_ps $pin max ss] > $setup_before} {
+            puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
+                $setup_before [worst_ps $pin max ss]]
+            set master $candidate
+            eco_note changes $name $origin
+            set swapped 1
+        } else {
+            replace_cell $cell $master
+            break
+        }
+    }
+    return $swapped
+}
+
 # cells that the flow never uses
 set banned {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 
@@ -121,27 +161,38 @@ proc eco_round {round log} {
         foreach end_name [end_names $ends] {
             set pin [end_pin $end_name]
             foreach cell [hold_cells_before $pin] {
-                set name [get_full_name $cell]
-                set inst [db_inst $cell]
-                set master [[$inst getMaster] getName]
+                set master [get_property $cell ref_name]
                 set from [lsearch $faster $master]
                 if {$from < 0} continue
-                set origin [eco_origin $inst]
-                foreach candidate [lrange $faster [expr {$from + 1}] end] {
-                    set setup_before [worst_ps $pin max ss]
-                    replace_cell $cell $candidate
-                    if {[worst_ps $pin min ff] >= $hold_margin && [worst_ps $pin max ss] > $setup_before} {
-                        puts $log [format "%s %s -> %s: setup %.2f -> %.2f ps" $name $master $candidate \
-                            $setup_before [worst_ps $pin max ss]]
-                        set master $candidate
-                        eco_note changed $name $origin
-                    } else {
-                        replace_cell $cell $master
-                        break
-                    }
-                }
+                swap_faster $cell $pin [lrange $faster [expr {$from + 1}] end] changed $log
                 if {[worst_ps $pin max ss] >= $setup_target} break
             }
+        }
+    }
+
+    # Delay cells that repair put on the paths under names of its own, clock trees aside
+    set work {}
+    foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
+        set names {}
+        foreach path_pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $path_pin]
+            if {[llength $cell] == 1 && [string match HB* [get_property $cell ref_name]]
+                    && ![string match hold* [get_full_name $cell]] && ![drives_clock [db_inst $cell]]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+        if {[llength $names]} {
+            lappend work [get_full_name [$end pin]] [lsort -unique $names]
+        }
+    }
+    puts "eco: [expr {[llength $work] / 2}] ends under $setup_target ps run through delay cells"
+    foreach {end_name names} $work {
+        set pin [end_pin $end_name]
+        foreach name $names {
+            if {[worst_ps $pin max ss] >= $setup_target} break
+            set cell [get_cells -quiet $name]
+            if {[llength $cell] != 1} continue
+            swap_faster $cell $pin [faster_than [get_property $cell ref_name]] changed $log
         }
     }
 
@@ -206,7 +257,7 @@ proc eco_round {round log} {
 }
 
 set log [open $results/eco_changes.txt w]
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
     puts $log "round $round"
     if {![eco_round $round $log]} break
     set stage eco

@@ -1,6 +1,6 @@
 # Front-end fill and final database
 set ::clock_tree_built 1
-set layout $::env(RESULTS_DIR)/eco_delay.odb
+set layout $::env(RESULTS_DIR)/eco.odb
 source flow/common/read_layout.tcl
 
 # Every gap in the rows is filled, with fillers of each threshold so that each cell's implant
