@@ -48,13 +48,6 @@ build/%/routed.def: build/%/cts.def flow/%/route.tcl flow/%/repair.tcl $(STAGE_S
 build/%/eco.def: build/%/routed.def flow/common/eco.tcl flow/common/eco_route.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
 	$(call run_stage,flow/common/eco.tcl,$(@D)/eco.log)
 
-# build/emt_frontend/eco_delay.def: the front-end's delay cells from repair on its last misses
-build/emt_frontend/eco_delay.def: build/emt_frontend/eco.def flow/common/eco_delay.tcl flow/common/eco_route.tcl $(STAGE_SCRIPTS) \
-                                  flow/constraints/emt_frontend.sdc
-	$(call stage_env,emt_frontend) $(LAYPNR) -exit flow/common/eco_delay.tcl > $(@D)/eco_delay.log 2>&1 || \
-	  (tail -30 $(@D)/eco_delay.log; false)
-build/emt_frontend/final.def: build/emt_frontend/eco_delay.def
-
 # build/LEVEL/final.def: filler cells and the final database
 build/%/final.def: build/%/eco.def flow/%/final.tcl $(STAGE_SCRIPTS) flow/constraints/%.sdc
 	$(call run_stage,flow/$*/final.tcl,$(@D)/final.log)
