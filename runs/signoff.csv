@@ -3,18 +3,18 @@ emt_bank,bench_latency_cycles,13
 emt_bank,bench_lookup_rate_pct,99.85
 emt_bank,bench_occupancy_first_refusal,3530
 emt_bank,bench_occupancy_held,3799
-emt_bank,cell_area_um2,2231.79
+emt_bank,cell_area_um2,2229.87
 emt_bank,core_area_um2,10474.1
 emt_bank,die_area_um2,10474.1
 emt_bank,excepted_endpoints,0
 emt_bank,exceptions,2
-emt_bank,hold_slack_ns,0.000586
+emt_bank,hold_slack_ns,0.003091
 emt_bank,period_ns,0.943
-emt_bank,power_mw,50.2738
-emt_bank,setup_slack_ns,0.009346
+emt_bank,power_mw,50.2169
+emt_bank,setup_slack_ns,0.004621
 emt_bank,synth_cells,9730
 emt_bank,timed_endpoints,15824
-emt_bank,wire_length_um,159636
+emt_bank,wire_length_um,159433
 emt_frontend,bench_latency_cycles,13
 emt_frontend,bench_lookup_rate_pct,99.85
 emt_frontend,bench_occupancy_first_refusal,3530

@@ -1,21 +1,29 @@
 #!/usr/bin/env python3
-"""Clear a partition abstract's obstructions off its signal pins"""
+"""Make a partition abstract's obstructions whole, with room at each signal pin"""
 
-# The abstract writer keeps each pin's own metal, and the wires that leave it, as obstructions
-# too, and merges those of neighbouring pins, so the level above can reach no pin without a
-# short. Every obstruction is cut back from each pin on its layer: along the pin's sides by more
-# than the side reach of the end-of-line keep-out rules of M4 to M6 (32.25 nm at most), and past
-# the pin's ends by more than their forward reach (48 nm), since a pin's inner end is a line end
-# to the level above. Inside the partition the pin's own wire fills that room.
+# The abstract writer covers the partition's own shapes and leaves open what it finds free,
+# above all the 0.5 um ring at the edge that the partition keeps clear of its own wiring but
+# for the pins' wires. The level above then routed in that ring, beside wires and vias that the
+# abstract does not show. Every metal layer that the partition routes on (M1 to M6) is therefore
+# obstructed over the whole outline, except for a pocket round each signal pin. The router
+# takes an obstruction as wide metal, which needs 72 nm of spacing on M4 to M6 (the spacing
+# tables), and a pin's inner end is a line end to the level above, whose end-of-line keep-out
+# reaches 48 nm forward and 32.25 nm aside: the pocket reaches 80 nm past the pin on every side.
+# Inside the partition the pin's own wire runs on through it, and the partition's 0.5 um edge
+# ring keeps its other wiring out.
+# Supply pins stay under the obstruction, as the writer leaves them; the level above reaches
+# them from M7.
 
 import argparse
 import re
 import sys
 
-SIDE_CLEARANCE = 0.04
-END_CLEARANCE = 0.06
-# Pieces narrower than any metal's minimum width that a cut leaves are growth between pins.
-SLIVER = 0.018
+# the metal layers that a partition routes on
+METALS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6']
+SIDE_CLEARANCE = 0.08
+END_CLEARANCE = 0.08
+# Strips narrower than a wire that stay between the pockets of neighbouring pins are kept, so
+# that the level above does not run wires between the pins inside the outline.
 
 
 def subtract(rect, cut):
@@ -69,6 +77,12 @@ def main():
         print(f"{options.lef}: no signal pin found", file=sys.stderr)
         return 2
 
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', text, re.M)
+    if not size:
+        print(f"{options.lef}: no SIZE", file=sys.stderr)
+        return 2
+    outline = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+
     found = re.search(r'^(\s*)OBS\n(.*?)^\s*END\s*$', text, re.S | re.M)
     if not found:
         print(f"{options.lef}: no OBS section", file=sys.stderr)
@@ -76,12 +90,18 @@ def main():
     indent = found.group(1)
     kept = {}
     order = []
-    cut_count = 0
     for layer, rect in layer_rects(found.group(2)):
         if layer not in kept:
             kept[layer] = []
             order.append(layer)
-        parts = [rect]
+        if layer not in METALS:
+            kept[layer].append(rect)
+    cut_count = 0
+    for layer in METALS:
+        if layer not in kept:
+            kept[layer] = []
+            order.append(layer)
+        parts = [outline]
         for pin in pins.get(layer, []):
             if pin[2] - pin[0] >= pin[3] - pin[1]:
                 grow_x, grow_y = END_CLEARANCE, SIDE_CLEARANCE
@@ -93,9 +113,8 @@ def main():
                 split.extend(subtract(part, cut))
             if split != parts:
                 cut_count += 1
-                split = [part for part in split if min(part[2] - part[0], part[3] - part[1]) >= SLIVER]
             parts = split
-        kept[layer].extend(parts)
+        kept[layer] = parts
 
     lines = [f"{indent}OBS"]
     for layer in order:
@@ -106,8 +125,9 @@ def main():
     text = text[:found.start()] + '\n'.join(lines) + '\n' + text[found.end():]
     with open(options.lef, 'w') as handle:
         handle.write(text)
-    print(f"{options.lef}: obstructions cut back from {sum(len(r) for r in pins.values())} pin shapes "
-          f"({cut_count} cuts)")
+    print(f"{options.lef}: M1 to M6 obstructed over the outline but for pockets at "
+          f"{sum(len(r) for r in pins.values())} signal pin shapes ({cut_count} cuts), "
+          f"{sum(len(kept[layer]) for layer in METALS)} rectangles")
     return 0
 
 
