@@ -10,7 +10,7 @@ OWN_CHECKS := check-util check-channels check-clock check-flat check-irsum check
 
 # A level's whole run goes to build/signoff/LEVEL, where the top's levels check and the flat
 # checks find it. Every step runs even when one before it fails, and the summary names each.
-signoff: gds-bank gds-frontend views gds-top
+signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -23,3 +23,8 @@ signoff: gds-bank gds-frontend views gds-top
 	  printf '%-16s exit %d\n' $$check $$status | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
 	@! grep -v -E 'exit 0  SIGNOFF PASS|^check-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
+
+# The top's feed points follow the bumps that its floorplan places, listed by the placement
+# stage. The file is committed, and generated again here whenever the placement is rebuilt.
+signoff/emt_top.power.toml: build/emt_top/placed.def flow/emt_top/power_sources.py
+	python3 flow/emt_top/power_sources.py build/emt_top/bumps.txt --out $@

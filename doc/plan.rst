@@ -871,11 +871,13 @@ The IR analysis adds a fixed power to each SRAM's Liberty power.
 The four banks and the front-end thus add 99 mW. The top's IR analysis takes
 each partition instance with the power of that partition's own sign-off run,
 cells and SRAMs with these additions, which is the sign-off's default for a
-hardened block. The top is fed from bumps on M9 in two rows at y = 57 and
-143 um, at x = 79.5, 156.5, 233.5, 310.5 and 387.5 um. That puts one column
-over the middle of each bank and one over the front-end. VDD and VSS
-alternate along each row and swap between the rows, so every bank and the
-front-end sit under one bump of each.
+hardened block. The top is fed from 80 bumps on M9: 16 um pads in eight rows
+of 27.3 um, on columns at every second strap pair of the M8 and M9 mesh
+(21.6 um apart). VSS and VDD take alternate columns and alternate rows, so each
+supply has a bump every 43.2 um across and 54.6 um up. The mesh starts 12 um in from the die's west edge, so that each
+supply has a column within 13 um of one side of the die and 35 um of the
+other. The floorplan lists the bumps, and the sign-off's feed points (three
+points on the strap under each pad) are generated from that list.
 
 
 Scan

@@ -1,75 +1,11 @@
-include = "signoff/emt_top.limits.toml"
+# The feed points of the static IR analysis, generated from the floorplan's bumps
+include = ["signoff/emt_top.limits.toml", "signoff/emt_top.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/emt_top/synth.v"
 def = "build/emt_top/final.def"
 gds = "build/emt_top/final.gds"
-
-# The top's supply comes from the bumps that the floorplan places on M9: 16 um pads, each on its
-# own supply's strap, fed here at three points along the strap under the pad.
-[power]
-sources.VDD = [
-    ["M9", 26.200, 7.230], ["M9", 26.200, 13.230], ["M9", 26.200, 19.230], ["M9", 69.400, 7.230],
-    ["M9", 69.400, 13.230], ["M9", 69.400, 19.230], ["M9", 112.600, 7.230], ["M9", 112.600, 13.230],
-    ["M9", 112.600, 19.230], ["M9", 155.800, 7.230], ["M9", 155.800, 13.230], ["M9", 155.800, 19.230],
-    ["M9", 199.000, 7.230], ["M9", 199.000, 13.230], ["M9", 199.000, 19.230], ["M9", 242.200, 7.230],
-    ["M9", 242.200, 13.230], ["M9", 242.200, 19.230], ["M9", 285.400, 7.230], ["M9", 285.400, 13.230],
-    ["M9", 285.400, 19.230], ["M9", 328.600, 7.230], ["M9", 328.600, 13.230], ["M9", 328.600, 19.230],
-    ["M9", 371.800, 7.230], ["M9", 371.800, 13.230], ["M9", 371.800, 19.230], ["M9", 415.000, 7.230],
-    ["M9", 415.000, 13.230], ["M9", 415.000, 19.230], ["M9", 26.200, 60.150], ["M9", 26.200, 66.150],
-    ["M9", 26.200, 72.150], ["M9", 69.400, 60.150], ["M9", 69.400, 66.150], ["M9", 69.400, 72.150],
-    ["M9", 112.600, 60.150], ["M9", 112.600, 66.150], ["M9", 112.600, 72.150], ["M9", 155.800, 60.150],
-    ["M9", 155.800, 66.150], ["M9", 155.800, 72.150], ["M9", 199.000, 60.150], ["M9", 199.000, 66.150],
-    ["M9", 199.000, 72.150], ["M9", 242.200, 60.150], ["M9", 242.200, 66.150], ["M9", 242.200, 72.150],
-    ["M9", 285.400, 60.150], ["M9", 285.400, 66.150], ["M9", 285.400, 72.150], ["M9", 328.600, 60.150],
-    ["M9", 328.600, 66.150], ["M9", 328.600, 72.150], ["M9", 371.800, 60.150], ["M9", 371.800, 66.150],
-    ["M9", 371.800, 72.150], ["M9", 415.000, 60.150], ["M9", 415.000, 66.150], ["M9", 415.000, 72.150],
-    ["M9", 26.200, 113.070], ["M9", 26.200, 119.070], ["M9", 26.200, 125.070], ["M9", 69.400, 113.070],
-    ["M9", 69.400, 119.070], ["M9", 69.400, 125.070], ["M9", 112.600, 113.070], ["M9", 112.600, 119.070],
-    ["M9", 112.600, 125.070], ["M9", 155.800, 113.070], ["M9", 155.800, 119.070], ["M9", 155.800, 125.070],
-    ["M9", 199.000, 113.070], ["M9", 199.000, 119.070], ["M9", 199.000, 125.070], ["M9", 242.200, 113.070],
-    ["M9", 242.200, 119.070], ["M9", 242.200, 125.070], ["M9", 285.400, 113.070], ["M9", 285.400, 119.070],
-    ["M9", 285.400, 125.070], ["M9", 328.600, 113.070], ["M9", 328.600, 119.070], ["M9", 328.600, 125.070],
-    ["M9", 371.800, 113.070], ["M9", 371.800, 119.070], ["M9", 371.800, 125.070], ["M9", 415.000, 113.070],
-    ["M9", 415.000, 119.070], ["M9", 415.000, 125.070], ["M9", 26.200, 165.990], ["M9", 26.200, 171.990],
-    ["M9", 26.200, 177.990], ["M9", 69.400, 165.990], ["M9", 69.400, 171.990], ["M9", 69.400, 177.990],
-    ["M9", 112.600, 165.990], ["M9", 112.600, 171.990], ["M9", 112.600, 177.990], ["M9", 155.800, 165.990],
-    ["M9", 155.800, 171.990], ["M9", 155.800, 177.990], ["M9", 199.000, 165.990], ["M9", 199.000, 171.990],
-    ["M9", 199.000, 177.990], ["M9", 242.200, 165.990], ["M9", 242.200, 171.990], ["M9", 242.200, 177.990],
-    ["M9", 285.400, 165.990], ["M9", 285.400, 171.990], ["M9", 285.400, 177.990], ["M9", 328.600, 165.990],
-    ["M9", 328.600, 171.990], ["M9", 328.600, 177.990], ["M9", 371.800, 165.990], ["M9", 371.800, 171.990],
-    ["M9", 371.800, 177.990], ["M9", 415.000, 165.990], ["M9", 415.000, 171.990], ["M9", 415.000, 177.990],
-]
-sources.VSS = [
-    ["M9", 45.200, 33.690], ["M9", 45.200, 39.690], ["M9", 45.200, 45.690], ["M9", 88.400, 33.690],
-    ["M9", 88.400, 39.690], ["M9", 88.400, 45.690], ["M9", 131.600, 33.690], ["M9", 131.600, 39.690],
-    ["M9", 131.600, 45.690], ["M9", 174.800, 33.690], ["M9", 174.800, 39.690], ["M9", 174.800, 45.690],
-    ["M9", 218.000, 33.690], ["M9", 218.000, 39.690], ["M9", 218.000, 45.690], ["M9", 261.200, 33.690],
-    ["M9", 261.200, 39.690], ["M9", 261.200, 45.690], ["M9", 304.400, 33.690], ["M9", 304.400, 39.690],
-    ["M9", 304.400, 45.690], ["M9", 347.600, 33.690], ["M9", 347.600, 39.690], ["M9", 347.600, 45.690],
-    ["M9", 390.800, 33.690], ["M9", 390.800, 39.690], ["M9", 390.800, 45.690], ["M9", 45.200, 86.610],
-    ["M9", 45.200, 92.610], ["M9", 45.200, 98.610], ["M9", 88.400, 86.610], ["M9", 88.400, 92.610],
-    ["M9", 88.400, 98.610], ["M9", 131.600, 86.610], ["M9", 131.600, 92.610], ["M9", 131.600, 98.610],
-    ["M9", 174.800, 86.610], ["M9", 174.800, 92.610], ["M9", 174.800, 98.610], ["M9", 218.000, 86.610],
-    ["M9", 218.000, 92.610], ["M9", 218.000, 98.610], ["M9", 261.200, 86.610], ["M9", 261.200, 92.610],
-    ["M9", 261.200, 98.610], ["M9", 304.400, 86.610], ["M9", 304.400, 92.610], ["M9", 304.400, 98.610],
-    ["M9", 347.600, 86.610], ["M9", 347.600, 92.610], ["M9", 347.600, 98.610], ["M9", 390.800, 86.610],
-    ["M9", 390.800, 92.610], ["M9", 390.800, 98.610], ["M9", 45.200, 139.530], ["M9", 45.200, 145.530],
-    ["M9", 45.200, 151.530], ["M9", 88.400, 139.530], ["M9", 88.400, 145.530], ["M9", 88.400, 151.530],
-    ["M9", 131.600, 139.530], ["M9", 131.600, 145.530], ["M9", 131.600, 151.530], ["M9", 174.800, 139.530],
-    ["M9", 174.800, 145.530], ["M9", 174.800, 151.530], ["M9", 218.000, 139.530], ["M9", 218.000, 145.530],
-    ["M9", 218.000, 151.530], ["M9", 261.200, 139.530], ["M9", 261.200, 145.530], ["M9", 261.200, 151.530],
-    ["M9", 304.400, 139.530], ["M9", 304.400, 145.530], ["M9", 304.400, 151.530], ["M9", 347.600, 139.530],
-    ["M9", 347.600, 145.530], ["M9", 347.600, 151.530], ["M9", 390.800, 139.530], ["M9", 390.800, 145.530],
-    ["M9", 390.800, 151.530], ["M9", 45.200, 192.450], ["M9", 45.200, 198.450], ["M9", 45.200, 204.450],
-    ["M9", 88.400, 192.450], ["M9", 88.400, 198.450], ["M9", 88.400, 204.450], ["M9", 131.600, 192.450],
-    ["M9", 131.600, 198.450], ["M9", 131.600, 204.450], ["M9", 174.800, 192.450], ["M9", 174.800, 198.450],
-    ["M9", 174.800, 204.450], ["M9", 218.000, 192.450], ["M9", 218.000, 198.450], ["M9", 218.000, 204.450],
-    ["M9", 261.200, 192.450], ["M9", 261.200, 198.450], ["M9", 261.200, 204.450], ["M9", 304.400, 192.450],
-    ["M9", 304.400, 198.450], ["M9", 304.400, 204.450], ["M9", 347.600, 192.450], ["M9", 347.600, 198.450],
-    ["M9", 347.600, 204.450], ["M9", 390.800, 192.450], ["M9", 390.800, 198.450], ["M9", 390.800, 204.450],
-]
 
 [[mode]]
 name = "func"

@@ -175,7 +175,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offs
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 10.8
-set mesh_offset 2.0
+# The mesh starts 12 um in, so that the bump columns below stand evenly in the die: each
+# supply then has a column within 13 um of one side and 35 um of the other. With the mesh
+# from 2 um, VSS had one column fewer than VDD, 46 um from either side, and its drop at the
+# east bank was 1.61% against the top's 1.5% share.
+set mesh_offset 12.0
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer \
         -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
@@ -311,7 +315,7 @@ foreach bterm [$block getBTerms] {
 
 # Bumps: 16 um pads on M9 in a checkerboard of eight rows, on columns every other strap pair.
 # VSS takes the even columns and VDD the odd ones, each in every other row, so each supply has
-# a bump every 43.2 um across and 52.9 um up, and no pad reaches past the die. A bump is
+# a bump every 43.2 um across and 54.6 um up, 40 each, and no pad reaches past the die. A bump is
 # centred on its own supply's strap and feeds it along the pad's 16 um. The list goes to
 # bumps.txt, from which the sign-off configuration takes its feed points.
 set bump_size 16.0
@@ -321,14 +325,14 @@ set column_pitch [expr {2 * $mesh_pitch}]
 set bumps {}
 for {set row 0} {$row < $bump_rows} {incr row} {
     set y [expr {($row + 0.5) * $bump_pitch}]
-    for {set column 1} {$column * $column_pitch < $die_width} {incr column} {
+    for {set column 0} {$column * $column_pitch < $die_width} {incr column} {
         if {($column + $row) % 2 == 0} continue
         set net [expr {$column % 2 ? "VDD" : "VSS"}]
         set x [expr {$mesh_offset + $column * $column_pitch}]
         if {$net eq "VDD"} {
             set x [expr {$x + $mesh_width + $mesh_spacing}]
         }
-        if {$x + $bump_size / 2 > $die_width} continue
+        if {$x - $bump_size / 2 < 0 || $x + $bump_size / 2 > $die_width} continue
         lappend bumps [format "%s %.3f %.3f" $net $x $y]
     }
 }
