@@ -144,6 +144,11 @@ def read_chains(path):
     return chains
 
 
+# Repair also inverts with the clock inverters (CKINVDC*) on data nets.
+def inverting(master):
+    return master.startswith(('INV', 'CKINV'))
+
+
 # Inverting stages along each link, traced back from the next scan input to the flop before it.
 def trace_chain(netlist, table, number, members):
     scan_masters = table.one('scan_masters')
@@ -184,7 +189,7 @@ def trace_chain(netlist, table, number, members):
             if driver is None:
                 others = [f"{name}.{pin}" for name, pin in netlist.loads.get(net, [])][:3]
                 return None, f"{where} is on net {net}, not reached from {source} through buffers (net has {others})"
-            inverters += netlist.instances[driver[0]].startswith('INV')
+            inverters += inverting(netlist.instances[driver[0]])
             net = netlist.pins.get((driver[0], 'A'))
         else:
             return None, f"{where} does not lead back to {source}"
@@ -202,7 +207,7 @@ def trace_back(netlist, passes, net):
                        if pin == 'Y' and matches(netlist.instances[name], passes)), None)
         if driver is None:
             return net, inverters
-        inverters += netlist.instances[driver[0]].startswith('INV')
+        inverters += inverting(netlist.instances[driver[0]])
         net = netlist.pins.get((driver[0], 'A'))
     raise CheckError(f"buffers behind {net} loop")
 

@@ -19,19 +19,19 @@ emt_frontend,bench_latency_cycles,13
 emt_frontend,bench_lookup_rate_pct,99.85
 emt_frontend,bench_occupancy_first_refusal,3530
 emt_frontend,bench_occupancy_held,3799
-emt_frontend,cell_area_um2,10042.2
+emt_frontend,cell_area_um2,10060.3
 emt_frontend,core_area_um2,19162.6
 emt_frontend,die_area_um2,19162.6
 emt_frontend,excepted_endpoints,820
 emt_frontend,exceptions,6
-emt_frontend,hold_slack_ns,0.002724
+emt_frontend,hold_slack_ns,0.004692
 emt_frontend,max_delays_ns,0.943
 emt_frontend,period_ns,0.943
-emt_frontend,power_mw,44.6901
-emt_frontend,setup_slack_ns,0.001129
+emt_frontend,power_mw,44.6171
+emt_frontend,setup_slack_ns,0.002919
 emt_frontend,synth_cells,51808
 emt_frontend,timed_endpoints,62340
-emt_frontend,wire_length_um,454382
+emt_frontend,wire_length_um,455261
 emt_top,bench_latency_cycles,13
 emt_top,bench_lookup_rate_pct,99.85
 emt_top,bench_occupancy_first_refusal,3530
