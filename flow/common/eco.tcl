@@ -117,6 +117,27 @@ proc swap_faster {cell pin candidates changes_var log} {
     return $swapped
 }
 
+# The ends under the setup target at SS, each with the cells on its worst path that the filter
+# takes ({cell} -> 0 or 1), by name, since the timer's paths go stale once a cell changes. An end
+# with none of them is left out.
+proc short_ends_and_cells {filter} {
+    global setup_target
+    set work {}
+    foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
+        set names {}
+        foreach path_pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $path_pin]
+            if {[llength $cell] == 1 && [apply $filter $cell]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+        if {[llength $names]} {
+            lappend work [get_full_name [$end pin]] [lsort -unique $names]
+        }
+    }
+    return $work
+}
+
 # cells that the flow never uses
 set banned {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 
@@ -171,20 +192,10 @@ proc eco_round {round log} {
     }
 
     # Delay cells that repair put on the paths under names of its own, clock trees aside
-    set work {}
-    foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
-        set names {}
-        foreach path_pin [[$end path] pins] {
-            set cell [get_cells -quiet -of_objects $path_pin]
-            if {[llength $cell] == 1 && [string match HB* [get_property $cell ref_name]]
-                    && ![string match hold* [get_full_name $cell]] && ![drives_clock [db_inst $cell]]} {
-                lappend names [get_full_name $cell]
-            }
-        }
-        if {[llength $names]} {
-            lappend work [get_full_name [$end pin]] [lsort -unique $names]
-        }
-    }
+    set work [short_ends_and_cells {{cell} {
+        expr {[string match HB* [get_property $cell ref_name]] && ![string match hold* [get_full_name $cell]]
+              && ![drives_clock [db_inst $cell]]}
+    }}]
     puts "eco: [expr {[llength $work] / 2}] ends under $setup_target ps run through delay cells"
     foreach {end_name names} $work {
         set pin [end_pin $end_name]
@@ -201,19 +212,8 @@ proc eco_round {round log} {
     # cells keep their size, since each sets the arrival at every register below it.
     set hold_floor_ff [expr {min($hold_margin, [worst_slack -min -scene ff])}]
     set hold_floor_ss [expr {min($hold_margin, [worst_slack -min -scene ss])}]
-    set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
-    puts "eco: [llength $ends] ends left for sizing"
-    set work {}
-    foreach end $ends {
-        set names {}
-        foreach path_pin [[$end path] pins] {
-            set cell [get_cells -quiet -of_objects $path_pin]
-            if {[llength $cell] == 1 && ![string match hold* [get_full_name $cell]]} {
-                lappend names [get_full_name $cell]
-            }
-        }
-        lappend work [get_full_name [$end pin]] [lsort -unique $names]
-    }
+    set work [short_ends_and_cells {{cell} {expr {![string match hold* [get_full_name $cell]]}}}]
+    puts "eco: [expr {[llength $work] / 2}] ends left for sizing"
     foreach {end_name names} $work {
         set pin [end_pin $end_name]
         foreach name $names {
