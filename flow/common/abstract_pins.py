@@ -5,12 +5,15 @@
 # above all the 0.5 um ring at the edge that the partition keeps clear of its own wiring but
 # for the pins' wires. The level above then routed in that ring, beside wires and vias that the
 # abstract does not show. Every metal layer that the partition routes on (M1 to M6) is therefore
-# obstructed over the whole outline, except for a pocket round each signal pin. The router
-# takes an obstruction as wide metal, which needs 72 nm of spacing on M4 to M6 (the spacing
-# tables), and a pin's inner end is a line end to the level above, whose end-of-line keep-out
-# reaches 48 nm forward and 32.25 nm aside: the pocket reaches 80 nm past the pin on every side.
-# Inside the partition the pin's own wire runs on through it, and the partition's 0.5 um edge
-# ring keeps its other wiring out.
+# obstructed over the whole outline, except for a small pocket round each signal pin, and the
+# obstructions carry the layer's minimum width as their design-rule width, so that the router
+# keeps the minimum spacing from them (as wide metal they would want 72 nm on M4 to M6). A
+# pin's inner end is a line end to the level above, whose end-of-line keep-out reaches 48 nm
+# forward: the pocket reaches 60 nm past the pin's ends. Along its sides it reaches the
+# layer's spacing and the keep-out's side reach (24.25 nm on M4 and M5, 32.25 nm on M6), plus
+# 2 nm, and no more, since the partition's own wires may pass a pin at its minimum spacing
+# inside the ring: a pocket that reached over one let the top run a wire against it, 20 nm
+# from its end. Inside the partition the pin's own wire runs on through the pocket.
 # Supply pins stay under the obstruction, as the writer leaves them; the level above reaches
 # them from M7.
 
@@ -20,8 +23,10 @@ import sys
 
 # the metal layers that a partition routes on
 METALS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6']
-SIDE_CLEARANCE = 0.08
-END_CLEARANCE = 0.08
+SIDE_CLEARANCE = {'M1': 0.02, 'M2': 0.02, 'M3': 0.02, 'M4': 0.026, 'M5': 0.026, 'M6': 0.034}
+END_CLEARANCE = 0.06
+# each metal's minimum width, the obstructions' design-rule width
+MIN_WIDTH = {'M1': 0.018, 'M2': 0.018, 'M3': 0.018, 'M4': 0.024, 'M5': 0.024, 'M6': 0.032}
 # Strips narrower than a wire that stay between the pockets of neighbouring pins are kept, so
 # that the level above does not run wires between the pins inside the outline.
 
@@ -104,9 +109,9 @@ def main():
         parts = [outline]
         for pin in pins.get(layer, []):
             if pin[2] - pin[0] >= pin[3] - pin[1]:
-                grow_x, grow_y = END_CLEARANCE, SIDE_CLEARANCE
+                grow_x, grow_y = END_CLEARANCE, SIDE_CLEARANCE[layer]
             else:
-                grow_x, grow_y = SIDE_CLEARANCE, END_CLEARANCE
+                grow_x, grow_y = SIDE_CLEARANCE[layer], END_CLEARANCE
             cut = (pin[0] - grow_x, pin[1] - grow_y, pin[2] + grow_x, pin[3] + grow_y)
             split = []
             for part in parts:
@@ -118,7 +123,10 @@ def main():
 
     lines = [f"{indent}OBS"]
     for layer in order:
-        lines.append(f"{indent}  LAYER {layer} ;")
+        if layer in MIN_WIDTH:
+            lines.append(f"{indent}  LAYER {layer} DESIGNRULEWIDTH {MIN_WIDTH[layer]} ;")
+        else:
+            lines.append(f"{indent}  LAYER {layer} ;")
         for rect in kept[layer]:
             lines.append(f"{indent}    RECT {rect[0]:.4f} {rect[1]:.4f} {rect[2]:.4f} {rect[3]:.4f} ;")
     lines.append(f"{indent}END")
