@@ -14,6 +14,10 @@
 # 2 nm, and no more, since the partition's own wires may pass a pin at its minimum spacing
 # inside the ring: a pocket that reached over one let the top run a wire against it, 20 nm
 # from its end. Inside the partition the pin's own wire runs on through the pocket.
+# The partition's supply rails and straps, and their vias, run up to 23 nm past its outline
+# (a rail is centred on the outline's edge), and the top's router, which sees only the outline,
+# put a V4 via 32 nm from one of them: the obstructions reach 30 nm past the outline too, but
+# for the pockets, which reach past the pins' outer ends.
 # Supply pins stay under the obstruction, as the writer leaves them; the level above reaches
 # them from M7.
 
@@ -25,6 +29,8 @@ import sys
 METALS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6']
 SIDE_CLEARANCE = {'M1': 0.02, 'M2': 0.02, 'M3': 0.02, 'M4': 0.026, 'M5': 0.026, 'M6': 0.034}
 END_CLEARANCE = 0.06
+# how far the obstructions reach past the outline
+EDGE_GROWTH = 0.03
 # each metal's minimum width, the obstructions' design-rule width
 MIN_WIDTH = {'M1': 0.018, 'M2': 0.018, 'M3': 0.018, 'M4': 0.024, 'M5': 0.024, 'M6': 0.032}
 # Strips narrower than a wire that stay between the pockets of neighbouring pins are kept, so
@@ -86,7 +92,7 @@ def main():
     if not size:
         print(f"{options.lef}: no SIZE", file=sys.stderr)
         return 2
-    outline = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+    outline = (-EDGE_GROWTH, -EDGE_GROWTH, float(size.group(1)) + EDGE_GROWTH, float(size.group(2)) + EDGE_GROWTH)
 
     found = re.search(r'^(\s*)OBS\n(.*?)^\s*END\s*$', text, re.S | re.M)
     if not found:
