@@ -27,6 +27,11 @@ emt_frontend (a7d150e)        front-end, sign-off PASS  +1.1         0.00       
 emt_top_signoff               top, GDS, sign-off FAIL   +86.7        0.00       +8.3        0                5         17,730 cells
 emt_bank (da3b5f8)            bank, sign-off PASS       +9.3         0.00       +0.6        0                0         2,232 um2
 emt_top_signoff 2             top, GDS, sign-off FAIL   +86.7        0.00       +8.3        0                5         17,730 cells
+emt_bank (5ce4b85)            bank, sign-off PASS       +4.6         0.00       +3.1 (FF)   0                0         2,230 um2, 55.4% of core
+emt_frontend (0ccf26d)        front-end, sign-off PASS  +2.9         0.00       +4.7        0                0         10,060 um2, 54.2% of core
+emt_top (26c39dd)             top, sign-off FAIL        +104.5       0.00       +7.5        0                2         17,730 cells
+emt_top (a8973f6)             top, sign-off OPEN        +61.0        0.00       +8.0        0                2         17,730 cells
+emt_top (0e942a8)             top, sign-off PASS        +73.3        0.00       +9.5        0                0         17,730 cells
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -52,4 +57,6 @@ Records
   pin, supply net and grid fixes.
 - ``emt_top_signoff.rst``: the top's whole sign-off run, the flat clock and timing checks and
   the other own checks; ``clock_insertion.txt`` and ``flat_timing_*.txt`` are their outputs.
-
+- ``emt_top_signoff_3.rst``: the third round: the ECO keeping the clock trees, the front-end's
+  root delay, whole abstracts with pin pockets, bumps on both sides of the die; the partitions'
+  runs again, three top runs to SIGNOFF PASS, and the own checks on the passing runs.

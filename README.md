@@ -18,43 +18,43 @@ commit `42b0c67` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The design is **not signed off**. The bank and the front-end each pass their whole sign-off
-run (SIGNOFF PASS). The top is routed to a merged GDS, and its second whole sign-off run, at
-commit `da3b5f8`, fails on static IR (VSS 1.61% against its 1.5% share) and stays open on LVS
-(two shorts), routing and DRC (spacing where the top's wires meet partition pins). Flat timing
-across the levels meets setup and hold at SS and FF in both modes. Of the own checks, only
-the per-instance clock latency misses (banks 204 ps, front-end 262 ps, against 230 ps +-20).
-The top's record is `runs/emt_top_signoff.rst`.
+Every level passes its whole sign-off run: the bank (SIGNOFF PASS, layout of `5ce4b85`), the
+front-end (SIGNOFF PASS, layout of `0ccf26d`) and the top (SIGNOFF PASS, layout of `0e942a8`,
+with the partitions' runs judging their GDS). The project's own checks pass on the outputs of
+those runs: flat timing across the levels at SS and FF in both modes, clock insertion, skew and
+each instance's latency, the IR sum, utilization, channels, SLVT share, hold buffers, scan and
+reset. The record is `runs/emt_top_signoff_3.rst`. The DRC deck ran on the windows that
+sign-off draws (194 of the top's 968); the others were not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload`, bank sign-off run at `da3b5f8` |
+| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload`, top sign-off run of `0e942a8` |
 | Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, same run |
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
 | Cells, all levels | about 113,000 | 108,458 at 4 ways (front-end 51,808, bank 9,730, top 17,730) | sign-off runs of the levels, `runs/signoff.csv` |
-| Bank, SS setup / hold | 943 ps, slack at least 0 | +9.3 ps / +0.6 ps | bank sign-off, SIGNOFF PASS, run at `da3b5f8`, `runs/signoff.csv` |
-| Front-end, SS setup / hold | 943 ps, slack at least 0 | +1.1 ps / +2.7 ps (FF) | front-end sign-off, SIGNOFF PASS, layout of `a7d150e` |
-| Top, SS setup / hold (partitions by their views) | 943 ps, slack at least 0 | +86.7 ps / +8.3 ps, every corner and mode | top sign-off run at `da3b5f8`, `runs/emt_top_signoff.rst` |
-| Flat timing across the levels, SS / FF | slack at least 0 | setup +41.6 / +261.1 ps, hold +13.7 / +1.7 ps in func; hold +13.7 / +1.7 ps in shift | `make check-flat` on the levels' sign-off outputs at `da3b5f8`, `runs/flat_timing_*.txt` |
-| Clock insertion from the top pin | at most 595 ps | 524.0 ps (late, 5% derate, SS) | `make check-clock`, `runs/clock_insertion.txt` |
-| Clock skew over all sinks | within 100 ps | 41.2 ps | same |
-| Each instance's latency against its budget | within 20 ps of 230 ps | **banks 203.6 to 204.5 ps, front-end 262.4 ps (misses)** | same |
-| Utilization, bank | 54% | 55.4% routed | `make check-util`, layout of `b5887d1` |
-| Utilization, front-end | 55% | 54.3% routed | `make check-util`, layout of `a7d150e` |
-| Hold buffers | under 10% of cell area | 3.0% | `make check-holdbuf`, final layouts of `a7d150e` |
-| SLVT share | at most 35% of cells | 17.1% | `make check-slvt`, same |
-| Static IR, each level | 1.5% per level | bank 0.70%, front-end 1.17%, **top 1.61% on VSS (miss)** | the levels' sign-off runs |
-| Static IR, sum of the levels | 3% per rail | VDD 2.19%, VSS 2.67% (top plus the worst partition) | `make check-irsum` |
-| Channels between partitions | at most 12 um | 10.0 um | `make check-channels` |
-| DRC and LVS | clean | partitions: 0 markers, LVS passed; top: **5 markers** (M5 and V5 spacing at the front-end's pins), **LVS 2 shorts** | the levels' sign-off runs |
-| Scan shift through every chain | all chains | 16 of 16 at the top through the partitions, 2 of 2 bank, 6 of 6 front-end | `make check-scan` |
+| Bank, setup / hold over all corners | 943 ps, slack at least 0 | +4.6 ps / +3.1 ps | bank sign-off, SIGNOFF PASS, layout of `5ce4b85`, `runs/signoff.csv` |
+| Front-end, setup / hold over all corners | 943 ps, slack at least 0 | +2.9 ps / +4.7 ps | front-end sign-off, SIGNOFF PASS, layout of `0ccf26d` |
+| Top, setup / hold (partitions by their views) | 943 ps, slack at least 0 | +73.3 ps / +9.5 ps, every corner and mode | top sign-off, SIGNOFF PASS, layout of `0e942a8` |
+| Flat timing across the levels, SS / FF | slack at least 0 | setup +40.5 / +264.2 ps, hold +17.2 / +4.0 ps in func; hold +17.2 / +4.0 ps in shift | `make check-flat` on those three runs' outputs, commit `d0d51ad`, `runs/flat_timing_*.txt` |
+| Clock insertion from the top pin | at most 595 ps | 530.2 ps (late, 5% derate, SS) | `make check-clock`, same outputs, `runs/clock_insertion.txt` |
+| Clock skew over all sinks | within 100 ps | 29.7 ps | same |
+| Each instance's latency against its budget | within 20 ps of 230 ps | banks 239.4 to 241.0 ps, front-end 236.0 ps | same |
+| Utilization, bank | 54% | 55.35% routed | `make check-util`, layout of `5ce4b85` |
+| Utilization, front-end | 55% | 54.20% routed | `make check-util`, layout of `0ccf26d` |
+| Hold buffers | under 10% of cell area | 3.14% | `make check-holdbuf`, final layouts of `0e942a8` |
+| SLVT share | at most 35% of cells | 17.2% | `make check-slvt`, same |
+| Static IR, each level | 1.5% per level | bank 0.70%, front-end 1.17%, top 1.42% (VSS) and 1.25% (VDD) | the levels' sign-off runs |
+| Static IR, sum of the levels | 3% per rail | VDD 2.42%, VSS 2.48% (top plus the worst partition) | `make check-irsum` on those runs |
+| Channels between partitions | at most 12 um | 10.02 to 10.04 um | `make check-channels`, layout of `0e942a8` |
+| DRC and LVS | clean | no marker and LVS passed at every level (DRC in the windows that sign-off drew) | the levels' sign-off runs |
+| Scan shift through every chain | all chains | 16 of 16 at the top through the partitions, 2 of 2 bank, 6 of 6 front-end | `make check-scan`, layouts of `0e942a8` |
 | Four-state reset run | no control output unknown | passed | `make check-reset` |
 | Coverage, lines and branches | at least 90% at every level | bank 100% and 100%, front-end 97.7% and 97.0%, top 98.4% and 97.6% | the levels' sign-off runs and `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 19 of 20, front-end 27 of 30 and 16 of 20, top 26 of 30 and 15 of 20 | the levels' sign-off runs |
-| Sign-off | SIGNOFF PASS at every level | bank PASS, front-end PASS, top **FAIL** on IR, open on LVS, routing and DRC | `runs/emt_top_signoff.rst` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS, front-end PASS, top PASS | `runs/emt_top_signoff_3.rst`, `runs/signoff.csv` |
 
-Open items stand in `signoff/pending`. Every SRAM has a typical view only, so paths through
-the SRAMs, their power and the IR drop are estimates.
+`signoff/pending` is empty. Every SRAM has a typical view only, so paths through the SRAMs,
+their power and the IR drop are estimates.
 
 ## Tools
 
@@ -69,8 +69,8 @@ The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lo
 and bench groups at every level, the mutant check at the top and the coverage check at every
 level, synthesizes and places the bank with the layout tool's run record, proves the placed
 bank equal to its RTL, runs the early sign-off checks of every level and the floorplan
-check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `a7d150e` with an empty HOME passed all 13 steps in about
-14 minutes, 12 of them in the mutant check.
+check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `34a5190` with an empty HOME passed all 13 steps in
+13 minutes.
 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
 front-end and the top in that order, then the project's own checks, and writes a summary to
