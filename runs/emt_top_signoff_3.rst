@@ -115,7 +115,12 @@ still fail and pass their cases.
 Not run or not covered
 ----------------------
 
-- The DRC deck ran on 194 of the top's 968 windows, as sign-off draws them; the other windows
-  were not run.
+- The DRC deck ran on 194 of the top's 968 windows, as sign-off draws them. Two more draws on
+  the passing layout, ``signoff run signoff/emt_top.toml --only drc --seed 7`` and ``--seed 11``
+  (each with its own ``--out``), found no marker either; how far the three draws overlap was not
+  read, and the windows that none drew were not run.
 - The routing check at the top reads the partitions by their abstracts; the partitions' own
   runs check their insides.
+
+``make signoff`` from a clean checkout then rebuilt the same three GDS and passed every level and
+every own check (``make_signoff.rst``).

@@ -60,3 +60,5 @@ Records
 - ``emt_top_signoff_3.rst``: the third round: the ECO keeping the clock trees, the front-end's
   root delay, whole abstracts with pin pockets, bumps on both sides of the die; the partitions'
   runs again, three top runs to SIGNOFF PASS, and the own checks on the passing runs.
+- ``make_signoff.rst``: ``make signoff`` from a clean checkout at ``d0d51ad``: every level
+  SIGNOFF PASS and every own check passed, on GDS identical to the recorded runs'.

@@ -23,8 +23,11 @@ front-end (SIGNOFF PASS, layout of `0ccf26d`) and the top (SIGNOFF PASS, layout 
 with the partitions' runs judging their GDS). The project's own checks pass on the outputs of
 those runs: flat timing across the levels at SS and FF in both modes, clock insertion, skew and
 each instance's latency, the IR sum, utilization, channels, SLVT share, hold buffers, scan and
-reset. The record is `runs/emt_top_signoff_3.rst`. The DRC deck ran on the windows that
-sign-off draws (194 of the top's 968); the others were not run.
+reset. The record is `runs/emt_top_signoff_3.rst`. `make signoff` from a clean checkout of
+`d0d51ad` rebuilt the same three GDS and passed every level and every own check in 92 minutes
+(`runs/make_signoff.rst`). The DRC deck ran on the windows that sign-off draws, 194 of the top's
+968, and on two more draws (`--seed 7` and `--seed 11`), with no marker; windows that no draw
+took were not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +78,8 @@ check, and closes with a line `N passed, N failed`. A run from a fresh clone of 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
 front-end and the top in that order, then the project's own checks, and writes a summary to
 `build/signoff/summary.txt`. It passes only when every level says SIGNOFF PASS and every own
-check passes.
+check passes. Its one run so far, from a clean checkout of `d0d51ad`, passed
+(`runs/make_signoff.rst`).
 
 | Command | What it builds |
 |---|---|
