@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze: 54% utilization of the core less the SRAMs, 60.804 x 172.260 um
+[[goal]]
+figure = "die_area_um2"
+max = 10475

@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze: 55% utilization of the core less the register files, 138.348 x 138.510 um
+[[goal]]
+figure = "die_area_um2"
+max = 19163

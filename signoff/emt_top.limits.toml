@@ -63,3 +63,8 @@ min = 99.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: a 2:1 die over the bank row, the front-end and 10 um channels, 436.860 x 218.430 um
+[[goal]]
+figure = "die_area_um2"
+max = 95424
