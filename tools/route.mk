@@ -1,4 +1,4 @@
-# Clock tree, routing and fill of a level with laypnr, and its GDS merged with KLayout.
+# Clock tree, routing, the timing ECO and fill of a level with laypnr, and its GDS merged with KLayout.
 # Included by tools/tools.mk, whose kit, macro and tool lists it reads.
 
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
