@@ -29,7 +29,7 @@ place-top: build/emt_top/placed.def runs/emt_top_placed.png
 # equivalence of the placed bank with its RTL
 equiv-bank: build/emt_bank/equiv/verdict.txt
 
-# partitions' abstracts and timing views, from their placed layouts
+# partitions' abstracts and timing views, from their final databases
 views: $(call partition_lefs,$(PARTITIONS)) \
        $(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(PARTITIONS),$(corner)))
 
@@ -44,8 +44,10 @@ cts-top: build/emt_top/cts.def
 route-top: build/emt_top/routed.def runs/emt_top_routed.png
 gds-top: build/emt_top/final.def build/emt_top/final.gds
 
-cts route gds:
-	@echo "$@: not written yet" >&2; false
+# every level in order: the partitions, their views, then the top, which needs the views
+cts: cts-bank cts-frontend views cts-top
+route: route-bank route-frontend views route-top
+gds: gds-bank gds-frontend views gds-top
 
 # sign-off
 early: build/emt_bank/placed.def build/emt_frontend/placed.def build/emt_top/placed.def

@@ -1,9 +1,10 @@
 Front-end and top placement
 ===========================
 
-The front-end and the top were placed with ``make views place-top``, which places the
-front-end, writes the abstract and the SS, TT and FF timing views of both partitions from
-their placed layouts, and places the top with the five partitions as macros. The settings
+The front-end and the top were placed with ``make views place-top``, which then placed the
+front-end, wrote the abstract and the SS, TT and FF timing views of both partitions from
+their placed layouts, and placed the top with the five partitions as macros. The views have
+since been written from the partitions' final databases. The settings
 are the bank's: SS, 5% derates, 28 ps uncertainty, ideal clocks at the 230 ps budget in the
 partitions and at the planned 500 ps at the top's own sinks. The netlists had 71,459 cells
 in the front-end and 17,735 of the top's own, at 4 ways, and the bank was the one placed

@@ -3,8 +3,9 @@ Runs
 
 One row a run that decided something. Timing is at SS with 5% derates and 28 ps of setup
 uncertainty, with ideal clocks at each level's latency budget until the clock tree exists, so
-every placed figure is an estimate. Hold is read before any hold repair. Overflow and DRC
-count come with routing, which the bank and the front-end have reached.
+every placed figure is an estimate. Hold is read before any hold repair in placed rows and
+after it in routed ones. Overflow and DRC count come with routing, which every level has
+reached. Rows of whole sign-off runs carry the run's worst slack over all corners and modes.
 
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 Run (commit)                  Level, stage reached      WNS (ps)     TNS (ns)   Hold (ps)   Overflow         DRC       Area (cells, um2)

@@ -1,8 +1,8 @@
-# Abstract of a partition for the level above. Each layer that the partition uses is closed
-# over its outline except for the last micron along its edges, where the partition's own
-# shapes stand as they are. A wholly blocked edge left the top's router no legal way onto the
-# pins (6,989 markers on the top), and the blocking option overrides the edge detail. The
-# shapes grow only a little, since the usual growth merged them over rows of pins.
+# Abstract of a partition for the level above, before its obstructions are made whole by
+# abstract_pins.py. The writer's own blocking option would override the edge detail, and a
+# wholly blocked edge left the top's router no legal way onto the pins (6,989 markers on the
+# top), so the pockets round the pins are cut afterwards. The shapes grow only a little,
+# since the usual growth merged them over rows of pins.
 set layout $::env(LAYOUT)
 
 read_lef $::env(TECH_LEF)

@@ -1,4 +1,4 @@
-# Shared by the ECO stages: the changed cells alone are legalized, and only the nets whose pins
+# Routing step of the ECO: the changed cells alone are legalized, and only the nets whose pins
 # changed shape or moved are routed again. A threshold swap keeps a cell's outline and pin
 # shapes, so a flop that only changed its threshold keeps its clock wiring, which the tree
 # builder laid, and its other wires.

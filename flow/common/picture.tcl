@@ -1,4 +1,4 @@
-# Layout picture of a placed level, 480 pixels on its longer side, supply nets hidden so the cells show
+# Layout picture of a placed or routed level, 480 pixels on its longer side, supply nets hidden so the cells show
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
