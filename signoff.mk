@@ -1,5 +1,5 @@
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at every level, bank first,
-# and the project's own checks. Included by the Makefile.
+# the project's own checks and the worst-path report. Included by the Makefile.
 
 .PHONY: signoff
 
@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR := build/signoff
 SIGNOFF_LEVELS := emt_bank emt_frontend emt_top
 OWN_CHECKS := check-util check-channels check-clock check-flat check-irsum check-slvt check-holdbuf check-scan check-reset
+OWN_REPORTS := report-worst
 
 # A level's whole run goes to build/signoff/LEVEL, where the top's levels check and the flat
 # checks find it. Every step runs even when one before it fails, and the summary names each.
@@ -18,11 +19,11 @@ signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml
 	  status=$$?; verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log); \
 	  printf '%-16s exit %d  %s\n' $$level $$status "$$verdict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS) $(OWN_REPORTS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; status=$$?; \
 	  printf '%-16s exit %d\n' $$check $$status | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@! grep -v -E 'exit 0  SIGNOFF PASS|^check-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
+	@! grep -v -E 'exit 0  SIGNOFF PASS|^(check|report)-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
 
 # The top's feed points follow the bumps that its floorplan places, listed by the placement
 # stage. The file is committed, and generated again here whenever the placement is rebuilt.
