@@ -4,6 +4,7 @@
 .PHONY: signoff
 
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 SIGNOFF_DIR := build/signoff
 SIGNOFF_LEVELS := emt_bank emt_frontend emt_top
 OWN_CHECKS := check-util check-channels check-clock check-flat check-irsum check-slvt check-holdbuf check-scan check-reset
@@ -15,7 +16,7 @@ signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  status=$$?; verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log); \
 	  printf '%-16s exit %d  %s\n' $$level $$status "$$verdict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
