@@ -946,8 +946,9 @@ A core reset drops every lookup in flight, so a lookup gets a result only if
 the result was released before the reset took effect. Both lanes show ready
 low from then until the reset has ended and the table clear that it starts
 has finished. The clear writes every bucket word to 0 and frees every row
-and indirection word, so every lookup after it misses. It takes about 290
-cycles. The command in progress is aborted, the error and lookup counters
+and indirection word, so every lookup after it misses. It takes about 1,050
+cycles, because the 1,024 bucket words are written one after another and
+each write's response is counted. The command in progress is aborted, the error and lookup counters
 return to 0, and a flush of the insert queue follows (see Flush). The
 register side keeps running. KEY, RAW_WDATA and STATUS keep their values.
 
