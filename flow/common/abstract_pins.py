@@ -71,6 +71,39 @@ def layer_rects(text):
     return found
 
 
+def pocketed(outline, pins, side_clearance):
+    """The outline less a pocket round each pin on one layer, and the number of pins cut."""
+    parts = [outline]
+    cut_count = 0
+    for pin in pins:
+        if pin[2] - pin[0] >= pin[3] - pin[1]:
+            grow_x, grow_y = END_CLEARANCE, side_clearance
+        else:
+            grow_x, grow_y = side_clearance, END_CLEARANCE
+        cut = (pin[0] - grow_x, pin[1] - grow_y, pin[2] + grow_x, pin[3] + grow_y)
+        split = []
+        for part in parts:
+            split.extend(subtract(part, cut))
+        if split != parts:
+            cut_count += 1
+        parts = split
+    return parts, cut_count
+
+
+def obs_section(indent, order, kept, min_width):
+    """A LEF OBS section of the kept rectangles, layer by layer."""
+    lines = [f"{indent}OBS"]
+    for layer in order:
+        if layer in min_width:
+            lines.append(f"{indent}  LAYER {layer} DESIGNRULEWIDTH {min_width[layer]} ;")
+        else:
+            lines.append(f"{indent}  LAYER {layer} ;")
+        for rect in kept[layer]:
+            lines.append(f"{indent}    RECT {rect[0]:.4f} {rect[1]:.4f} {rect[2]:.4f} {rect[3]:.4f} ;")
+    lines.append(f"{indent}END")
+    return '\n'.join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('lef')
@@ -112,31 +145,9 @@ def main():
         if layer not in kept:
             kept[layer] = []
             order.append(layer)
-        parts = [outline]
-        for pin in pins.get(layer, []):
-            if pin[2] - pin[0] >= pin[3] - pin[1]:
-                grow_x, grow_y = END_CLEARANCE, SIDE_CLEARANCE[layer]
-            else:
-                grow_x, grow_y = SIDE_CLEARANCE[layer], END_CLEARANCE
-            cut = (pin[0] - grow_x, pin[1] - grow_y, pin[2] + grow_x, pin[3] + grow_y)
-            split = []
-            for part in parts:
-                split.extend(subtract(part, cut))
-            if split != parts:
-                cut_count += 1
-            parts = split
-        kept[layer] = parts
-
-    lines = [f"{indent}OBS"]
-    for layer in order:
-        if layer in MIN_WIDTH:
-            lines.append(f"{indent}  LAYER {layer} DESIGNRULEWIDTH {MIN_WIDTH[layer]} ;")
-        else:
-            lines.append(f"{indent}  LAYER {layer} ;")
-        for rect in kept[layer]:
-            lines.append(f"{indent}    RECT {rect[0]:.4f} {rect[1]:.4f} {rect[2]:.4f} {rect[3]:.4f} ;")
-    lines.append(f"{indent}END")
-    text = text[:found.start()] + '\n'.join(lines) + '\n' + text[found.end():]
+        kept[layer], cuts = pocketed(outline, pins.get(layer, []), SIDE_CLEARANCE[layer])
+        cut_count += cuts
+    text = text[:found.start()] + obs_section(indent, order, kept, MIN_WIDTH) + '\n' + text[found.end():]
     with open(options.lef, 'w') as handle:
         handle.write(text)
     print(f"{options.lef}: M1 to M6 obstructed over the outline but for pockets at "
