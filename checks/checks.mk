@@ -330,3 +330,6 @@ record-checks:
 	  for level in emt_bank emt_frontend emt_top; do for run in $(WORST_RUNS); do echo; cat $(WORST_DIR)/$$level-$$run.txt; done; done; \
 	} > runs/worst_paths.txt; \
 	echo "wrote runs/clock_insertion.txt, runs/flat_timing_SS-func.txt, runs/flat_timing_FF-func.txt and runs/worst_paths.txt"
+
+# planted faults for the RTL assertions
+include checks/assertions.mk

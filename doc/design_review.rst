@@ -47,7 +47,8 @@ model. Later findings follow them.
      - serious
      - The engine issues a command's first bank access only after every
        response of the previous command, and forwards nothing.
-     - Pipeline model, ``collide`` run
+     - Pipeline model, ``collide`` run, the engine's ``first_op_quiet``
+       assertion
    * - R4
      - The engine rehashed uncorrected keys. A key with one flipped bit still
        hit, but a colliding insert filed it under the wrong tag and rewrote it
@@ -92,7 +93,7 @@ model. Later findings follow them.
      - moderate
      - The front-end counts every request in flight and keeps ready high only
        while every queue and the reorder buffer can take all of them.
-     - ``threshold`` run
+     - ``threshold`` run, the bank queues' ``queue_no_overflow`` assertion
    * - R9
      - A split of 20%, 60% and 20% left nothing for 28 ps of uncertainty,
        about 54 ps of derate on two long clock branches and up to 60 ps
@@ -178,9 +179,10 @@ model. Later findings follow them.
      - serious
      - The clear writes one bank after another and counts every response,
        so it takes about 1,040 cycles. Every other command also issues its
-       ops to one bank, whose responses never meet. A lost response would
-       leave the engine waiting, which the bench's watchdog catches.
-     - ``basic`` and ``core_reset`` runs, which complete a clear
+       ops to one bank, whose responses never meet. The bank asserts that no
+       two responses meet in its read-back register.
+     - ``basic`` and ``core_reset`` runs, which complete a clear, and the
+       ``one_answer`` assertion, seen to fire on a planted fault
    * - R20
      - With pushes resumed as soon as ``flush_req`` fell, the register side
        still held a read pointer copy from before the flush, so a queue of

@@ -35,8 +35,11 @@ Known weaknesses
 - Sustained inserts at the register port's full rate fill the insert queue,
   because an insert takes about 35 to 250 cycles against one push every
   34 cycles. The port then refuses pushes, as specified.
-- The RTL carries no internal assertions. They fired from the random start
-  states of the gate-level runs before any reset had acted, and were removed.
+- The RTL carried no internal assertions at freeze. They had fired from the
+  random start states of the gate-level runs before any reset had acted, and
+  were removed. They were put back after freeze, each armed once its domain's
+  reset has come and gone, with the synthesized netlists unchanged
+  (``assertions.rst``).
 
 Outlines
 --------

@@ -201,6 +201,7 @@ module emt_tb;
   outcome_t observed [bit [95:0]];
   int unsigned not_ready_from;
   int unsigned not_ready_until;
+  int core_reset_edges;
   bit not_ready_reported;
   bit watch_first_ready;
   int unsigned first_ready_edge;
@@ -2784,6 +2785,33 @@ module emt_tb;
       sweep(keys);
     endtask
 
+    // Core reset pin low from now, between edges. The lanes must show ready low from the fourth edge
+    // that samples it, which the falling edge before it checks.
+    static task automatic assert_core_reset(output int unsigned assert_edge);
+      rst_n_level = 1'b0;
+      assert_edge = edge_count + 1;
+      not_ready_from = assert_edge + 2;
+      not_ready_until = 32'hFFFF_FFFF;
+      not_ready_reported = 1'b0;
+    endtask
+
+    // Both lanes offer a lookup every cycle, percent of them from keys.
+    static task automatic lookups_over(bit [95:0] keys [$], int percent);
+      clear_status();
+      sticky_seen = 8'd0;
+      pool = keys;
+      start_lanes(100, percent);
+    endtask
+
+    // A core reset's flush with nothing queued sets no sticky bit and leaves both counts at 0.
+    static task automatic expect_empty_flush(string where);
+      not_ready_from = 32'hFFFF_FFFF;
+      if (sticky_seen != 8'd0) begin
+        error($sformatf("%s: STATUS sticky bits %b with nothing queued", where, sticky_seen));
+      end
+      poll_counts_zero(where);
+    endtask
+
     static task automatic test_core_reset();
       bit [95:0] keys [$];
       bit [95:0] key;
@@ -2820,11 +2848,7 @@ module emt_tb;
       // core reset alone, asserted between edges
       @(negedge clk);
       #0.29;
-      rst_n_level = 1'b0;
-      assert_edge = edge_count + 1;
-      not_ready_from = assert_edge + 4;
-      not_ready_until = 32'hFFFF_FFFF;
-      not_ready_reported = 1'b0;
+      assert_core_reset(assert_edge);
 
       // Lookups in flight are dropped; results within the synchroniser's delay are let through.
       repeat (5) @(posedge clk);
@@ -2905,6 +2929,72 @@ module emt_tb;
         core_reset_in_register_flush(delay);
       end
       short_core_reset();
+      for (int lead = 40; lead <= 160; lead += 60) begin
+        core_reset_lanes_ready(lead);
+      end
+    endtask
+
+    // Core reset asserted in a cycle where both lanes offer a lookup and show ready, with keys in
+    // every bank. The resets above meet ready already low (a CLEAR fills the bank queues, or every key
+    // goes to bank 0), so they cannot see a lane that takes a lookup at the edge where the reset
+    // takes effect.
+    static task automatic core_reset_lanes_ready(int lead_cycles);
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      int unsigned assert_edge;
+      int unsigned release_edge;
+      int taken [3];
+      string where;
+
+      where = $sformatf("core reset with both lanes ready after %0d cycles of lookups", lead_cycles);
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(random_key());
+        insert_one(keys[i], random_result(), code);
+      end
+      lookups_over(keys, 50);
+      repeat (lead_cycles) @(negedge clk);
+
+      // assert in the first cycle that offers both lanes with both ready
+      do begin
+        @(negedge clk);
+        #0.29;
+      end while (!(lkp0_valid && lkp1_valid && lkp0_ready === 1'b1 && lkp1_ready === 1'b1));
+      assert_core_reset(assert_edge);
+
+      // Lookups taken before the reset takes effect are dropped with the rest in flight.
+      for (int i = 0; i < 3; i++) begin
+        @(posedge clk);
+        taken[i] = int'(lane_take[0]) + int'(lane_take[1]);
+      end
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      lane_expect0.delete();
+      lane_expect1.delete();
+      forget_after_core_reset();
+      $display("%s: lookups taken at reset edges 1 to 3: %0d %0d %0d", where, taken[0], taken[1], taken[2]);
+
+      // lanes still offering through the clear; the first ready edge must take a lookup
+      repeat (5) @(posedge clk);
+      #0.17;
+      rst_n_level = 1'b1;
+      release_edge = edge_count + 1;
+      not_ready_until = release_edge + 256;
+      watch_first_ready = 1'b1;
+      core_pulse_done = 1'b1;
+      wait_core_flush(where);
+      @(negedge clk);
+      if (watch_first_ready) begin
+        error($sformatf("%s: no ready edge seen after the clear", where));
+      end else if (!first_ready_taken) begin
+        error($sformatf("%s: no lookup taken in the first ready cycle although both lanes offer one", where));
+      end
+      watch_first_ready = 1'b0;
+      expect_empty_flush(where);
+
+      // every lookup after the clear misses
+      repeat (200) @(negedge clk);
+      lanes_quiet();
+      sweep(keys);
     endtask
 
     // Core reset of three cycles while bank 0 takes a lookup every cycle. The lookups in the bank's
@@ -2922,19 +3012,12 @@ module emt_tb;
         keys.push_back(key_in_bank(0));
         insert_one(keys[i], random_result(), code);
       end
-      clear_status();
-      sticky_seen = 8'd0;
-      pool = keys;
-      start_lanes(100, 100);
+      lookups_over(keys, 100);
       repeat (200) @(negedge clk);
 
       @(negedge clk);
       #0.29;
-      rst_n_level = 1'b0;
-      assert_edge = edge_count + 1;
-      not_ready_from = assert_edge + 4;
-      not_ready_until = 32'hFFFF_FFFF;
-      not_ready_reported = 1'b0;
+      assert_core_reset(assert_edge);
       repeat (3) @(posedge clk);
       #0.17;
       rst_n_level = 1'b1;
@@ -2948,11 +3031,7 @@ module emt_tb;
       forget_after_core_reset();
       core_pulse_done = 1'b1;
       wait_core_flush(where);
-      not_ready_from = 32'hFFFF_FFFF;
-      if (sticky_seen != 8'd0) begin
-        error($sformatf("%s: STATUS sticky bits %b with nothing queued", where, sticky_seen));
-      end
-      poll_counts_zero(where);
+      expect_empty_flush(where);
 
       for (int i = 0; i < 5; i++) begin
         repeated = {repeated, keys};
@@ -3222,8 +3301,15 @@ module emt_tb;
   end
 
   // acceptance at the edge
+  // A core reset takes effect within four edges after the pin falls, so from the fourth edge that
+  // samples the pin low no lane may take a lookup.
   always @(posedge clk) begin
     edge_count++;
+    core_reset_edges = rst_n === 1'b0 ? core_reset_edges + 1 : 0;
+    if (checking && core_reset_edges >= 4 && (lane_take[0] || lane_take[1])) begin
+      bench::error($sformatf("lane %0d took a lookup at edge %0d of a core reset, after the reset took effect",
+                             lane_take[0] ? 0 : 1, core_reset_edges));
+    end
     if (lane_take[0]) begin
       lane_expect0.push_back(bench::expectation(lane_key[0], lane_tag[0]));
     end
@@ -3277,8 +3363,8 @@ module emt_tb;
     // core reset window and the first ready cycle after it
     if (checking && edge_count >= not_ready_from && edge_count <= not_ready_until && !not_ready_reported
         && (lkp0_ready !== 1'b0 || lkp1_ready !== 1'b0)) begin
-      bench::error($sformatf("lane ready %0d %0d at edge %0d after the core reset was asserted", lkp0_ready, lkp1_ready,
-                      edge_count - not_ready_from));
+      bench::error($sformatf("lane ready %0d %0d, %0d edges into the core reset's not-ready window", lkp0_ready,
+                      lkp1_ready, edge_count - not_ready_from));
       not_ready_reported = 1'b1;
     end
     if (watch_first_ready && (lkp0_ready === 1'b1 || lkp1_ready === 1'b1)) begin
@@ -3407,6 +3493,7 @@ module emt_tb;
     pool_percent = 0;
     not_ready_from = 32'hFFFF_FFFF;
     not_ready_until = 0;
+    core_reset_edges = 0;
     not_ready_reported = 1'b0;
     watch_first_ready = 1'b0;
     first_ready_edge = 0;

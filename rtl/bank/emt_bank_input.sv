@@ -42,4 +42,12 @@ module emt_bank_input
     tag <= req_tag;
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // request port
+  bank_quiet_in_reset : assert property (@(posedge clk) disable iff (!checks_on) !rst_n |=> !valid);
+
 endmodule

@@ -103,4 +103,13 @@ module emt_bank_readback
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // The engine keeps at most one bank answering at a time, and the west register would drop an east
+  // response that met our own.
+  one_answer : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !(own_valid && east_valid));
+
 endmodule

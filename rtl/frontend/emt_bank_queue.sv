@@ -84,4 +84,12 @@ module emt_bank_queue #(
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // ready threshold
+  queue_no_overflow : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) count <= 4'(DEPTH));
+
 endmodule

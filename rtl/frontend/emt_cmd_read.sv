@@ -246,4 +246,12 @@ module emt_cmd_read (
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // queue fetch
+  queue_underrun : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) q_pop |-> q_valid);
+
 endmodule

@@ -269,4 +269,14 @@ module emt_cmd_write (
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(reg_clk), .rst_n(reg_rst_n), .armed(checks_on));
+
+  // queue room, no push in reset or flush
+  queue_overrun : assert property (@(posedge reg_clk) disable iff (!checks_on || !reg_rst_n)
+                                   accept |-> (write_pointer - read_pointer + {6'd0, pending}) < 7'd64);
+  cmd_quiet_in_flush : assert property (@(posedge reg_clk) disable iff (!checks_on) accept |-> reg_rst_n && !push_hold);
+
 endmodule

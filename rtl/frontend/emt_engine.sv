@@ -1071,4 +1071,16 @@ module emt_engine
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // serialised commands, bucket word last
+  first_op_quiet : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                    (state == S_PROBE || state == S_RAW_ISSUE || (state == S_CLEAR && clear_index == '0))
+                                    |-> quiet);
+  bucket_word_last : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                      state == S_WRITE_BUCKET |-> key_index == key_count && word_index == new_words);
+
 endmodule

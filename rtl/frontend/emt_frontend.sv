@@ -362,4 +362,13 @@ module emt_frontend
     .lanes_hold       (lanes_hold)
   );
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(reset_n), .armed(checks_on));
+
+  // lanes
+  lane_quiet_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
+                                         (lkp0_valid && lkp0_ready) || (lkp1_valid && lkp1_ready) |-> reset_n && !lanes_hold);
+
 endmodule

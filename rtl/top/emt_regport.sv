@@ -197,4 +197,13 @@ module emt_regport
     end
   end
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(reg_clk), .rst_n(reg_rst_n), .armed(checks_on));
+
+  // access and push gating
+  regport_quiet_in_reset : assert property (@(posedge reg_clk) disable iff (!checks_on) !reg_rst_n |=> !reg_ack && !cmd_valid);
+  regport_no_push_in_flush : assert property (@(posedge reg_clk) disable iff (!checks_on || !reg_rst_n) push |-> !cmd_flushing);
+
 endmodule

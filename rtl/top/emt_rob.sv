@@ -180,4 +180,14 @@ module emt_rob
 
   assign rel = res_valid;
 
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // slot reuse and in-order release
+  slot_free : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) (write_enable & entry_valid) == '0);
+  head_flag : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) head_stored == (|(entry_valid & head)));
+  head_in_order : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) head == ROB_DEPTH'(1) << head_index);
+
 endmodule
