@@ -128,3 +128,6 @@ include tools/verify.mk
 
 # clock tree, routing, fill and GDS
 include tools/route.mk
+
+# the top's abstract, timing views and port constraints for the chip
+include tools/handoff_top.mk
