@@ -4,7 +4,7 @@
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
         equiv-bank cts route gds cts-bank route-bank gds-bank \
-        cts-frontend route-frontend gds-frontend cts-top route-top gds-top views early
+        cts-frontend route-frontend gds-frontend cts-top route-top gds-top views early handoff
 
 all: synth place-bank
 
@@ -13,6 +13,7 @@ include tools/tools.mk
 include checks/checks.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 # synthesis
 synth: synth-bank synth-frontend synth-top
@@ -55,3 +56,6 @@ early: build/emt_bank/placed.def build/emt_frontend/placed.def build/emt_top/pla
 	signoff run signoff/emt_frontend.toml --early build/emt_frontend/placed.def
 	signoff run signoff/emt_top.toml --early build/emt_top/placed.def
 
+# hand-off set for chip integration in build/handoff: GDS, abstracts, timing views, netlists,
+# parasitics, flat constraints, budgets and the clock table, from the signed-off levels
+handoff: handoff-manifest

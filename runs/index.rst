@@ -63,3 +63,6 @@ Records
   runs again, three top runs to SIGNOFF PASS, and the own checks on the passing runs.
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout at ``d0d51ad``: every level
   SIGNOFF PASS and every own check passed, on GDS identical to the recorded runs'.
+- ``handoff.rst``: ``make handoff`` on the last whole sign-off runs: the delivered set, its
+  flat timing equal to check-flat's at SS and FF in both modes, the top's SS view against flat
+  timing (outputs 11 to 38 ps pessimistic, ``rst_n`` 450.6 ps optimistic), and the bad inputs.

@@ -104,6 +104,51 @@ def obs_section(indent, order, kept, min_width):
     return '\n'.join(lines)
 
 
+def signal_pins(text):
+    """{layer: [rect]} of the shapes of every pin that is not a supply."""
+    pins = {}
+    for pin in re.finditer(r'^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$', text, re.S | re.M):
+        if re.search(r'USE (POWER|GROUND)', pin.group(2)):
+            continue
+        for layer, rect in layer_rects(pin.group(2)):
+            pins.setdefault(layer, []).append(rect)
+    return pins
+
+
+def grown_outline(text, growth):
+    """The macro's SIZE grown by growth on every side, or None."""
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', text, re.M)
+    if not size:
+        return None
+    return (-growth, -growth, float(size.group(1)) + growth, float(size.group(2)) + growth)
+
+
+def closed_obstructions(text, metals, side_clearance, outline, pins, dropped=()):
+    """The OBS section's match and its rectangles by layer, in order, with each metal closed
+    over the outline but for the pins' pockets, and the number of pins cut."""
+    found = re.search(r'^(\s*)OBS\n(.*?)^\s*END\s*$', text, re.S | re.M)
+    if not found:
+        return None, {}, [], 0
+    kept = {}
+    order = []
+    for layer, rect in layer_rects(found.group(2)):
+        if layer in dropped:
+            continue
+        if layer not in kept:
+            kept[layer] = []
+            order.append(layer)
+        if layer not in metals:
+            kept[layer].append(rect)
+    cut_count = 0
+    for layer in metals:
+        if layer not in kept:
+            kept[layer] = []
+            order.append(layer)
+        kept[layer], cuts = pocketed(outline, pins.get(layer, []), side_clearance[layer])
+        cut_count += cuts
+    return found, kept, order, cut_count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('lef')
@@ -111,43 +156,19 @@ def main():
     with open(options.lef) as handle:
         text = handle.read()
 
-    pins = {}
-    for pin in re.finditer(r'^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$', text, re.S | re.M):
-        if re.search(r'USE (POWER|GROUND)', pin.group(2)):
-            continue
-        for layer, rect in layer_rects(pin.group(2)):
-            pins.setdefault(layer, []).append(rect)
+    pins = signal_pins(text)
     if not pins:
         print(f"{options.lef}: no signal pin found", file=sys.stderr)
         return 2
-
-    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', text, re.M)
-    if not size:
+    outline = grown_outline(text, EDGE_GROWTH)
+    if not outline:
         print(f"{options.lef}: no SIZE", file=sys.stderr)
         return 2
-    outline = (-EDGE_GROWTH, -EDGE_GROWTH, float(size.group(1)) + EDGE_GROWTH, float(size.group(2)) + EDGE_GROWTH)
-
-    found = re.search(r'^(\s*)OBS\n(.*?)^\s*END\s*$', text, re.S | re.M)
+    found, kept, order, cut_count = closed_obstructions(text, METALS, SIDE_CLEARANCE, outline, pins)
     if not found:
         print(f"{options.lef}: no OBS section", file=sys.stderr)
         return 2
-    indent = found.group(1)
-    kept = {}
-    order = []
-    for layer, rect in layer_rects(found.group(2)):
-        if layer not in kept:
-            kept[layer] = []
-            order.append(layer)
-        if layer not in METALS:
-            kept[layer].append(rect)
-    cut_count = 0
-    for layer in METALS:
-        if layer not in kept:
-            kept[layer] = []
-            order.append(layer)
-        kept[layer], cuts = pocketed(outline, pins.get(layer, []), SIDE_CLEARANCE[layer])
-        cut_count += cuts
-    text = text[:found.start()] + obs_section(indent, order, kept, MIN_WIDTH) + '\n' + text[found.end():]
+    text = text[:found.start()] + obs_section(found.group(1), order, kept, MIN_WIDTH) + '\n' + text[found.end():]
     with open(options.lef, 'w') as handle:
         handle.write(text)
     print(f"{options.lef}: M1 to M6 obstructed over the outline but for pockets at "
