@@ -15,7 +15,7 @@ HANDOFF_SET_CORNERS := SS FF
 # The top's own views come from tools/handoff_top.mk, which tools/tools.mk includes. Until that
 # file is there, the rest of the set is still built and listed, and make handoff fails on the
 # views it lacks. The other files in emt_top/ are that file's logs and reports.
-HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_DIR)/emt_top/,emt_top.lef emt_top_SS.lib emt_top_FF.lib \
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_DIR)/emt_top/,emt_top.lef emt_top_SS.lib emt_top_TT.lib emt_top_FF.lib \
                        emt_top_func.sdc emt_top_shift.sdc)
 ifneq ($(wildcard tools/handoff_top.mk),)
 HANDOFF_TOP_BUILT := $(HANDOFF_TOP_VIEWS)
