@@ -17,7 +17,9 @@ layout of ``0ccf26d`` and the top on the layout of ``0e942a8``. ``make
 signoff`` from a clean checkout of ``d0d51ad`` rebuilt the same three GDS
 files byte for byte and passed every level again. Our own checks (``make
 check-clock``, ``check-flat``, ``check-irsum``, ``check-scan``) ran on the
-outputs of those runs at commit ``d0d51ad``. What each port and register does
+outputs of those runs at commit ``d0d51ad``. Release 1.0 (commit ``fd92852``) has the same three
+GDS files byte for byte, and its release runs and the own checks on them gave the same
+figures (run record "Release 1.0"). What each port and register does
 is specified in the Badger-EMT interface specification, and the clock and port
 budgets are derived in the Badger-EMT specification, section Clocks and
 budgets. This page gives what the chip needs on top of those.

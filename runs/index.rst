@@ -33,6 +33,8 @@ emt_frontend (0ccf26d)        front-end, sign-off PASS  +2.9         0.00       
 emt_top (26c39dd)             top, sign-off FAIL        +104.5       0.00       +7.5        0                2         17,730 cells
 emt_top (a8973f6)             top, sign-off OPEN        +61.0        0.00       +8.0        0                2         17,730 cells
 emt_top (0e942a8)             top, sign-off PASS        +73.3        0.00       +9.5        0                0         17,730 cells
+make signoff (2b94fb0)        every level, PASS         +2.9         0.00       +3.1        0                0         GDS unchanged
+release 1.0 (fd92852)         every level, --release    +2.9         0.00       +3.1        0                0         GDS unchanged
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -63,6 +65,11 @@ Records
   runs again, three top runs to SIGNOFF PASS, and the own checks on the passing runs.
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout at ``d0d51ad``: every level
   SIGNOFF PASS and every own check passed, on GDS identical to the recorded runs'.
-- ``handoff.rst``: ``make handoff`` on the last whole sign-off runs: the delivered set, its
-  flat timing equal to check-flat's at SS and FF in both modes, the top's SS view against flat
-  timing (outputs 11 to 38 ps pessimistic, ``rst_n`` 450.6 ps optimistic), and the bad inputs.
+- ``assertions.rst``: the RTL's assertions put back at the design's hazards, each seen to fire
+  on a planted fault, with synthesis, bench, coverage and mutant figures unchanged.
+- ``handoff.rst``: ``make handoff``: the delivered set, its flat timing equal to check-flat's
+  at SS and FF in both modes, the top's views with their chip constraints against flat timing
+  port by port, the LEF reads and the bad inputs.
+- ``release_1.0.rst``: ``make signoff`` from a clean checkout of ``2b94fb0`` and the release
+  runs at ``fd92852``, every level SIGNOFF PASS; ``worst_paths.txt`` lists each level's ten
+  worst paths from that run.
