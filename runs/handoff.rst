@@ -11,16 +11,20 @@ inputs. The netlists and SPEF come from the sign-off runs' own outputs, the fold
 The top's own abstract, timing views and port constraints are made by the rules in
 ``tools/handoff_top.mk``, which ``make handoff`` depends on.
 
-The run recorded here is ``make -j 2 handoff`` (4 threads a session) at commit ``9ff253f``
-with these files not yet committed, on the whole sign-off runs in ``build/signoff/emt_bank``,
-``emt_frontend`` and ``emt_top`` (SIGNOFF PASS each, on the layouts of ``5ce4b85``,
-``0ccf26d`` and ``0e942a8``). It took 246 s and made every derived file again, the top's
-abstract and its three timing views included. Each of those came out byte for byte as in the
-run before, and the MANIFEST's checksums are unchanged but for the two budget files, which
-name the commit. A second run after an edit of the set's README copied that file and wrote
-the MANIFEST again. Its last line::
+The run recorded here built the set from the release runs of release 1.0 (``release_1.0.rst``):
+``make handoff`` in the clone where ``make signoff`` of ``2b94fb0`` had built every level, after
+the release runs of ``fd92852`` had written their outputs to ``build/signoff/emt_bank``,
+``emt_frontend`` and ``emt_top`` (SIGNOFF PASS each, with ``--release``). It made every
+derived file from empty, the top's abstract and its three timing views included, in about
+10 minutes with four threads a session. ``make check-clock``, ``check-flat`` and
+``check-irsum`` had run on the same folders first. The MANIFEST and the two budget files,
+which name the commit, were then written again at ``7367a9b``, which lists the top's TT view
+in the MANIFEST too. Its last line::
 
-    hand-off set build/handoff: PASS, 34 files in its MANIFEST, faults: 0
+    hand-off set build/handoff: PASS, 35 files in its MANIFEST, faults: 0
+
+``make check-handoff``, ``check-handoff-bad`` and ``check-handoff-good`` passed on that set,
+with the figures below.
 
 What the set holds
 ------------------
@@ -81,9 +85,8 @@ Flat timing of the set
 ``make check-handoff-flat`` loads the delivered netlist, SPEF and constraints with the
 delivered ``load_flat.tcl`` (any warning fails it), checks that every loaded net has
 parasitics, and compares the figures with check-flat's reports in ``build/checks/flat``, made
-at ``d0d51ad`` on the same sign-off outputs. Every figure agrees. In the last run of
-complete ``make check-handoff`` the four sessions took 79 to 97 s, and the whole check 6 minutes
-7 s. The checks take the delivered views and constraints as they stand (``make -o``), so that
+on the same release outputs. Every figure agrees, and each equals that of the closing
+``make signoff`` of ``2b94fb0``. The checks take the delivered views and constraints as they stand (``make -o``), so that
 a check never remakes a view or the layout behind it.
 
 ===========  ================  ================  ================  ================
@@ -147,7 +150,8 @@ clocks and take both offsets. The largest optimistic difference is +24.0 ps (``r
 setup at SS), so the 25 ps tolerance holds with 1 ps to spare. ``rst_n``, whose bound ignores
 clock latency, now agrees within 3 ps, because the chip SDC cuts that bound by the early
 arrival. ``scan_en`` is held at 0 in func mode, and the view has no arc from it, so it is
-listed but not compared (flat gives it meaningless slacks of -1,895.8 and 259.6 ps). The view
+listed but not compared. The flat port query still prints figures for its pin (-1,895.8 and
+259.6 ps at SS), which no timed end carries, since check-flat finds no failing end. The view
 has no hold check on ``rst_n``, and flat timing has none either.
 
 The earlier comparison, which built its own constraints from the flat SDC and moved each port
@@ -203,26 +207,16 @@ pessimistic, and passes.
 What was not run
 ----------------
 
-- The release runs were not finished, so the set and every figure here come from the last
-  whole runs in ``build/signoff/emt_bank``, ``emt_frontend`` and ``emt_top`` (layouts of
-  ``5ce4b85``, ``0ccf26d`` and ``0e942a8``). With a release run's folders, ``make handoff``
-  takes ``SIGNOFF_OUT``, or ``emt_top_OUT``, ``emt_frontend_OUT`` and ``emt_bank_OUT`` where
-  the folders have other names, and makes every derived file again, because it keeps the
-  folder list in ``logs/sources.txt``. The top's views read the top's extraction from
-  ``emt_top_OUT`` too. ``HANDOFF_DIR`` moves the whole set, the top's views included. Both
-  overrides were tried with ``make -n`` only. check-flat must run on the same folders before
-  ``check-handoff-flat``, and ``check-handoff-view`` refuses flat figures older than the
-  set's MANIFEST.
+- ``HANDOFF_DIR`` and the sign-off folder overrides (``SIGNOFF_OUT``, or ``emt_top_OUT``,
+  ``emt_frontend_OUT`` and ``emt_bank_OUT``) were tried with ``make -n`` only.
+  ``check-handoff-view`` refuses flat figures older than the set's MANIFEST, so check-flat
+  must run on the same folders first.
 - The views were compared with flat timing in func mode only. In shift mode the port slack
   runs only show that no port has negative slack (every group over 5,700 ps of setup).
 - The 25 ps tolerance is set by the ``reg_clk`` reference offset at SS. On ``clk`` ports,
   whose references lie within 8 ps, a view up to about 20 ps too optimistic would still pass.
-- After the set's README was edited, ``make handoff`` copied it and wrote the MANIFEST again.
-  The ``make check-handoff`` that followed passed the MANIFEST and the four flat runs, and
-  was then stopped, because its view step, which did not yet take the views as they stand,
-  had begun to rebuild the partitions from RTL whose files had just been rewritten. The view
-  comparison, the LEF read and the bad and good cases were run again on their own after that
-  fix and passed, with the figures above.
-- The GDS files were not run through DRC or LVS again. They are the files that the sign-off
-  runs judged, byte for byte.
-- The top's TT Liberty is made by ``tools/handoff_top.mk`` but is not part of the set.
+- An earlier build of the set, on the runs before release 1.0, was stopped once because its
+  view step remade the partitions from RTL whose files had just been rewritten; the checks
+  now take the delivered views and constraints as they stand (``make -o``).
+- No DRC or LVS was run on the copied GDS files, which are byte for byte those that the
+  sign-off runs judged.
