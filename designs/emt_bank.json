@@ -4,6 +4,7 @@
     "rtl/common/emt_pkg.sv",
     "rtl/common/emt_ecc_pkg.sv",
     "rtl/common/emt_check_arm.sv",
+    "rtl/common/emt_clock_gate.sv",
     "rtl/common/emt_ecc_decode.sv",
     "rtl/common/emt_ecc_encode.sv",
     "rtl/common/emt_reset_sync.sv",
