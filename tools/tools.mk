@@ -3,7 +3,9 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-NUM_CORES ?= 4
+# The layouts are built with eight threads: the placer and the router repeat their results
+# exactly only at the thread count that they were run with.
+NUM_CORES ?= 8
 export NUM_CORES
 
 # kit
