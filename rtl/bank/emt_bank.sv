@@ -52,8 +52,8 @@ module emt_bank
   output logic [ROW_W-1:0]       rb_out_row,
 
   // scan, stitched after placement
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANK_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [BANK_CHAINS-1:0] scan_out
@@ -68,16 +68,19 @@ module emt_bank
   logic [ROB_INDEX_W-1:0] in_rob;
   logic [TAG_W-1:0]       in_tag;
 
+  logic                        bucket_clock;
   logic                        bucket_enable;
   logic                        bucket_write;
   logic [INDEX_W-1:0]          bucket_address;
   logic [BUCKET_W-1:0]         bucket_write_data;
   logic [BUCKET_W-1:0]         bucket_read_data;
+  logic                        indir_clock;
   logic                        indir_enable;
   logic                        indir_write;
   logic [INDEX_W-1:0]          indir_address;
   logic [INDIR_W-1:0]          indir_write_data;
   logic [INDIR_W-1:0]          indir_read_data;
+  logic [WAYS-1:0]             key_clock;
   logic [WAYS-1:0]             key_enable;
   logic                        key_write;
   logic [INDEX_W-1:0]          key_address;
@@ -155,6 +158,7 @@ module emt_bank
   emt_bank_access u_access (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_op             (in_op),
     .in_addr           (in_addr),
@@ -163,16 +167,19 @@ module emt_bank
     .in_lane           (in_lane),
     .in_rob            (in_rob),
     .in_tag            (in_tag),
+    .bucket_clock      (bucket_clock),
     .bucket_enable     (bucket_enable),
     .bucket_write      (bucket_write),
     .bucket_address    (bucket_address),
     .bucket_write_data (bucket_write_data),
     .bucket_read_data  (bucket_read_data),
+    .indir_clock       (indir_clock),
     .indir_enable      (indir_enable),
     .indir_write       (indir_write),
     .indir_address     (indir_address),
     .indir_write_data  (indir_write_data),
     .indir_read_data   (indir_read_data),
+    .key_clock         (key_clock),
     .key_enable        (key_enable),
     .key_write         (key_write),
     .key_address       (key_address),
@@ -190,9 +197,9 @@ module emt_bank
     .indir             (stage8_indir)
   );
 
-  // SRAMs
+  // SRAMs, each on the gated clock of its own accesses
   emt_sram_bucket u_bucket_sram (
-    .clk          (clk),
+    .clk          (bucket_clock),
     .enable       (bucket_enable),
     .write_enable (bucket_write),
     .address      (bucket_address),
@@ -201,7 +208,7 @@ module emt_bank
   );
 
   emt_sram_indir u_indir_sram (
-    .clk          (clk),
+    .clk          (indir_clock),
     .enable       (indir_enable),
     .write_enable (indir_write),
     .address      (indir_address),
@@ -211,7 +218,7 @@ module emt_bank
 
   for (genvar w = 0; w < WAYS; w++) begin : g_key
     emt_sram_key u_key_sram (
-      .clk          (clk),
+      .clk          (key_clock[w]),
       .enable       (key_enable[w]),
       .write_enable (key_write),
       .address      (key_address),
@@ -224,6 +231,7 @@ module emt_bank
   emt_bank_correct u_correct (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .in_valid      (stage8_valid),
     .in_op         (stage8_op),
     .in_lane       (stage8_lane),
@@ -294,6 +302,7 @@ module emt_bank
   emt_bank_readback u_readback (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .own_valid     (own_valid),
     .own_op        (own_op),
     .own_hit       (own_hit),

@@ -2,12 +2,15 @@
 // edge 7 and the key SRAMs at edge 8, and a write executes at the edge of its own SRAM, so every SRAM
 // sees the ops in issue order. A lookup or probe addresses the indirection SRAM from the bucket word it
 // has just read and the key SRAMs from the group entry that follows, and the fields that an op does not
-// return are cleared as they are captured.
+// return are cleared as they are captured. Each SRAM is clocked only in its access cycles and keeps its
+// address, write and data pins at the last access's values in between, and each stage register is
+// clocked only when an op arrives, so the rest of the time it holds what the ungated stage would reload.
 module emt_bank_access
   import emt_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // input register
   input  logic                   in_valid,
@@ -20,6 +23,7 @@ module emt_bank_access
   input  logic [TAG_W-1:0]       in_tag,
 
   // bucket SRAM
+  output logic                   bucket_clock,
   output logic                   bucket_enable,
   output logic                   bucket_write,
   output logic [INDEX_W-1:0]     bucket_address,
@@ -27,6 +31,7 @@ module emt_bank_access
   input  logic [BUCKET_W-1:0]    bucket_read_data,
 
   // indirection SRAM
+  output logic                   indir_clock,
   output logic                   indir_enable,
   output logic                   indir_write,
   output logic [INDEX_W-1:0]     indir_address,
@@ -34,6 +39,7 @@ module emt_bank_access
   input  logic [INDIR_W-1:0]     indir_read_data,
 
   // key SRAMs
+  output logic [WAYS-1:0]        key_clock,
   output logic [WAYS-1:0]        key_enable,
   output logic                   key_write,
   output logic [INDEX_W-1:0]     key_address,
@@ -53,7 +59,13 @@ module emt_bank_access
   output logic [INDIR_W-1:0]     indir
 );
 
+  logic                   bucket_access;
+  logic                   bucket_last_write;
+  logic [INDEX_W-1:0]     bucket_last_address;
+  logic [BUCKET_W-1:0]    bucket_last_data;
+
   logic                   stage6_valid;
+  logic                   stage6_clock;
   logic [OP_W-1:0]        stage6_op;
   logic [INDEX_W-1:0]     stage6_addr;
   logic [WAY_INDEX_W-1:0] stage6_way;
@@ -62,35 +74,65 @@ module emt_bank_access
   logic [ROB_INDEX_W-1:0] stage6_rob;
   logic [TAG_W-1:0]       stage6_tag;
   logic                   stage6_search;
+  logic [INDEX_W-1:0]     stage6_indir_address;
+  logic                   stage6_indir_write;
+  logic                   indir_data_load;
+  logic                   indir_data_clock;
+  logic [INDIR_W-1:0]     stage6_indir_data;
   logic [BKT_VEC_W-1:0]   search_vector;
   logic [INDEX_W-1:0]     word_base;
   logic                   group_exists;
   logic [INDEX_W-1:0]     group_word;
   logic                   group_half;
+  logic                   indir_access;
+  logic [WAYS-1:0]        key_load;
 
   logic                   stage7_valid;
+  logic                   stage7_clock;
   logic [OP_W-1:0]        stage7_op;
-  logic [INDEX_W-1:0]     stage7_addr;
-  logic [SLOT_W-1:0]      stage7_data;
+  logic [KEY_W-1:0]       stage7_key;
   logic                   stage7_lane;
   logic [ROB_INDEX_W-1:0] stage7_rob;
   logic [TAG_W-1:0]       stage7_tag;
   logic [BUCKET_W-1:0]    stage7_bucket;
   logic                   stage7_exists;
   logic                   stage7_half;
-  logic                   stage7_search;
   logic [WAYS-1:0]        stage7_key_enable;
   logic                   stage7_key_write;
+  logic [INDEX_W-1:0]     stage7_key_address;
+  logic                   key_data_load;
+  logic                   key_data_clock;
+  logic [SLOT_W-1:0]      stage7_key_data;
   logic [GRP_ROW_W-1:0]   group_row;
 
+  logic                   stage8_clock;
+
   // The SRAM enables are also gated by the reset, because the valid flops are unknown until the
-  // first edge in reset.
+  // first edge in reset. Every clock gate is open in reset, so that each register behind it gets
+  // its reset edges.
 
   // bucket SRAM
-  assign bucket_enable = rst_n && in_valid && (in_op inside {OP_LOOKUP, OP_PROBE, OP_READ_BUCKET, OP_WRITE_BUCKET});
-  assign bucket_write = in_op == OP_WRITE_BUCKET;
-  assign bucket_address = in_addr;
-  assign bucket_write_data = in_data[BUCKET_W-1:0];
+  assign bucket_access = in_valid && (in_op inside {OP_LOOKUP, OP_PROBE, OP_READ_BUCKET, OP_WRITE_BUCKET});
+  assign bucket_enable = rst_n && bucket_access;
+
+  emt_clock_gate u_bucket_gate (
+    .clk         (clk),
+    .enable      (!rst_n || bucket_access),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_clock)
+  );
+
+  // The bucket pins come straight from the input register, which follows every op, so they are
+  // held at the last access's values in between. The data pins move only for a write.
+  assign bucket_write = bucket_enable ? in_op == OP_WRITE_BUCKET : bucket_last_write;
+  assign bucket_address = bucket_enable ? in_addr : bucket_last_address;
+  assign bucket_write_data = (bucket_enable && in_op == OP_WRITE_BUCKET) ? in_data[BUCKET_W-1:0] : bucket_last_data;
+
+  always_ff @(posedge bucket_clock) begin
+    bucket_last_write <= bucket_write;
+    bucket_last_address <= bucket_address;
+    bucket_last_data <= bucket_write_data;
+  end
 
   // edge 6
   always_ff @(posedge clk) begin
@@ -101,8 +143,19 @@ module emt_bank_access
     end
   end
 
+  // The op drives the indirection gate's enable, so it stays on the free-running clock.
   always_ff @(posedge clk) begin
     stage6_op <= in_op;
+  end
+
+  emt_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (!rst_n || in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clock)
+  );
+
+  always_ff @(posedge stage6_clock) begin
     stage6_addr <= in_addr;
     stage6_way <= in_way;
     stage6_data <= in_data;
@@ -112,11 +165,11 @@ module emt_bank_access
   end
 
   // group rank
-  // Other ops pass their own address through the rank adder with an empty vector, which keeps the
-  // address select off the end of the path.
+  // Other ops pass the indirection address through the rank adder with an empty vector, which keeps
+  // the address select off the end of the path.
   assign stage6_search = stage6_op inside {OP_LOOKUP, OP_PROBE};
   assign search_vector = stage6_search ? bucket_read_data[BKT_VEC_LSB +: BKT_VEC_W] : '0;
-  assign word_base = stage6_search ? bucket_read_data[BKT_BASE_LSB +: BKT_BASE_W] : stage6_addr;
+  assign word_base = stage6_search ? bucket_read_data[BKT_BASE_LSB +: BKT_BASE_W] : stage6_indir_address;
 
   emt_bank_rank u_rank (
     .vector     (search_vector),
@@ -129,10 +182,53 @@ module emt_bank_access
   );
 
   // indirection SRAM
-  assign indir_enable = rst_n && stage6_valid && (stage6_search || stage6_op inside {OP_READ_INDIR, OP_WRITE_INDIR});
-  assign indir_write = stage6_op == OP_WRITE_INDIR;
+  assign indir_access = stage6_valid && (stage6_search || stage6_op inside {OP_READ_INDIR, OP_WRITE_INDIR});
+  assign indir_enable = rst_n && indir_access;
+
+  emt_clock_gate u_indir_gate (
+    .clk         (clk),
+    .enable      (!rst_n || indir_access),
+    .test_enable (scan_en),
+    .gated_clk   (indir_clock)
+  );
+
+  assign indir_write = stage6_indir_write;
   assign indir_address = group_word;
-  assign indir_write_data = stage6_data[INDIR_W-1:0];
+  assign indir_write_data = stage6_indir_data;
+
+  // indirection address between accesses
+  // A search takes its address from the bucket word, so this register follows the address pins in
+  // every cycle, and an op that reads or writes a word by address replaces it. Any other op then
+  // leaves the pins where the last access put them.
+  always_ff @(posedge clk) begin
+    if (in_valid && in_op inside {OP_READ_INDIR, OP_WRITE_INDIR}) begin
+      stage6_indir_address <= in_addr;
+    end else begin
+      stage6_indir_address <= indir_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_op inside {OP_LOOKUP, OP_PROBE, OP_READ_INDIR, OP_WRITE_INDIR}) begin
+      stage6_indir_write <= in_op == OP_WRITE_INDIR;
+    end
+  end
+
+  // indirection write data
+  assign indir_data_load = in_valid && in_op == OP_WRITE_INDIR;
+
+  emt_clock_gate u_indir_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n || indir_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (indir_data_clock)
+  );
+
+  always_ff @(posedge indir_data_clock) begin
+    if (indir_data_load) begin
+      stage6_indir_data <= in_data[INDIR_W-1:0];
+    end
+  end
 
   // edge 7
   always_ff @(posedge clk) begin
@@ -143,34 +239,24 @@ module emt_bank_access
     end
   end
 
-  always_ff @(posedge clk) begin
+  emt_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stage6_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clock)
+  );
+
+  always_ff @(posedge stage7_clock) begin
     stage7_op <= stage6_op;
-    stage7_addr <= stage6_addr;
-    stage7_data <= stage6_data;
+    stage7_key <= stage6_data[KEY_W-1:0];
     stage7_lane <= stage6_lane;
     stage7_rob <= stage6_rob;
     stage7_tag <= stage6_tag;
     stage7_exists <= stage6_search && group_exists;
     stage7_half <= group_half;
-    stage7_search <= stage6_search;
-    stage7_key_write <= stage6_op == OP_WRITE_KEY;
   end
 
-  // key SRAM enables, registered because the macros sit far from the logic
-  for (genvar w = 0; w < WAYS; w++) begin : g_key_enable
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage7_key_enable[w] <= 1'b0;
-      end else begin
-        stage7_key_enable[w] <= stage6_valid
-                             && ((stage6_search && group_exists)
-                              || stage6_op inside {OP_READ_ROW, OP_READ_ROW_RAW}
-                              || (stage6_op == OP_WRITE_KEY && stage6_way == WAY_INDEX_W'(w)));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage7_clock) begin
     if (stage6_search || stage6_op == OP_READ_BUCKET) begin
       stage7_bucket <= bucket_read_data;
     end else begin
@@ -178,14 +264,72 @@ module emt_bank_access
     end
   end
 
+  // key SRAM enables, registered because the macros sit far from the logic
+  for (genvar w = 0; w < WAYS; w++) begin : g_key_enable
+    assign key_load[w] = stage6_valid
+                      && ((stage6_search && group_exists)
+                       || stage6_op inside {OP_READ_ROW, OP_READ_ROW_RAW}
+                       || (stage6_op == OP_WRITE_KEY && stage6_way == WAY_INDEX_W'(w)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage7_key_enable[w] <= 1'b0;
+      end else begin
+        stage7_key_enable[w] <= key_load[w];
+      end
+    end
+  end
+
+  // key write and address between accesses
+  // The key address follows the pins in every cycle like the indirection address, and an op that
+  // names its row replaces it.
+  always_ff @(posedge clk) begin
+    if (|key_load) begin
+      stage7_key_write <= stage6_op == OP_WRITE_KEY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage6_valid && stage6_op inside {OP_READ_ROW, OP_READ_ROW_RAW, OP_WRITE_KEY}) begin
+      stage7_key_address <= stage6_addr;
+    end else begin
+      stage7_key_address <= key_address;
+    end
+  end
+
+  // key write data, loaded by key writes only
+  assign key_data_load = stage6_valid && stage6_op == OP_WRITE_KEY;
+
+  emt_clock_gate u_key_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n || key_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (key_data_clock)
+  );
+
+  always_ff @(posedge key_data_clock) begin
+    if (key_data_load) begin
+      stage7_key_data <= stage6_data;
+    end
+  end
+
   // key SRAMs
+  for (genvar w = 0; w < WAYS; w++) begin : g_key_gate
+    emt_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (!rst_n || stage7_key_enable[w]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clock[w])
+    );
+  end
+
   assign group_row = stage7_half ? indir_read_data[GRP_W + GRP_ROW_LSB +: GRP_ROW_W]
                                 : indir_read_data[GRP_ROW_LSB +: GRP_ROW_W];
 
   assign key_enable = rst_n ? stage7_key_enable : '0;
   assign key_write = stage7_key_write;
-  assign key_address = stage7_search ? group_row : stage7_addr;
-  assign key_write_data = stage7_data;
+  assign key_address = stage7_exists ? group_row : stage7_key_address;
+  assign key_write_data = stage7_key_data;
 
   // edge 8
   always_ff @(posedge clk) begin
@@ -196,19 +340,26 @@ module emt_bank_access
     end
   end
 
-  always_ff @(posedge clk) begin
+  emt_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stage7_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clock)
+  );
+
+  always_ff @(posedge stage8_clock) begin
     op <= stage7_op;
     lane <= stage7_lane;
     rob <= stage7_rob;
     tag <= stage7_tag;
-    key <= stage7_data[KEY_W-1:0];
+    key <= stage7_key;
     bucket <= stage7_bucket;
     bucket_bad <= ^stage7_bucket;
     exists <= stage7_exists;
     half <= stage7_exists && stage7_half;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage8_clock) begin
     if (stage7_exists || stage7_op == OP_READ_INDIR) begin
       indir <= indir_read_data;
     end else begin
