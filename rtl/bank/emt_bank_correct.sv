@@ -6,6 +6,7 @@ module emt_bank_correct
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // edge 8 state
   input  logic                        in_valid,
@@ -43,6 +44,7 @@ module emt_bank_correct
   logic [GRP_W-1:0] entry;
 
   logic                        stage9_valid;
+  logic                        stage9_clock;
   logic [OP_W-1:0]             stage9_op;
   logic                        stage9_lane;
   logic [ROB_INDEX_W-1:0]      stage9_rob;
@@ -58,6 +60,7 @@ module emt_bank_correct
   logic [WAYS-1:0][SLOT_W-1:0] stage9_raw;
   logic                        keep_corrected;
   logic                        keep_raw;
+  logic                        stage10_clock;
 
   // group entry
   assign entry = in_half ? in_indir[GRP_W +: GRP_W] : in_indir[0 +: GRP_W];
@@ -71,7 +74,14 @@ module emt_bank_correct
     end
   end
 
-  always_ff @(posedge clk) begin
+  emt_clock_gate u_stage9_gate (
+    .clk         (clk),
+    .enable      (!rst_n || in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clock)
+  );
+
+  always_ff @(posedge stage9_clock) begin
     stage9_op <= in_op;
     stage9_lane <= in_lane;
     stage9_rob <= in_rob;
@@ -86,6 +96,14 @@ module emt_bank_correct
     stage9_way_valid <= entry[GRP_VALID_LSB +: WAYS];
     stage9_raw <= key_read_data;
   end
+
+  // edge 10 clock
+  emt_clock_gate u_stage10_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stage9_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clock)
+  );
 
   // corrected rows at edge 10
   assign keep_corrected = stage9_exists || stage9_op == OP_READ_ROW;
@@ -106,7 +124,7 @@ module emt_bank_correct
 
     assign decoded = {{(SLOT_W - SLOT_UNCORRECTABLE - 1){1'b0}}, uncorrectable, corrected, data};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage10_clock) begin
       if (keep_raw) begin
         row[w] <= stage9_raw[w];
       end else if (keep_corrected) begin
@@ -126,8 +144,12 @@ module emt_bank_correct
     end
   end
 
+  // The op drives the read-back gate's enable, so it stays on the free-running clock.
   always_ff @(posedge clk) begin
     op <= stage9_op;
+  end
+
+  always_ff @(posedge stage10_clock) begin
     lane <= stage9_lane;
     rob <= stage9_rob;
     tag <= stage9_tag;
