@@ -302,7 +302,6 @@ module emt_bank
   emt_bank_readback u_readback (
     .clk           (clk),
     .rst_n         (reset_n),
-    .scan_en       (scan_en),
     .own_valid     (own_valid),
     .own_op        (own_op),
     .own_hit       (own_hit),

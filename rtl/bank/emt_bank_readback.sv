@@ -5,7 +5,6 @@ module emt_bank_readback
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
 
   // own response
   input  logic                   own_valid,
@@ -46,7 +45,6 @@ module emt_bank_readback
   logic [BUCKET_W-1:0]    east_bucket;
   logic [INDIR_W-1:0]     east_indir;
   logic [ROW_W-1:0]       east_row;
-  logic                   west_clock;
 
   // East pin register. The chain crosses the whole bank between its east and west pins, which
   // the 17% budgets at either end cannot hold, so each side gets a register and the crossing a
@@ -70,37 +68,22 @@ module emt_bank_readback
   end
 
   // west register
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_out_valid <= 1'b0;
-    end else if (own_valid) begin
-      rb_out_valid <= 1'b1;
-    end else begin
-      rb_out_valid <= east_valid;
-    end
-  end
-
-  // The rest of the west register is clocked only for a response, so between responses it keeps the
-  // last one instead of copying the idle east word. The engine reads it only with rb_out_valid.
-  emt_clock_gate u_west_gate (
-    .clk         (clk),
-    .enable      (!rst_n || own_valid || east_valid),
-    .test_enable (scan_en),
-    .gated_clk   (west_clock)
-  );
-
-  always_ff @(posedge west_clock) begin
-    if (!rst_n) begin
       rb_out_op <= '0;
       rb_out_hit <= 1'b0;
       rb_out_way <= '0;
       rb_out_half <= 1'b0;
     end else if (own_valid) begin
+      rb_out_valid <= 1'b1;
       rb_out_op <= own_op;
       rb_out_hit <= own_hit;
       rb_out_way <= own_way;
       rb_out_half <= own_half;
     end else begin
+      rb_out_valid <= east_valid;
       rb_out_op <= east_op;
       rb_out_hit <= east_hit;
       rb_out_way <= east_way;
@@ -108,7 +91,7 @@ module emt_bank_readback
     end
   end
 
-  always_ff @(posedge west_clock) begin
+  always_ff @(posedge clk) begin
     if (own_valid) begin
       rb_out_bucket <= own_bucket;
       rb_out_indir <= own_indir;
