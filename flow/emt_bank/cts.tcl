@@ -17,14 +17,14 @@ estimate_parasitics -placement
 # are sinks of the same tree as the flops, so their clock pins stand within the flops' spread.
 # With no skew bound given, timing repair keeps the tree as it is built here.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 report_cts -out_file $results/cts_tree.txt
 
 # Root delay: the tree alone reaches the sinks about 25 ps short of the partition's latency
 # budget of 230 ps at SS, counted late from the clock pin on the routed layout. One buffer
 # between the clock port and the tree's root makes up the difference, and repair keeps it.
-set root_buffer [insert_buffer -net clk -buffer_cell BUFx6f_ASAP7_75t_L \
+set root_buffer [insert_buffer -net clk -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name clkbuf_root -net_name clk_root]
 set_dont_touch $root_buffer
 
