@@ -8,6 +8,7 @@ module emt_engine
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // insert queue
   input  logic                          q_valid,
@@ -270,6 +271,7 @@ module emt_engine
 
   // free maps
   logic                    map_clear;
+  logic                    map_read;
   logic                    simple_alloc;
   logic                    release_valid;
   logic [7:0]              release_row;
@@ -472,6 +474,7 @@ module emt_engine
   emt_engine_regroup u_regroup (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (select_start),
     .advance     (select_advance),
     .key_count   (key_count),
@@ -547,6 +550,7 @@ module emt_engine
   // The row search takes a group's ways as it finds the row, so the next group's search sees them
   // taken and may still share the row. A candidate that fails later gives them back.
   assign map_clear = state == S_CLEAR;
+  assign map_read = state == S_DECIDE_PATH;
   assign row_search_start = state == S_GROUP_SEARCH;
   assign run_search_start = state == S_COLLIDE;
   assign simple_alloc = state == S_DECIDE_PATH && read_aligned && simple_chosen;
@@ -600,8 +604,10 @@ module emt_engine
   emt_engine_freemap u_freemap (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .clear              (map_clear),
     .bank               (cmd_bank),
+    .read_valid         (map_read),
     .read_row           (decide_row),
     .read_aligned       (read_aligned),
     .read_ways          (read_ways),
@@ -643,6 +649,7 @@ module emt_engine
       clear_index <= '0;
       clear_command <= 1'b0;
       done_code <= '0;
+      cmd_bank <= '0;
     end else begin
       case (state)
 

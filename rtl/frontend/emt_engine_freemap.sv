@@ -1,16 +1,18 @@
 // Free indirection words and free key ways of every bank, a set bit meaning free. Each bank's maps
-// turn as a ring of eight 32-row chunks, one step a cycle, and every read, write and search works on
-// the chunk in the window. A search waits for chunk 0 and then takes one chunk a cycle, and a write
-// waits until its row's chunk comes round.
+// turn as a ring of eight 32-row chunks, one step a cycle while the engine uses them, and every read,
+// write and search works on the chunk in the window. A search waits for chunk 0 and then takes one
+// chunk a step, and a write waits until its row's chunk comes round.
 module emt_engine_freemap
   import emt_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  clear,
   input  logic [1:0]            bank,
 
   // free ways of one row, valid while its chunk is in the window
+  input  logic                  read_valid,
   input  logic [7:0]            read_row,
   output logic                  read_aligned,
   output logic [WAYS-1:0]       read_ways,
@@ -59,6 +61,10 @@ module emt_engine_freemap
   logic [BANKS-1:0]                                  bank_select;
   logic [BANKS-1:0]                                  window_bank;
   logic                                              wipe;
+  logic                                              ring_enable;
+  logic                                              ring_clock;
+  logic                                              run_write_enable;
+  logic                                              run_write_clock;
 
   logic [CHUNK-1:0][WAYS-1:0]                        window_ways;
   logic [CHUNK-1:0]                                  window_words;
@@ -115,6 +121,18 @@ module emt_engine_freemap
     return index;
   endfunction
 
+  // index of a one-hot bank
+  function automatic logic [1:0] bank_index(input logic [BANKS-1:0] one_hot);
+    logic [1:0] index;
+    index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (one_hot[b]) begin
+        index = index | 2'(b);
+      end
+    end
+    return index;
+  endfunction
+
   // lowest set bit as found and index, by halves in five steps
   function automatic logic [5:0] lowest_set(input logic [CHUNK-1:0] request);
     logic [CHUNK-1:0]      any;
@@ -150,7 +168,7 @@ module emt_engine_freemap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clock) begin
     window_ways <= '0;
     window_words <= '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -253,7 +271,7 @@ module emt_engine_freemap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clock) begin
     if (row_scan) begin
       row_found <= row_hit;
       row_index <= {phase, row_low};
@@ -306,6 +324,15 @@ module emt_engine_freemap
       for (int k = 0; k < 4; k++) begin
         if (!run_found[k] && run_hit[k]) begin
           run_found[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    if (!run_search_start && run_scan) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!run_found[k] && run_hit[k]) begin
           run_end[k] <= {phase, run_low[k]};
         end
       end
@@ -326,13 +353,27 @@ module emt_engine_freemap
       run_write_left <= '0;
     end else if (run_write_valid) begin
       run_write_left <= 4'(CHUNKS);
+    end else if (run_write_left != '0) begin
+      run_write_left <= run_write_left - 4'd1;
+    end
+  end
+
+  assign run_write_enable = !rst_n || run_write_valid;
+
+  emt_clock_gate u_run_write_gate (
+    .clk         (clk),
+    .enable      (run_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (run_write_clock)
+  );
+
+  always_ff @(posedge run_write_clock) begin
+    if (rst_n && run_write_valid) begin
       run_write_value <= run_write_free;
       for (int k = 0; k < 4; k++) begin
         run_write_word[k] <= run_write_base + 8'(k);
         run_write_live[k] <= 3'(k) < run_write_length;
       end
-    end else if (run_write_left != '0) begin
-      run_write_left <= run_write_left - 4'd1;
     end
   end
 
@@ -374,8 +415,29 @@ module emt_engine_freemap
     end
   end
 
+  // ring clock
+  // The rings, the phase and the window copy stop together, so that the chunk in the window always
+  // matches the phase. They turn while any map operation waits for its chunk or changes the window,
+  // through the wipe, and on the step at which the window moves to a new bank, because that step
+  // writes the window back into the bank it came from.
+  assign ring_enable = !rst_n
+                       || clear
+                       || read_valid
+                       || free_pending
+                       || row_active
+                       || run_active
+                       || run_write_busy
+                       || window_bank != bank_select;
+
+  emt_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clock)
+  );
+
   // ring step, the command's bank taking the new window contents
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clock) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
@@ -383,7 +445,7 @@ module emt_engine_freemap
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clock) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CHUNKS - 1; c++) begin
         free_ways[b][c] <= free_ways[b][c + 1];
@@ -398,5 +460,28 @@ module emt_engine_freemap
       end
     end
   end
+
+  // checks, armed once a reset has come and gone
+  logic checks_on;
+
+  emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // ring open for every change and every wait
+  ring_covers_change : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                        (next_ways != window_ways || next_words != window_words) |-> ring_enable);
+  ring_covers_wait : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                      (read_valid || free_pending || row_active || run_active || run_write_busy)
+                                      |-> ring_enable);
+  ring_covers_bank_move : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                           window_bank != bank_select |-> ring_enable);
+
+  // window and ring in step
+  window_matches_ring : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                         window_bank == '0
+                                         || (window_ways == free_ways[bank_index(window_bank)][0]
+                                             && window_words == free_words[bank_index(window_bank)][0]));
+  window_holds_bank : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+                                       (read_valid || free_pending || row_active || run_active || run_write_busy)
+                                       |-> window_bank == bank_select && bank_select == BANKS'(1 << bank));
 
 endmodule

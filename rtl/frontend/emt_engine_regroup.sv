@@ -7,6 +7,7 @@ module emt_engine_regroup
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              start,
   input  logic                              advance,
   input  logic [3:0]                        key_count,
@@ -35,6 +36,8 @@ module emt_engine_regroup
   logic [15:0]                    vector_next;
   logic                           oversize_next;
   logic [4:0]                     group_next;
+  logic                           step_enable;
+  logic                           step_clock;
 
   // candidate order
   always_ff @(posedge clk) begin
@@ -59,6 +62,18 @@ module emt_engine_regroup
     end
   end
 
+  // evaluation clock
+  // The three steps load only while a candidate is in the pipe. Their values are used once valid
+  // is set, and the keys and the candidate hold still from the start to the end of the insert.
+  assign step_enable = !rst_n || pipe != '0;
+
+  emt_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
   // step 1: tag of every key
   always_comb begin
     tag_mask = 4'((5'd1 << width) - 5'd1);
@@ -68,7 +83,7 @@ module emt_engine_regroup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     key_tag <= tag_next;
     for (int i = 0; i < MAX_KEYS; i++) begin
       key_live[i] <= 4'(i) < key_count;
@@ -85,7 +100,7 @@ module emt_engine_regroup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     tag_size <= size_next;
   end
 
@@ -100,7 +115,7 @@ module emt_engine_regroup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     vector <= vector_next;
     oversize <= oversize_next;
     group_count <= group_next;

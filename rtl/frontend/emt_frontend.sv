@@ -304,6 +304,7 @@ module emt_frontend
   emt_engine u_engine (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .q_valid       (q_valid),
     .q_data        (q_data),
     .q_pop         (q_pop),
