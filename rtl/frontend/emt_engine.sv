@@ -314,6 +314,63 @@ module emt_engine
   assign q_pop = q_valid && ((state == S_IDLE && !stop) || state == S_RAW_DATA);
   assign quiet = outstanding == '0 && req_valid == '0;
 
+  // clock gates
+  // The sequencer's state, counts and strobes stay on the free clock, because the gate enables
+  // are decoded from them. Every enable holds the reset so that the gated registers take it.
+  logic command_enable;
+  logic command_clock;
+  logic request_enable;
+  logic request_clock;
+  logic layout_enable;
+  logic layout_clock;
+  logic read_back_enable;
+  logic read_back_clock;
+
+  assign command_enable = !rst_n
+                          || q_pop
+                          || state inside {S_PROBE, S_APPEND, S_REHASH, S_GROUP_PICK, S_WRITE_KEYS};
+
+  assign request_enable = !rst_n
+                          || state inside {S_CLEAR, S_RAW_DATA, S_RAW_ISSUE, S_PROBE, S_DECIDE_PATH,
+                                           S_SIMPLE_INDIR, S_SIMPLE_BUCKET, S_READ_INDIR, S_READ_ROW,
+                                           S_WRITE_KEYS, S_WRITE_INDIR, S_WRITE_BUCKET};
+
+  assign layout_enable = !rst_n
+                         || !(state inside {S_CLEAR, S_CLEAR_WAIT, S_IDLE, S_RAW_DATA, S_RAW_ISSUE,
+                                            S_RAW_WAIT, S_PROBE, S_PROBE_WAIT, S_FINISH});
+
+  assign read_back_enable = !rst_n
+                            || rb_valid
+                            || state == S_RAW_ISSUE;
+
+  emt_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  emt_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  emt_clock_gate u_layout_gate (
+    .clk         (clk),
+    .enable      (layout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (layout_clock)
+  );
+
+  emt_clock_gate u_read_back_gate (
+    .clk         (clk),
+    .enable      (read_back_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_back_clock)
+  );
+
   // responses outstanding
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,7 +402,7 @@ module emt_engine
 
   // The group's rank is registered, because its word is written at least a cycle after the tag
   // is decided.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layout_clock) begin
     decide_rank <= 4'(count_bits(old_vector & 16'((17'd1 << decide_tag) - 17'd1)));
   end
 
@@ -400,6 +457,19 @@ module emt_engine
       rb_count <= rb_count + 4'd1;
     end
 
+    // The probe's own row is packed too. It holds every key of a bucket with one group, so such a
+    // bucket collides without reading anything back.
+    if (state == S_PROBE || state == S_CHECK_GROUPS || (state == S_COLLIDE && !probe_row_used)) begin
+      old_keys <= '0;
+      collect_bad <= 1'b0;
+    end else if ((state == S_PROBE_WAIT || state == S_READ_ROW || state == S_READ_ROW_WAIT) && rb_valid) begin
+      old_keys <= collect_total;
+      collect_bad <= collect_bad || collect_error;
+    end
+  end
+
+  // read-back capture
+  always_ff @(posedge read_back_clock) begin
     if (state == S_PROBE_WAIT && rb_valid) begin
       probe_hit <= rb_hit;
       probe_half <= rb_half;
@@ -415,14 +485,7 @@ module emt_engine
       indir_buffer[rb_count[1:0]] <= rb_indir;
     end
 
-    // The probe's own row is packed too. It holds every key of a bucket with one group, so such a
-    // bucket collides without reading anything back.
-    if (state == S_PROBE || state == S_CHECK_GROUPS || (state == S_COLLIDE && !probe_row_used)) begin
-      old_keys <= '0;
-      collect_bad <= 1'b0;
-    end else if ((state == S_PROBE_WAIT || state == S_READ_ROW || state == S_READ_ROW_WAIT) && rb_valid) begin
-      old_keys <= collect_total;
-      collect_bad <= collect_bad || collect_error;
+    if ((state == S_PROBE_WAIT || state == S_READ_ROW || state == S_READ_ROW_WAIT) && rb_valid) begin
       for (int s = 0; s < OLD_KEYS; s++) begin
         if (collect_write[s]) begin
           key_buffer[s] <= rb_row[collect_way[s]*SLOT_W +: SLOT_DATA_W];
@@ -432,7 +495,7 @@ module emt_engine
   end
 
   // raw read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_back_clock) begin
     if (!rst_n) begin
       raw_rdata <= '0;
     end else if (state == S_RAW_ISSUE && cmd_opcode == CMD_RAW_READ && cmd_raw_addr[RAW_MEM_LSB +: 4] >= RAW_MEM_WAY0 + 4'(WAYS)) begin
@@ -517,7 +580,7 @@ module emt_engine
   // vector, which holds still for more cycles than that before the first group is picked. Each
   // key's rank is looked up a cycle ahead, so the rank and the way pick of one key fall in
   // separate cycles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layout_clock) begin
     for (int n = 0; n < 4; n++) begin
       nibble_count[n] <= 3'(count_bits({12'd0, select_vector[4*n +: 4]}));
     end
@@ -531,7 +594,7 @@ module emt_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layout_clock) begin
     for (int t = 0; t < 16; t++) begin
       tag_rank[t] <= 3'(nibble_base[t / 4] + 4'(count_bits({12'd0, select_vector[t - t % 4 +: 4] & 4'((5'd1 << (t % 4)) - 5'd1)})));
     end
@@ -540,7 +603,7 @@ module emt_engine
   assign next_key = (state == S_WRITE_KEYS) ? 3'(key_index + 4'd1) : '0;
   assign write_way = lowest_way(group_unused[write_rank]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layout_clock) begin
     if (state == S_GROUP_PICK || state == S_WRITE_KEYS) begin
       write_rank <= tag_rank[select_key_tag[next_key]];
     end
@@ -577,7 +640,7 @@ module emt_engine
   // them, as a release that re-read the old run after the commit would see them.
   // The distance between the old and new run is registered, because both bases hold still from
   // the candidate's check to the end of the release.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layout_clock) begin
     base_shift <= old_base - new_base;
   end
 
@@ -649,7 +712,6 @@ module emt_engine
       clear_index <= '0;
       clear_command <= 1'b0;
       done_code <= '0;
-      cmd_bank <= '0;
     end else begin
       case (state)
 
@@ -658,10 +720,6 @@ module emt_engine
         // engine after every earlier one, so no two meet in the read-back chain and all are counted.
         S_CLEAR: begin
           req_valid <= BANKS'(1 << clear_index[9:8]);
-          req_op <= OP_WRITE_BUCKET;
-          req_addr <= clear_index[7:0];
-          req_way <= '0;
-          req_data <= '0;
           clear_index <= clear_index + 10'd1;
           if (clear_index == 10'd1023) begin
             state <= S_CLEAR_WAIT;
@@ -682,12 +740,6 @@ module emt_engine
         // command intake
         S_IDLE: begin
           if (q_valid && !stop) begin
-            cmd_opcode <= q_data[CMD_OPCODE_LSB +: 4];
-            cmd_key <= q_data[KEY_W-1:0];
-            cmd_result <= q_data[KEY_W +: RESULT_W];
-            cmd_raw_addr <= q_data[11:0];
-            cmd_bank <= q_data[RAW_BANK_LSB +: 2];
-            crc_input <= q_data[KEY_W-1:0];
             clear_command <= 1'b0;
             case (q_data[CMD_OPCODE_LSB +: 4])
               CMD_INSERT: begin
@@ -715,24 +767,14 @@ module emt_engine
         // raw access
         S_RAW_DATA: begin
           if (q_valid) begin
-            req_data <= q_data;
             state <= S_RAW_ISSUE;
           end
         end
 
         S_RAW_ISSUE: begin
-          req_valid <= BANKS'(1 << cmd_bank);
-          req_addr <= cmd_raw_addr[RAW_INDEX_LSB +: 8];
-          req_way <= 3'(cmd_raw_addr[RAW_MEM_LSB +: 4] - RAW_MEM_WAY0);
           state <= S_RAW_WAIT;
-          if (cmd_raw_addr[RAW_MEM_LSB +: 4] == RAW_MEM_BUCKET) begin
-            req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_BUCKET : OP_WRITE_BUCKET;
-          end else if (cmd_raw_addr[RAW_MEM_LSB +: 4] == RAW_MEM_INDIR) begin
-            req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_INDIR : OP_WRITE_INDIR;
-          end else if (cmd_raw_addr[RAW_MEM_LSB +: 4] < RAW_MEM_WAY0 + 4'(WAYS)) begin
-            req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_ROW_RAW : OP_WRITE_KEY;
-          end else begin
-            req_valid <= '0;
+          if (cmd_raw_addr[RAW_MEM_LSB +: 4] < RAW_MEM_WAY0 + 4'(WAYS)) begin
+            req_valid <= BANKS'(1 << cmd_bank);
           end
         end
 
@@ -745,15 +787,7 @@ module emt_engine
 
         // probe
         S_PROBE: begin
-          cmd_bank <= hash_bank;
-          cmd_bucket <= hash_bucket;
-          cmd_tag_source <= hash_tag_source;
-          write_slot <= {cmd_result, cmd_key};
           req_valid <= BANKS'(1 << hash_bank);
-          req_op <= OP_PROBE;
-          req_addr <= hash_bucket;
-          req_way <= '0;
-          req_data <= {16'd0, hash_tag_source, cmd_key};
           state <= S_PROBE_WAIT;
         end
 
@@ -764,23 +798,11 @@ module emt_engine
         end
 
         S_DECIDE: begin
-          decide_tag <= key_tag_now;
-          decide_exists <= old_vector[key_tag_now];
-          decide_row <= entry_now[GRP_ROW_LSB +: 8];
-          decide_ways <= entry_now[GRP_VALID_LSB +: GRP_VALID_W];
-          decide_bad <= (^probe_bucket) || (old_vector[key_tag_now] && (^entry_now));
-          decide_overflow <= old_count >= 4'(MAX_KEYS);
-          decide_uncorrectable <= old_vector[key_tag_now]
-                                  && ((probe_uncorrectable & entry_now[GRP_VALID_LSB +: WAYS]) != '0);
-          decide_groups <= count_bits(old_vector);
           state <= S_DECIDE_PATH;
         end
 
         // The free ways of the group's row are read, and one taken, while its chunk is in the window.
         S_DECIDE_PATH: begin
-          req_op <= OP_WRITE_KEY;
-          req_addr <= decide_row;
-          req_data <= {ecc_check, ecc_data};
           if (!read_aligned) begin
             state <= S_DECIDE_PATH;
           end else if (decide_bad) begin
@@ -788,7 +810,6 @@ module emt_engine
             state <= S_FINISH;
           end else if (probe_hit) begin
             req_valid <= BANKS'(1 << cmd_bank);
-            req_way <= probe_way;
             finish_code <= RES_UPDATED;
             state <= S_WAIT;
           end else if (decide_uncorrectable) begin
@@ -799,8 +820,6 @@ module emt_engine
             state <= S_FINISH;
           end else if (simple_chosen) begin
             req_valid <= BANKS'(1 << cmd_bank);
-            req_way <= simple_way;
-            simple_entry <= group_entry(decide_row, decide_ways | GRP_VALID_W'(1 << simple_way));
             state <= S_SIMPLE_INDIR;
           end else begin
             state <= S_COLLIDE;
@@ -810,22 +829,11 @@ module emt_engine
         // key joins its group
         S_SIMPLE_INDIR: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_WRITE_INDIR;
-          req_addr <= old_base + 8'(decide_rank >> 1);
-          req_way <= '0;
-          if (probe_half) begin
-            req_data <= SLOT_W'({simple_entry, probe_indir[0 +: GRP_W]});
-          end else begin
-            req_data <= SLOT_W'({probe_indir[GRP_W +: GRP_W], simple_entry});
-          end
           state <= S_SIMPLE_BUCKET;
         end
 
         S_SIMPLE_BUCKET: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_WRITE_BUCKET;
-          req_addr <= cmd_bucket;
-          req_data <= SLOT_W'(bucket_word(old_vector, old_width, old_offset, old_base, old_count + 4'd1));
           finish_code <= RES_INSERTED;
           state <= S_WAIT;
         end
@@ -838,16 +846,12 @@ module emt_engine
 
         // read back the bucket's groups
         S_COLLIDE: begin
-          old_words <= 3'((decide_groups + 5'd1) >> 1);
-          issue_index <= '0;
           if (decide_groups > 5'(OLD_KEYS)) begin
             finish_code <= RES_BAD_WORD;
             state <= S_FINISH;
           end else if (decide_groups == '0) begin
             state <= S_APPEND;
           end else if (probe_row_used) begin
-            old_row[0] <= decide_row;
-            old_ways[0] <= decide_ways[WAYS-1:0];
             state <= S_APPEND;
           end else begin
             state <= S_READ_INDIR;
@@ -856,10 +860,6 @@ module emt_engine
 
         S_READ_INDIR: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_READ_INDIR;
-          req_addr <= old_base + 8'(issue_index);
-          req_way <= '0;
-          issue_index <= issue_index + 4'd1;
           if (3'(issue_index) + 3'd1 == old_words) begin
             state <= S_READ_INDIR_WAIT;
           end
@@ -872,9 +872,6 @@ module emt_engine
         end
 
         S_CHECK_GROUPS: begin
-          old_row <= check_row;
-          old_ways <= check_ways;
-          issue_index <= '0;
           if (check_bad) begin
             finish_code <= RES_BAD_WORD;
             state <= S_FINISH;
@@ -885,10 +882,6 @@ module emt_engine
 
         S_READ_ROW: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_READ_ROW;
-          req_addr <= old_row[issue_index[2:0]];
-          req_way <= '0;
-          issue_index <= issue_index + 4'd1;
           if (5'(issue_index) + 5'd1 == decide_groups) begin
             state <= S_READ_ROW_WAIT;
           end
@@ -907,10 +900,6 @@ module emt_engine
 
         // rehash the old keys
         S_APPEND: begin
-          tag_source_buffer[old_keys[2:0]] <= cmd_tag_source;
-          key_count <= old_keys + 4'd1;
-          crc_input <= key_buffer[0][KEY_W-1:0];
-          rehash_index <= '0;
           if (old_keys == '0) begin
             state <= S_SELECT;
           end else begin
@@ -919,9 +908,6 @@ module emt_engine
         end
 
         S_REHASH: begin
-          tag_source_buffer[rehash_index[2:0]] <= hash_tag_source;
-          crc_input <= collected_key(key_buffer, rehash_index + 4'd1, old_keys, {cmd_result, cmd_key})[KEY_W-1:0];
-          rehash_index <= rehash_index + 4'd1;
           if (rehash_index + 4'd1 == old_keys) begin
             state <= S_SELECT;
           end
@@ -939,10 +925,6 @@ module emt_engine
         end
 
         S_SELECT_CHECK: begin
-          new_base <= run_base[run_length[1:0] - 2'd1];
-          new_words <= run_length;
-          groups_left <= select_vector;
-          group_index <= '0;
           if (select_exhausted) begin
             finish_code <= RES_NO_SPACE;
             state <= S_FINISH;
@@ -956,8 +938,6 @@ module emt_engine
         end
 
         S_GROUP: begin
-          group_tag <= lowest_tag;
-          group_size <= 3'(select_tag_size[lowest_tag]);
           state <= S_GROUP_SEARCH;
         end
 
@@ -966,9 +946,7 @@ module emt_engine
         end
 
         S_GROUP_WAIT: begin
-          release_index <= '0;
           if (row_done) begin
-            group_row_found <= row_index;
             if (row_found) begin
               state <= S_GROUP_PICK;
             end else begin
@@ -978,13 +956,6 @@ module emt_engine
         end
 
         S_GROUP_PICK: begin
-          group_row[group_index[2:0]] <= group_row_found;
-          group_ways[group_index[2:0]] <= row_ways;
-          group_unused[group_index[2:0]] <= row_ways;
-          groups_left[group_tag] <= 1'b0;
-          group_index <= group_index + 4'd1;
-          key_index <= '0;
-          write_slot <= collected_key(key_buffer, '0, old_keys, {cmd_result, cmd_key});
           if ((groups_left & ~(16'd1 << group_tag)) == '0) begin
             state <= S_WRITE_KEYS;
           end else begin
@@ -993,9 +964,6 @@ module emt_engine
         end
 
         S_ROLLBACK: begin
-          if (release_valid && free_ready) begin
-            release_index <= release_index + 3'd1;
-          end
           if (!release_valid && !free_busy) begin
             state <= S_SELECT_WAIT;
           end
@@ -1004,14 +972,6 @@ module emt_engine
         // write the new layout, bucket word last
         S_WRITE_KEYS: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_WRITE_KEY;
-          req_addr <= group_row[write_rank];
-          req_way <= write_way;
-          req_data <= {ecc_check, ecc_data};
-          group_unused[write_rank] <= group_unused[write_rank] & ~WAYS'(1 << write_way);
-          key_index <= key_index + 4'd1;
-          write_slot <= collected_key(key_buffer, key_index + 4'd1, old_keys, {cmd_result, cmd_key});
-          word_index <= '0;
           if (key_index + 4'd1 == key_count) begin
             state <= S_WRITE_INDIR;
           end
@@ -1019,17 +979,6 @@ module emt_engine
 
         S_WRITE_INDIR: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_WRITE_INDIR;
-          req_addr <= new_base + 8'(word_index);
-          req_way <= '0;
-          req_data <= '0;
-          for (int h = 0; h < 2; h++) begin
-            if (5'({word_index, 1'b0}) + 5'(h) < select_groups) begin
-              req_data[h*GRP_W +: GRP_W] <= group_entry(group_row[{word_index[1:0], 1'(h)}],
-                                                        GRP_VALID_W'(group_ways[{word_index[1:0], 1'(h)}]));
-            end
-          end
-          word_index <= word_index + 3'd1;
           if (word_index + 3'd1 == new_words) begin
             state <= S_WRITE_BUCKET;
           end
@@ -1037,14 +986,10 @@ module emt_engine
 
         S_WRITE_BUCKET: begin
           req_valid <= BANKS'(1 << cmd_bank);
-          req_op <= OP_WRITE_BUCKET;
-          req_addr <= cmd_bucket;
-          req_data <= SLOT_W'(bucket_word(select_vector, select_width, select_offset, new_base, key_count));
           state <= S_COMMIT_WAIT;
         end
 
         S_COMMIT_WAIT: begin
-          release_index <= '0;
           if (quiet) begin
             state <= S_RELEASE;
           end
@@ -1052,9 +997,6 @@ module emt_engine
 
         // old words and ways back to the free maps
         S_RELEASE: begin
-          if (release_valid && free_ready) begin
-            release_index <= release_index + 3'd1;
-          end
           if (!release_valid && !free_busy && !run_write_busy) begin
             finish_code <= RES_INSERTED;
             state <= S_FINISH;
@@ -1072,6 +1014,268 @@ module emt_engine
 
         default: begin
           state <= S_IDLE;
+        end
+
+      endcase
+    end
+  end
+
+  // command, hash input and slot being written
+  // The bank is reset because the window's bank select, which opens the map clock, follows it.
+  always_ff @(posedge command_clock) begin
+    if (!rst_n) begin
+      cmd_bank <= '0;
+    end else begin
+      if (state == S_IDLE && q_valid && !stop) begin
+        cmd_opcode <= q_data[CMD_OPCODE_LSB +: 4];
+        cmd_key <= q_data[KEY_W-1:0];
+        cmd_result <= q_data[KEY_W +: RESULT_W];
+        cmd_raw_addr <= q_data[11:0];
+        cmd_bank <= q_data[RAW_BANK_LSB +: 2];
+        crc_input <= q_data[KEY_W-1:0];
+      end
+
+      if (state == S_PROBE) begin
+        cmd_bank <= hash_bank;
+        cmd_bucket <= hash_bucket;
+        cmd_tag_source <= hash_tag_source;
+        write_slot <= {cmd_result, cmd_key};
+      end
+
+      if (state == S_APPEND) begin
+        crc_input <= key_buffer[0][KEY_W-1:0];
+      end
+
+      if (state == S_REHASH) begin
+        crc_input <= collected_key(key_buffer, rehash_index + 4'd1, old_keys, {cmd_result, cmd_key})[KEY_W-1:0];
+      end
+
+      if (state == S_GROUP_PICK) begin
+        write_slot <= collected_key(key_buffer, '0, old_keys, {cmd_result, cmd_key});
+      end
+
+      if (state == S_WRITE_KEYS) begin
+        write_slot <= collected_key(key_buffer, key_index + 4'd1, old_keys, {cmd_result, cmd_key});
+      end
+    end
+  end
+
+  // bank op
+  always_ff @(posedge request_clock) begin
+    if (rst_n) begin
+      if (state == S_CLEAR) begin
+        req_op <= OP_WRITE_BUCKET;
+        req_addr <= clear_index[7:0];
+        req_way <= '0;
+        req_data <= '0;
+      end
+
+      if (state == S_RAW_DATA && q_valid) begin
+        req_data <= q_data;
+      end
+
+      if (state == S_RAW_ISSUE) begin
+        req_addr <= cmd_raw_addr[RAW_INDEX_LSB +: 8];
+        req_way <= 3'(cmd_raw_addr[RAW_MEM_LSB +: 4] - RAW_MEM_WAY0);
+        if (cmd_raw_addr[RAW_MEM_LSB +: 4] == RAW_MEM_BUCKET) begin
+          req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_BUCKET : OP_WRITE_BUCKET;
+        end else if (cmd_raw_addr[RAW_MEM_LSB +: 4] == RAW_MEM_INDIR) begin
+          req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_INDIR : OP_WRITE_INDIR;
+        end else if (cmd_raw_addr[RAW_MEM_LSB +: 4] < RAW_MEM_WAY0 + 4'(WAYS)) begin
+          req_op <= (cmd_opcode == CMD_RAW_READ) ? OP_READ_ROW_RAW : OP_WRITE_KEY;
+        end
+      end
+
+      if (state == S_PROBE) begin
+        req_op <= OP_PROBE;
+        req_addr <= hash_bucket;
+        req_way <= '0;
+        req_data <= {16'd0, hash_tag_source, cmd_key};
+      end
+
+      if (state == S_DECIDE_PATH) begin
+        req_op <= OP_WRITE_KEY;
+        req_addr <= decide_row;
+        req_data <= {ecc_check, ecc_data};
+        if (read_aligned && !decide_bad) begin
+          if (probe_hit) begin
+            req_way <= probe_way;
+          end else if (!decide_uncorrectable && !decide_overflow && simple_chosen) begin
+            req_way <= simple_way;
+          end
+        end
+      end
+
+      if (state == S_SIMPLE_INDIR) begin
+        req_op <= OP_WRITE_INDIR;
+        req_addr <= old_base + 8'(decide_rank >> 1);
+        req_way <= '0;
+        if (probe_half) begin
+          req_data <= SLOT_W'({simple_entry, probe_indir[0 +: GRP_W]});
+        end else begin
+          req_data <= SLOT_W'({probe_indir[GRP_W +: GRP_W], simple_entry});
+        end
+      end
+
+      if (state == S_SIMPLE_BUCKET) begin
+        req_op <= OP_WRITE_BUCKET;
+        req_addr <= cmd_bucket;
+        req_data <= SLOT_W'(bucket_word(old_vector, old_width, old_offset, old_base, old_count + 4'd1));
+      end
+
+      if (state == S_READ_INDIR) begin
+        req_op <= OP_READ_INDIR;
+        req_addr <= old_base + 8'(issue_index);
+        req_way <= '0;
+      end
+
+      if (state == S_READ_ROW) begin
+        req_op <= OP_READ_ROW;
+        req_addr <= old_row[issue_index[2:0]];
+        req_way <= '0;
+      end
+
+      if (state == S_WRITE_KEYS) begin
+        req_op <= OP_WRITE_KEY;
+        req_addr <= group_row[write_rank];
+        req_way <= write_way;
+        req_data <= {ecc_check, ecc_data};
+      end
+
+      if (state == S_WRITE_INDIR) begin
+        req_op <= OP_WRITE_INDIR;
+        req_addr <= new_base + 8'(word_index);
+        req_way <= '0;
+        req_data <= '0;
+        for (int h = 0; h < 2; h++) begin
+          if (5'({word_index, 1'b0}) + 5'(h) < select_groups) begin
+            req_data[h*GRP_W +: GRP_W] <= group_entry(group_row[{word_index[1:0], 1'(h)}],
+                                                      GRP_VALID_W'(group_ways[{word_index[1:0], 1'(h)}]));
+          end
+        end
+      end
+
+      if (state == S_WRITE_BUCKET) begin
+        req_op <= OP_WRITE_BUCKET;
+        req_addr <= cmd_bucket;
+        req_data <= SLOT_W'(bucket_word(select_vector, select_width, select_offset, new_base, key_count));
+      end
+    end
+  end
+
+  // decision and layout of a colliding insert
+  always_ff @(posedge layout_clock) begin
+    if (rst_n) begin
+      case (state)
+
+        S_DECIDE: begin
+          decide_tag <= key_tag_now;
+          decide_exists <= old_vector[key_tag_now];
+          decide_row <= entry_now[GRP_ROW_LSB +: 8];
+          decide_ways <= entry_now[GRP_VALID_LSB +: GRP_VALID_W];
+          decide_bad <= (^probe_bucket) || (old_vector[key_tag_now] && (^entry_now));
+          decide_overflow <= old_count >= 4'(MAX_KEYS);
+          decide_uncorrectable <= old_vector[key_tag_now]
+                                  && ((probe_uncorrectable & entry_now[GRP_VALID_LSB +: WAYS]) != '0);
+          decide_groups <= count_bits(old_vector);
+        end
+
+        S_DECIDE_PATH: begin
+          if (read_aligned && !decide_bad && !probe_hit && !decide_uncorrectable && !decide_overflow
+              && simple_chosen) begin
+            simple_entry <= group_entry(decide_row, decide_ways | GRP_VALID_W'(1 << simple_way));
+          end
+        end
+
+        S_COLLIDE: begin
+          old_words <= 3'((decide_groups + 5'd1) >> 1);
+          issue_index <= '0;
+          if (decide_groups <= 5'(OLD_KEYS) && decide_groups != '0 && probe_row_used) begin
+            old_row[0] <= decide_row;
+            old_ways[0] <= decide_ways[WAYS-1:0];
+          end
+        end
+
+        S_READ_INDIR: begin
+          issue_index <= issue_index + 4'd1;
+        end
+
+        S_CHECK_GROUPS: begin
+          old_row <= check_row;
+          old_ways <= check_ways;
+          issue_index <= '0;
+        end
+
+        S_READ_ROW: begin
+          issue_index <= issue_index + 4'd1;
+        end
+
+        S_APPEND: begin
+          tag_source_buffer[old_keys[2:0]] <= cmd_tag_source;
+          key_count <= old_keys + 4'd1;
+          rehash_index <= '0;
+        end
+
+        S_REHASH: begin
+          tag_source_buffer[rehash_index[2:0]] <= hash_tag_source;
+          rehash_index <= rehash_index + 4'd1;
+        end
+
+        S_SELECT_CHECK: begin
+          new_base <= run_base[run_length[1:0] - 2'd1];
+          new_words <= run_length;
+          groups_left <= select_vector;
+          group_index <= '0;
+        end
+
+        S_GROUP: begin
+          group_tag <= lowest_tag;
+          group_size <= 3'(select_tag_size[lowest_tag]);
+        end
+
+        S_GROUP_WAIT: begin
+          release_index <= '0;
+          if (row_done) begin
+            group_row_found <= row_index;
+          end
+        end
+
+        S_GROUP_PICK: begin
+          group_row[group_index[2:0]] <= group_row_found;
+          group_ways[group_index[2:0]] <= row_ways;
+          group_unused[group_index[2:0]] <= row_ways;
+          groups_left[group_tag] <= 1'b0;
+          group_index <= group_index + 4'd1;
+          key_index <= '0;
+        end
+
+        S_ROLLBACK: begin
+          if (release_valid && free_ready) begin
+            release_index <= release_index + 3'd1;
+          end
+        end
+
+        S_WRITE_KEYS: begin
+          group_unused[write_rank] <= group_unused[write_rank] & ~WAYS'(1 << write_way);
+          key_index <= key_index + 4'd1;
+          word_index <= '0;
+        end
+
+        S_WRITE_INDIR: begin
+          word_index <= word_index + 3'd1;
+        end
+
+        S_COMMIT_WAIT: begin
+          release_index <= '0;
+        end
+
+        S_RELEASE: begin
+          if (release_valid && free_ready) begin
+            release_index <= release_index + 3'd1;
+          end
+        end
+
+        default: begin
         end
 
       endcase
