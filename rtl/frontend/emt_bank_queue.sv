@@ -8,6 +8,7 @@ module emt_bank_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // both lanes
   input  logic               write0_valid,
@@ -33,6 +34,8 @@ module emt_bank_queue #(
   logic [ENTRY_W-1:0] first_entry;
   logic               second_valid;
   logic [ENTRY_W-1:0] oldest_entry;
+  logic [DEPTH-1:0]   slot_load;
+  logic [DEPTH-1:0]   slot_clk;
 
   // arrivals in order
   assign first_valid = write0_valid || write1_valid;
@@ -40,13 +43,21 @@ module emt_bank_queue #(
   assign second_valid = write0_valid && write1_valid;
   assign write_select_next = {write_select[DEPTH-2:0], write_select[DEPTH-1]};
 
-  // Ring. The data of a slot is chosen by the write pointer alone, so the lane valids only reach the
-  // load enables.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if ((first_valid && write_select[i]) || (second_valid && write_select_next[i])) begin
-        storage[i] <= write_select[i] ? first_entry : write1_entry;
-      end
+  // Ring, one clock gate per slot. The data of a slot is chosen by the write pointer alone, so the
+  // lane valids only reach the gate enables. A slot also loads in reset, which is harmless because
+  // nothing reads it before its next write.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign slot_load[i] = (first_valid && write_select[i]) || (second_valid && write_select_next[i]) || !rst_n;
+
+    emt_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      storage[i] <= write_select[i] ? first_entry : write1_entry;
     end
   end
 

@@ -4,6 +4,7 @@ module emt_lane
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // lookup port
   input  logic               lkp_valid,
@@ -34,6 +35,8 @@ module emt_lane
   logic [TAG_W-1:0]   input_tag;
   logic [4:0]         next_slot;
   logic [31:0]        crc;
+  logic               hash_enable;
+  logic               hash_clk;
 
   assign accept = lkp_valid && lkp_ready;
 
@@ -90,9 +93,18 @@ module emt_lane
 
   assign input_bank = crc[1:0];
 
-  // The hash fields load every cycle, so the CRC meets no load enable, and hash_target tells when
-  // they hold a request.
-  always_ff @(posedge clk) begin
+  // The hash fields take no load enable, so the CRC meets none, and hash_target tells when they
+  // hold a request. Their clock runs only behind the input register's valid.
+  assign hash_enable = input_valid || !rst_n;
+
+  emt_clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (hash_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
     hash_bucket <= crc[9:2];
     hash_tag_source <= crc[25:10];
     hash_key <= input_key;
