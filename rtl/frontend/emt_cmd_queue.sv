@@ -8,6 +8,7 @@ module emt_cmd_queue (
   input  logic         rst_n,
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  input  logic         scan_en,
 
   // register port side
   input  logic         cmd_valid,
@@ -37,9 +38,11 @@ module emt_cmd_queue (
   output logic         lanes_hold
 );
 
+  logic         mem_write_clk;
   logic         mem_write_enable;
   logic [5:0]   mem_write_addr;
   logic [127:0] mem_write_data;
+  logic         mem_read_clk;
   logic         mem_read_enable;
   logic [5:0]   mem_read_addr;
   logic [127:0] mem_read_data;
@@ -67,11 +70,11 @@ module emt_cmd_queue (
 
   // storage
   emt_cmd_mem u_cmd_mem (
-    .write_clk    (reg_clk),
+    .write_clk    (mem_write_clk),
     .write_enable (mem_write_enable),
     .write_addr   (mem_write_addr),
     .write_data   (mem_write_data),
-    .read_clk     (clk),
+    .read_clk     (mem_read_clk),
     .read_enable  (mem_read_enable),
     .read_addr    (mem_read_addr),
     .read_data    (mem_read_data)
@@ -81,6 +84,7 @@ module emt_cmd_queue (
   emt_cmd_write u_cmd_write (
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_n),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_last         (cmd_last),
     .cmd_data         (cmd_data),
@@ -91,6 +95,7 @@ module emt_cmd_queue (
     .cmd_result       (cmd_result),
     .cmd_status       (cmd_status),
     .raw_rdata        (raw_rdata),
+    .mem_write_clk    (mem_write_clk),
     .mem_write_enable (mem_write_enable),
     .mem_write_addr   (mem_write_addr),
     .mem_write_data   (mem_write_data),
@@ -112,6 +117,8 @@ module emt_cmd_queue (
   emt_cmd_read u_cmd_read (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .mem_read_clk      (mem_read_clk),
     .mem_read_enable   (mem_read_enable),
     .mem_read_addr     (mem_read_addr),
     .mem_read_data     (mem_read_data),

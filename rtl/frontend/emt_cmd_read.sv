@@ -8,8 +8,10 @@
 module emt_cmd_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // queue memory
+  output logic         mem_read_clk,
   output logic         mem_read_enable,
   output logic [5:0]   mem_read_addr,
   input  logic [127:0] mem_read_data,
@@ -78,6 +80,10 @@ module emt_cmd_read (
   logic [6:0]     fetch_gray;
   logic [6:0]     read_pointer;
   logic [6:0]     read_pointer_next;
+  logic [6:0]     write_gray_seen;
+  logic           read_open;
+  logic           report_open;
+  logic           report_clk;
 
   logic [15:0]    latest_number;
   logic [2:0]     latest_code;
@@ -165,8 +171,28 @@ module emt_cmd_read (
   assign lanes_hold = clear_hold;
 
   // queue read, comparing the Gray forms
-  assign q_valid = ((control_state == CTRL_RUN) || (control_state == CTRL_STOP)) && (write_gray_sync != fetch_gray);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_sync;
+    end
+  end
+
+  assign q_valid = ((control_state == CTRL_RUN) || (control_state == CTRL_STOP)) && (write_gray_seen != fetch_gray);
   assign q_data = mem_read_data;
+
+  // The register files are read ahead at the next fetch pointer, so besides a pop or a flush their
+  // read clock also runs at the edge after the synchronised write pointer moves. An entry pushed into
+  // an empty queue is read then, and q_valid waits for that read by comparing write_gray_seen.
+  assign read_open = q_pop || zeroing || (write_gray_sync != write_gray_seen) || !rst_n;
+
+  emt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_open),
+    .test_enable (scan_en),
+    .gated_clk   (mem_read_clk)
+  );
 
   always_comb begin
     fetch_pointer_next = fetch_pointer;
@@ -191,9 +217,12 @@ module emt_cmd_read (
   // Neither pointer has a reset, because the read pointer must match the write side until the
   // handshake clears both, and a command that a core reset aborts must stay queued for the flush
   // to report it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mem_read_clk) begin
     fetch_pointer <= fetch_pointer_next;
     fetch_gray <= fetch_pointer_next ^ (fetch_pointer_next >> 1);
+  end
+
+  always_ff @(posedge report_clk) begin
     read_pointer <= read_pointer_next;
     read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
   end
@@ -207,12 +236,30 @@ module emt_cmd_read (
 
   always_ff @(posedge clk) begin
     if (zeroing) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= done || (fresh && !report_load);
+    end
+  end
+
+  // Completions and the read pointer are clocked from a done pulse until the report is sent. The
+  // carry and every report load fall inside that span, because fresh holds through both.
+  assign report_open = zeroing || done || fresh || !rst_n;
+
+  emt_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_open),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (zeroing) begin
       latest_number <= '0;
       number_carry <= 1'b0;
       latest_code <= '0;
       latest_raw <= '0;
       latest_events <= '0;
-      fresh <= 1'b0;
       report_send <= 1'b0;
       report_code <= '0;
       report_number <= '0;
@@ -235,7 +282,6 @@ module emt_cmd_read (
       end else if (done) begin
         latest_events <= latest_events | {ev_bad_word, ev_no_space, ev_overflow};
       end
-      fresh <= done || (fresh && !report_load);
       if (report_load) begin
         report_send <= !report_send;
         report_code <= latest_code;
@@ -250,6 +296,9 @@ module emt_cmd_read (
   logic checks_on;
 
   emt_check_arm u_check_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
+
+  // report clock covers the carry
+  report_carry_clocked : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) number_carry |-> fresh);
 
   // queue fetch
   queue_underrun : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) q_pop |-> q_valid);

@@ -9,6 +9,7 @@
 module emt_cmd_write (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  input  logic         scan_en,
 
   // register port side
   input  logic         cmd_valid,
@@ -23,6 +24,7 @@ module emt_cmd_write (
   output logic [127:0] raw_rdata,
 
   // queue memory
+  output logic         mem_write_clk,
   output logic         mem_write_enable,
   output logic [5:0]   mem_write_addr,
   output logic [127:0] mem_write_data,
@@ -81,6 +83,9 @@ module emt_cmd_write (
   logic         report_new;
   logic [15:0]  completed_copy;
   logic [2:0]   result_code;
+  logic         write_clk_enable;
+  logic         report_clk_enable;
+  logic         report_clk;
 
   // read pointer from Gray
   always_comb begin
@@ -93,9 +98,29 @@ module emt_cmd_write (
   assign accept = cmd_valid && reg_rst_n && (flush_state != FLUSH_ACK);
   assign commit = accept && cmd_last;
 
-  assign mem_write_enable = accept;
-  assign mem_write_addr = write_pointer[5:0] + {5'd0, pending};
-  assign mem_write_data = cmd_data;
+  // Queue memory write. The register files are written from registers one cycle after the push,
+  // because their clock gate may not take its enable from the push pins. The pointer still moves at
+  // the push and write_gray follows a cycle later, so the entry is written at the same edge at the
+  // latest that sends the pointer covering it.
+  always_ff @(posedge reg_clk) begin
+    mem_write_enable <= accept;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (accept) begin
+      mem_write_addr <= write_pointer[5:0] + {5'd0, pending};
+      mem_write_data <= cmd_data;
+    end
+  end
+
+  assign write_clk_enable = mem_write_enable || !reg_rst_n;
+
+  emt_clock_gate u_write_gate (
+    .clk         (reg_clk),
+    .enable      (write_clk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mem_write_clk)
+  );
 
   // flush answer
   // The copy of flush_req starts from 0 after a register reset and must then hold for the whole
@@ -218,11 +243,28 @@ module emt_cmd_write (
   always_ff @(posedge reg_clk) begin
     if (settle_done) begin
       report_taken <= 1'b0;
+    end else if (report_new) begin
+      report_taken <= report_send_sync;
+    end
+  end
+
+  // The copy is clocked while a report waits or a flush may clear it, from flops only, so the
+  // settle wait stands in for settle_done and its push pin.
+  assign report_clk_enable = (report_send_sync != report_taken) || (flush_state == FLUSH_SETTLE) || !reg_rst_n;
+
+  emt_clock_gate u_report_gate (
+    .clk         (reg_clk),
+    .enable      (report_clk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (settle_done) begin
       completed_copy <= '0;
       result_code <= '0;
       raw_rdata <= '0;
     end else if (report_new) begin
-      report_taken <= report_send_sync;
       completed_copy <= report_number;
       result_code <= report_code;
       raw_rdata <= report_raw;

@@ -165,6 +165,7 @@ module emt_frontend
     emt_lane u_lane (
       .clk             (clk),
       .rst_n           (reset_n),
+      .scan_en         (scan_en),
       .lkp_valid       (lane_valid[l]),
       .lkp_key         (lane_key[l]),
       .lkp_tag         (lane_tag[l]),
@@ -204,6 +205,7 @@ module emt_frontend
     emt_bank_queue #(.DEPTH(QUEUE_DEPTH_LOOKUP), .ENTRY_W(ENTRY_W)) u_bank_queue (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .write0_valid (hash_target[0][b]),
       .write0_entry (lane_entry[0]),
       .write1_valid (hash_target[1][b]),
@@ -217,6 +219,7 @@ module emt_frontend
     emt_dispatch #(.ENTRY_W(ENTRY_W)) u_dispatch (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .engine_valid (eng_req_valid[b]),
       .engine_op    (eng_req_op[b]),
       .engine_addr  (eng_req_addr[b]),
@@ -337,6 +340,7 @@ module emt_frontend
     .rst_n            (reset_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_reset_n),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_last         (cmd_last),
     .cmd_data         (cmd_data),
