@@ -24,7 +24,7 @@ module emt_bank_queue #(
   output logic [3:0]         count
 );
 
-  logic [ENTRY_W-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][ENTRY_W-1:0] storage;
   logic [DEPTH-1:0]   read_select;
   logic [DEPTH-1:0]   write_select;
   logic [DEPTH-1:0]   write_select_next;
