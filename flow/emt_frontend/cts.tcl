@@ -23,22 +23,16 @@ clock_tree_synthesis \
     -max_skew 20
 report_cts -out_file $results/cts_tree.txt
 
-# Root delays. With the lookup registers spread along the west edge, the core clock's tree
-# alone reached its sinks 205 ps after the clock pin by the estimate here and 184 ps on the
-# routed layout (late at SS); the register clock's tree of 276 sinks reached them 106 ps after
-# it by the estimate. The estimates read the trees about 20 ps later than the extracted wires
-# do, so each chain is chosen for about 250 ps here, which puts the routed trees near the
-# partition's 230 ps: BUFx2 (RVT) and BUFx2 (SLVT) ahead of the core clock's root gave 257 ps.
-# (The figure of 263 ps read on the earlier final layout came from the ECO, which then sized
-# clock buffers and routed clock nets again.) Each new cell goes in next to the port, so a
+# Root delays. Behind the clock gates the core clock's tree alone reaches its sinks 257 ps after
+# the clock pin by the estimate here and 231 ps on the routed layout (late at SS), so it needs no
+# delay. The register clock's tree of 409 sinks reaches them about 30 ps sooner, and two buffers
+# ahead of its root bring it to the partition's 230 ps as well. The estimates read the trees
+# about 25 ps later than the extracted wires do. Each new cell goes in next to the port, so a
 # chain is inserted from the root outward.
 set root_cells {}
 foreach {net name cell} {
-    clk clk_delay_1 BUFx2_ASAP7_75t_R
-    clk clk_delay_0 BUFx2_ASAP7_75t_SL
-    reg_clk reg_clk_delay_2 BUFx4_ASAP7_75t_R
-    reg_clk reg_clk_delay_1 BUFx2_ASAP7_75t_R
-    reg_clk reg_clk_delay_0 HB2xp67_ASAP7_75t_R
+    reg_clk reg_clk_delay_1 BUFx4_ASAP7_75t_R
+    reg_clk reg_clk_delay_0 BUFx2_ASAP7_75t_R
 } {
     lappend root_cells [insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
 }
