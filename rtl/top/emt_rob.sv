@@ -10,6 +10,7 @@ module emt_rob
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic [BANKS-1:0]                  rsp_valid,
   input  logic [BANKS-1:0]                  rsp_lane,
@@ -28,10 +29,13 @@ module emt_rob
 );
 
   logic [ROB_DEPTH-1:0]                 entry_valid;
-  logic [ROB_DEPTH-1:0]                 entry_hit;
-  logic [ROB_DEPTH-1:0]                 entry_error;
-  logic [ROB_DEPTH-1:0][RESULT_W-1:0]   entry_result;
-  logic [ROB_DEPTH-1:0][TAG_W-1:0]      entry_tag;
+  logic                                 entry_hit [ROB_DEPTH];
+  logic                                 entry_error [ROB_DEPTH];
+  logic [RESULT_W-1:0]                  entry_result [ROB_DEPTH];
+  logic [TAG_W-1:0]                     entry_tag [ROB_DEPTH];
+  logic [ROB_DEPTH-1:0]                 slot_clk;
+  logic                                 control_enable;
+  logic                                 control_clk;
 
   logic [BANKS-1:0]                     lane_valid;
   logic [ROB_DEPTH-1:0][BANKS-1:0]      match;
@@ -83,16 +87,33 @@ module emt_rob
     end
   end
 
-  // entry storage
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ROB_DEPTH; i++) begin
-      if (write_enable[i]) begin
-        entry_hit[i] <= write_hit[i];
-        entry_error[i] <= write_error[i];
-        entry_result[i] <= write_result[i];
-        entry_tag[i] <= write_tag[i];
-      end
+  // entry storage, one clock gate per slot
+  // A slot loads whenever its clock is open, so it takes idle data during a
+  // reset. That is harmless because no slot is valid then.
+  for (genvar i = 0; i < ROB_DEPTH; i++) begin : g_slot
+    logic                slot_hit;
+    logic                slot_error;
+    logic [RESULT_W-1:0] slot_result;
+    logic [TAG_W-1:0]    slot_tag;
+
+    emt_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (!rst_n || write_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot_hit <= write_hit[i];
+      slot_error <= write_error[i];
+      slot_result <= write_result[i];
+      slot_tag <= write_tag[i];
     end
+
+    assign entry_hit[i] = slot_hit;
+    assign entry_error[i] = slot_error;
+    assign entry_result[i] = slot_result;
+    assign entry_tag[i] = slot_tag;
   end
 
   // head from the store or from a landing register
@@ -143,15 +164,26 @@ module emt_rob
     end
   end
 
-  always_ff @(posedge clk) begin
+  // control and output clock
+  // The enable is wider than the release on purpose. Nothing below can move
+  // unless a response of this lane lands or the head is already stored, and
+  // both come straight from flops, while the release is the longest path.
+  assign control_enable = !rst_n || head_stored || (|lane_valid);
+
+  emt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       head <= ROB_DEPTH'(1);
       head_index <= '0;
-      head_stored <= 1'b0;
     end else begin
       entry_valid <= (entry_valid | write_enable) & ~release_mask;
-      head_stored <= release_head && ((|(entry_valid & next_head)) || (|next_match));
       if (release_head) begin
         head <= next_head;
         head_index <= next_index;
@@ -159,16 +191,25 @@ module emt_rob
     end
   end
 
-  // output register
+  // head_stored and res_valid fall in idle cycles, and head_stored drives the enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_stored <= 1'b0;
       res_valid <= 1'b0;
+    end else begin
+      head_stored <= release_head && ((|(entry_valid & next_head)) || (|next_match));
+      res_valid <= release_head;
+    end
+  end
+
+  // output register
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
       res_hit <= 1'b0;
       res_error <= 1'b0;
       res_result <= '0;
       res_tag <= '0;
     end else begin
-      res_valid <= release_head;
       if (release_head) begin
         res_hit <= head_hit;
         res_error <= head_error;
@@ -189,5 +230,8 @@ module emt_rob
   slot_free : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) (write_enable & entry_valid) == '0);
   head_flag : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) head_stored == (|(entry_valid & head)));
   head_in_order : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) head == ROB_DEPTH'(1) << head_index);
+
+  // the control clock is open at every write and release
+  control_clock_open : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) (release_head || (|write_enable)) |-> control_enable);
 
 endmodule

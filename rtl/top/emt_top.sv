@@ -649,6 +649,7 @@ module emt_top
   ) u_rob0 (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .rsp_valid  (land_valid),
     .rsp_lane   (land_lane),
     .rsp_rob    (land_rob),
@@ -669,6 +670,7 @@ module emt_top
   ) u_rob1 (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .rsp_valid  (land_valid),
     .rsp_lane   (land_lane),
     .rsp_rob    (land_rob),
