@@ -1,9 +1,14 @@
 // One register stage on a bank's response bus and error events
 module emt_bay_response
   import emt_pkg::*;
-(
+#(
+  parameter logic GATED = 1'b0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                   in_valid,
   input  logic                   in_lane,
@@ -36,10 +41,28 @@ module emt_bay_response
     end
   end
 
-  // payload, qualified by out_valid
+  // slot address, never gated because it drives the reorder buffers' clock enables
   always_ff @(posedge clk) begin
     out_lane <= in_lane;
     out_rob <= in_rob;
+  end
+
+  // payload clock, gated behind a register stage by its valid
+  logic payload_clk;
+
+  if (GATED) begin : g_gated
+    emt_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (!rst_n || in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+  end else begin : g_open
+    assign payload_clk = clk;
+  end
+
+  // payload, qualified by out_valid
+  always_ff @(posedge payload_clk) begin
     out_tag <= in_tag;
     out_hit <= in_hit;
     out_error <= in_error;

@@ -495,6 +495,7 @@ module emt_top
   emt_bay_response u_south_bay2 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bank_valid[2]),
     .in_lane           (bank_lane[2]),
     .in_rob            (bank_rob[2]),
@@ -520,6 +521,7 @@ module emt_top
   emt_bay_response u_south_bay3 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bank_valid[3]),
     .in_lane           (bank_lane[3]),
     .in_rob            (bank_rob[3]),
@@ -543,9 +545,12 @@ module emt_top
   );
 
   // landing registers, next to the reorder buffers
+  // Those of banks 0 and 1 take the bank's pins and stay ungated. Those of
+  // banks 2 and 3 sit behind the south bay and gate their payload by its valid.
   emt_bay_response u_land0 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bay_valid[0]),
     .in_lane           (bay_lane[0]),
     .in_rob            (bay_rob[0]),
@@ -571,6 +576,7 @@ module emt_top
   emt_bay_response u_land1 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bay_valid[1]),
     .in_lane           (bay_lane[1]),
     .in_rob            (bay_rob[1]),
@@ -593,9 +599,12 @@ module emt_top
     .out_parity        (land_parity[1])
   );
 
-  emt_bay_response u_land2 (
+  emt_bay_response #(
+    .GATED (1'b1)
+  ) u_land2 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bay_valid[2]),
     .in_lane           (bay_lane[2]),
     .in_rob            (bay_rob[2]),
@@ -618,9 +627,12 @@ module emt_top
     .out_parity        (land_parity[2])
   );
 
-  emt_bay_response u_land3 (
+  emt_bay_response #(
+    .GATED (1'b1)
+  ) u_land3 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .in_valid          (bay_valid[3]),
     .in_lane           (bay_lane[3]),
     .in_rob            (bay_rob[3]),
