@@ -12,6 +12,7 @@ module emt_counters
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic [BANKS-1:0]           rsp_valid,
   input  logic [BANKS-1:0]           rsp_hit,
@@ -35,8 +36,8 @@ module emt_counters
   logic [COUNTERS-1:0][BANKS-1:0]  event_bits;
   logic [COUNTERS-1:0][2:0]        event_count;
   logic [COUNTERS-1:0][2:0]        increment;
-  logic [COUNTERS-1:0][32:0]       sum;
-  logic [COUNTERS-1:0][31:0]       count;
+  logic [32:0]                     sum [COUNTERS];
+  logic [31:0]                     count [COUNTERS];
   logic [COUNTERS-1:0][31:0]       snapshot;
 
   logic                            snapshot_request;
@@ -45,6 +46,9 @@ module emt_counters
   logic                            ack_seen;
   logic [4:0]                      core_settle;
   logic [2:0]                      reg_settle;
+  logic [COUNTERS-1:0]             count_clk;
+  logic                            snapshot_clk;
+  logic                            copy_clk;
 
   // events
   assign event_bits[CORRECTED] = rsp_valid & rsp_corrected;
@@ -71,21 +75,28 @@ module emt_counters
     end
   end
 
-  // saturating counters
-  always_comb begin
-    for (int k = 0; k < COUNTERS; k++) begin
-      sum[k] = {1'b0, count[k]} + 33'(increment[k]);
-    end
-  end
+  // saturating counters, each clocked only when it has events
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_count
+    logic [31:0] total;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        count[k] <= sum[k][32] ? '1 : sum[k][31:0];
+    assign sum[k] = {1'b0, total} + 33'(increment[k]);
+
+    emt_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (|increment[k])),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[k])
+    );
+
+    always_ff @(posedge count_clk[k]) begin
+      if (!rst_n) begin
+        total <= '0;
+      end else begin
+        total <= sum[k][32] ? '1 : sum[k][31:0];
       end
     end
+
+    assign count[k] = total;
   end
 
   // clk side of the snapshot handshake
@@ -108,9 +119,20 @@ module emt_counters
     end
   end
 
-  always_ff @(posedge clk) begin
+  // snapshot clock
+  // The enable leaves out the settle count so that it comes from two flops.
+  emt_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (request_seen && !snapshot_ack)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (request_seen && !snapshot_ack && (core_settle == '1)) begin
-      snapshot <= count;
+      for (int k = 0; k < COUNTERS; k++) begin
+        snapshot[k] <= count[k];
+      end
     end
   end
 
@@ -141,8 +163,17 @@ module emt_counters
     end
   end
 
-  // the copy is read only once count_ready is set, so it needs no reset
-  always_ff @(posedge reg_clk) begin
+  // register side copy, read only once count_ready is set, so it needs no reset
+  emt_clock_gate u_copy_gate (
+    .clk         (reg_clk),
+    .enable      (!reg_rst_n || (snapshot_request && ack_seen)),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  // The copy keeps its own load condition, so the crossing stays qualified by
+  // the synchronised acknowledge while a reset holds the gate open.
+  always_ff @(posedge copy_clk) begin
     if (snapshot_request && ack_seen) begin
       count_value <= snapshot;
     end

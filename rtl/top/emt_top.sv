@@ -702,6 +702,7 @@ module emt_top
   emt_counters u_counters (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .rsp_valid         (land_valid),
     .rsp_hit           (land_hit),
     .rsp_corrected     (land_corrected),
