@@ -9,6 +9,7 @@ module emt_regport
 ) (
   input  logic                       reg_clk,
   input  logic                       reg_rst_n,
+  input  logic                       scan_en,
 
   input  logic                       reg_req,
   input  logic                       reg_write,
@@ -42,9 +43,14 @@ module emt_regport
   } state_e;
 
   state_e            state;
-  logic [2:0][31:0]  key_word;
-  logic [3:0][31:0]  raw_word;
+  logic [31:0]       key_word [3];
+  logic [31:0]       raw_word [4];
   logic [6:0]        sticky;
+  logic [31:0]       write_word;
+  logic [2:0]        key_select;
+  logic [3:0]        raw_select;
+  logic [2:0]        key_clk;
+  logic [3:0]        raw_clk;
 
   logic              new_access;
   logic              counter_access;
@@ -87,7 +93,7 @@ module emt_regport
     first_entry = '0;
     first_entry[CMD_W-1:CMD_OPCODE_LSB] = opcode;
     if (opcode == CMD_INSERT) begin
-      first_entry[KEY_W-1:0] = key_word;
+      first_entry[KEY_W-1:0] = {key_word[2], key_word[1], key_word[0]};
       first_entry[KEY_W+RESULT_W-1:KEY_W] = reg_wdata[RESULT_W-1:0];
     end else if (opcode != CMD_CLEAR) begin
       first_entry[RAW_ADDRESS_W-1:0] = reg_wdata[RAW_ADDRESS_W-1:0];
@@ -126,28 +132,75 @@ module emt_regport
     if (push) begin
       cmd_data <= first_entry;
     end else if (state == PUSH_DATA) begin
-      cmd_data <= raw_word;
+      cmd_data <= {raw_word[3], raw_word[2], raw_word[1], raw_word[0]};
     end
   end
 
-  // key and raw data registers
+  // write stage for KEY and RAW_WDATA
+  // A write lands in its word one cycle after the access, so that the word
+  // clocks open on flops and not on the port's pins. The next access comes
+  // two cycles after this one at the earliest and then sees the new word.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      key_word <= '0;
-      raw_word <= '0;
-    end else if (write_access) begin
-      case (reg_addr)
-        REG_ADDR_W'(REG_KEY0):           key_word[0] <= reg_wdata;
-        REG_ADDR_W'(REG_KEY1):           key_word[1] <= reg_wdata;
-        REG_ADDR_W'(REG_KEY2):           key_word[2] <= reg_wdata;
-        REG_ADDR_W'(REG_RAW_WDATA0):     raw_word[0] <= reg_wdata;
-        REG_ADDR_W'(REG_RAW_WDATA0 + 1): raw_word[1] <= reg_wdata;
-        REG_ADDR_W'(REG_RAW_WDATA0 + 2): raw_word[2] <= reg_wdata;
-        REG_ADDR_W'(REG_RAW_WDATA0 + 3): raw_word[3] <= reg_wdata;
-        default: begin
-        end
-      endcase
+      key_select <= '0;
+      raw_select <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        key_select[j] <= write_access && (reg_addr == REG_ADDR_W'(REG_KEY0 + j));
+      end
+      for (int j = 0; j < 4; j++) begin
+        raw_select[j] <= write_access && (reg_addr == REG_ADDR_W'(REG_RAW_WDATA0 + j));
+      end
     end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    write_word <= reg_wdata;
+  end
+
+  // key words, one clock gate each
+  // The gate opens only on reset or a write of the word, so the word needs no hold path.
+  for (genvar j = 0; j < 3; j++) begin : g_key
+    logic [31:0] word;
+
+    emt_clock_gate u_key_gate (
+      .clk         (reg_clk),
+      .enable      (!reg_rst_n || key_select[j]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk[j])
+    );
+
+    always_ff @(posedge key_clk[j]) begin
+      if (!reg_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= write_word;
+      end
+    end
+
+    assign key_word[j] = word;
+  end
+
+  // raw write words, one clock gate each
+  for (genvar j = 0; j < 4; j++) begin : g_raw
+    logic [31:0] word;
+
+    emt_clock_gate u_raw_gate (
+      .clk         (reg_clk),
+      .enable      (!reg_rst_n || raw_select[j]),
+      .test_enable (scan_en),
+      .gated_clk   (raw_clk[j])
+    );
+
+    always_ff @(posedge raw_clk[j]) begin
+      if (!reg_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= write_word;
+      end
+    end
+
+    assign raw_word[j] = word;
   end
 
   // sticky status

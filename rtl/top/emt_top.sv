@@ -718,6 +718,7 @@ module emt_top
   emt_regport u_regport (
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_sync_n),
+    .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
