@@ -21,8 +21,9 @@ check-floorplan-%: build/emt_$$*/placed.def checks/floorplan_check.py checks/lay
 	$(PYTHON) checks/floorplan_check.py --table checks/emt_$*.table --def $< \
 	  --lef $(call level_lefs,emt_$*) --flow 'flow/emt_$*/*.tcl' 'flow/common/*.tcl'
 
-# four-state run through both resets
-RESET_SOURCES = $(emt_top_RTL) $(sort $(wildcard models/*.v)) tests/emt_reset_tb.sv
+# four-state run through both resets, with the kit's model of the clock gate cell
+RESET_CELLS = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_SOURCES = $(emt_top_RTL) $(sort $(wildcard models/*.v)) $(RESET_CELLS) tests/emt_reset_tb.sv
 
 check-reset: $$(RESET_SOURCES)
 	@test -n '$(value SIM_FOUR_STATE)' || { echo "$@: SIM_FOUR_STATE is not set in tools/tools.mk" >&2; exit 2; }
@@ -242,7 +243,8 @@ scan_top_case = mkdir -p $(SCAN_DIR)/cases/top_$(1) && \
 
 # The reset run's bad input is the RTL with one register's reset taken out, by a patch on a copy.
 RESET_COPY := $(CHECKS_DIR)/bad/reset
-RESET_BAD_SOURCES = $(addprefix $(RESET_COPY)/,$(emt_top_RTL)) $(sort $(wildcard models/*.v)) tests/emt_reset_tb.sv
+RESET_BAD_SOURCES = $(addprefix $(RESET_COPY)/,$(emt_top_RTL)) $(sort $(wildcard models/*.v)) $(RESET_CELLS) \
+  tests/emt_reset_tb.sv
 
 check-bad check-good: $(SCAN_CELLS)
 
