@@ -182,6 +182,29 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
 
+    # OpenSTA passes no clock edge through an integrated clock gate whose test enable is held at 1,
+    # so in shift mode every register behind a gate would go untimed. We hold the scan enable at
+    # the scan flops' select pins instead, which leaves the gates' test enables free.
+    if {$mode eq "shift"} {
+        set scan_enable [get_ports -quiet scan_en]
+        if {$scan_enable eq ""} {
+            fail_to_run "shift mode without a scan_en port"
+        }
+        unset_case_analysis $scan_enable
+        set selects [get_pins -quiet -hierarchical -filter "lib_pin_name == SE"]
+        set flop_selects {}
+        foreach pin $selects {
+            if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend flop_selects $pin
+            }
+        }
+        if {![llength $flop_selects]} {
+            fail_to_run "shift mode finds no scan flop"
+        }
+        set_case_analysis 1 $flop_selects
+        puts "shift mode: scan enable held at [llength $flop_selects] scan flops' select pins"
+    }
+
     progress "timing update"
     sta::find_timing_cmd 1
 
