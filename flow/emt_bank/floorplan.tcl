@@ -40,22 +40,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline. The height holds two key SRAMs and 4 um between them for their clock and address
-# pins; the width then gives 54% utilization of the core less the SRAMs. It is never less than
-# two key SRAM columns and the bucket stack with its halos and a 3 um channel on either side.
+# Outline, as frozen with the RTL. The height holds two key SRAMs and 4 um between them for their
+# clock and address pins. The width was sized then for 54% utilization of the core less the
+# SRAMs once routed, with 20% of cell area added between the synthesized netlist and the routed
+# design (1,843 to 2,218 um2 in the second routed run, commit 0121af1), and it is never less than
+# two key SRAM columns and the bucket stack with its halos and a 3 um channel on either side. The
+# clock gates of release 1.1 changed the cell area, so the width stands as a number.
 set site_width 0.054
 set row_height 0.270
-set utilization 0.54
-# Taps, the clock tree, repair buffers, hold cells and upsizing added 20% of cell area between
-# here and the routed design (1,843 to 2,218 um2, 60.1% of a core sized with 8%, in the second
-# routed run, commit 0121af1), so the core is sized for that.
-set growth 1.20
 set halo 1.5
 set least_channel 3.0
 set core_height [expr {ceil((2 * $key_height + 4.0) / $row_height) * $row_height}]
-set core_area [expr {$sram_area + $growth * $cell_area / $utilization}]
 set least_width [expr {2 * $key_width + $bucket_width + 4 * $halo + 2 * $least_channel}]
-set core_width [expr {ceil(max($core_area / $core_height, $least_width) / $site_width) * $site_width}]
+set core_width 60.804
+if {$core_width < $least_width} {
+    error [format "outline width %.3f um is under the SRAMs' %.3f um" $core_width $least_width]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]

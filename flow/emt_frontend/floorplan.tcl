@@ -39,16 +39,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline. The north edge must hold the four request buses on every other M5 track, and the
-# east edge the read-back on every other M6 track, of which the M6 straps take 0.48 um in
-# each 5.4 um. Beyond these least sizes the core is square, at 55% utilization of the core
-# less the register files once routed. Taps, the scan swap, clock tree, repair and upsizing
-# added 10.5% of cell area between the synthesized netlist and the routed design (9,285 to
-# 10,263 um2, 57.8% of a core sized with 5%, in the first routed run, commit 17006b0).
+# Outline, as frozen with the RTL. It was sized then from the synthesized cells: the north edge
+# must hold the four request buses on every other M5 track, and the east edge the read-back on
+# every other M6 track, of which the M6 straps take 0.48 um in each 5.4 um. Beyond these least
+# sizes the core was made square, at 55% utilization of the core less the register files once
+# routed, with 10.5% of cell area added between the synthesized netlist and the routed design
+# (9,285 to 10,263 um2 in the first routed run, commit 17006b0). The clock gates of release 1.1
+# changed the cell area, so the outline stands as numbers and the check below holds the pins to it.
 set site_width 0.054
 set row_height 0.270
-set utilization 0.55
-set growth 1.105
 set pin_margin 2.0
 set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
 set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
@@ -56,11 +55,12 @@ set request_pins [port_names bank*_req_*]
 set readback_pins [port_names rb_*]
 set least_width [expr {2 * $m5_pitch * [llength $request_pins] + 2 * $pin_margin}]
 set least_height [expr {2 * $m6_pitch * [llength $readback_pins] / (1 - 0.48 / 5.4) + 2 * $pin_margin}]
-set core_area [expr {$sram_area + $growth * $cell_area / $utilization}]
-set core_width [expr {max($least_width, sqrt($core_area))}]
-set core_height [expr {max($least_height, $core_area / $core_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width 138.348
+set core_height 138.510
+if {$core_width < $least_width || $core_height < $least_height} {
+    error [format "outline %.3f x %.3f um is under the pins' %.3f x %.3f um" \
+        $core_width $core_height $least_width $least_height]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
