@@ -69,6 +69,7 @@ module emt_cmd_write (
 
   logic [6:0]   write_pointer;
   logic [6:0]   write_pointer_next;
+  logic [6:0]   published_pointer;
   logic         pending;
   logic         pending_next;
   logic [15:0]  pushed_count;
@@ -100,8 +101,8 @@ module emt_cmd_write (
 
   // Queue memory write. The register files are written from registers one cycle after the push,
   // because their clock gate may not take its enable from the push pins. The pointer still moves at
-  // the push and write_gray follows a cycle later, so the entry is written at the same edge at the
-  // latest that sends the pointer covering it.
+  // the push and write_gray follows at least two cycles later, so the entry is written before the
+  // pointer covering it is sent.
   always_ff @(posedge reg_clk) begin
     mem_write_enable <= accept;
   end
@@ -193,7 +194,19 @@ module emt_cmd_write (
   always_ff @(posedge reg_clk) begin
     write_pointer <= write_pointer_next;
     pushed_count <= pushed_count_next;
-    write_gray <= write_pointer ^ (write_pointer >> 1);
+  end
+
+  // Published pointer. A raw write moves the write pointer by two entries at once, which would
+  // change two bits of write_gray in one cycle, so the core side could sample a position that was
+  // never written. The pointer that crosses therefore follows the write pointer one entry per
+  // cycle. Only the flush's return to 0 jumps, while the core side waits for flush_ack.
+  always_ff @(posedge reg_clk) begin
+    if (settle_done) begin
+      published_pointer <= '0;
+    end else if (published_pointer != write_pointer) begin
+      published_pointer <= published_pointer + 7'd1;
+    end
+    write_gray <= published_pointer ^ (published_pointer >> 1);
   end
 
   always_ff @(posedge reg_clk) begin
@@ -320,5 +333,9 @@ module emt_cmd_write (
   queue_overrun : assert property (@(posedge reg_clk) disable iff (!checks_on || !reg_rst_n)
                                    accept |-> (write_pointer - read_pointer + {6'd0, pending}) < 7'd64);
   cmd_quiet_in_flush : assert property (@(posedge reg_clk) disable iff (!checks_on) accept |-> reg_rst_n && !push_hold);
+
+  // the crossing pointer changes one bit at a time, but for the flush's return to 0
+  gray_one_step : assert property (@(posedge reg_clk) disable iff (!checks_on)
+                                   !$past(settle_done, 2) |-> $countones(write_gray ^ $past(write_gray)) <= 1);
 
 endmodule
