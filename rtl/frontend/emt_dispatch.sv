@@ -6,7 +6,6 @@ module emt_dispatch
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // engine
   input  logic               engine_valid,
@@ -37,8 +36,6 @@ module emt_dispatch
   logic [7:0]          lookup_bucket;
   logic [TAGSRC_W-1:0] lookup_tag_source;
   logic [KEY_W-1:0]    lookup_key;
-  logic                request_load;
-  logic                request_clk;
 
   assign {lookup_lane, lookup_slot, lookup_tag, lookup_bucket, lookup_tag_source, lookup_key} = head_entry;
 
@@ -47,51 +44,37 @@ module emt_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-    end else begin
-      req_valid <= engine_valid || head_valid;
-    end
-  end
-
-  // request fields, clocked only when a request is sent
-  assign request_load = engine_valid || head_valid || !rst_n;
-
-  emt_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_load),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
       req_op <= OP_LOOKUP;
       req_addr <= '0;
       req_way <= '0;
       req_lane <= 1'b0;
       req_rob <= '0;
       req_tag <= '0;
-    end else if (engine_valid) begin
-      req_op <= engine_op;
-      req_addr <= engine_addr;
-      req_way <= engine_way;
-      req_lane <= 1'b0;
-      req_rob <= '0;
-      req_tag <= '0;
     end else begin
-      req_op <= OP_LOOKUP;
-      req_addr <= lookup_bucket;
-      req_way <= '0;
-      req_lane <= lookup_lane;
-      req_rob <= lookup_slot;
-      req_tag <= lookup_tag;
+      req_valid <= engine_valid || head_valid;
+      if (engine_valid) begin
+        req_op <= engine_op;
+        req_addr <= engine_addr;
+        req_way <= engine_way;
+        req_lane <= 1'b0;
+        req_rob <= '0;
+        req_tag <= '0;
+      end else if (head_valid) begin
+        req_op <= OP_LOOKUP;
+        req_addr <= lookup_bucket;
+        req_way <= '0;
+        req_lane <= lookup_lane;
+        req_rob <= lookup_slot;
+        req_tag <= lookup_tag;
+      end
     end
   end
 
   // The wide data field has no reset, because it is only read with req_valid.
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
     if (engine_valid) begin
       req_data <= engine_data;
-    end else begin
+    end else if (head_valid) begin
       req_data <= {16'd0, lookup_tag_source, lookup_key};
     end
   end

@@ -219,7 +219,6 @@ module emt_frontend
     emt_dispatch #(.ENTRY_W(ENTRY_W)) u_dispatch (
       .clk          (clk),
       .rst_n        (reset_n),
-      .scan_en      (scan_en),
       .engine_valid (eng_req_valid[b]),
       .engine_op    (eng_req_op[b]),
       .engine_addr  (eng_req_addr[b]),
