@@ -7,10 +7,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Before the tree is built, the clock stands at the partition's latency budget of 230 ps at SS,
+# Before the tree is built, the clock stands at the partition's latency budget of 250 ps at SS,
 # so that the port budgets below count from the registers as they will after the tree.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency 230 [get_clocks clk]
+    set_clock_latency 250 [get_clocks clk]
 }
 
 # scan enable

@@ -9,10 +9,10 @@ create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# Before the tree is built, both clocks stand at the partition's latency budget of 230 ps at
+# Before the tree is built, both clocks stand at the partition's latency budget of 250 ps at
 # SS, so that the port budgets below count from the registers as they will after the tree.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency 230 [get_clocks {clk reg_clk}]
+    set_clock_latency 250 [get_clocks {clk reg_clk}]
 }
 
 # Crossings between the clocks pass synchronizers and the two-clock queue. Each is bounded

@@ -9,10 +9,10 @@ create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# Before the tree is built, every sink stands at the planned 500 ps. A partition's view
-# holds its own 230 ps tree, so its clock pin is then taken at the top's 270 ps share.
+# Before the tree is built, every sink stands at the planned 520 ps. A partition's view
+# holds its own 250 ps tree, so its clock pin is then taken at the top's 270 ps share.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency 500 [get_clocks {clk reg_clk}]
+    set_clock_latency 520 [get_clocks {clk reg_clk}]
 }
 
 # Crossings between the clocks pass synchronizers. Each is bounded to one core period, which
@@ -119,9 +119,10 @@ set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_input_delay {*}$register_ref -max $register_enable -add_delay [get_ports scan_en]
 set_input_delay {*}$register_ref -min 0 -add_delay [get_ports scan_en]
 if {$mode eq "flow"} {
-    # The partitions' views time their own enable trees from the pin, which with the top's
-    # tree takes more than a core period, so the flow gives the enable two.
-    set_multicycle_path -setup 2 -from [get_ports scan_en]
-    # hold stays at the launching edge
-    set_multicycle_path -hold 1 -from [get_ports scan_en]
+    # The partitions' views time their own enable trees from the pin, and inside them the enable
+    # also reaches every clock gate's test pin, whose check counts from the gate's early clock.
+    # With the top's tree that takes more than the crossing bound of one core period that covers
+    # the register clock's delay, so the flow leaves the enable's setup to the shift mode that
+    # sign-off times and keeps its hold.
+    set_false_path -setup -from [get_ports scan_en]
 }

@@ -21,8 +21,8 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 report_cts -out_file $results/cts_tree.txt
 
-# Root delay: the tree alone reaches the sinks about 25 ps short of the partition's latency
-# budget of 230 ps at SS, counted late from the clock pin on the routed layout. One buffer
+# Root delay: the tree alone reaches the sinks about 15 ps short of the partition's latency
+# budget of 250 ps at SS, counted late from the clock pin on the routed layout. One buffer
 # between the clock port and the tree's root makes up the difference, and repair keeps it.
 set root_buffer [insert_buffer -net clk -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name clkbuf_root -net_name clk_root]

@@ -13,8 +13,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Trees of both clocks, the register files' clock pins among the flops. With RVT buffers the
-# core clock's five levels over 15,000 sinks took 338 ps from the clock pin at SS; SLVT
-# buffers bring it to the partition's budget of 230 ps. Without a skew bound the tree builder
+# core clock's five levels over 15,000 sinks took 338 ps from the clock pin at SS, and SLVT
+# buffers brought it to 184 ps before the clock gates. Without a skew bound the tree builder
 # clocked the register files' write side 90 ps before the register clock's flops, which puts
 # them outside the port registers' spread, so skew is bounded.
 clock_tree_synthesis \
@@ -24,14 +24,15 @@ clock_tree_synthesis \
 report_cts -out_file $results/cts_tree.txt
 
 # Root delays. Behind the clock gates the core clock's tree alone reaches its sinks 257 ps after
-# the clock pin by the estimate here and 231 ps on the routed layout (late at SS), so it needs no
-# delay. The register clock's tree of 409 sinks reaches them about 30 ps sooner, and two buffers
-# ahead of its root bring it to the partition's 230 ps as well. The estimates read the trees
+# the clock pin by the estimate here and 231 to 249 ps on the routed layout (late at SS), so it
+# needs no delay to meet the partition's budget of 250 ps. The register clock's tree of 416 sinks
+# reaches them about 60 ps sooner, and three buffers ahead of its root bring it near 250 ps too. The estimates read the trees
 # about 25 ps later than the extracted wires do. Each new cell goes in next to the port, so a
 # chain is inserted from the root outward.
 set root_cells {}
 foreach {net name cell} {
-    reg_clk reg_clk_delay_1 BUFx4_ASAP7_75t_R
+    reg_clk reg_clk_delay_2 BUFx4_ASAP7_75t_R
+    reg_clk reg_clk_delay_1 BUFx2_ASAP7_75t_R
     reg_clk reg_clk_delay_0 BUFx2_ASAP7_75t_R
 } {
     lappend root_cells [insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
