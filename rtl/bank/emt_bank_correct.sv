@@ -144,7 +144,7 @@ module emt_bank_correct
     end
   end
 
-  // The op drives the read-back gate's enable, so it stays on the free-running clock.
+  // The op is too few flops for a gate of its own.
   always_ff @(posedge clk) begin
     op <= stage9_op;
   end

@@ -80,6 +80,7 @@ module emt_cmd_read (
   logic [6:0]     fetch_gray;
   logic [6:0]     read_pointer;
   logic [6:0]     read_pointer_next;
+  logic [6:0]     published_pointer;
   logic [6:0]     write_gray_seen;
   logic           read_open;
   logic           report_open;
@@ -224,7 +225,20 @@ module emt_cmd_read (
 
   always_ff @(posedge report_clk) begin
     read_pointer <= read_pointer_next;
-    read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+  end
+
+  // Published pointer. A raw write's completion moves the read pointer by two entries at once,
+  // which would change two bits of read_gray in one cycle, so the register side could count an
+  // entry free that the engine has not read. The pointer that crosses therefore follows the read
+  // pointer one entry per cycle, on the free clock since it may still be catching up when the
+  // report clock stops. Only the flush's return to 0 jumps, while the register side waits.
+  always_ff @(posedge clk) begin
+    if (zeroing) begin
+      published_pointer <= '0;
+    end else if (published_pointer != read_pointer) begin
+      published_pointer <= published_pointer + 7'd1;
+    end
+    read_gray <= published_pointer ^ (published_pointer >> 1);
   end
 
   assign mem_read_enable = 1'b1;
@@ -302,5 +316,9 @@ module emt_cmd_read (
 
   // queue fetch
   queue_underrun : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) q_pop |-> q_valid);
+
+  // the crossing pointer changes one bit at a time, but for the flush's return to 0
+  read_gray_one_step : assert property (@(posedge clk) disable iff (!checks_on)
+                                        !$past(zeroing, 2) |-> $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

@@ -1,7 +1,7 @@
 // Insert queue write side and flush answer, in the register clock domain
-// A command is written into the queue memory entry by entry, and the write pointer that the core
-// side reads moves only with the last entry, so a raw write pair appears whole or not at all and a
-// register reset between its entries only drops the unpublished first entry. A register reset leaves
+// A command is written into the queue memory entry by entry, and the write pointer moves only with
+// the last entry, so a register reset between a raw write's entries only drops the unpublished
+// first entry. The core side sees the pointer step one entry per cycle after that. A register reset leaves
 // the write pointer and the pushed count alone and raises flush_want. Both are cleared only inside the
 // flush handshake, after the core side has stopped reading, so no pointer can cross ahead of the flush
 // request and make the engine run old entries. Pushes resume only after a whole handshake since the
