@@ -13,8 +13,9 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 
-# Tree: RVT buffers, BUFx12 at the root. The four key SRAMs, the bucket and the indirection SRAM
-# are sinks of the same tree as the flops, so their clock pins stand within the flops' spread.
+# Tree: SLVT buffers, which behind the clock gates reach the sinks about 90 ps sooner than RVT
+# ones. The four key SRAMs, the bucket and the indirection SRAM are sinks of the same tree as the
+# flops, so their clock pins stand within the flops' spread.
 # With no skew bound given, timing repair keeps the tree as it is built here.
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
