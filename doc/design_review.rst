@@ -107,7 +107,8 @@ model. Later findings follow them.
      - 300 ps in the top and 240 ps in a partition, with the 20 ps tolerances
        and the 5% late derate, came to about 609 ps against 595 ps.
      - moderate
-     - 270 ps and 230 ps, 567 ps at worst.
+     - 270 ps and 230 ps, 567 ps at worst (a partition budget of 250 ps and
+       588 ps at worst since the clock gating of release 1.1).
      - Per-instance insertion and skew table from the routed levels
    * - R11
      - The bank's two columns hold only four key SRAMs, so the cell-count
@@ -235,3 +236,107 @@ model. Later findings follow them.
      - 20% in each partition and 45% for the top, and a hold budget of
        20 ps after the mean arrival at every partition port.
      - Whole sign-off runs of both partitions, flat timing at SS and FF
+
+Clock gating of release 1.1
+===========================
+
+Before its RTL was written, the plan for clock gating in release 1.1 was
+reviewed in the same way, with the requirements, the plan and the RTL and
+run records of release 1.0 to hand, for faults in operation, at mode changes
+and against the budgets. P1 to P5 come from that review, and P6 and P7 came
+up while the gating was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The insert queue is read ahead, with its read enable tied high and its
+       address at the next fetch pointer. With its read clock opened only on
+       a pop, a command pushed into an empty queue was never read, and the
+       engine took the old contents of the slot, or an unknown word after
+       power-up. This hit every command at low load and the first after each
+       flush.
+     - serious
+     - The read clock also opens at the flush's zeroing, at the edge after
+       the synchronised write pointer moves and in reset, and ``q_valid``
+       compares a further registered copy of that pointer, so it rises after
+       the entry has been read. The write clock opens one ``reg_clk`` cycle
+       after the push, for a write from registers.
+     - ``collide``, ``fill8`` and ``reg_reset`` runs on the gated RTL
+   * - P2
+     - The free maps are positional. The four rings, the phase counter and
+       the window copy step together, and a release lands only when its
+       chunk comes round. A ring stopped alone fell out of step with the
+       phase and handed out a live way again, and a ring stopped while no
+       search waited left a release pending forever, hung the engine and
+       stopped the clear's eight-step wipe.
+     - serious
+     - One gate for all four rings, the phase and the window, open on a
+       clear, while any map operation is pending, and on the step at which
+       the window moves to a new bank. A run write counts its chunks in
+       ring steps. Insert completion times now depend on the ring position,
+       and outcomes do not.
+     - ``collide``, ``occupancy`` and ``core_reset`` runs, occupancy equal to
+       the model's, the ring assertions (``ring_covers_change`` and four
+       more)
+   * - P3
+     - The groups that idle most sit behind partition inputs, and their only
+       enables were the valid pins, which are each level's tightest setup
+       paths. A gate's enable needs 55 to 71 ps of setup at SS against 8 to
+       25 ps at a flop, and the gate is clocked earlier than its flops.
+     - serious
+     - No enable comes from a partition input. Port registers stay on the
+       free clock, and the stage behind each is gated by its registered
+       valid.
+     - Placed and routed timing of every level, with its ten worst paths
+   * - P4
+     - Every register resets synchronously, so a group gated by a push or a
+       pop got no edge during a core reset, kept its pointers and dispatched
+       a lookup that the reset should have dropped. At power-up its enable
+       was unknown and the group stayed unknown.
+     - serious
+     - The level's registered reset is in every enable. Reset synchronisers,
+       the registers that take the reset at each partition's pin, and the
+       flops that drive enables stay on the free clock.
+     - Four-state reset check and ``core_reset`` run on the gated RTL
+   * - P5
+     - An SRAM's clock pin takes 1.345 pJ on each edge, accessed or not,
+       which at 943 ps comes to 2.85 mW per SRAM and, with leakage, to about
+       79 mW for all 26, the whole SRAM figure of release 1.0. Gating the
+       bank SRAMs by their accesses would alone save about 34 mW, so one
+       target on the total would pass with no register gated at all. No
+       low-load figure of release 1.0 existed.
+     - serious
+     - Separate figures for the SRAMs' own power and for the logic, at
+       workload and at low load, each measured first on the layouts of
+       release 1.0, with its run and window stated.
+     - The run record "Power", with its tables before and after
+   * - P6
+     - A RAW_WRITE moved the insert queue's write pointer by two entries at
+       once, so the pointer crossing to ``clk`` changed two Gray bits in one
+       cycle. From 2 to 4 it went from 0000011 to 0000110, and a ``clk``
+       edge that caught one bit alone could read 0000111, pointer 5, and
+       let the engine take entry 4 before it was written.
+     - serious
+     - The crossing pointer follows the write pointer one entry per
+       ``reg_clk`` cycle. Only the flush's return to 0 jumps, while the
+       ``clk`` side waits for ``flush_ack``.
+     - The ``gray_one_step`` assertion in the ``errors`` and ``reg_reset``
+       runs, which fired there before the fix
+   * - P7
+     - Port registers behind a gate are clocked a gate stage after the mean
+       arrival at the port registers, from which the port budgets count. The
+       bank's west read-back register came 37 ps late and missed setup by
+       11.4 ps at SS on ``rb_out``, and the front-end's dispatch registers
+       came 25 ps late and missed by 5.6 ps on ``bank1_req_addr``.
+     - moderate
+     - Port registers stay on the free clock, the dispatch registers with
+       their hold multiplexers.
+     - Sign-off's clock and slack checks at the port registers of every
+       level

@@ -515,9 +515,12 @@ push during a flush is refused (STATUS[5]), and a push for which the queue
 lacks room for the whole command is refused (STATUS[4]). A refused push
 queues nothing and leaves PUSHED alone. An accepted push adds 1 to PUSHED
 and writes its entries, and the queue's write pointer moves past all of them
-at once. A RAW_WRITE is pushed as its two entries in consecutive ``reg_clk``
-cycles, the address entry first and the data entry second, so the engine
-never sees one without the other.
+at once, so the queue holds the whole command or none of it. A RAW_WRITE is
+pushed as its two entries in consecutive ``reg_clk`` cycles, the address
+entry first and the data entry second. The pointer that the engine sees
+follows the write pointer one entry per ``reg_clk`` cycle, so the engine may
+take the address entry a ``reg_clk`` cycle before the data entry becomes
+visible, and then waits for it. It never runs one without the other.
 
 .. list-table:: Queue entry (128 bits)
    :header-rows: 1
@@ -762,7 +765,7 @@ exist for both lanes, and ``bankB_*`` for B = 0 to 3.
      - in
      - 1
      -
-     - Scan shift enable
+     - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 6
@@ -863,7 +866,7 @@ quarter of the table and executes one op per cycle in a fixed pipeline.
      - in
      - 1
      -
-     - Scan shift enable
+     - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2

@@ -304,16 +304,30 @@ Commands
 The register port pushes each command into the insert queue, a 64-entry
 two-clock FIFO of 128-bit entries in the front-end's two 64x64 register
 files. The write side runs on ``reg_clk``, the read side on ``clk``, and the
-pointers cross as Gray code. The insert engine takes one command at a time.
-It issues its ops through the same dispatch as the lookups, ahead of them,
-at most one op per bank per cycle, and it issues the first op of a command
-only after every read-back response of the previous command has arrived. Its
-reads therefore never overtake its own writes, and no value is forwarded
-between commands. The Hit Buffer met the same read-modify-write hazard with a
-counter memory at twice its clock (slide "HB performance" of the same
-slides). We serialise the engine instead and forward nothing. An insert
-takes at least 32 ns at the register port, so waiting for its own responses
-costs the engine little.
+pointers cross as Gray code.
+
+The write pointer that crosses to ``clk`` (``write_gray``) follows the write
+pointer one entry per ``reg_clk`` cycle, so only one of its bits changes at a
+time. A RAW_WRITE moves the write pointer by two entries at once, and in
+release 1.0 the crossing pointer followed it in one step. From 2 to 4, for
+example, its Gray form went from 0000011 to 0000110, and a ``clk`` edge that
+caught bit 2 before bit 0 read 0000111, which is pointer 5, so the engine
+could take entry 4 before it had been written. Only the flush's return to 0
+still jumps, while the ``clk`` side waits for ``flush_ack``. The assertion
+``gray_one_step`` checks the step, and before the fix it fired in the
+``errors`` and ``reg_reset`` runs. How the queue's clocks are gated, and
+when a pushed command becomes visible to the engine, is described in the
+section Clock gating.
+
+The insert engine takes one command at a time. It issues its ops through the
+same dispatch as the lookups, ahead of them, at most one op per bank per
+cycle, and it issues the first op of a command only after every read-back
+response of the previous command has arrived. Its reads therefore never
+overtake its own writes, and no value is forwarded between commands. The Hit
+Buffer met the same read-modify-write hazard with a counter memory at twice
+its clock (slide "HB performance" of the same slides). We serialise the engine
+instead and forward nothing. An insert takes at least 32 ns at the register
+port, so waiting for its own responses costs the engine little.
 
 An insert runs in this order:
 
@@ -406,19 +420,22 @@ so that the reference model and the engine place every key in the same slot.
 
 The maps are flip-flops, 5,120 bits over the four banks. To keep their
 searches small, each bank's maps form a ring of eight chunks of 32 rows that
-turns by one chunk every cycle, and the engine reads and writes only the chunk
-that stands in a fixed window. A row search waits for chunk 0 and then checks
-one chunk a cycle, so it finds the lowest fitting row, as the order above
-asks, within 16 cycles. A run search checks all four run lengths in one turn.
-A simple insert's way and each release are written when their row's chunk
-passes the window, and the sequencer waits for every pending release to land
-before it searches again, so an allocation and a release never meet in one
-cycle. The ring turns while the engine is idle too, which costs the clock and
-data power of those flops; gating its clock is left for later. A simple
-insert takes about 35 cycles from the queue to its completion and a colliding
-one 80 to 250, against one insert per 34 cycles that the register port can
-push at its full rate, so sustained inserts fill the queue and later pushes
-are refused until it drains.
+turns by one chunk a cycle while it runs, and the engine reads and writes only
+the chunk that stands in a fixed window. A row search waits for chunk 0 and
+then checks one chunk a cycle, so it finds the lowest fitting row, as the
+order above asks, within 16 cycles. A run search checks all four run lengths
+in one turn. A simple insert's way and each release are written when their
+row's chunk passes the window, and the sequencer waits for every pending
+release to land before it searches again, so an allocation and a release never
+meet in one cycle. The rings turn only while the engine uses them, and stop
+together with their phase counter (see Clock gating, section Free-map rings).
+A simple insert takes about 35 cycles from the queue to its completion and a
+colliding one 80 to 250, against one insert per 34 cycles that the register
+port can push at its full rate, so sustained inserts fill the queue and later
+pushes are refused until it drains. Because each wait for a chunk starts from
+where the rings last stopped, the exact count of an insert depends on the ring
+position and no longer on the cycles since reset. The slot that it takes and
+its result code do not depend on it.
 
 Occupancy stops short of 4,096 keys only through the eight-key rule and
 packing. A Monte Carlo estimate of this scheme held about 3,790 of 4,096
@@ -577,9 +594,9 @@ Outlines at RTL freeze
 The RTL was frozen at commit ``42b0c67`` (see the run record "RTL freeze").
 The outlines below follow from its synthesis at 4 ways and the utilization
 targets, counted as standard-cell area over the core less the SRAMs on the
-routed partition. The floorplan scripts size each core from the synthesized
-cell area with the scan flops swapped in, and allow for the growth up to the
-routed design that the first routed runs showed: 20% in the bank (clock
+routed partition. The floorplan scripts sized each core from the synthesized
+cell area with the scan flops swapped in, and allowed for the growth up to
+the routed design that the first routed runs showed: 20% in the bank (clock
 tree, hold cells, port buffers and repair) and 10.5% in the front-end.
 
 .. list-table::
@@ -653,6 +670,11 @@ front-end's north edge is level with the banks'.
 These outlines are a goal on die area from the freeze on: a later change
 that needs a larger outline must show why in a run record.
 
+Release 1.1 keeps these outlines. Sized by the same rules from the netlists
+with clock gates, the bank would come out 1 um wider and the front-end 4 um
+narrower, so the floorplans now give the outlines as fixed numbers, and each
+still checks that its outline holds the SRAMs or the pins.
+
 Arrangement
 -----------
 
@@ -715,9 +737,10 @@ south bay to the clock pin on each bank's south edge, and north through the
 west region to the clock pin on the front-end's south edge, at one arrival
 for every partition. Each partition builds its own tree, flops and SRAM clock
 pins together, to a latency budget, and its SDC states that latency. The
-top's own registers are balanced to the partitions' sinks. ``reg_clk`` enters
-with the register port on the south edge and reaches the register port logic
-and the write side of the insert queue.
+clock gates stand in these trees, each ahead of the group that it drives
+(see Clock gating). The top's own registers are balanced to the partitions'
+sinks. ``reg_clk`` enters with the register port on the south edge and
+reaches the register port logic and the write side of the insert queue.
 
 .. list-table::
    :header-rows: 1
@@ -730,10 +753,10 @@ and the write side of the insert queue.
      - 270 ps
      -
    * - Partition, clock pin to every sink
-     - 230 ps
+     - 250 ps
      -
    * - Total
-     - 500 ps
+     - 520 ps
      - 595 ps
    * - Each instance against its partition's budget
      -
@@ -743,8 +766,16 @@ and the write side of the insert queue.
      - 100 ps
 
 If both levels miss their budgets by 20 ps, the 5% late derate on the clock
-nets gives (270 + 20 + 230 + 20) x 1.05 = 567 ps, which is 28 ps below the
+nets gives (270 + 20 + 250 + 20) x 1.05 = 588 ps, which is 7 ps below the
 limit.
+
+The partition budget was 230 ps in release 1.0. A clock gate adds a stage of
+25 to 40 ps at SS to the path of every sink behind it, and the routed trees
+of the bank and the front-end with their gates reach their sinks at 231 to
+249 ps, so the budget became 250 ps. To hold it, the bank's tree is built
+from SLVT buffers with one BUFx2 delay ahead of its root, and the
+front-end's core clock tree has no root delay. The top keeps its share of
+270 ps.
 
 Budgets
 -------
@@ -775,10 +806,10 @@ path between partitions is split as in the table below, at 943 ps.
      - 100
      - 943
 
-The 141 ps held back covers the 28 ps setup uncertainty, up to 50 ps of the
-5% derate on two clock branches of 500 ps (late on the launching one, early
+The 141 ps held back covers the 28 ps setup uncertainty, up to 52 ps of the
+5% derate on two clock branches of 520 ps (late on the launching one, early
 on the capturing one), and up to 40 ps between two instances' latencies,
-which leaves 23 ps. Port budgets count from the mean clock arrival at the
+which leaves 21 ps. Port budgets count from the mean clock arrival at the
 port registers. Each partition's SDC therefore gives the outside of the
 partition 80% of the period from that arrival, an input and output delay of
 754 ps on its ``clk`` ports. The same shares apply on ``reg_clk``, where 80%
@@ -819,13 +850,266 @@ top's hold repair sees the same bound through the partitions' timing views.
      - 4,000 - 28 - 1,600 = 2,372 ps
 
 Because the budgets count from the clock arrival at the port registers, the
-500 ps of insertion does not come out of the result pins' 535 ps. In the
+520 ps of insertion does not come out of the result pins' 535 ps. In the
 ``shift`` mode both clocks run at 10 ns and every pin has 3.0 ns outside.
 Signals between ``clk`` and ``reg_clk`` cross only through two-flop
 synchronisers, as Gray-coded queue pointers, or as values held stable while a
 synchronised count qualifies them. Their paths keep a bound of one ``clk``
 period by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``.
+
+
+Clock gating
+============
+
+Release 1.1 gates the clocks of registers and SRAMs while they have nothing
+to do, and keeps the function, the outlines and every sign-off target of
+release 1.0. Every gate is an instance of ``emt_clock_gate``, a wrapper
+around the kit's integrated clock gate ICGx2, which latches the enable while
+the clock is low and then ANDs it with the clock. Its test enable is
+``scan_en``, so in the ``shift`` mode every gate is open, every flop shifts
+and the scan chains are those of release 1.0. The power of the SRAMs and of
+the logic, at workload and at low load, before and after the gating, is
+given in the run record "Power".
+
+Rules
+-----
+
+Five rules decide where a gate may stand.
+
+* Every enable includes the level's registered reset, so every gate is open
+  during a reset. Our registers reset synchronously, so a group behind a
+  closed gate would keep its state through a core reset. A bank queue, for
+  example, would keep its pointers and dispatch a lookup that the reset
+  should have dropped. At power-up the enable is unknown, and without the
+  reset in it the group would stay unknown. The SRAM enables are held low
+  during a reset, so an open SRAM clock then accesses nothing.
+* No enable comes from a partition input pin. The enable of a gate needs 55
+  to 71 ps of setup at SS, against 8 to 25 ps at a flop's D input, and the
+  gate is clocked earlier than the flops behind it. The valid pins already
+  carry each level's tightest paths. Every enable is therefore decoded from
+  flops of the level itself.
+* Port registers stay on the free-running clock. The port budgets count
+  from the mean clock arrival at the port registers (see Budgets), and a
+  register behind a gate is clocked one gate stage later. The bank's west
+  read-back register behind a gate came 37 ps late and the front-end's
+  dispatch registers 25 ps late, and both missed setup at SS, so both went
+  back to the free clock. The stage behind an input port register is gated
+  by that register's valid instead.
+* The flops whose values drive enables stay on the free clock, and so do
+  the reset synchronisers and the register that takes each partition's reset
+  next to its pin.
+* A gate drives an SRAM clock pin or a group of at least 16 flops. Smaller
+  groups stay on the free clock.
+
+Where a gate opens exactly when its group loads, the group's hold
+multiplexers go, because the closed gate holds the value.
+
+Gated groups
+------------
+
+The table lists every gated group with the condition that opens its clock.
+Each clock is also open during its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Group
+     - Clock runs on
+   * - Bank
+     - Bucket SRAM, with the registers that hold its pins
+     - A LOOKUP, PROBE, READ_BUCKET or WRITE_BUCKET in the input register
+   * -
+     - Indirection SRAM
+     - A LOOKUP, PROBE, READ_INDIR or WRITE_INDIR in the stage 6 registers
+   * -
+     - Each key SRAM, one gate per way
+     - The way's registered enable: a LOOKUP or PROBE whose group exists, a
+       READ_ROW or READ_ROW_RAW, or a WRITE_KEY to that way
+   * -
+     - Indirection write data
+     - A WRITE_INDIR in the input register
+   * -
+     - Key write data
+     - A WRITE_KEY in the stage 6 registers
+   * -
+     - Stage registers 6 to 10, one gate per stage
+     - The valid of the stage before
+   * - Front-end
+     - Hash stage, one gate per lane
+     - The lane's input register valid
+   * -
+     - Each of the 36 bank queue slots
+     - A write into the slot
+   * -
+     - Insert queue register files, write clock
+     - A write, one ``reg_clk`` cycle after the push
+   * -
+     - Insert queue register files, read clock, with the fetch pointer
+     - A pop, the flush's zeroing, and the edge after the synchronised write
+       pointer moves
+   * -
+     - Completion report, with the read pointer that crosses to ``reg_clk``
+     - A command's completion until its report is sent, and the flush's
+       zeroing
+   * -
+     - Copy of the report on ``reg_clk`` (COMPLETED, LAST_RESULT, RAW_RDATA)
+     - A report waiting to be taken, and the flush's settle wait
+   * -
+     - Engine command, hash input and the slot being written
+     - A pop, and the probe, append, rehash, group pick and key write states
+   * -
+     - Engine bank op
+     - The twelve states that set up an op
+   * -
+     - Engine decision and layout of a colliding insert
+     - Every state except idle, clear, raw access, probe and finish
+   * -
+     - Engine read-back captures and raw read data
+     - The registered read-back valid, and the raw issue state
+   * -
+     - Free-map rings, phase counter, window copy and search results
+     - See Free-map rings below
+   * -
+     - Word list of a run write
+     - A run write starting
+   * -
+     - Regroup evaluation, three steps
+     - A candidate tag select in the pipe
+   * - Top
+     - Each reorder buffer slot, 32 per lane
+     - A write into the slot
+   * -
+     - Each lane's head, valid bits and output payload
+     - A response of the lane landing, or the head already stored
+   * -
+     - Landing payload of banks 2 and 3
+     - The south bay register's valid
+   * -
+     - Each of the five lookup counters
+     - An event for that counter
+   * -
+     - Counter snapshot, and its copy on ``reg_clk``
+     - Their own step of the snapshot handshake
+   * -
+     - KEY0 to KEY2 and RAW_WDATA0 to 3, one gate per word
+     - The registered write select of that word
+
+The registers that stay on the free clock are the port registers of every
+partition, the registered resets, and the flops that drive enables. In the
+bank these are the input register, the east read-back input, the west
+read-back output and the response output register, besides the valid bits,
+the op at stage 6 that opens the indirection SRAM's clock, and the key
+enables. In the front-end they are the lanes' input registers, the dispatch
+registers with their hold multiplexers, the read-back input register, the
+insert queue's write-side input and the engine's state, counts and strobes.
+In the top the south bay registers and the landing registers of banks 0 and
+1 take partition pins and stay ungated, and the lane and slot fields of
+every landing register stay ungated because they steer the reorder buffers'
+enables. The reorder buffer's ``head_stored`` and ``res_valid`` also stay on
+the free clock, since both fall in idle cycles and ``head_stored`` drives
+the lane's enable.
+
+Because KEY and RAW_WDATA words may not open their clocks from the port's
+pins, a write of one of them is registered first and lands in its word one
+``reg_clk`` cycle after the access. That is still no later than the edge at
+which the requester sees ``reg_ack``, and the next access comes after it, so
+reads and pushes see the same values as in release 1.0.
+
+SRAM clocks and held pins
+-------------------------
+
+An SRAM takes power at its clock pin on every edge, enabled or not, so each
+of the bank's six SRAMs has a gate of its own. It opens only in the cycles of
+that SRAM's own accesses, which are lookups, probes, read-backs, raw
+accesses and the clear's writes. The bucket SRAM is reached by lookups,
+probes and bucket reads and writes, the indirection SRAM by lookups, probes
+and indirection reads and writes, and a key SRAM by a lookup or probe whose
+group exists, a row read, or a key write to its own way.
+
+The address, write-enable and data pins of an idle SRAM are held as well, so
+that they do not toggle between accesses. The bucket SRAM's pins come from
+the input register during an access, and otherwise from registers on the
+bucket SRAM's own clock that keep the last access's values. The indirection
+and key addresses are followed by small registers that an op naming a word
+or row replaces, and the write data of both come from registers that only
+writes load. Lookups therefore no longer toggle the 128 data pins of the key
+SRAMs. The four key SRAMs share their address, write and data pins, so a key
+write moves those pins at all four, while only the written way's clock runs.
+
+Insert queue clocks
+-------------------
+
+The insert queue's read side is a show-ahead read. Its read enable is tied
+high and its address is the next fetch pointer, so the entry at the head has
+been read by the time the engine looks at it. If the read clock opened only
+on a pop, an entry pushed into an empty queue would never be read, and the
+engine would take the old contents of its slot, or an unknown word after
+power-up. That would happen to every command at low load and to the first
+after each flush.
+
+The read clock therefore opens on a pop, at the flush's zeroing of the
+pointers, at the edge after the synchronised write pointer moves, and during
+a core reset. The engine's ``q_valid`` compares a further registered copy of
+that pointer (``write_gray_seen``), so it rises one ``clk`` cycle after the
+synchronised pointer, at the edge at which the new entry has been read.
+
+The write clock opens only for a write. Since its enable may not come from
+the push pins, the register files are written from registers one ``reg_clk``
+cycle after the push. The write pointer still moves at the push, and the
+pointer that crosses to ``clk`` follows it an entry per cycle (see Inserts),
+so every entry is written before a crossing pointer covers it. A pushed
+command thus reaches the engine one or two ``reg_clk`` cycles and one ``clk``
+cycle later than in release 1.0, which the register port does not see.
+
+Free-map rings
+--------------
+
+The state of the free maps is positional. The four rings of eight chunks,
+the phase counter and the window copy step together, and a release or a
+simple insert's way lands only when its row's chunk passes the window. All
+of them therefore share one gate. A gate on one bank's ring alone would let
+that ring fall out of step with the phase, and a live way would be handed
+out again. A gate that opened only while a search waits would leave a
+release pending forever, and the engine, which waits for every pending
+release before it searches again, would hang. It would also stop the clear's
+wipe, which needs eight steps.
+
+The ring clock opens during a clear, while any map operation is pending (the
+read of a row's free ways, a release, a row or run search, a run write), and
+on the step at which the window moves to a new bank, because that step
+writes the window back into the bank that it came from. A run write counts
+its eight chunks while it holds the ring open, so every count is a ring
+step. The command's bank register is reset, because the window's bank
+select, which opens the ring clock, follows it.
+
+Five assertions in the free maps check this. ``ring_covers_change`` holds
+that the ring is open at every change of the window, ``ring_covers_wait``
+that it is open while an operation waits, ``ring_covers_bank_move`` that it
+is open while the window moves to a new bank, ``window_matches_ring`` that
+the window holds its bank's chunk, and ``window_holds_bank`` that every map
+operation sees the command's bank.
+
+Because the phase stops with the rings, where a chunk stands when an insert
+starts depends on where the rings stopped. An insert's completion time
+therefore depends on the ring position, as described under Allocation, while
+its outcome does not.
+
+Checks
+------
+
+Besides the ring assertions, ``control_clock_open`` checks that each
+reorder buffer's control clock is open at every write and release, and
+``report_carry_clocked`` that the completion report's clock is open at the
+count's carry. The four-state reset run reads the kit's model of the gate
+cell and checks that no control output is unknown after reset with every
+gate in place. The enables are timed at every level, placed and routed, like
+any other path. The flat timing in the ``shift`` mode holds ``scan_en`` at
+the scan flops' select pins rather than at the gates, because the timing
+tool passes no clock edge through a gate whose test enable is held at 1, and
+every gated register would then go untimed.
 
 
 Power
@@ -885,9 +1169,9 @@ Scan
 
 Scan is full. Every register uses a synchronous reset, because the kit's
 scan flops have no asynchronous one. Chains are kept to one clock domain,
-and ``scan_en`` drives the test enable of every clock gate. The RTL ties
-every ``scan_out`` to 0 and the flow stitches the chains by location after
-the first global placement. In the ``shift`` mode both clocks run at 10 ns.
+and ``scan_en`` drives the test enable of every clock gate, so every gate
+is open while the chains shift. The RTL ties every ``scan_out`` to 0 and the
+flow stitches the chains by location after the first global placement. In the ``shift`` mode both clocks run at 10 ns.
 
 .. list-table::
    :header-rows: 1
