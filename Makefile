@@ -14,6 +14,7 @@ include checks/checks.mk
 include ci.mk
 include signoff.mk
 include handoff.mk
+include power.mk
 
 # synthesis
 synth: synth-bank synth-frontend synth-top
