@@ -73,3 +73,5 @@ Records
 - ``release_1.0.rst``: ``make signoff`` from a clean checkout of ``2b94fb0`` and the release
   runs at ``fd92852``, every level SIGNOFF PASS; ``worst_paths.txt`` lists each level's ten
   worst paths from that run.
+- ``power.rst``: release 1.0's power at the workload and at low load by level and kind, and
+  its register groups, measured on the release's layouts before clock gating.
