@@ -2,6 +2,7 @@
 """The power of each partition's run, as the top's power.macro_mw"""
 
 import argparse
+import hashlib
 import json
 from pathlib import Path
 
@@ -25,6 +26,11 @@ def main():
         power = report.get('figures', {}).get('power_mw')
         if not report.get('top') or not isinstance(power, (int, float)) or power <= 0:
             raise CheckError(f"{folder}/report.json: no design or no power_mw")
+        # The run must be of the layout that the top places now.
+        stale = [path for path, digest in report.get('inputs', {}).items() if path.startswith('build/')
+                 and (not Path(path).is_file() or hashlib.sha256(Path(path).read_bytes()).hexdigest() != digest)]
+        if stale:
+            raise CheckError(f"{folder}/report.json: {', '.join(stale)} changed since the run")
         lines.append(f"{report['top']} = {power!r}   # {report.get('name')}, {folder}")
     Path(options.out).write_text('\n'.join(lines) + '\n')
     print(f"wrote {options.out}")
