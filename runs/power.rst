@@ -137,9 +137,10 @@ one for each level, are in ``build/power/summary.txt``, which ``make power-repor
 What was run and what was not
 -----------------------------
 
-The six power runs, the window simulation, the breakdown (``make power-breakdown``) and the
-bad inputs of the three power scripts (``make power-bad``) were run. The power runs were
-started by hand with the commands that ``power.mk`` holds. ``make -j 2 power-report`` was
-started into ``build/power/r10_make`` to run the whole sequence from ``make``, and its result
-is not recorded here yet. Glitch power is not counted, since the activity comes from a
+The six power runs were first started by hand with the commands that ``power.mk`` holds,
+into ``build/power``. ``make -j 2 power-report POWER_DIR=build/power/r10_make`` then ran the
+whole sequence from ``make`` (about 35 minutes with two runs at a time): the same power figures
+at every level and load, all 16 items of the breakdown passed, and its summary is identical to
+the first one. ``make power-bad`` shows each of the three power scripts stopping on its bad
+input under ``tests/cases/power``. Glitch power is not counted, since the activity comes from a
 simulation without cell delays. Only the TT corner and the functional mode were measured.
