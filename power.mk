@@ -52,7 +52,8 @@ power-breakdown:
 # The low-load window is the latency run's lookup phase, from the first lookup offered to the
 # end of the run. A simulation of that run on the RTL finds it, and every low-load
 # configuration must state the same window.
-WINDOW_SOURCES = $(emt_top_RTL) $(sort $(wildcard models/*.v)) model/emt_model_pkg.sv tb/emt_tb.sv tests/power_window_tb.sv
+WINDOW_SOURCES = $(emt_top_RTL) $(sort $(wildcard models/*.v)) $(RESET_CELLS) model/emt_model_pkg.sv tb/emt_tb.sv \
+  tests/power_window_tb.sv
 
 power-window:
 	@test -n '$(value SIM_FOUR_STATE)' || { echo "$@: SIM_FOUR_STATE is not set in tools/tools.mk" >&2; exit 2; }

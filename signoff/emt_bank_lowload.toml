@@ -5,5 +5,5 @@ include = ["signoff/emt_bank.limits.toml", "signoff/emt_bank.toml"]
 
 [power]
 workload = "test=latency"
-from_ns = 2663.975
-to_ns = 3525.877
+from_ns = 2719.612
+to_ns = 3581.514

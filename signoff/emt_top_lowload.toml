@@ -12,5 +12,5 @@ partition_power = "build/power/lowload/partition_power.toml"
 
 [power]
 workload = "test=latency"
-from_ns = 2663.975
-to_ns = 3525.877
+from_ns = 2719.612
+to_ns = 3581.514
