@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout. The last setup misses at SS run through hold cells that the
 # repair put in for FF, and the repair never takes one out again. Each hold cell on a failing
-# path is swapped for a faster one where the path's hold at FF keeps its margin, then the delay
+# path is swapped for a faster one where the path's hold at FF keeps its margin, or taken out
+# where even the fastest is too slow and hold allows, then the delay
 # cells that repair put on the path under other names (rebuffer*), and the path's other cells
 # are sized where that is not enough. Only the changed cells' nets are routed again, and rounds
 # go on, on the extracted wires, until no end is under the target.
@@ -117,6 +118,42 @@ proc swap_faster {cell pin candidates changes_var log} {
     return $swapped
 }
 
+# Takes a hold cell out where the end's setup gains and its hold at FF keeps the margin. Its loads
+# go to its input's net, whose wires the round then routes again. Returns 1 if the cell went.
+proc remove_hold_cell {cell pin removed_var log} {
+    global hold_margin
+    upvar 1 $removed_var removed
+    set name [get_full_name $cell]
+    set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set loads [get_pins -of_objects $output_net -filter "direction == input"]
+    if {![string match hold* $name] || [llength $input_net] != 1 || [llength $output_net] != 1} {
+        return 0
+    }
+    if {[llength [get_ports -quiet -of_objects $input_net]] || [llength [get_ports -quiet -of_objects $output_net]]} {
+        return 0
+    }
+    set setup_before [worst_ps $pin max ss]
+    foreach load $loads {
+        disconnect_pin $output_net $load
+        connect_pin $input_net $load
+    }
+    set setup [worst_ps $pin max ss]
+    if {[worst_ps $pin min ff] >= $hold_margin && $setup > $setup_before} {
+        puts $log [format "%s taken out: setup %.2f -> %.2f ps" $name $setup_before $setup]
+        set net_name [get_full_name $input_net]
+        delete_instance $cell
+        delete_net $output_net
+        lappend removed $net_name
+        return 1
+    }
+    foreach load $loads {
+        disconnect_pin $input_net $load
+        connect_pin $output_net $load
+    }
+    return 0
+}
+
 # The ends under the setup target at SS, each with the cells on its worst path that the filter
 # takes ({cell} -> 0 or 1), by name, since the timer's paths go stale once a cell changes. An end
 # with none of them is left out.
@@ -174,6 +211,7 @@ proc variants {master} {
 proc eco_round {round log} {
     global setup_target faster hold_margin block results
     set changed {}
+    set removed {}
     global_route -start_incremental
     foreach pass {1 2 3} {
         set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1]
@@ -186,6 +224,10 @@ proc eco_round {round log} {
                 set from [lsearch $faster $master]
                 if {$from < 0} continue
                 swap_faster $cell $pin [lrange $faster [expr {$from + 1}] end] changed $log
+                if {[worst_ps $pin max ss] >= $setup_target} break
+                if {[get_property $cell ref_name] eq [lindex $faster end] && ![dict exists $changed [get_full_name $cell]]} {
+                    remove_hold_cell $cell $pin removed $log
+                }
                 if {[worst_ps $pin max ss] >= $setup_target} break
             }
         }
@@ -243,17 +285,24 @@ proc eco_round {round log} {
             }
         }
     }
-    puts "eco: round $round, [dict size $changed] cells swapped or sized"
-    if {![dict size $changed]} {
+    puts "eco: round $round, [dict size $changed] cells swapped or sized, [llength $removed] hold cells taken out"
+    if {![dict size $changed] && ![llength $removed]} {
         global_route -end_incremental
         return 0
     }
 
-    # Only the changed cells move in legalization, and only nets whose pins moved are routed again.
+    # Only the changed cells move in legalization, and only nets whose pins moved are routed again,
+    # with the nets that took over a removed cell's loads.
     eco_legalize_and_unwire $changed $block
+    foreach net_name $removed {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
     detailed_route -output_drc $results/eco_drc.rpt -verbose 1
-    return [dict size $changed]
+    return [expr {[dict size $changed] + [llength $removed]}]
 }
 
 set log [open $results/eco_changes.txt w]
