@@ -35,7 +35,7 @@ power-$(1)-$(2): $(if $(filter $(POWER_TOP),$(2)),$(POWER_DIR)/$(1)/partition_po
 	  test $$$$status -eq 0
 	RUN_DIR=$(POWER_DIR)/$(1)/$(2) TABLE_FILE=$(POWER_DIR)/$(1)/$(2)_kinds.tsv \
 	  $(OPENROAD) -no_splash -no_init -threads 1 -exit checks/power_kinds.tcl > $(POWER_DIR)/$(1)/$(2)_kinds.log 2>&1; \
-	  status=$$$$?; grep -E '^(ERROR|power kinds)' $(POWER_DIR)/$(1)/$(2)_kinds.log; \
+	  status=$$$$?; grep -E '^(ERROR|power kinds|clock gates)' $(POWER_DIR)/$(1)/$(2)_kinds.log; \
 	  test $$$$status -eq 0 && grep -q '^power kinds: ' $(POWER_DIR)/$(1)/$(2)_kinds.log
 endef
 $(foreach load,$(POWER_LOADS),$(foreach level,$(POWER_LEVELS),$(eval $(call power_level,$(load),$(level)))))

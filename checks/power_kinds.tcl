@@ -204,6 +204,52 @@ if {[catch {
     }
     close $table
     puts "power kinds: [llength $instances] instances, [dict size $registers] registers, [dict size $tree] clock tree cells"
+
+    # Clock gates (the kit's integrated clock gates, ICG cells), and the registers and memory
+    # clock pins that each one clocks through the tree below it
+    set gates {}
+    foreach inst $instances {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend gates $inst
+        }
+    }
+    set flops $registers
+    set gated {}
+    set gated_macros {}
+    set gate_file [open $::env(TABLE_FILE).gates w]
+    puts $gate_file "gate\tflops\tmemory_clock_pins"
+    foreach gate $gates {
+        set behind_flops 0
+        set behind_macros 0
+        set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set owner [plain [$pin instance]]
+                set port [get_name [$pin liberty_port]]
+                if {[dict exists $tree $owner]} {
+                    lappend nets {*}[get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]
+                } elseif {[dict exists $flops $owner] && $port in [dict get $clock_pins $owner]} {
+                    dict set gated $owner 1
+                    incr behind_flops
+                } elseif {[dict exists $macros $owner] && $port in [dict get $clock_pins $owner]} {
+                    dict set gated_macros "$owner/$port" 1
+                    incr behind_macros
+                }
+            }
+        }
+        puts $gate_file [join [list [plain $gate] $behind_flops $behind_macros] \t]
+    }
+    set macro_clock_pins 0
+    dict for {name ports} $clock_pins {
+        if {[dict exists $macros $name]} {
+            incr macro_clock_pins [llength $ports]
+        }
+    }
+    close $gate_file
+    puts [format "clock gates: %d gates, %d of %d flops and %d of %d memory clock pins behind one" \
+        [llength $gates] [dict size $gated] [dict size $flops] [dict size $gated_macros] $macro_clock_pins]
 } message]} {
     fail_to_run $message
 }
