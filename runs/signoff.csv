@@ -1,37 +1,37 @@
 name,figure,value
 emt_bank,bench_latency_cycles,13
-emt_bank,bench_lookup_rate_pct,99.85
+emt_bank,bench_lookup_rate_pct,99.77
 emt_bank,bench_occupancy_first_refusal,3530
 emt_bank,bench_occupancy_held,3799
-emt_bank,cell_area_um2,2229.87
+emt_bank,cell_area_um2,2335.6
 emt_bank,core_area_um2,10474.1
 emt_bank,die_area_um2,10474.1
 emt_bank,excepted_endpoints,0
 emt_bank,exceptions,2
-emt_bank,hold_slack_ns,0.003091
+emt_bank,hold_slack_ns,0.002117
 emt_bank,period_ns,0.943
-emt_bank,power_mw,50.2169
-emt_bank,setup_slack_ns,0.004621
-emt_bank,synth_cells,9730
+emt_bank,power_mw,36.2236
+emt_bank,setup_slack_ns,0.006304
+emt_bank,synth_cells,10063
 emt_bank,timed_endpoints,15824
-emt_bank,wire_length_um,159433
+emt_bank,wire_length_um,173890
 emt_frontend,bench_latency_cycles,13
-emt_frontend,bench_lookup_rate_pct,99.85
+emt_frontend,bench_lookup_rate_pct,99.77
 emt_frontend,bench_occupancy_first_refusal,3530
 emt_frontend,bench_occupancy_held,3799
-emt_frontend,cell_area_um2,10060.3
+emt_frontend,cell_area_um2,9878.5
 emt_frontend,core_area_um2,19162.6
 emt_frontend,die_area_um2,19162.6
 emt_frontend,excepted_endpoints,820
 emt_frontend,exceptions,6
-emt_frontend,hold_slack_ns,0.004692
+emt_frontend,hold_slack_ns,0.003369
 emt_frontend,max_delays_ns,0.943
 emt_frontend,period_ns,0.943
-emt_frontend,power_mw,44.6171
-emt_frontend,setup_slack_ns,0.002919
-emt_frontend,synth_cells,51808
+emt_frontend,power_mw,23.5618
+emt_frontend,setup_slack_ns,0.00311
+emt_frontend,synth_cells,47809
 emt_frontend,timed_endpoints,62340
-emt_frontend,wire_length_um,455261
+emt_frontend,wire_length_um,456491
 emt_top,bench_latency_cycles,13
 emt_top,bench_lookup_rate_pct,99.85
 emt_top,bench_occupancy_first_refusal,3530
