@@ -62,7 +62,6 @@ module emt_bank_access
   logic                   bucket_access;
   logic                   bucket_last_write;
   logic [INDEX_W-1:0]     bucket_last_address;
-  logic [BUCKET_W-1:0]    bucket_last_data;
 
   logic                   stage6_valid;
   logic                   stage6_clock;
@@ -76,9 +75,6 @@ module emt_bank_access
   logic                   stage6_search;
   logic [INDEX_W-1:0]     stage6_indir_address;
   logic                   stage6_indir_write;
-  logic                   indir_data_load;
-  logic                   indir_data_clock;
-  logic [INDIR_W-1:0]     stage6_indir_data;
   logic [BKT_VEC_W-1:0]   search_vector;
   logic [INDEX_W-1:0]     word_base;
   logic                   group_exists;
@@ -90,7 +86,7 @@ module emt_bank_access
   logic                   stage7_valid;
   logic                   stage7_clock;
   logic [OP_W-1:0]        stage7_op;
-  logic [KEY_W-1:0]       stage7_key;
+  logic [SLOT_W-1:0]      stage7_data;
   logic                   stage7_lane;
   logic [ROB_INDEX_W-1:0] stage7_rob;
   logic [TAG_W-1:0]       stage7_tag;
@@ -100,9 +96,6 @@ module emt_bank_access
   logic [WAYS-1:0]        stage7_key_enable;
   logic                   stage7_key_write;
   logic [INDEX_W-1:0]     stage7_key_address;
-  logic                   key_data_load;
-  logic                   key_data_clock;
-  logic [SLOT_W-1:0]      stage7_key_data;
   logic [GRP_ROW_W-1:0]   group_row;
 
   logic                   stage8_clock;
@@ -122,16 +115,16 @@ module emt_bank_access
     .gated_clk   (bucket_clock)
   );
 
-  // The bucket pins come straight from the input register, which follows every op, so they are
-  // held at the last access's values in between. The data pins move only for a write.
+  // The bucket pins come straight from the input register, which follows every op, so the address
+  // and write enable are held at the last access's values in between. The data pins carry the
+  // data of a write and stand at 0 otherwise.
   assign bucket_write = bucket_enable ? in_op == OP_WRITE_BUCKET : bucket_last_write;
   assign bucket_address = bucket_enable ? in_addr : bucket_last_address;
-  assign bucket_write_data = (bucket_enable && in_op == OP_WRITE_BUCKET) ? in_data[BUCKET_W-1:0] : bucket_last_data;
+  assign bucket_write_data = (bucket_enable && in_op == OP_WRITE_BUCKET) ? in_data[BUCKET_W-1:0] : '0;
 
   always_ff @(posedge bucket_clock) begin
     bucket_last_write <= bucket_write;
     bucket_last_address <= bucket_address;
-    bucket_last_data <= bucket_write_data;
   end
 
   // edge 6
@@ -194,7 +187,7 @@ module emt_bank_access
 
   assign indir_write = stage6_indir_write;
   assign indir_address = group_word;
-  assign indir_write_data = stage6_indir_data;
+  assign indir_write_data = (indir_enable && stage6_indir_write) ? stage6_data[INDIR_W-1:0] : '0;
 
   // indirection address between accesses
   // A search takes its address from the bucket word, so this register follows the address pins in
@@ -211,22 +204,6 @@ module emt_bank_access
   always_ff @(posedge clk) begin
     if (in_valid && in_op inside {OP_LOOKUP, OP_PROBE, OP_READ_INDIR, OP_WRITE_INDIR}) begin
       stage6_indir_write <= in_op == OP_WRITE_INDIR;
-    end
-  end
-
-  // indirection write data
-  assign indir_data_load = in_valid && in_op == OP_WRITE_INDIR;
-
-  emt_clock_gate u_indir_data_gate (
-    .clk         (clk),
-    .enable      (!rst_n || indir_data_load),
-    .test_enable (scan_en),
-    .gated_clk   (indir_data_clock)
-  );
-
-  always_ff @(posedge indir_data_clock) begin
-    if (indir_data_load) begin
-      stage6_indir_data <= in_data[INDIR_W-1:0];
     end
   end
 
@@ -248,7 +225,7 @@ module emt_bank_access
 
   always_ff @(posedge stage7_clock) begin
     stage7_op <= stage6_op;
-    stage7_key <= stage6_data[KEY_W-1:0];
+    stage7_data <= stage6_data;
     stage7_lane <= stage6_lane;
     stage7_rob <= stage6_rob;
     stage7_tag <= stage6_tag;
@@ -297,22 +274,6 @@ module emt_bank_access
     end
   end
 
-  // key write data, loaded by key writes only
-  assign key_data_load = stage6_valid && stage6_op == OP_WRITE_KEY;
-
-  emt_clock_gate u_key_data_gate (
-    .clk         (clk),
-    .enable      (!rst_n || key_data_load),
-    .test_enable (scan_en),
-    .gated_clk   (key_data_clock)
-  );
-
-  always_ff @(posedge key_data_clock) begin
-    if (key_data_load) begin
-      stage7_key_data <= stage6_data;
-    end
-  end
-
   // key SRAMs
   for (genvar w = 0; w < WAYS; w++) begin : g_key_gate
     emt_clock_gate u_key_gate (
@@ -329,7 +290,7 @@ module emt_bank_access
   assign key_enable = rst_n ? stage7_key_enable : '0;
   assign key_write = stage7_key_write;
   assign key_address = stage7_exists ? group_row : stage7_key_address;
-  assign key_write_data = stage7_key_data;
+  assign key_write_data = (|key_enable && stage7_key_write) ? stage7_data : '0;
 
   // edge 8
   always_ff @(posedge clk) begin
@@ -352,7 +313,7 @@ module emt_bank_access
     lane <= stage7_lane;
     rob <= stage7_rob;
     tag <= stage7_tag;
-    key <= stage7_key;
+    key <= stage7_data[KEY_W-1:0];
     bucket <= stage7_bucket;
     bucket_bad <= ^stage7_bucket;
     exists <= stage7_exists;
