@@ -1,112 +1,168 @@
-Power of release 1.0 by level and kind, before clock gating
-===========================================================
+Power before and after clock gating
+===================================
 
-Release 1.0 draws 255.0 mW at the workload with every clock free-running, and 238.2 mW at low
-load, so the design draws nearly the same power when it has almost nothing to do. These are the
-before figures for clock gating. Each is measured on the layouts of commit ``e8edebd``, whose
-GDS is the release's byte for byte, at TT with the extracted parasitics, by the sign-off
-power check alone. ``make power-report`` repeats every run below on whatever layouts are built,
-so the gated design is measured by the same commands.
+Release 1.0 draws 255.0 mW per copy at the workload with every clock free-running, and 238.2 mW
+at low load, so it drew nearly the same power with almost nothing to do. With the clock gates of
+release 1.1 a copy draws 174.0 mW at the workload and 122.1 mW at low load. Without the SRAMs'
+specified power, which no design change moves, that is 156.0 to 75.0 mW at the workload and
+139.2 to 23.1 mW at low load. Every figure below is at TT with extracted parasitics, from the
+sign-off power check alone, and ``make power-report`` repeats all of them on whatever layouts
+are built.
 
 Runs
 ----
 
 Every level was measured at two loads, each with
-``signoff run CONFIG --only power -j 4 --out build/power/LOAD/LEVEL``.
+``signoff run CONFIG --only power -j N --out build/power/LOAD/LEVEL``.
 
 ======== ==================================== ============================== ===========================
 Load     Bench run and window                 Configurations                 Folder
 ======== ==================================== ============================== ===========================
-workload ``test=workload``, the whole run,    ``emt_bank.toml``,             ``build/power/workload``
-         0 to 30,052.467 ns                   ``emt_frontend.toml``,
+workload ``test=workload``, the whole run     ``emt_bank.toml``,             ``build/power/workload``
+                                              ``emt_frontend.toml``,
                                               ``emt_top_workload.toml``
-low load ``test=latency``, 2,663.975 to       ``emt_bank_lowload.toml``,     ``build/power/lowload``
-         3,525.877 ns (914 cycles)            ``emt_frontend_lowload.toml``,
+low load ``test=latency``, its lookup phase   ``emt_bank_lowload.toml``,     ``build/power/lowload``
+         (861.9 ns)                           ``emt_frontend_lowload.toml``,
                                               ``emt_top_lowload.toml``
 ======== ==================================== ============================== ===========================
+
+The before figures were measured on the layouts of commit ``e8edebd``, whose GDS is release
+1.0's byte for byte, with ``make -j 2 power-report POWER_DIR=build/power/r10_make`` repeating the
+first runs exactly. The after figures were measured with ``make -j 2 power-report
+POWER_JOBS=3`` on the layouts of commit ``7c24b63``, the ones that the sign-off runs of the
+gated design judged.
 
 The latency run resets both domains, which clears the table, inserts three keys into each bank
 and waits 20 cycles. It then offers one lookup at a time on each lane, 48 in all, and ends
 after the results drain. The low-load window is that lookup phase, from the first lookup
-offered to the end of the run. We found it by simulating the latency run on the RTL inside a
-small testbench that instantiates the bench and prints the times (``tests/power_window_tb.sv``,
-``make power-window``). The last register acknowledge of the inserts came at 2,639.377 ns. The
-netlist runs agree: each low-load run notes activity counted from 2,663.97 to 3,525.88 ns of
-the run's 3,525.88. The bank's runs use the bench instance ``dut.u_bank0``.
+offered to the end of the run, found by simulating the latency run on the RTL inside a small
+testbench that instantiates the bench and prints the times (``tests/power_window_tb.sv``, ``make
+power-window``). On release 1.0 it runs from 2,663.975 to 3,525.877 ns. On the gated RTL the
+inserts ahead of it wait on stopped free-map rings, so it runs from 2,719.612 to 3,581.514 ns,
+the same 861.9 ns of the same lookups. The gated netlist runs end at 3,590 ns, so they leave the
+last 8.5 ns of quiet outside the window. The workload run takes 30,052.5 ns on release 1.0 and
+29,984.6 ns on the gated design, for the same stimulus. The bank's runs use the bench instance
+``dut.u_bank0``.
 
 The top counts each partition copy at the power of that partition's run at the same load,
 given as ``power.macro_mw`` in a file that ``make`` writes from the partitions' runs. A run of
 the power check alone records no layout, so the top cannot find it as it finds a whole
 sign-off run. At the workload the composition gives the sign-off record exactly.
 
-========================= ======== ======== =================
-Figure (mW)               workload low load sign-off record
-========================= ======== ======== =================
-bank, one copy            50.217   48.370   50.2169
-front-end                 44.617   37.870   44.6171
-top's own cells           9.524    6.884
-top, all levels           255.008  238.232  255.008
-========================= ======== ======== =================
+========================= ======== ======== ======== ======== ======== =========
+Figure (mW)               workload          low load          sign-off record
+------------------------- ----------------- ----------------- ------------------
+\                         1.0      1.1      1.0      1.1      1.0      1.1
+========================= ======== ======== ======== ======== ======== =========
+bank, one copy            50.217   36.224   48.370   27.977   50.2169  36.2236
+front-end                 44.617   23.562   37.870   8.122    44.6171  23.5618
+top's own cells           9.524    5.495    6.884    2.113
+top, all levels           255.008  173.951  238.232  122.141  255.008
+========================= ======== ======== ======== ======== ======== =========
+
+Targets
+-------
+
+Over one copy (four banks, the front-end and the top's own cells):
+
+============================================ ============== ========= ========= ========
+Target                                       Bar            1.0       1.1       Met
+============================================ ============== ========= ========= ========
+SRAMs' Liberty power, workload               at most 45 mW  79.18 mW  23.75 mW  yes
+Logic (all but the SRAMs), workload          at most 69 mW  76.83 mW  51.20 mW  yes
+Logic against 1.0, workload                  10% lower      \         33.4%     yes
+                                                                      lower
+One copy, workload                           at most 215 mW 255.01 mW 173.95 mW yes
+All but the specified power, low load        60% lower      139.23 mW 23.14 mW  yes
+                                                                      (83.4%
+                                                                      lower)
+============================================ ============== ========= ========= ========
+
+The SRAMs' specified power is 99.00 mW at both loads in both releases.
 
 Power by kind
 -------------
 
 ``checks/power_kinds.tcl`` loads in OpenROAD the netlist, parasitics, Liberty files and activity
 that each power run used, and checks that it reproduces the run's power of every instance
-(largest difference 0 mW in all six runs). The clock tree is every buffer, inverter and clock
-gate whose output carries a clock, 129 cells in the bank, 368 in the front-end and 169 at the
-top. The flops' clock pins are the flops' power with every data pin and output held at its duty
-with no toggle, so that only the clock pin toggles. Other logic is the rest of the flops and
-the combinational cells. The SRAM clock pins draw 1.345 pJ per edge in the kit's views, times
-each clock pin's toggle rate in the activity. The SRAM data pins are the rest of the SRAMs'
-Liberty power, leakage aside. ``checks/power_report.py`` adds these up and holds each level's
-sum, with the SRAMs' specified power, to its run's ``power_mw`` within 5 uW, and the top's
-``power_mw`` to its own cells plus four banks and the front-end.
+(largest difference 0 mW in all twelve runs). The clock tree is every buffer, inverter and clock
+gate whose output carries a clock. The flops' clock pins are the flops' power with every data
+pin and output held at its duty with no toggle, so that only the clock pin toggles. Other logic
+is the rest of the flops and the combinational cells. The SRAM clock pins draw 1.345 pJ per edge
+in the kit's views, times each clock pin's toggle rate in the activity. The SRAM data pins are
+the rest of the SRAMs' Liberty power, leakage aside. ``checks/power_report.py`` adds these up and
+holds each level's sum, with the SRAMs' specified power, to its run's ``power_mw`` within 5 uW,
+and the top's ``power_mw`` to its own cells plus four banks and the front-end.
 
-========================= ======== ======== ========= ========= ======== ========
-mW, one copy              bank              front-end           top's own cells
-------------------------- ----------------- ------------------- -----------------
-kind                      workload low load workload  low load  workload low load
-========================= ======== ======== ========= ========= ======== ========
-clock tree                1.969    1.969    8.058     8.058     2.372    2.372
-flops' clock pins         4.256    4.402    18.396    19.056    4.230    4.373
-other logic               1.972    0.048    7.780     0.370     2.908    0.125
-SRAM clock pins           17.116   17.116   7.050     7.050
-SRAM data pins            0.077    0.002    0.005     0.000
-leakage                   0.828    0.833    0.328     0.335     0.014    0.015
-sum of the kinds          26.217   24.370   41.617    34.870    9.524    6.884
-SRAMs' specified power    24.000   24.000   3.000     3.000
-========================= ======== ======== ========= ========= ======== ========
+At the workload, one copy of each level:
 
-Over the whole design (four banks, the front-end and the top's own cells) that is:
+========================= ======== ======== ======== ======== ======== ========
+mW                        bank              front-end         top's own cells
+------------------------- ----------------- ----------------- -----------------
+kind                      1.0      1.1      1.0      1.1      1.0      1.1
+========================= ======== ======== ======== ======== ======== ========
+clock tree                1.969    1.647    8.058    3.756    2.372    1.442
+flops' clock pins         4.256    2.958    18.396   7.304    4.230    1.111
+other logic               1.972    1.758    7.780    8.862    2.908    2.923
+SRAM clock pins           17.116   4.966    7.050    0.253
+SRAM data pins            0.077    0.070    0.005    0.005
+leakage                   0.828    0.826    0.328    0.383    0.014    0.019
+sum of the kinds          26.217   12.224   41.617   20.562   9.524    5.495
+SRAMs' specified power    24.000   24.000   3.000    3.000
+========================= ======== ======== ======== ======== ======== ========
 
-========================= ======== ========
-mW, all levels            workload low load
-========================= ======== ========
-logic, leakage included   76.83    60.36
-SRAMs' Liberty power      79.18    78.87
-SRAMs' specified power    99.00    99.00
-total                     255.01   238.23
-========================= ======== ========
+At low load:
 
-The clock tree (18.3 mW) and the flops' clock pins (39.7 mW at the workload, 41.0 mW at low
-load) make up three quarters of the logic's power at the workload and nearly all of it at low
-load, where other logic falls from 18.6 mW to 0.7 mW. The SRAM clock pins draw 75.5 mW at both
-loads, 2.85 mW per SRAM on the core clock and 0.67 mW for each insert queue's write clock, while
-their data pins draw 0.3 mW. The flops' clock pins draw slightly more at low load because the
-energy of an ASAP7 flop's clock edge depends on the state that it holds. Every SRAM figure is
-an estimate: the views are typical-only, and the specified power is the specification's
-allowance for each macro, added as the IR analysis takes it.
+========================= ======== ======== ======== ======== ======== ========
+mW                        bank              front-end         top's own cells
+------------------------- ----------------- ----------------- -----------------
+kind                      1.0      1.1      1.0      1.1      1.0      1.1
+========================= ======== ======== ======== ======== ======== ========
+clock tree                1.969    0.998    8.058    1.722    2.372    1.190
+flops' clock pins         4.402    1.950    19.056   2.736    4.373    0.772
+other logic               0.048    0.044    0.370    0.266    0.125    0.131
+SRAM clock pins           17.116   0.150    7.050    0.000
+SRAM data pins            0.002    0.002    0.000    0.000
+leakage                   0.833    0.833    0.335    0.398    0.015    0.020
+sum of the kinds          24.370   3.977    34.870   5.122    6.884    2.113
+SRAMs' specified power    24.000   24.000   3.000    3.000
+========================= ======== ======== ======== ======== ======== ========
 
-Register groups
----------------
+Over the whole design:
+
+========================= ======== ======== ======== ========
+mW, all levels            workload          low load
+------------------------- ----------------- -----------------
+\                         1.0      1.1      1.0      1.1
+========================= ======== ======== ======== ========
+logic, leakage included   76.83    51.20    60.36    19.18
+SRAMs' Liberty power      79.18    23.75    78.87    3.96
+SRAMs' specified power    99.00    99.00    99.00    99.00
+total                     255.01   173.95   238.23   122.14
+========================= ======== ======== ======== ========
+
+In release 1.0 the clock tree (18.3 mW) and the flops' clock pins (39.7 mW) made up three
+quarters of the logic's power at the workload and nearly all of it at low load, and the SRAM
+clock pins drew 75.5 mW at both loads, 2.85 mW per SRAM on the core clock and 0.67 mW for each
+insert queue's write clock. With the gates the SRAM clock pins draw 20.1 mW at the workload, a
+bank's six SRAMs clocked in 29% of the cycles on average, and 0.6 mW at low load. The flops'
+clock pins fall from 39.7 to 20.2 mW at the workload and from 41.0 to 11.3 mW at low load. What
+the gates cannot take is the leakage (3.4 mW of SRAM and 0.4 mW of logic over a copy, most of
+the SRAMs' low-load figure), the trunk of each clock tree, the ungated flops, and the
+front-end's other logic, which rises by 1.1 mW at the workload because the gates themselves and
+the enables' logic switch. Every SRAM figure is an estimate: the views are typical-only, and the
+specified power is the specification's allowance for each macro, added as the IR analysis
+takes it.
+
+Where the clock went, and the gating plan
+-----------------------------------------
 
 Flops are grouped by their register's name in the netlist, without bit indices. A group's
 activity is the largest toggle rate of any of its outputs over its clock's cycle rate. That
 is a lower bound on the fraction of cycles in which the group loads: a load of an unchanged
 value toggles nothing, and a group that loads one entry at a time (a reorder buffer's entries,
-a queue's storage) shows only its busiest bit. The largest groups by flops times workload
-activity, with their low-load activity:
+a queue's storage) shows only its busiest bit. The largest groups of release 1.0 by flops
+times workload activity, with their low-load activity:
 
 ================================================  =====  ==============  ==============
 group                                             flops  workload        low load
@@ -129,18 +185,51 @@ top ``u_counters.count_value``                    160    0.115           0.111
 top reorder buffer ``entry_result``, each         768    0.010           0.001
 ================================================  =====  ==============  ==============
 
-The free-way and free-word rings of the insert engine step every cycle whether or not any
-command runs, so they stay as active at low load as at the workload. Every other large group
-loads in about a fifth of the workload's cycles and in 1% or less at low load. The full lists,
-one for each level, are in ``build/power/summary.txt``, which ``make power-report`` writes.
+Every large group loads in a fifth of the workload's cycles or less, and in 1% or less at low
+load, except the free-way and free-word rings, which stepped every cycle whether or not any
+command ran. Every SRAM took a clock edge in every cycle. The plan that followed from this list:
+
+* Every SRAM clock pin gets a gate of its own, opened by its accesses, since each costs 2.85 mW
+  and none is accessed in more than about half the cycles.
+* The rings, the phase counter and the window copy share one gate, opened for the clear's wipe
+  and for every pending map operation.
+* Every group of 16 flops or more behind a registered valid or a state decode gets a gate: the
+  bank's stages 6 to 10, the lanes' hash stages, each bank queue slot, the engine's command,
+  request, layout, read-back, run-write and regroup groups, the insert queue's report copy,
+  each reorder-buffer slot and the buffer's control, the landing payloads of banks 2 and 3, each
+  counter, the counter snapshot and its copy, and the register port's KEY and RAW_WDATA words.
+* Registers next to a partition's pins stay on the free clock. Input port registers can only be
+  enabled from a pin, whose valid is a level's tightest path (the design review's P3). Output
+  port registers must stand at the port registers' mean clock arrival: the bank's west
+  read-back register came 37 ps late behind a gate and the front-end's dispatch registers 25 ps
+  late, so both went back to the free clock.
+* Reset synchronizers, reset pin registers and the flops that drive an enable stay on the free
+  clock (P4), and so do groups under 16 flops, which a gate would not pay for.
+
+The specification's section "Clock gating" lists each gate's group and enable. The gates and
+their shares, read from each level's netlist by ``checks/power_kinds.tcl`` (its lines ``clock
+gates`` in ``build/power/workload/LEVEL_kinds.log``):
+
+============ ============== ======================== ==========================
+Level        Gates          Flops behind a gate      SRAM clock pins behind one
+============ ============== ======================== ==========================
+bank         13             2,085 of 3,499 (59.6%)   6 of 6
+front-end    49             13,280 of 15,252 (87.1%) 4 of 4 (two register files)
+top          82             3,160 of 3,915 (80.7%)   no SRAM
+one copy     183            24,780 of 33,163 (74.7%) 28 of 28
+============ ============== ======================== ==========================
+
+The bank's ungated flops are its 158 request input registers, the 588 east and 587 west
+read-back registers, the 44 response output registers, the reset pin register and 36 flops
+that drive an enable or follow an SRAM's address. The smallest group behind a gate is 32 flops,
+and four gates clock an SRAM alone.
 
 What was run and what was not
 -----------------------------
 
-The six power runs were first started by hand with the commands that ``power.mk`` holds,
-into ``build/power``. ``make -j 2 power-report POWER_DIR=build/power/r10_make`` then ran the
-whole sequence from ``make`` (about 35 minutes with two runs at a time): the same power figures
-at every level and load, all 16 items of the breakdown passed, and its summary is identical to
-the first one. ``make power-bad`` shows each of the three power scripts stopping on its bad
-input under ``tests/cases/power``. Glitch power is not counted, since the activity comes from a
-simulation without cell delays. Only the TT corner and the functional mode were measured.
+Both sets of twelve power runs, with the breakdown, were made by ``make power-report``; each
+breakdown passed all its items. ``make power-bad`` shows each of the three power scripts
+stopping on its bad input under ``tests/cases/power``. Glitch power is not counted, since the
+activity comes from a simulation without cell delays. Only the TT corner and the functional
+mode were measured. The full register-group lists, one for each level and release, are in
+``build/power/summary.txt``, which ``make power-report`` writes, and were not committed.

@@ -3,18 +3,18 @@ emt_bank,bench_latency_cycles,13
 emt_bank,bench_lookup_rate_pct,99.77
 emt_bank,bench_occupancy_first_refusal,3530
 emt_bank,bench_occupancy_held,3799
-emt_bank,cell_area_um2,2335.6
+emt_bank,cell_area_um2,2257.14
 emt_bank,core_area_um2,10474.1
 emt_bank,die_area_um2,10474.1
 emt_bank,excepted_endpoints,0
 emt_bank,exceptions,2
-emt_bank,hold_slack_ns,0.002117
+emt_bank,hold_slack_ns,0.003549
 emt_bank,period_ns,0.943
-emt_bank,power_mw,36.2236
-emt_bank,setup_slack_ns,0.006304
-emt_bank,synth_cells,10063
+emt_bank,power_mw,36.2317
+emt_bank,setup_slack_ns,0.003908
+emt_bank,synth_cells,9628
 emt_bank,timed_endpoints,15824
-emt_bank,wire_length_um,173890
+emt_bank,wire_length_um,181561
 emt_frontend,bench_latency_cycles,13
 emt_frontend,bench_lookup_rate_pct,99.77
 emt_frontend,bench_occupancy_first_refusal,3530
