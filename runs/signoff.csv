@@ -33,19 +33,19 @@ emt_frontend,synth_cells,47809
 emt_frontend,timed_endpoints,62340
 emt_frontend,wire_length_um,456491
 emt_top,bench_latency_cycles,13
-emt_top,bench_lookup_rate_pct,99.85
+emt_top,bench_lookup_rate_pct,99.77
 emt_top,bench_occupancy_first_refusal,3530
 emt_top,bench_occupancy_held,3799
-emt_top,cell_area_um2,3253.59
+emt_top,cell_area_um2,2985.77
 emt_top,core_area_um2,95423.3
 emt_top,die_area_um2,95423.3
 emt_top,excepted_endpoints,650
 emt_top,exceptions,8
-emt_top,hold_slack_ns,0.009492
+emt_top,hold_slack_ns,0.00905
 emt_top,max_delays_ns,0.943
 emt_top,period_ns,0.943
-emt_top,power_mw,255.008
-emt_top,setup_slack_ns,0.073262
-emt_top,synth_cells,17730
+emt_top,power_mw,173.932
+emt_top,setup_slack_ns,0.09006
+emt_top,synth_cells,13535
 emt_top,timed_endpoints,22430
-emt_top,wire_length_um,368974
+emt_top,wire_length_um,353573
