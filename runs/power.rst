@@ -3,9 +3,9 @@ Power before and after clock gating
 
 Release 1.0 draws 255.0 mW per copy at the workload with every clock free-running, and 238.2 mW
 at low load, so it drew nearly the same power with almost nothing to do. With the clock gates of
-release 1.1 a copy draws 174.0 mW at the workload and 122.1 mW at low load. Without the SRAMs'
-specified power, which no design change moves, that is 156.0 to 75.0 mW at the workload and
-139.2 to 23.1 mW at low load. Every figure below is at TT with extracted parasitics, from the
+release 1.1 a copy draws 173.9 mW at the workload and 122.2 mW at low load. Without the SRAMs'
+specified power, which no design change moves, that is 156.0 to 74.9 mW at the workload and
+139.2 to 23.2 mW at low load. Every figure below is at TT with extracted parasitics, from the
 sign-off power check alone, and ``make power-report`` repeats all of them on whatever layouts
 are built.
 
@@ -29,8 +29,8 @@ low load ``test=latency``, its lookup phase   ``emt_bank_lowload.toml``,     ``b
 The before figures were measured on the layouts of commit ``e8edebd``, whose GDS is release
 1.0's byte for byte, with ``make -j 2 power-report POWER_DIR=build/power/r10_make`` repeating the
 first runs exactly. The after figures were measured with ``make -j 2 power-report
-POWER_JOBS=3`` on the layouts of commit ``7c24b63``, the ones that the sign-off runs of the
-gated design judged.
+POWER_JOBS=3`` on the layouts of commit ``6987e88``, the ones that the release runs of the gated
+design judged.
 
 The latency run resets both domains, which clears the table, inserts three keys into each bank
 and waits 20 cycles. It then offers one lookup at a time on each lane, 48 in all, and ends
@@ -54,10 +54,10 @@ Figure (mW)               workload          low load          sign-off record
 ------------------------- ----------------- ----------------- ------------------
 \                         1.0      1.1      1.0      1.1      1.0      1.1
 ========================= ======== ======== ======== ======== ======== =========
-bank, one copy            50.217   36.224   48.370   27.977   50.2169  36.2236
+bank, one copy            50.217   36.232   48.370   27.972   50.2169  36.2317
 front-end                 44.617   23.562   37.870   8.122    44.6171  23.5618
-top's own cells           9.524    5.495    6.884    2.113
-top, all levels           255.008  173.951  238.232  122.141  255.008
+top's own cells           9.524    5.444    6.884    2.195
+top, all levels           255.008  173.932  238.232  122.205  255.008  173.932
 ========================= ======== ======== ======== ======== ======== =========
 
 Targets
@@ -69,12 +69,12 @@ Over one copy (four banks, the front-end and the top's own cells):
 Target                                       Bar            1.0       1.1       Met
 ============================================ ============== ========= ========= ========
 SRAMs' Liberty power, workload               at most 45 mW  79.18 mW  23.75 mW  yes
-Logic (all but the SRAMs), workload          at most 69 mW  76.83 mW  51.20 mW  yes
+Logic (all but the SRAMs), workload          at most 69 mW  76.83 mW  51.18 mW  yes
 Logic against 1.0, workload                  10% lower      \         33.4%     yes
                                                                       lower
-One copy, workload                           at most 215 mW 255.01 mW 173.95 mW yes
-All but the specified power, low load        60% lower      139.23 mW 23.14 mW  yes
-                                                                      (83.4%
+One copy, workload                           at most 215 mW 255.01 mW 173.93 mW yes
+All but the specified power, low load        60% lower      139.23 mW 23.20 mW  yes
+                                                                      (83.3%
                                                                       lower)
 ============================================ ============== ========= ========= ========
 
@@ -101,13 +101,13 @@ mW                        bank              front-end         top's own cells
 ------------------------- ----------------- ----------------- -----------------
 kind                      1.0      1.1      1.0      1.1      1.0      1.1
 ========================= ======== ======== ======== ======== ======== ========
-clock tree                1.969    1.647    8.058    3.756    2.372    1.442
-flops' clock pins         4.256    2.958    18.396   7.304    4.230    1.111
-other logic               1.972    1.758    7.780    8.862    2.908    2.923
+clock tree                1.969    1.565    8.058    3.756    2.372    1.528
+flops' clock pins         4.256    3.005    18.396   7.304    4.230    1.111
+other logic               1.972    1.799    7.780    8.862    2.908    2.786
 SRAM clock pins           17.116   4.966    7.050    0.253
-SRAM data pins            0.077    0.070    0.005    0.005
-leakage                   0.828    0.826    0.328    0.383    0.014    0.019
-sum of the kinds          26.217   12.224   41.617   20.562   9.524    5.495
+SRAM data pins            0.077    0.069    0.005    0.005
+leakage                   0.828    0.828    0.328    0.383    0.014    0.019
+sum of the kinds          26.217   12.232   41.617   20.562   9.524    5.444
 SRAMs' specified power    24.000   24.000   3.000    3.000
 ========================= ======== ======== ======== ======== ======== ========
 
@@ -118,13 +118,13 @@ mW                        bank              front-end         top's own cells
 ------------------------- ----------------- ----------------- -----------------
 kind                      1.0      1.1      1.0      1.1      1.0      1.1
 ========================= ======== ======== ======== ======== ======== ========
-clock tree                1.969    0.998    8.058    1.722    2.372    1.190
-flops' clock pins         4.402    1.950    19.056   2.736    4.373    0.772
-other logic               0.048    0.044    0.370    0.266    0.125    0.131
+clock tree                1.969    0.946    8.058    1.722    2.372    1.277
+flops' clock pins         4.402    1.996    19.056   2.736    4.373    0.773
+other logic               0.048    0.045    0.370    0.266    0.125    0.126
 SRAM clock pins           17.116   0.150    7.050    0.000
 SRAM data pins            0.002    0.002    0.000    0.000
-leakage                   0.833    0.833    0.335    0.398    0.015    0.020
-sum of the kinds          24.370   3.977    34.870   5.122    6.884    2.113
+leakage                   0.833    0.834    0.335    0.398    0.015    0.020
+sum of the kinds          24.370   3.972    34.870   5.122    6.884    2.195
 SRAMs' specified power    24.000   24.000   3.000    3.000
 ========================= ======== ======== ======== ======== ======== ========
 
@@ -135,10 +135,10 @@ mW, all levels            workload          low load
 ------------------------- ----------------- -----------------
 \                         1.0      1.1      1.0      1.1
 ========================= ======== ======== ======== ========
-logic, leakage included   76.83    51.20    60.36    19.18
+logic, leakage included   76.83    51.18    60.36    19.25
 SRAMs' Liberty power      79.18    23.75    78.87    3.96
 SRAMs' specified power    99.00    99.00    99.00    99.00
-total                     255.01   173.95   238.23   122.14
+total                     255.01   173.93   238.23   122.20
 ========================= ======== ======== ======== ========
 
 In release 1.0 the clock tree (18.3 mW) and the flops' clock pins (39.7 mW) made up three
@@ -146,7 +146,7 @@ quarters of the logic's power at the workload and nearly all of it at low load, 
 clock pins drew 75.5 mW at both loads, 2.85 mW per SRAM on the core clock and 0.67 mW for each
 insert queue's write clock. With the gates the SRAM clock pins draw 20.1 mW at the workload, a
 bank's six SRAMs clocked in 29% of the cycles on average, and 0.6 mW at low load. The flops'
-clock pins fall from 39.7 to 20.2 mW at the workload and from 41.0 to 11.3 mW at low load. What
+clock pins fall from 39.7 to 20.4 mW at the workload and from 41.0 to 11.5 mW at low load. What
 the gates cannot take is the leakage (3.4 mW of SRAM and 0.4 mW of logic over a copy, most of
 the SRAMs' low-load figure), the trunk of each clock tree, the ungated flops, and the
 front-end's other logic, which rises by 1.1 mW at the workload because the gates themselves and
@@ -213,16 +213,17 @@ gates`` in ``build/power/workload/LEVEL_kinds.log``):
 ============ ============== ======================== ==========================
 Level        Gates          Flops behind a gate      SRAM clock pins behind one
 ============ ============== ======================== ==========================
-bank         13             2,085 of 3,499 (59.6%)   6 of 6
+bank         11             1,923 of 3,337 (57.6%)   6 of 6
 front-end    49             13,280 of 15,252 (87.1%) 4 of 4 (two register files)
 top          82             3,160 of 3,915 (80.7%)   no SRAM
-one copy     183            24,780 of 33,163 (74.7%) 28 of 28
+one copy     175            24,132 of 32,515 (74.2%) 28 of 28
 ============ ============== ======================== ==========================
 
 The bank's ungated flops are its 158 request input registers, the 588 east and 587 west
 read-back registers, the 44 response output registers, the reset pin register and 36 flops
-that drive an enable or follow an SRAM's address. The smallest group behind a gate is 32 flops,
-and four gates clock an SRAM alone.
+that drive an enable or follow an SRAM's address. The smallest group of flops alone behind a gate
+has 32 (the top's counters), one gate clocks the bucket SRAM with the 9 flops that hold its
+address and write enable, and five clock an SRAM alone.
 
 What was run and what was not
 -----------------------------
