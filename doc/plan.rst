@@ -919,7 +919,7 @@ Each clock is also open during its domain's reset.
      - Group
      - Clock runs on
    * - Bank
-     - Bucket SRAM, with the registers that hold its pins
+     - Bucket SRAM, with the registers that hold its address and write enable
      - A LOOKUP, PROBE, READ_BUCKET or WRITE_BUCKET in the input register
    * -
      - Indirection SRAM
@@ -928,12 +928,6 @@ Each clock is also open during its domain's reset.
      - Each key SRAM, one gate per way
      - The way's registered enable: a LOOKUP or PROBE whose group exists, a
        READ_ROW or READ_ROW_RAW, or a WRITE_KEY to that way
-   * -
-     - Indirection write data
-     - A WRITE_INDIR in the input register
-   * -
-     - Key write data
-     - A WRITE_KEY in the stage 6 registers
    * -
      - Stage registers 6 to 10, one gate per stage
      - The valid of the stage before
@@ -1029,15 +1023,18 @@ probes and bucket reads and writes, the indirection SRAM by lookups, probes
 and indirection reads and writes, and a key SRAM by a lookup or probe whose
 group exists, a row read, or a key write to its own way.
 
-The address, write-enable and data pins of an idle SRAM are held as well, so
-that they do not toggle between accesses. The bucket SRAM's pins come from
-the input register during an access, and otherwise from registers on the
-bucket SRAM's own clock that keep the last access's values. The indirection
-and key addresses are followed by small registers that an op naming a word
-or row replaces, and the write data of both come from registers that only
-writes load. Lookups therefore no longer toggle the 128 data pins of the key
-SRAMs. The four key SRAMs share their address, write and data pins, so a key
-write moves those pins at all four, while only the written way's clock runs.
+The address, write-enable and data pins of an idle SRAM stay still as well,
+so that they do not toggle between accesses. The bucket SRAM's address and
+write enable come from the input register during an access, and otherwise
+from registers on the bucket SRAM's own clock that keep the last access's
+values. The indirection and key addresses are followed by small registers
+that an op naming a word or row replaces. The write data pins of all three
+carry the data of a write in the cycle of that write and stand at 0 in every
+other cycle. Data registers of their own would have held them too, but their
+194 flops put the bank at 57.9% utilization inside its frozen outline. Lookups
+therefore no longer toggle the 128 data pins of the key SRAMs. The four key
+SRAMs share their address, write and data pins, so a key write moves those
+pins at all four, while only the written way's clock runs.
 
 Insert queue clocks
 -------------------
