@@ -183,26 +183,19 @@ if {[catch {
     set_propagated_clock [all_clocks]
 
     # OpenSTA passes no clock edge through an integrated clock gate whose test enable is held at 1,
-    # so in shift mode every register behind a gate would go untimed. We hold the scan enable at
-    # the scan flops' select pins instead, which leaves the gates' test enables free.
+    # so in shift mode every register behind a gate would go untimed. There the gates' test pins
+    # are taken at 0 instead, which times each gate as an ordinary one with its enable free, and the
+    # scan enable stays at 1 everywhere else.
     if {$mode eq "shift"} {
-        set scan_enable [get_ports -quiet scan_en]
-        if {$scan_enable eq ""} {
-            fail_to_run "shift mode without a scan_en port"
+        set test_pins {}
+        foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+            lappend test_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
         }
-        unset_case_analysis $scan_enable
-        set selects [get_pins -quiet -hierarchical -filter "lib_pin_name == SE"]
-        set flop_selects {}
-        foreach pin $selects {
-            if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                lappend flop_selects $pin
-            }
+        if {![llength $test_pins]} {
+            fail_to_run "shift mode finds no clock gate"
         }
-        if {![llength $flop_selects]} {
-            fail_to_run "shift mode finds no scan flop"
-        }
-        set_case_analysis 1 $flop_selects
-        puts "shift mode: scan enable held at [llength $flop_selects] scan flops' select pins"
+        set_case_analysis 0 $test_pins
+        puts "shift mode: test pins of [llength $test_pins] clock gates taken at 0"
     }
 
     progress "timing update"
