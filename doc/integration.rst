@@ -11,15 +11,15 @@ in itself. It has its own clock and reset pins, its own register port and
 scan chains, and its own M8 and M9 supply mesh, fed by bumps that stand
 directly above it. The copies share no signal with each other.
 
-Unless a figure says otherwise, it comes from the layouts that signed off with
-SIGNOFF PASS: the bank on the layout of ``5ce4b85``, the front-end on the
-layout of ``0ccf26d`` and the top on the layout of ``0e942a8``. ``make
-signoff`` from a clean checkout of ``d0d51ad`` rebuilt the same three GDS
-files byte for byte and passed every level again. Our own checks (``make
-check-clock``, ``check-flat``, ``check-irsum``, ``check-scan``) ran on the
-outputs of those runs at commit ``d0d51ad``. Release 1.0 (commit ``fd92852``) has the same three
-GDS files byte for byte, and its release runs and the own checks on them gave the same
-figures (run record "Release 1.0"). What each port and register does
+Release 1.1 adds clock gating to release 1.0 (commit ``fd92852``) and keeps
+its function, outlines and sign-off targets. Unless a figure says otherwise,
+it comes from the release 1.1 layouts of commit ``6987e88``, on which every
+level gave SIGNOFF PASS in its release run (run record "Release 1.1"). Our
+own checks (``make check-clock``, ``check-flat``, ``check-irsum``,
+``check-scan``) ran on the outputs of those runs at commit ``8042d8e``.
+Figures that still name commit ``d0d51ad``, ``0e942a8`` or another release
+1.0 run were not measured again for release 1.1. What
+each port and register does
 is specified in the Badger-EMT interface specification, and the clock and port
 budgets are derived in the Badger-EMT specification, section Clocks and
 budgets. This page gives what the chip needs on top of those.
@@ -29,7 +29,7 @@ Outline and pins
 ================
 
 The figures in this section are read from the final DEF of the top layout of
-``0e942a8``, the one that the top sign-off run judged.
+``6987e88``. The outline and the partitions' places are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ The figures in this section are read from the final DEF of the top layout of
    * - Rows
      - 809 rows of 0.270 um, 8,090 sites of 0.054 um, bottom row N
    * - Signal layers
-     - M2 to M7 (the top sign-off run found no net above M7)
+     - M2 to M7 (the top's release 1.1 run found no net above M7)
    * - Supply layers
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh over the whole outline
    * - Partitions inside, all R0
@@ -84,12 +84,12 @@ pin centres in um from the southwest corner of the copy.
      - 35
      - west
      - M4, M6
-     - y = 12.156 to 14.076, ``res0_valid`` at 35.792
+     - y = 12.156 to 18.012, ``res0_valid`` at 35.792
    * - ``res1_*``
      - 35
      - west
      - M4, M6
-     - y = 15.312 to 19.644, ``res1_valid`` at 35.868
+     - y = 12.924 to 18.684, ``res1_valid`` at 35.868
    * - ``clk``
      - 1
      - south
@@ -109,7 +109,7 @@ pin centres in um from the southwest corner of the copy.
      - 33
      - south
      - M5
-     - x = 17.628 to 431.772 (``scan_en`` at 125.148)
+     - x = 17.628 to 431.772 (``scan_en`` at 41.052)
 
 ``VDD`` and ``VSS`` are pins on the M8 and M9 straps, described under Power.
 
@@ -200,16 +200,20 @@ Clock
 =====
 
 The ``clk`` pin is on M5 at the south edge, 1.020 um from the southwest
-corner. Three BUFx2 delay cells feed the root of the top's tree, which runs
+corner. One BUFx2 delay cell feeds the root of the top's tree, which runs
 east along the south bay to the clock pin of each bank and north to the
-front-end's. Each partition builds its own tree to its budget of 230 ps, and
-the top's own registers are balanced to the partitions' sinks.
+front-end's. Release 1.0 had three. The top's share of the insertion is
+still 270 ps. Each partition builds its own tree to its budget of 250 ps
+(230 ps in release 1.0), since a clock gate adds a stage of 25 to 40 ps at
+SS to every sink behind it. The top's own registers are balanced to the
+partitions' sinks.
 
-``make check-clock`` on commit ``d0d51ad`` measured the insertion from the top
-pin to every flop and SRAM clock pin, flat, at SS with the 5% late derate.
-The last sink is reached 530.2 ps after the pin, against the specification's
-limit of 595 ps, so 64.8 ps remain. Skew over all 31,439 sinks is 29.7 ps
-(limit 100 ps). The per-instance table:
+``make check-clock`` on the release 1.1 sign-off runs (commit ``8042d8e``)
+measured the insertion from the top pin to every flop and SRAM clock pin,
+flat, at SS with the 5% late derate. The last sink is reached 543.0 ps after
+the pin, at a dispatch register of the front-end, against the specification's
+limit of 595 ps, so 52.0 ps remain (64.8 ps in release 1.0). Skew over all
+31,521 sinks is 33.5 ps (limit 100 ps). The per-instance table:
 
 .. list-table::
    :header-rows: 1
@@ -222,55 +226,55 @@ limit of 595 ps, so 64.8 ps remain. Skew over all 31,439 sinks is 29.7 ps
      - Mean, ps
      - Last, ps
      - Skew, ps
-     - Latency (budget 230), ps
+     - Latency (budget 250), ps
    * - top's own
      - 3,311
      -
-     - 512.1
-     - 517.5
-     - 520.3
-     - 8.2
+     - 515.2
+     - 523.6
+     - 536.8
+     - 21.6
      -
    * - ``u_bank0``
-     - 3,326
-     - 272.0
-     - 507.0
-     - 511.4
-     - 521.6
-     - 14.6
-     - 239.4
+     - 3,343
+     - 281.5
+     - 516.0
+     - 522.2
+     - 530.1
+     - 14.0
+     - 240.7
    * - ``u_bank1``
-     - 3,326
-     - 277.1
-     - 512.5
-     - 516.9
-     - 527.1
-     - 14.6
-     - 239.8
+     - 3,343
+     - 280.2
+     - 514.1
+     - 520.3
+     - 528.1
+     - 14.0
+     - 240.1
    * - ``u_bank2``
-     - 3,326
-     - 278.6
-     - 515.2
-     - 519.6
-     - 529.8
-     - 14.6
-     - 241.0
+     - 3,343
+     - 276.1
+     - 509.6
+     - 515.7
+     - 523.6
+     - 14.0
+     - 239.6
    * - ``u_bank3``
-     - 3,326
-     - 279.8
-     - 515.6
-     - 520.0
-     - 530.2
-     - 14.6
-     - 240.2
+     - 3,343
+     - 277.0
+     - 510.8
+     - 517.0
+     - 524.9
+     - 14.0
+     - 240.0
    * - ``u_frontend``
-     - 14,824
-     - 271.8
-     - 500.5
-     - 507.8
-     - 516.1
-     - 15.6
-     - 236.0
+     - 14,838
+     - 276.7
+     - 520.5
+     - 529.0
+     - 543.0
+     - 22.5
+     - 252.2
 
 The check ran at SS only. Flat insertion at FF, and the flat insertion of
 ``reg_clk`` to its sinks, were not measured.
@@ -280,21 +284,21 @@ What the spine must deliver
 
 Edge rate
   The top SDC drives every input, ``clk`` included, from a
-  BUFx4_ASAP7_75t_R. In the top sign-off run this gave a transition at the
-  ``clk`` pin of 13.2 ps at SS, 9.0 ps at TT and 6.6 ps at FF, into a load of
-  about 0.6 fF (the first delay cell). The spine must deliver an edge at
+  BUFx4_ASAP7_75t_R. In the top's release run of release 1.1 this gave a
+  transition at the ``clk`` pin of 13.1 ps at SS, 8.9 ps at TT and 6.6 ps at
+  FF, into a load of about 0.6 fF (the delay cell). The spine must deliver an edge at
   least as fast at each corner. A slower edge was not analysed, and whatever
-  it adds to the first stages comes out of the 64.8 ps above.
+  it adds to the first stages comes out of the 52.0 ps above.
 
 Duty cycle
-  The constraints take a 50% duty cycle. The top sign-off run found 338.8 ps
-  of pulse-width slack at SS, at the front-end's clock pin.
+  The constraints take a 50% duty cycle. The top's release run of release 1.1
+  found 333.3 ps of pulse-width slack at SS, at the front-end's clock pin.
 
 Arrival
   The port budgets count from the mean clock arrival at the port registers
-  (see Port timing). In the top sign-off run that mean lies 484.6 ps after the
-  ``clk`` pin at SS, 376.0 ps at TT and 317.3 ps at FF, and all 72 port
-  registers of ``clk`` stand within 2.2 ps of it at every corner. The chip
+  (see Port timing). In the top's release 1.1 run that mean lies 489.6 ps
+  after the ``clk`` pin at SS, 378.3 ps at TT and 318.5 ps at FF, and every
+  port register stands within 7.3 ps of it at every corner. The chip
   registers that drive the lookups of a copy and capture its results should
   see the clock at that time, so the spine must bring its ``clk`` pin that
   much ahead of them. The copies exchange no signal, so their pins need
@@ -303,10 +307,10 @@ Arrival
   registers at one time. Variation between copies across the chip is not in our
   figures.
 
-``reg_clk`` enters on M5 at x = 16.860 um on the south edge. In the top
-sign-off run its pin load was about 9 fF, its transition from the same driver
-44.8 ps at SS, and the mean arrival at its 398 port registers 279.3 ps at SS,
-213.9 ps at TT and 179.0 ps at FF, all within 1.6 ps of the mean. ``reg_clk``
+``reg_clk`` enters on M5 at x = 16.860 um on the south edge. In the top's
+release 1.1 run its pin load was about 10 fF, its transition from the same
+driver 49.2 ps at SS, and the mean arrival at its port registers 299.2 ps at
+SS, 224.6 ps at TT and 184.5 ps at FF. ``reg_clk``
 must always run slower than ``clk`` (see Resets).
 
 
@@ -316,7 +320,7 @@ Port timing
 Every port budget counts from the mean clock arrival at that clock's port
 registers, not from the clock pin. The top SDC states each input and output
 delay against that arrival, as derived in the specification, section Budgets.
-The 484.6 ps of insertion to the port registers therefore does not come out of
+The 489.6 ps of insertion to the port registers therefore does not come out of
 any pin budget, and the chip only has to clock its own registers at that
 arrival. The minimum delay outside is 0 ps on every input and output, so the
 chip must hold every input until the mean arrival at the port registers, and
@@ -374,9 +378,9 @@ In the ``shift`` mode both clocks run at 10 ns and every pin, ``rst_n`` and
 ``scan_en`` included, has 3.0 ns outside with a hold of 0 ps.
 
 For example, take an edge that reaches the ``clk`` pin of a copy at 0 ps at
-SS. It reaches the port registers at 484.6 ps on average. A chip register that
-launches ``lkp0_key`` on that edge at 484.6 ps must get the new value to our
-pin by 484.6 + 425 = 909.6 ps, and must not let it arrive before 484.6 ps,
+SS. It reaches the port registers at 489.6 ps on average. A chip register that
+launches ``lkp0_key`` on that edge at 489.6 ps must get the new value to our
+pin by 489.6 + 425 = 914.6 ps, and must not let it arrive before 489.6 ps,
 when the port registers take the old value on the same edge.
 
 Margins measured at the pins, beyond these budgets:
@@ -388,20 +392,20 @@ Margins measured at the pins, beyond these budgets:
    * - Check
      - Worst slack
      - Run
-   * - Output setup, SS (``res1_result[2]``)
-     - +185.7 ps
-     - top sign-off run, layout of ``0e942a8``
-   * - Output hold, FF (``reg_rdata[11]``)
-     - +55.8 ps
+   * - Output setup, SS (``res1_tag[6]``)
+     - +190.6 ps
+     - top's release run of release 1.1, layout of ``6987e88``
+   * - Output hold, FF (``reg_rdata[17]``)
+     - +50.3 ps
      - same
    * - Input hold into the top's registers, FF
-     - +10.6 ps
-     - ``make check-flat`` on commit ``d0d51ad``
+     - +13.6 ps
+     - ``make check-flat`` on commit ``8042d8e``
    * - Input hold into the front-end's lookup registers, FF
-     - +13.2 ps
+     - +15.3 ps
      - same
    * - Input hold into the top's registers, SS
-     - +37.4 ps
+     - +41.8 ps
      - same
    * - Input setup, SS
      - no input within 50 ps of failing
@@ -415,7 +419,10 @@ Resets
 are active low and asynchronous at the pins. The top samples each with two
 flops in its own domain and sends the result to the partitions as a timed
 synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
-A reset therefore acts only while its clock runs. It takes effect within four
+A reset therefore acts only while its clock runs. Every clock gate's enable
+includes its domain's registered reset, so every gate is open during a reset
+and the resets are applied with the clocks running, as in release 1.0. A
+reset takes effect within four
 edges of its clock after the pin falls and ends within four edges after the
 pin rises. What each reset does at the ports is given in the interface
 specification, section Resets.
@@ -427,7 +434,7 @@ specification, section Resets.
    * - Pin
      - Clock
      - A reset of this domain alone
-     - Measured in the top sign-off run (testbench)
+     - Measured by the testbench in the top's release 1.1 run
    * - ``rst_n``
      - clk
      - Drops the lookups in flight, aborts the current command, clears the
@@ -439,7 +446,7 @@ specification, section Resets.
      - Ends the register access in progress without an acknowledge, clears
        KEY, RAW_WDATA and STATUS and starts a flush. Pushes are refused until
        the flush ends. Lookups and the table are not affected.
-     - 222 of 222 lookups accepted between the reset and the end of the flush
+     - 224 of 224 lookups accepted between the reset and the end of the flush
        (``reg_reset``)
 
 The clear after a core reset writes the 1,024 bucket words one bank after
@@ -454,8 +461,8 @@ The rules for the chip:
 * Until its reset has been sampled, the outputs of a copy carry whatever the
   flops powered up with. Ignore ``resN_valid``, ``lkpN_ready`` and ``reg_ack``
   until four edges after both resets have fallen. The four-state run of
-  ``make check-reset`` (RTL, commit ``b92b632``) found no control output
-  unknown after reset.
+  ``make check-reset`` (RTL, commit ``5fad15d``, with the kit's model of the
+  clock gate cell) found no control output unknown after reset.
 * At power-up assert both resets. They may be released in either order, and
   either may later be pulsed alone at any time, because the flush handshake
   keeps the queue and the counts consistent in every order. The lanes accept
@@ -504,7 +511,7 @@ placement and writes the order of the chains of every level to
 QN, so a chain with an odd number of inversions gives out the complement of
 what went in.
 
-.. list-table:: Chains, as traced by ``make check-scan`` on commit ``d0d51ad``
+.. list-table:: Chains, as traced by ``make check-scan`` on the layouts of ``6987e88``
    :header-rows: 1
    :widths: 14 24 14 14 34
 
@@ -513,25 +520,30 @@ what went in.
      - Clock
      - Length
      - Output
-   * - 0 to 7
-     - ``u_bank0`` to ``u_bank3``, chains 0 and 1 each
+   * - 0, 2, 4, 6
+     - ``u_bank0`` to ``u_bank3``, chain 0 each
      - clk
-     - 1,660 each
+     - 1,668 each
      - true
-   * - 8, 9, 11
-     - ``u_frontend`` chains 0, 1, 3
+   * - 1, 3, 5, 7
+     - ``u_bank0`` to ``u_bank3``, chain 1 each
      - clk
-     - 2,964 each
-     - true
-   * - 10, 12
-     - ``u_frontend`` chains 2, 4
-     - clk
-     - 2,965 each
+     - 1,669 each
      - complement
+   * - 8 to 11
+     - ``u_frontend`` chains 0 to 3
+     - clk
+     - 2,967 each
+     - complement
+   * - 12
+     - ``u_frontend`` chain 4
+     - clk
+     - 2,968
+     - true
    * - 13
      - ``u_frontend`` chain 5
      - reg_clk
-     - 274
+     - 416
      - true
    * - 14
      - top
@@ -541,8 +553,8 @@ what went in.
    * - 15
      - top
      - reg_clk
-     - 565
-     - complement
+     - 604
+     - true
 
 In shift both clocks run at 10 ns (100 MHz), so a full load of the longest
 chain takes 3,311 shifts, 33.1 us. ``scan_en`` drives every scan mux and the
@@ -550,16 +562,35 @@ test enable of every clock gate, through a buffer tree that spans the die. It
 is timed only in the ``shift`` mode, with 3.0 ns outside from the mean clock
 arrival and a hold of 0 ps, and is held at 0 in the functional mode. It must
 therefore change only while both clocks run at the shift rate, and we give no
-timing for a scan enable that switches between fast capture pulses. The top
-sign-off run met the ``shift`` mode with +721.5 ps of setup at SS and +9.5 ps
-of hold at FF.
+timing for a scan enable that switches between fast capture pulses. The top's release run of release 1.1 met the ``shift`` mode with +734.1 ps of setup at SS
+and +9.1 ps of hold at FF.
 
-``make check-scan`` on commit ``d0d51ad`` shifted a pseudo-random pattern
+``make check-scan`` on the layouts of ``6987e88`` shifted a pseudo-random pattern
 through all 16 chains of the final netlists with the partitions' netlists in
 place, and every bit came out right. That run is a simulation without cell
 delays, with ``clk`` and ``reg_clk`` driven from one 10 ns clock, both resets
 held asserted and every data input unknown. No ATPG was run, so test coverage
 was not measured, and no test protocol file is produced.
+
+
+Clock gating
+============
+
+Release 1.1 gates the clock of every register group and of every SRAM while
+it has nothing to do. The groups, the condition that opens each gate and
+the registers that stay on the free-running clock are listed in the
+Badger-EMT specification, section Clock gating. Every gate is the kit's
+integrated clock gate ICGx2 inside the copy, so the chip sees no new pin and
+no new clock.
+
+``scan_en`` is the test enable of every gate. In the ``shift`` mode every
+gate is therefore open and every flop shifts, the chains are built as in
+release 1.0, and the chip's scan protocol is unchanged. Only the lengths in
+the table under Scan moved with the flop count.
+
+Every gate's enable includes its domain's registered reset, so every gate is
+open while a reset is applied. The resets are applied with the clocks
+running, exactly as in release 1.0 (see Resets).
 
 
 Power
@@ -578,10 +609,10 @@ straps beside a copy must keep the ASAP7 spacing rules from them. Below the
 mesh, M7 straps every 5.4 um join the partitions' M6 supply pins, and the
 top's own cells take M1 and M2 rails with M5 and M6 straps. These figures are
 read from the final DEF of the top layout of ``0e942a8``, as the top floorplan
-script draws them.
+script draws them, and release 1.1 keeps the same mesh.
 
 Each copy is fed by 80 bumps, 40 of each supply, listed by the top floorplan
-in ``build/emt_top/bumps.txt`` (layout of ``0e942a8``). Each bump is a 16 um
+in ``build/emt_top/bumps.txt`` (layout of ``6987e88``, as in release 1.0). Each bump is a 16 um
 pad on M9, and the bumps stand in eight rows 27.304 um apart. The columns
 stand on every second strap pair, VSS and VDD in turn, and each bump is
 centred on its own supply's strap, so each supply has a bump every 43.2 um
@@ -627,75 +658,129 @@ chip budget.
      - Run
    * - Top, bumps to partition pins
      - 1.5%
-     - 1.25% (8.77 mV, at ``u_bank2``)
-     - 1.42% (9.93 mV, at ``u_bank1``)
-     - top sign-off, ``0e942a8``
+     - 0.91% (6.35 mV, at ``u_bank2``)
+     - 1.02% (7.17 mV, at ``u_bank1``)
+     - top release run, ``6987e88``
    * - Bank
      - 1.5%
-     - 0.69% (4.80 mV)
-     - 0.70% (4.88 mV)
-     - bank sign-off, ``5ce4b85``
+     - 0.54% (3.80 mV)
+     - 0.54% (3.75 mV)
+     - bank sign-off, ``6987e88``
    * - Front-end
      - 1.5%
-     - 1.17% (8.19 mV)
-     - 1.06% (7.43 mV)
-     - front-end sign-off, ``0ccf26d``
+     - 0.40% (2.79 mV)
+     - 0.36% (2.53 mV)
+     - front-end sign-off, ``6987e88``
    * - Top plus the worst partition
      - 3%
-     - 2.42%
-     - 2.48%
-     - ``make check-irsum``, ``d0d51ad``
+     - 1.45%
+     - 1.56%
+     - ``make check-irsum`` on commit ``8042d8e``
 
-Power at workload
------------------
+Release 1.0 had 1.25% and 1.42% at the top and sums of 2.42% and 2.48%, at its
+higher power.
 
-Power was measured at the typical corner with the activity of the ``workload``
-run of the testbench (both lanes offered a lookup every cycle, inserts at the
-register port's full rate, 30.05 us). Each partition counts with the power of
-its own sign-off run. The SRAMs add the specified power on top of their
+Power at workload and at low load
+---------------------------------
+
+Power was measured at the typical corner with extracted parasitics, on the
+release 1.1 layouts of ``6987e88``, with release 1.0's layouts measured the
+same way beside them (run record "Power before and after clock gating"). The
+workload is the ``workload`` run of the testbench, with both lanes offered a
+lookup every cycle and inserts at the register port's full rate, 29.98 us.
+Low load is the lookup phase of the ``latency`` run. That run clears the
+table, inserts three keys into each bank and then offers one lookup at a
+time on each lane, 48 in all. The window runs from the first lookup offered
+to the end of the run, 861.9 ns. Each partition counts with the power of its
+own run at the same load. The SRAMs add the specified power on top of their
 Liberty power: 5 mW per 256x128, 2 mW per 256x34 or 256x32 and 1.5 mW per
 64x64. A copy holds 26 SRAMs, 16 of 256x128, 4 of 256x34, 4 of 256x32 and 2
-of 64x64, so the specified power is 99 mW per copy.
+of 64x64, so the specified power is 99 mW per copy at both loads.
 
-.. list-table::
+.. list-table:: At workload
    :header-rows: 1
-   :widths: 24 14 24 18 20
+   :widths: 22 12 12 20 14 20
 
    * - Part
-     - Power
-     - SRAMs, Liberty and specified
+     - Release 1.1
+     - Release 1.0
+     - SRAMs, Liberty and specified (1.1)
      - Of which specified
-     - Run
+     - Run (1.1)
    * - Bank, each of four
+     - 36.23 mW
      - 50.22 mW
-     - 41.97 mW
+     - 29.81 mW
      - 24 mW
-     - bank sign-off, ``5ce4b85``
+     - bank sign-off, ``6987e88``
    * - Front-end
+     - 23.56 mW
      - 44.62 mW
-     - 10.31 mW
+     - 3.52 mW
      - 3 mW
-     - front-end sign-off, ``0ccf26d``
+     - front-end sign-off, ``6987e88``
    * - Top's own cells
+     - 5.44 mW
      - 9.52 mW
      -
      -
-     - top sign-off, ``0e942a8``
+     - top's power run, ``6987e88``
    * - One copy
+     - 173.9 mW
      - 255.0 mW
-     - 178.2 mW
-     - 99 mW (38.8%)
-     - top sign-off, ``0e942a8``
+     - 122.8 mW
+     - 99 mW (56.9%)
+     - same
    * - Eight copies
+     - 1,391 mW
      - 2,040 mW
-     - 1,425 mW
+     - 982 mW
      - 792 mW
      - eight times one copy
 
-The top's own 9.52 mW is 6.05 mW internal, 3.46 mW switching and 0.01 mW
-leakage, of which 2.38 mW is its clock tree. The activity comes from a run
-without cell delays, so glitch power is left out. Power at SS and FF, and
-leakage at the hot corner, were not measured.
+.. list-table:: One copy by kind
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Kind
+     - Workload, 1.1
+     - Workload, 1.0
+     - Low load, 1.1
+     - Low load, 1.0
+   * - Logic, leakage included
+     - 51.18 mW
+     - 76.83 mW
+     - 19.25 mW
+     - 60.36 mW
+   * - SRAMs' Liberty power
+     - 23.75 mW
+     - 79.18 mW
+     - 3.96 mW
+     - 78.87 mW
+   * - SRAMs' specified power
+     - 99 mW
+     - 99 mW
+     - 99 mW
+     - 99 mW
+   * - One copy
+     - 173.9 mW
+     - 255.0 mW
+     - 122.2 mW
+     - 238.2 mW
+   * - Eight copies
+     - 1,391 mW
+     - 2,040 mW
+     - 978 mW
+     - 1,906 mW
+
+At low load a bank draws 27.97 mW, the front-end 8.12 mW and the top's own
+cells 2.20 mW. The top's own 5.44 mW at workload is 2.78 mW internal,
+2.64 mW switching and 0.02 mW leakage, of which 1.53 mW is its clock tree.
+Every SRAM figure is an estimate, because the kit's SRAM views are
+typical-only, and the specified power is the specification's allowance for
+each macro. The activity comes from a run without cell delays, so glitch
+power is left out. Power at SS and FF, and leakage at the hot corner, were
+not measured.
 
 
 What rests on typical-only SRAM views
@@ -708,7 +793,7 @@ path that starts or ends at an SRAM pin is an estimate. These are the bank
 stages from the bucket SRAM address to the raw key register, including the
 stage-7 path that the specification calls the tightest, and the reads and
 writes of the insert queue in the front-end. The SRAMs' clock pin loads, their
-minimum period, their power (69.9% of a copy at workload, above) and the
+minimum period, their power (70.6% of a copy at workload, above) and the
 IR drop that follows from it rest on the same views.
 
 No chip-facing path passes through an SRAM. Every partition port is registered
@@ -723,10 +808,24 @@ Known weaknesses and open items
 
 From the RTL freeze record:
 
-* The engine's free-way maps turn every cycle, also when the engine is idle,
-  which costs power. Idle power was not measured.
 * Sustained inserts at the register port's full rate fill the insert queue,
   and the port then refuses pushes, as specified.
+
+From the clock gating of release 1.1:
+
+* The free-map rings stop while the engine has no map operation, and each
+  wait for a chunk starts from where they stopped. An insert's completion
+  time therefore depends on the ring position, while its outcome does not.
+  Software must not expect an insert to complete in a fixed number of
+  cycles.
+* In release 1.0 a raw write, which takes two queue entries, moved each of
+  the insert queue's two pointers that cross between the clocks by two
+  entries at once, the write pointer at the push and the read pointer at
+  the command's completion. A clock edge could then catch a Gray code that
+  names neither value. Release 1.1 steps both pointers one entry per cycle,
+  and an assertion on each, which fired on the old code in the ``errors``
+  and ``reg_reset`` runs, holds on the fix. Chips that keep release 1.0
+  carry this hazard on raw writes.
 
 Other limits of what was checked:
 
@@ -807,8 +906,9 @@ show about 450 ps of slack on ``rst_n`` that is not there. ``make
 check-handoff`` reloads the set and compares the views' port slacks with flat
 timing (``runs/handoff.rst``).
 
-The GDS files of the signed-off layouts have the MD5 sums ``a5f47d48``
-(bank), ``2a6c2141`` (front-end) and ``bc925f63`` (the assembled top), as
-recorded in the run record "make signoff from a clean checkout". An assembled
-GDS with another sum comes from another layout and needs its own sign-off
-run.
+The GDS files of the release 1.1 layouts of ``6987e88`` have the MD5 sums
+``50d77cef`` (bank), ``f84443d3`` (front-end) and ``96df51a5`` (the
+assembled top). Release 1.0's were ``a5f47d48``, ``2a6c2141`` and
+``bc925f63``, as recorded in the run record "make signoff from a clean
+checkout". An assembled GDS with another sum comes from another layout and
+needs its own sign-off run.
