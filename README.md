@@ -15,20 +15,27 @@ of the bank partition `emt_bank` (`u_bank0` to `u_bank3`), with 26 SRAMs.
 The specification is in `doc/plan.rst`, the ports, registers and commands in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
 integration in `doc/integration.rst`. The RTL was frozen at commit `42b0c67`
-(`runs/rtl_freeze.rst`). Its internal assertions were put back after freeze, each held off
-until its domain's reset has been applied once, and synthesis gives the same netlists with
-them (`runs/assertions.rst`).
+(`runs/rtl_freeze.rst`). Release 1.1 gates the clocks of the idle register groups and SRAMs
+behind 175 integrated clock gates per copy (specification, section Clock gating), with the
+function, the outlines and every target of release 1.0 held (`runs/power.rst`,
+`runs/clock_gating.rst`).
 
 ## Status
 
-Release 1.0 is commit `fd92852`. Every level gives SIGNOFF PASS in its release run
-(`signoff run --release`), and `make signoff` from a clean checkout of `2b94fb0` rebuilt every
-level to the same GDS as the earlier signed-off layouts, gave SIGNOFF PASS at every level with
-the outline goals met, and passed every own check (`runs/release_1.0.rst`). The figures below
-come from those runs unless the table names another. `signoff/pending` is empty.
+Release 1.1 (clock gating) is built from commit `8042d8e`. Every level gives SIGNOFF PASS in its
+release run (`signoff run --release`, bank 29 passed, front-end 29, top 30), every own check
+passes on those runs, and `signoff/pending` is empty. `make signoff` from a clean checkout of
+`8042d8e` is recorded in `runs/release_1.1.rst`. The figures below come from the release runs
+and the own checks on them unless the table names another.
+
+Release 1.0 is commit `fd92852` (`runs/release_1.0.rst`). It rebuilds with `git checkout fd92852`
+and `make signoff NUM_CORES=8`: its Makefile's default was 4 threads, while its layouts were
+built with 8, and the placer and router repeat a layout only at the thread count it was made
+with. The Makefile now defaults to 8 (`tools/README.rst`, section Threads).
 
 Closed: every target of the specification at every level, flat timing across the levels at
-SS and FF in both modes, the hand-off set (`make handoff`, checked by `make check-handoff`).
+SS and FF in both modes, the power targets of release 1.1 at the workload and at low load,
+the hand-off set (`make handoff`, checked by `make check-handoff`).
 
 Open, and written down in the run records:
 
@@ -36,45 +43,55 @@ Open, and written down in the run records:
   are estimates (`runs/worst_paths.txt` marks each path that starts or ends at one).
 - The DRC deck ran on the windows that sign-off draws (194 of the top's 968) and on two
   more draws in an earlier round; windows that no draw took were not run.
-- The engine's free-way rings turn every cycle, also when idle, which costs power.
 - Sustained inserts at the register port's full rate fill the insert queue, which then
-  refuses pushes, as specified.
+  refuses pushes, as specified. An insert's completion time now depends on where the
+  free-map rings stopped, so the cycles of completions differ from release 1.0's.
 - A copy placed with MX or R180 would put the lookup and result pins of one layer off the
   routing grid (`doc/integration.rst`, section Orientation).
+- Release 1.0's insert queue moved its Gray pointers between the clocks by two steps on a raw
+  write. Release 1.1 fixes both pointers (`runs/clock_gating.rst`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lookup rate, both lanes, inserts running | at least 99% | 99.85% | bench `workload`, release runs at `fd92852` |
-| Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | bench `latency`, release runs |
-| Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,785 mean of 16 seeds (model), 3,799 (bench) | `runs/model-occupancy.rst`; bench `occupancy` |
-| Cells, all levels | about 113,000 | 108,458 at 4 ways (front-end 51,808, bank 9,730, top 17,730) | release runs at `fd92852`, `runs/signoff.csv` |
-| Outlines | bank 10,475, front-end 19,163, top 95,424 um2 at most | 10,474.1, 19,162.6 and 95,423.3 um2 | release runs |
-| Bank, setup / hold over all corners | 943 ps, slack at least 0 | +4.6 ps / +3.1 ps | bank release run |
-| Front-end, setup / hold over all corners | 943 ps, slack at least 0 | +2.9 ps / +4.7 ps | front-end release run |
-| Top, setup / hold (partitions by their views) | 943 ps, slack at least 0 | +73.3 ps / +9.5 ps, every corner and mode | top release run |
-| Flat timing across the levels, SS / FF | slack at least 0 | setup +40.5 / +264.2 ps, hold +17.2 / +4.0 ps in func; hold +17.2 / +4.0 ps in shift | `make check-flat` on the outputs of the release runs at `fd92852`, `runs/flat_timing_*.txt` |
-| Clock insertion from the top pin | at most 595 ps | 530.2 ps (late, 5% derate, SS) | `make check-clock`, same outputs, `runs/clock_insertion.txt` |
-| Clock skew over all sinks | within 100 ps | 29.7 ps | same |
-| Each instance's latency against its budget | within 20 ps of 230 ps | banks 239.4 to 241.0 ps, front-end 236.0 ps | same |
-| Utilization, bank | 54% | 55.35% routed | `make check-util`, `make signoff` of `2b94fb0` |
-| Utilization, front-end | 55% | 54.20% routed | same |
-| Hold buffers | under 10% of cell area | 3.14% | `make check-holdbuf`, same |
-| SLVT share | at most 35% of cells | 17.2% | `make check-slvt`, same |
-| Static IR, each level | 1.5% per level | bank 0.70%, front-end 1.17%, top 1.42% (VSS) and 1.25% (VDD) | release runs |
-| Static IR, sum of the levels | 3% per rail | VDD 2.42%, VSS 2.48% (top plus the worst partition) | `make check-irsum` on the release runs |
-| Channels between partitions | at most 12 um | 10.02 to 10.04 um | `make check-channels`, `make signoff` of `2b94fb0` |
-| DRC and LVS | clean | no marker and LVS passed at every level (DRC in the windows that sign-off drew) | release runs |
-| Scan shift through every chain | all chains | 16 of 16 at the top through the partitions, 2 of 2 bank, 6 of 6 front-end | `make check-scan`, `make signoff` of `2b94fb0` |
-| Four-state reset run | no control output unknown | passed | `make check-reset`, same |
-| Coverage, lines and branches | at least 90% at every level | bank 100% and 100%, front-end 97.7% and 97.0%, top 98.4% and 97.6% | release runs |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 19 of 20, front-end 27 of 30 and 16 of 20, top 26 of 30 and 15 of 20 | release runs |
-| Sign-off | SIGNOFF PASS at every level | bank, front-end and top PASS with `--release`; `make signoff` PASS | `runs/release_1.0.rst` |
+Release 1.1 figures come from its release runs at `8042d8e` (layouts of `6987e88`) and the own
+checks on them; release 1.0's from its release runs at `fd92852` and the `make signoff` of
+`2b94fb0`.
 
-The ten worst paths of every level at SS and FF are listed in `runs/worst_paths.txt`. Power
-at workload activity (TT) is 255.0 mW for the top with its partitions, of which the SRAMs'
-specified power is 99 mW (`doc/integration.rst`, section Power).
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Lookup rate, both lanes, inserts running | at least 99% | 99.77% | 99.85% |
+| Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | the same |
+| Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,799 (bench), 3,785 mean of 16 seeds (model) | the same |
+| Cells, all levels, synthesized | about 113,000 | 99,856 (front-end 47,809, bank 9,628, top 13,535) | 108,458 (51,808, 9,730, 17,730) |
+| Outlines | bank 10,475, front-end 19,163, top 95,424 um2 at most | 10,474.1, 19,162.6 and 95,423.3 um2 | the same |
+| Bank, setup / hold over all corners | slack at least 0 | +3.9 ps / +3.5 ps | +4.6 / +3.1 ps |
+| Front-end, setup / hold | slack at least 0 | +3.1 ps / +3.4 ps | +2.9 / +4.7 ps |
+| Top, setup / hold (partitions by their views) | slack at least 0 | +90.1 ps / +9.1 ps | +73.3 / +9.5 ps |
+| Flat timing, SS / FF, func | slack at least 0 | setup +16.7 / +273.6 ps, hold +11.8 / +3.4 ps | setup +40.5 / +264.2, hold +17.2 / +4.0 ps |
+| Flat timing, shift | slack at least 0 | setup +552.8 ps SS, hold +11.8 / +3.4 ps | hold +17.2 / +4.0 ps |
+| Clock insertion from the top pin | at most 595 ps | 543.0 ps | 530.2 ps |
+| Clock skew over all sinks | within 100 ps | 33.5 ps | 29.7 ps |
+| Each instance's latency against its budget | within 20 ps of the budget | banks 239.6 to 240.7 ps, front-end 252.2 ps (budget 250) | 236.0 to 241.0 ps (budget 230) |
+| Utilization, bank / front-end | 54% / 55% | 56.01% / 53.23% | 55.35% / 54.20% |
+| Hold buffers | under 10% of cell area | 4.09% | 3.14% |
+| SLVT share | at most 35% of cells | 19.8% | 17.2% |
+| Static IR, each level | 1.5% | bank 0.54%, front-end 0.40%, top 1.02% | 0.70%, 1.17%, 1.42% |
+| Static IR, sum of the levels | 3% per rail | VDD 1.45%, VSS 1.56% | 2.42%, 2.48% |
+| Channels between partitions | at most 12 um | 10.02 to 10.04 um | the same |
+| DRC and LVS | clean | no marker, LVS passed at every level | the same |
+| Scan shift through every chain | all chains | 16 of 16 at the top, 2 of 2 bank, 6 of 6 front-end | the same |
+| Four-state reset run | no control output unknown | passed | passed |
+| Coverage, lines / branches | at least 90% | bank 100 / 100%, front-end 98.1 / 97.6%, top 98.6 / 98.0% | 100 / 100, 97.7 / 97.0, 98.4 / 97.6% |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, front-end 26 and 17, top 26 and 16 | 30 and 19, 27 and 16, 26 and 15 |
+| Power of one copy, workload (TT) | at most 215 mW (release 1.1) | 173.9 mW | 255.0 mW |
+| SRAMs' Liberty power, workload | at most 45 mW | 23.75 mW | 79.18 mW |
+| Logic, workload | at most 69 mW, 10% under 1.0 | 51.18 mW (33.4% under) | 76.83 mW |
+| All but the specified 99 mW, low load | 60% under 1.0 | 23.20 mW (83.3% under) | 139.23 mW |
+| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at every level | PASS |
+
+The clock table, the flat timing and the ten worst paths of every level are in
+`runs/clock_insertion.txt`, `runs/flat_timing_*.txt` and `runs/worst_paths.txt`, and the power
+by level and kind, at the workload and at low load, in `runs/power.rst`.
 
 ## Hand-off
 
@@ -107,7 +124,8 @@ check, and closes with a line `N passed, N failed`. A run from a fresh clone of 
 front-end and the top in that order, then the project's own checks, and writes a summary to
 `build/signoff/summary.txt`. It passes only when every level says SIGNOFF PASS and every own
 check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`) and of
-`2b94fb0` (`runs/release_1.0.rst`) passed.
+`2b94fb0` (`runs/release_1.0.rst`) passed. `make power-report` measures every level's power at
+the workload and at low load, by kind and by register group (`runs/power.rst`).
 
 | Command | What it builds |
 |---|---|
@@ -126,6 +144,7 @@ check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst
 | `make report-worst` | the ten worst paths of every level's sign-off run |
 | `make record-checks` | the clock, flat timing and worst-path excerpts in `runs/`, headed by the commit |
 | `make signoff` | every level rebuilt and signed off, the own checks and the worst-path report |
+| `make power-report`, `power-window`, `power-bad` | power by level, kind and register group at the workload and at low load; the low-load window; the power scripts on bad inputs |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make check-handoff`, `check-handoff-bad`, `check-handoff-good` | the set reloaded and compared with flat timing; its scripts on bad and good inputs |
 
