@@ -57,14 +57,17 @@ emt_top_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv rtl/frontend/*.sv r
 SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
+# $(call synth_env,LEVEL): the settings that tools/synth.tcl reads
+synth_env = THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SS_LIBS)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
 # build/LEVEL/synth.v
 build/%/synth.v: tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL)
 	mkdir -p $(@D)
-	THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$(SS_LIBS)" \
-	SYNTH_MACRO_LIBS="$(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" \
-	SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(call synth_env,$*) \
 	$(GATESYN) tools/synth.tcl $* $(@D) flow/constraints/$*.sdc "$($*_BLACKBOXES)" $($*_RTL) \
 	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
 
