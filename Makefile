@@ -3,7 +3,7 @@
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-bank synth-frontend synth-top place place-bank place-frontend place-top \
-        equiv-bank cts route gds cts-bank route-bank gds-bank \
+        equiv equiv-bank equiv-frontend equiv-top cts route gds cts-bank route-bank gds-bank \
         cts-frontend route-frontend gds-frontend cts-top route-top gds-top views early handoff
 
 all: synth place-bank
@@ -28,8 +28,11 @@ place-bank: build/emt_bank/placed.def runs/emt_bank_placed.png
 place-frontend: build/emt_frontend/placed.def runs/emt_frontend_placed.png
 place-top: build/emt_top/placed.def runs/emt_top_placed.png
 
-# equivalence of the placed bank with its RTL
+# equivalence of each placed level with its RTL
+equiv: equiv-bank equiv-frontend equiv-top
 equiv-bank: build/emt_bank/equiv/verdict.txt
+equiv-frontend: build/emt_frontend/equiv/verdict.txt
+equiv-top: build/emt_top/equiv/verdict.txt
 
 # partitions' abstracts and timing views, from their final databases
 views: $(call partition_lefs,$(PARTITIONS)) \

@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 CI_LEVELS := emt_bank emt_frontend emt_top
-CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) place-bank equiv-bank $(addprefix early-,$(CI_LEVELS)) floorplan-bank
+CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) place-bank equiv-bank equiv-frontend $(addprefix early-,$(CI_LEVELS)) floorplan-bank
 SIGNOFF_JOBS ?= 4
 CI_CHECKS := lock,design,bench
 
@@ -51,6 +51,11 @@ $(CI_DIR)/place-bank.pass:
 
 $(CI_DIR)/equiv-bank.pass: $(CI_DIR)/place-bank.pass
 	$(call ci_step,$(MAKE) --no-print-directory equiv-bank)
+
+# the front-end's placement lines up with the bank's pins, and its netlist is the one that its
+# early run synthesized
+$(CI_DIR)/equiv-frontend.pass: $(CI_DIR)/place-bank.pass $(CI_DIR)/early-emt_frontend.pass
+	$(call ci_step,$(MAKE) --no-print-directory equiv-frontend)
 
 # Early sign-off: the bank on its placed DEF, the other levels on their synthesized netlists
 $(CI_DIR)/early-emt_bank.pass: $(CI_DIR)/place-bank.pass
