@@ -35,6 +35,13 @@ emt_top (a8973f6)             top, sign-off OPEN        +61.0        0.00       
 emt_top (0e942a8)             top, sign-off PASS        +73.3        0.00       +9.5        0                0         17,730 cells
 make signoff (2b94fb0)        every level, PASS         +2.9         0.00       +3.1        0                0         GDS unchanged
 release 1.0 (fd92852)         every level, --release    +2.9         0.00       +3.1        0                0         GDS unchanged
+gated bank (df27e3d)          bank, GDS                 -11.4        -0.04      +4.1 (FF)   0                none run  8,798 um2 with the SRAMs
+gated front-end (cc10bb6)     front-end, GDS            +3.1         0.00       +4.4 (FF)   0                none run  10,180 um2, 56% of core
+emt_bank (49053f4)            bank, sign-off FAIL       +6.4         0.00       +3.4        0                0         die 10,651 um2 over goal
+emt_bank (6987e88)            bank, release PASS        +3.9         0.00       +3.5        0                0         9,628 cells, 56.0% of core
+emt_frontend (698f034)        front-end, release PASS   +3.1         0.00       +3.4        0                0         47,809 cells, 53.2% of core
+emt_top (b081022)             top, release PASS         +90.1        0.00       +9.1        0                0         13,535 cells
+make signoff (b20980a)        every level, PASS         +3.1         0.00       +3.4        0                0         GDS unchanged
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -73,5 +80,12 @@ Records
 - ``release_1.0.rst``: ``make signoff`` from a clean checkout of ``2b94fb0`` and the release
   runs at ``fd92852``, every level SIGNOFF PASS; ``worst_paths.txt`` lists each level's ten
   worst paths from that run.
-- ``power.rst``: release 1.0's power at the workload and at low load by level and kind, and
-  its register groups, measured on the release's layouts before clock gating.
+- ``power.rst``: power at the workload and at low load by level and kind, release 1.0's
+  before clock gating and release 1.1's after it, the register groups, the gating plan and
+  the gates' shares.
+- ``clock_gating.rst``: the layout runs of the gated design: port registers on the free clock,
+  the bank's SLVT tree and the 250 ps budget, frozen outlines, the top's scan enable, hold cells
+  taken out by the ECO, the bank's masked SRAM data pins and the crossing pointers.
+- ``release_1.1.rst``: the release runs of every level, ``make signoff`` from a clean checkout
+  of ``b20980a``, the equivalence check of every level, and release 1.1's figures against
+  release 1.0's.

@@ -25,7 +25,9 @@ function, the outlines and every target of release 1.0 held (`runs/power.rst`,
 Release 1.1 (clock gating) is built from commit `8042d8e`. Every level gives SIGNOFF PASS in its
 release run (`signoff run --release`, bank 29 passed, front-end 29, top 30), every own check
 passes on those runs, and `signoff/pending` is empty. `make signoff` from a clean checkout of
-`8042d8e` is recorded in `runs/release_1.1.rst`. The figures below come from the release runs
+`b20980a` rebuilt the same GDS byte for byte and passed every level and every own check with
+the same figures, and the equivalence check proved every placed level equal to its RTL
+(`runs/release_1.1.rst`). The figures below come from the release runs
 and the own checks on them unless the table names another.
 
 Release 1.0 is commit `fd92852` (`runs/release_1.0.rst`). It rebuilds with `git checkout fd92852`
@@ -87,6 +89,7 @@ checks on them; release 1.0's from its release runs at `fd92852` and the `make s
 | SRAMs' Liberty power, workload | at most 45 mW | 23.75 mW | 79.18 mW |
 | Logic, workload | at most 69 mW, 10% under 1.0 | 51.18 mW (33.4% under) | 76.83 mW |
 | All but the specified 99 mW, low load | 60% under 1.0 | 23.20 mW (83.3% under) | 139.23 mW |
+| Equivalence, placed netlist with RTL | proved at every level | proved at every level (`b20980a`'s placement) | bank only |
 | Sign-off | SIGNOFF PASS at every level | PASS with `--release` at every level | PASS |
 
 The clock table, the flat timing and the ten worst paths of every level are in
@@ -115,16 +118,17 @@ layout pictures and OpenSTA runs the flat timing, and Verilator runs the testben
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
 and bench groups at every level, the mutant check at the top and the coverage check at every
-level, synthesizes and places the bank with the layout tool's run record, proves the placed
-bank equal to its RTL, runs the early sign-off checks of every level and the floorplan
-check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit
-`c92e505` with an empty HOME passed all 13 steps in 13 minutes.
+level, synthesizes and places the bank with the layout tool's run record, proves the placed bank
+and front-end equal to their RTL, runs the early sign-off checks of every level and the
+floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of
+commit `9776c57` with an empty HOME passed all 14 steps in 11 minutes.
 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
 front-end and the top in that order, then the project's own checks, and writes a summary to
 `build/signoff/summary.txt`. It passes only when every level says SIGNOFF PASS and every own
-check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`) and of
-`2b94fb0` (`runs/release_1.0.rst`) passed. `make power-report` measures every level's power at
+check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`), of
+`2b94fb0` (`runs/release_1.0.rst`) and of `b20980a` (`runs/release_1.1.rst`, 131 minutes)
+passed. `make power-report` measures every level's power at
 the workload and at low load, by kind and by register group (`runs/power.rst`).
 
 | Command | What it builds |
@@ -135,7 +139,8 @@ the workload and at low load, by kind and by register group (`runs/power.rst`).
 | `make cts-LEVEL`, `route-LEVEL`, `gds-LEVEL` (`bank`, `frontend`, `top`) | one level's clock trees; its routing; its timing ECO, fill, final database, netlist, SPEF and GDS |
 | `make cts`, `make route`, `make gds` | that stage at every level in order: the bank, the front-end, the partitions' views, the top |
 | `make views` | the partitions' abstracts and timing views (SS, TT, FF, one session each) for the top |
-| `make equiv-bank` | equivalence of the placed bank with its RTL |
+| `make equiv`, or `equiv-bank`, `equiv-frontend`, `equiv-top` | equivalence of each placed level with its RTL |
+| `make check-equiv-bad` | the front-end's equivalence job on a netlist with one gate changed, which it must fail |
 | `make early` | the early sign-off checks of every placed level |
 | `make model`, `make model-occupancy` | the Murphi models and the occupancy run |
 | `make check-util`, `check-channels`, `check-clock`, `check-flat`, `check-irsum`, `check-slvt`, `check-holdbuf`, `check-scan`, `check-reset`, `check-floorplan-LEVEL` | the project's own checks |
