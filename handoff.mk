@@ -173,8 +173,10 @@ check-handoff-flat-%:
 # difference is listed, and only a port that the view shows as more than the tolerance better
 # than flat fails. The view's budgets count from the register nearest the mean arrival over the
 # top's own registers, and flat timing's from the one nearest the mean over every register of
-# the design. At SS the flat reg_clk reference arrives 23.2 ps later (21.0 ps early) than the
-# view's, which moves every register port's slack by that much, so the tolerance is 25 ps.
+# the design. At SS the flat reg_clk reference arrived 23.2 ps later (21.0 ps early) than the
+# view's in release 1.0, which moves every register port's slack by that much, so the tolerance
+# is 25 ps. In release 1.1 the two references lie 25.9 ps (late) and 24.3 ps (early) apart, and
+# the register port's outputs and a scan input exceed the tolerance (runs/handoff.rst).
 HANDOFF_VIEW_TOLERANCE ?= 25
 
 # The shift-mode port slacks run too, where they only show that no port fails. The delivered
@@ -231,7 +233,7 @@ check-handoff-bad: $(HANDOFF_FLAT)/emt_top_flat.v check-handoff-lef-bad check-ha
 	$(call expect_miss,handoff-write,$(call handoff_write_case,bad,run_failed),'FAIL  run .*run_failed: verdict FAIL' \
 	  'FAIL  changed since sign-off: .*layout.txt')
 	$(call expect_miss,handoff-budget,$(call handoff_budget_case,bad,func_latency), \
-	  'FAIL  latency: .* puts clk at 250.0 ps')
+	  'FAIL  latency: .* puts clk at 270.0 ps')
 	$(call expect_miss,handoff-compare,$(call handoff_compare_case,figures_bad),'setup  worst .* DIFFERS' \
 	  'hold   worst .* DIFFERS' 'flat case: FAIL. 2 figures differ')
 	$(call expect_miss,handoff-view,$(call handoff_view_case,bad),'FAIL  port reg_ack: in no group' \

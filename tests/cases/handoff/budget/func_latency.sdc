@@ -1,8 +1,8 @@
-# The same with the clock put at 250 ps before the tree, against a budget of 230
+# The same with the clock put at 270 ps before the tree, against a budget of 250
 create_clock -name clk -period 943.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 28.0000 clk
 set_clock_uncertainty -hold 10.0000 clk
-set_clock_latency 250.0000 [get_clocks {clk}]
+set_clock_latency 270.0000 [get_clocks {clk}]
 set_input_delay 20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {req_addr[0]}]
 set_input_delay 754.4000 -clock [get_clocks {clk}] -max -add_delay [get_ports {req_addr[0]}]
 set_input_delay 20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {req_addr[1]}]

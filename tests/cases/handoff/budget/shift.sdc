@@ -2,7 +2,7 @@
 create_clock -name clk -period 10000.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 28.0000 clk
 set_clock_uncertainty -hold 10.0000 clk
-set_clock_latency 230.0000 [get_clocks {clk}]
+set_clock_latency 250.0000 [get_clocks {clk}]
 set_input_delay 20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {req_addr[0]}]
 set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {req_addr[0]}]
 set_input_delay 20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {req_addr[1]}]
