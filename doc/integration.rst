@@ -842,8 +842,17 @@ Other limits of what was checked:
   empty cells under their macro names, as the merge log of the top layout of
   ``0e942a8`` lists them, so the chip needs real memory layouts and views in
   their place.
-* Equivalence was proved with ``scan_en`` at 0 only. The scan paths rest on
-  the shift simulation and the ``shift`` mode timing.
+* Equivalence was proved with ``scan_en`` at 0 only, on each level's placed
+  netlist. The scan paths rest on the shift simulation and the ``shift`` mode
+  timing.
+* The comparison of the top's SS timing view with flat timing fails on the
+  register port's ports and one scan input, by 0.1 to 1.8 ps beyond its
+  25 ps tolerance: the view's budgets and flat timing's count from reference
+  registers 24 to 26 ps apart at SS (the hand-off run record). At FF it
+  passes. In shift mode, OpenSTA passes no clock edge through a clock gate
+  whose test enable is held at 1; the delivered flat loader takes the gates'
+  test pins at 0 in shift mode so that the registers behind them are timed,
+  and another timer may need the same step.
 
 Not measured:
 

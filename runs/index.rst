@@ -42,6 +42,7 @@ emt_bank (6987e88)            bank, release PASS        +3.9         0.00       
 emt_frontend (698f034)        front-end, release PASS   +3.1         0.00       +3.4        0                0         47,809 cells, 53.2% of core
 emt_top (b081022)             top, release PASS         +90.1        0.00       +9.1        0                0         13,535 cells
 make signoff (b20980a)        every level, PASS         +3.1         0.00       +3.4        0                0         GDS unchanged
+release 1.1 (5bfe768)         every level, --release    +3.1         0.00       +3.4        0                0         GDS unchanged
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -86,6 +87,6 @@ Records
 - ``clock_gating.rst``: the layout runs of the gated design: port registers on the free clock,
   the bank's SLVT tree and the 250 ps budget, frozen outlines, the top's scan enable, hold cells
   taken out by the ECO, the bank's masked SRAM data pins and the crossing pointers.
-- ``release_1.1.rst``: the release runs of every level, ``make signoff`` from a clean checkout
-  of ``b20980a``, the equivalence check of every level, and release 1.1's figures against
+- ``release_1.1.rst``: the release runs of every level at ``5bfe768``, ``make signoff`` from a
+  clean checkout of ``b20980a``, the equivalence check of every level, and release 1.1's figures against
   release 1.0's.

@@ -1,30 +1,39 @@
 Release 1.1
 ===========
 
-Release 1.1 adds clock gating to release 1.0. Its layouts were last changed at ``6987e88``;
-later commits changed records, documents, the own checks' handling of the clock gates in shift
-mode (``8042d8e``) and the equivalence jobs and CI (``2637fc4``, ``9776c57``), none of which
-``make signoff`` builds a layout from. Three sets of runs make it: a release run of every
-level (``signoff run --release``) on those layouts, ``make signoff`` from a clean checkout of
-``b20980a``, and the equivalence check of every placed level. ``signoff/pending`` was empty for
-all of them.
+Release 1.1 is commit ``5bfe768``. It adds clock gating to release 1.0. Its layouts were last
+changed at ``6987e88``; later commits changed records, documents, the own checks' handling of
+the clock gates in shift mode (``8042d8e``) and the equivalence jobs and CI (``2637fc4``,
+``9776c57``), none of which ``make signoff`` builds a layout from. Three sets of runs make it:
+``make signoff`` from a clean checkout of ``b20980a``, a release run of every level
+(``signoff run --release``) at ``5bfe768`` on the layouts that run built, and the equivalence
+check of every placed level. ``signoff/pending`` was empty for all of them. The hand-off set
+was built afterwards from the release runs' outputs with the hand-off scripts of ``c350778``
+(``handoff.rst``).
 
 Release runs
 ------------
 
-Each level ran ``signoff run signoff/LEVEL.toml -j 8 --release --out build/signoff/LEVEL``, one
-at a time: the front-end at ``698f034``, the bank at ``6a0aaa5`` and the top at ``b081022``,
-each on the layouts of ``6987e88`` (the front-end's GDS did not change after ``7c24b63``). Their
-figures had been written to ``runs/signoff.csv`` by runs of their own with ``--record``, since a
-release run compares its figures with the record. The last lines::
+The release runs ran in the clone of the clean checkout below after a fast-forward to
+``5bfe768``, on the layouts that its ``make signoff`` had built, one level at a time, each into
+its own folder: ``signoff run signoff/LEVEL.toml -j 8 --release --out build/signoff/LEVEL``, with
+no ``--record``. The top's ``levels`` check reads the partitions' runs from those folders, so
+the partitions ran first. Every level gave SIGNOFF PASS with nothing open::
 
-    SIGNOFF PASS emt_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS emt_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS emt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    emt_bank      426 s  SIGNOFF PASS emt_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    emt_frontend 1187 s  SIGNOFF PASS emt_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    emt_top      1333 s  SIGNOFF PASS emt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's ``levels`` check found both partitions' release runs passing on the same GDS and
-RTL. The GDS files have the MD5 sums ``50d77cef`` (bank), ``f84443d3`` (front-end) and
-``96df51a5`` (top).
+Each ``record`` check compared the run's main figures with ``signoff.csv`` and passed, so they
+are those of the earlier release runs on the same layouts (the front-end at ``698f034``, the
+bank at ``6a0aaa5`` and the top at ``b081022``, which gave the same verdicts). Not applicable
+at every level: ``frozen`` (no ECO configuration), ``antenna`` (the kit has no antenna rules),
+``rebuilt`` (no committed views) and ``faults`` (no ``[[fault]]`` entries); ``levels`` does
+not apply to the partitions. The GDS files have the MD5 sums ``50d77cef`` (bank),
+``f84443d3`` (front-end) and ``96df51a5`` (top). On these runs' outputs ``make check-clock``,
+``check-flat``, ``check-irsum`` and ``report-worst`` gave the same figures as on the clean
+checkout's, and ``make record-checks`` wrote the four excerpts in ``runs/`` again with no change
+but the commit in their first lines.
 
 make signoff from a clean checkout
 ----------------------------------
@@ -96,8 +105,9 @@ Figures against release 1.0
 ---------------------------
 
 Release 1.0's figures are those of its own record (``release_1.0.rst``), and release 1.1's come
-from the release runs above and the own checks on their outputs at ``8042d8e``, which the
-clean checkout's run repeated figure for figure.
+from the release runs above and the own checks on their outputs, which repeated figure for
+figure those of the earlier release runs on the same layouts (excerpts written at ``8042d8e``)
+and of the clean checkout's run.
 
 =================================  ===========================  ===========================
 Figure                             Release 1.0                  Release 1.1
@@ -153,3 +163,7 @@ What was not run
   which add the clock trees, the hold cells and the ECO's changes, were judged by sign-off's
   own ``equiv`` and ``rtl`` checks, which passed at every level. At the front-end and the top
   the check ran with both clocks named, so it judged neither glitches nor clock crossings.
+* ``make check-handoff`` on the set built from the release runs fails in one part: the top's
+  SS timing view against flat timing, on 49 register-port and scan ports 0.1 to 1.8 ps beyond
+  its 25 ps tolerance, because the two count the port budgets from registers 24 to 26 ps apart
+  (``handoff.rst``). It is listed as a miss; the tolerance was not widened.

@@ -22,9 +22,9 @@ function, the outlines and every target of release 1.0 held (`runs/power.rst`,
 
 ## Status
 
-Release 1.1 (clock gating) is built from commit `8042d8e`. Every level gives SIGNOFF PASS in its
-release run (`signoff run --release`, bank 29 passed, front-end 29, top 30), every own check
-passes on those runs, and `signoff/pending` is empty. `make signoff` from a clean checkout of
+Release 1.1 (clock gating) is commit `5bfe768`; its layouts are those of `6987e88`. Every level
+gives SIGNOFF PASS in its release run at `5bfe768` (`signoff run --release`, bank 29 passed,
+front-end 29, top 30), every own check passes on those runs, and `signoff/pending` is empty. `make signoff` from a clean checkout of
 `b20980a` rebuilt the same GDS byte for byte and passed every level and every own check with
 the same figures, and the equivalence check proved every placed level equal to its RTL
 (`runs/release_1.1.rst`). The figures below come from the release runs
@@ -37,7 +37,7 @@ with. The Makefile now defaults to 8 (`tools/README.rst`, section Threads).
 
 Closed: every target of the specification at every level, flat timing across the levels at
 SS and FF in both modes, the power targets of release 1.1 at the workload and at low load,
-the hand-off set (`make handoff`, checked by `make check-handoff`).
+the hand-off set (`make handoff`), whose check fails in one part (below).
 
 Open, and written down in the run records:
 
@@ -50,13 +50,19 @@ Open, and written down in the run records:
   free-map rings stopped, so the cycles of completions differ from release 1.0's.
 - A copy placed with MX or R180 would put the lookup and result pins of one layer off the
   routing grid (`doc/integration.rst`, section Orientation).
+- `make check-handoff` fails in one part: the top's SS timing view against flat timing, where
+  the register port's ports and one scan input lie 0.1 to 1.8 ps beyond the 25 ps tolerance,
+  because the view's budgets and flat timing's count from reference registers 24 to 26 ps
+  apart at SS (`runs/handoff.rst`). The FF view, the flat figures of the set in both modes, the
+  abstracts and the MANIFEST pass.
 - Release 1.0's insert queue moved its Gray pointers between the clocks by two steps on a raw
   write. Release 1.1 fixes both pointers (`runs/clock_gating.rst`).
 
 ## Targets and results
 
-Release 1.1 figures come from its release runs at `8042d8e` (layouts of `6987e88`) and the own
-checks on them; release 1.0's from its release runs at `fd92852` and the `make signoff` of
+Release 1.1 figures come from its release runs at `5bfe768` (layouts of `6987e88`) and the own
+checks on them, which gave the same figures as the earlier release runs at `698f034`, `6a0aaa5`
+and `b081022` and the clean checkout's `make signoff` of `b20980a`; release 1.0's from its release runs at `fd92852` and the `make signoff` of
 `2b94fb0`.
 
 | Target | Specification | Release 1.1 | Release 1.0 |
