@@ -14,9 +14,13 @@ directly above it. The copies share no signal with each other.
 Release 1.1 adds clock gating to release 1.0 (commit ``fd92852``) and keeps
 its function, outlines and sign-off targets. Unless a figure says otherwise,
 it comes from the release 1.1 layouts of commit ``6987e88``, on which every
-level gave SIGNOFF PASS in its release run (run record "Release 1.1"). Our
-own checks (``make check-clock``, ``check-flat``, ``check-irsum``,
-``check-scan``) ran on the outputs of those runs at commit ``8042d8e``.
+level gave SIGNOFF PASS in its release run (run record "Release 1.1"), first
+at ``698f034``, ``6a0aaa5`` and ``b081022`` and again at ``5bfe768``, release
+1.1's commit, with the same figures. Our own checks (``make check-clock``,
+``check-flat``, ``check-irsum``, ``check-scan``) ran on the outputs of the
+first runs at commit ``8042d8e``; all four gave the same figures in the clean
+checkout's ``make signoff`` of ``b20980a``, and the first three on the runs at
+``5bfe768``.
 Figures that still name commit ``d0d51ad``, ``0e942a8`` or another release
 1.0 run were not measured again for release 1.1. What
 each port and register does
