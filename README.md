@@ -127,7 +127,7 @@ and bench groups at every level, the mutant check at the top and the coverage ch
 level, synthesizes and places the bank with the layout tool's run record, proves the placed bank
 and front-end equal to their RTL, runs the early sign-off checks of every level and the
 floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of
-commit `9776c57` with an empty HOME passed all 14 steps in 11 minutes.
+commit `14ea853` with an empty HOME passed all 14 steps in 10 minutes (one of `9776c57` in 11).
 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
 front-end and the top in that order, then the project's own checks, and writes a summary to
