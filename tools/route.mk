@@ -13,7 +13,7 @@ stage_env = LEVEL=$(1) RESULTS_DIR=build/$(1) \
   SC_LEF="$(SC_LEFS)" \
   ADDITIONAL_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(call partition_lefs,$($(1)_BLACKBOXES))"
 
-STAGE_SCRIPTS := flow/common/read_layout.tcl flow/common/extract.tcl flow/common/stage_report.tcl
+STAGE_SCRIPTS := flow/common/read_layout.tcl flow/common/spare_keep.tcl flow/common/extract.tcl flow/common/stage_report.tcl
 
 # $(call run_stage,SCRIPT,LOG)
 run_stage = $(call stage_env,$*) $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)

@@ -77,7 +77,7 @@ build/emt_frontend/placed.def: $(call partition_pins,emt_bank)
 build/emt_top/placed.def: $(call partition_lefs,$(PARTITIONS)) $(call partition_libs,$(PARTITIONS),SS)
 
 PLACE_SCRIPTS := flow/common/read.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl \
-                 flow/common/edge_ring.tcl
+                 flow/common/edge_ring.tcl flow/common/spare_cells.tcl flow/common/spare_keep.tcl
 
 build/%/placed.def: build/%/synth.v flow/constraints/%.sdc flow/%/floorplan.tcl flow/%/place.tcl $(PLACE_SCRIPTS) \
                     $(PRE_REPAIR_TIMING_TCL)
