@@ -22,6 +22,7 @@ if {[file extension $layout] eq ".odb"} {
 } else {
     read_def $layout
 }
+source flow/common/spare_keep.tcl
 
 # Supply rules for the cells that later stages add, which the DEF does not keep
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

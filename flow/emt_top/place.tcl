@@ -7,6 +7,22 @@ source flow/common/scan_swap.tcl
 
 # first placement, for the chain order
 global_placement -density 0.65
+
+# Spare cells for metal-only fixes, one cluster in each 25 um square of logic, and richer ones,
+# with two flops each, at the reorder buffers' result registers and in the register port
+set spare_pitch 25.0
+set spare_least_cells 150
+set spare_mix {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+    OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_focus_mix [concat $spare_mix {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+    SDFHx1_ASAP7_75t_R}]
+set spare_focus [list \
+    [list {u_rob0.res_*} 2 $spare_focus_mix] \
+    [list {u_rob1.res_*} 2 $spare_focus_mix] \
+    [list {u_regport.*} 3 $spare_focus_mix]]
+source flow/common/spare_cells.tcl
+
 set scan_chains {clk {14} reg_clk {15}}
 source flow/common/scan_stitch.tcl
 
