@@ -9,12 +9,15 @@ export PYTHONDONTWRITEBYTECODE := 1
 STA ?= sta
 CHECKS_DIR ?= build/checks
 
-PARTITION_LEFS := build/emt_bank/views/emt_bank.lef build/emt_frontend/views/emt_frontend.lef
+PARTITION_LEFS ?= build/emt_bank/views/emt_bank.lef build/emt_frontend/views/emt_frontend.lef
 level_lefs = $(TECH_LEF) $(SC_LEFS) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
              $(if $(filter emt_top,$(1)),$(PARTITION_LEFS))
 
 # routed views of every level
-DESIGN_DEFS ?= build/emt_top/final.def build/emt_frontend/final.def build/emt_bank/final.def
+emt_top_FINAL_DEF ?= build/emt_top/final.def
+emt_frontend_FINAL_DEF ?= build/emt_frontend/final.def
+emt_bank_FINAL_DEF ?= build/emt_bank/final.def
+DESIGN_DEFS ?= $(emt_top_FINAL_DEF) $(emt_frontend_FINAL_DEF) $(emt_bank_FINAL_DEF)
 
 # floorplan and scan of a placed level: check-floorplan-bank, -frontend, -top
 check-floorplan-%: build/emt_$$*/placed.def checks/floorplan_check.py checks/layout_data.py checks/emt_$$*.table
@@ -23,11 +26,12 @@ check-floorplan-%: build/emt_$$*/placed.def checks/floorplan_check.py checks/lay
 
 # four-state run through both resets, with the kit's model of the clock gate cell
 RESET_CELLS = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RESET_SOURCES = $(emt_top_RTL) $(sort $(wildcard models/*.v)) $(RESET_CELLS) tests/emt_reset_tb.sv
+RESET_RTL ?= $(emt_top_RTL)
+RESET_SOURCES = $(RESET_RTL) $(sort $(wildcard models/*.v)) $(RESET_CELLS) tests/emt_reset_tb.sv
 
 check-reset: $$(RESET_SOURCES)
 	@test -n '$(value SIM_FOUR_STATE)' || { echo "$@: SIM_FOUR_STATE is not set in tools/tools.mk" >&2; exit 2; }
-	@test -n '$(emt_top_RTL)' || { echo "$@: the top's source list is empty" >&2; exit 2; }
+	@test -n '$(RESET_RTL)' || { echo "$@: the top's source list is empty" >&2; exit 2; }
 	mkdir -p $(CHECKS_DIR)/reset
 	$(call SIM_FOUR_STATE,emt_reset_tb,$(RESET_SOURCES)) > $(CHECKS_DIR)/reset/run.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|RESET|reset run)' $(CHECKS_DIR)/reset/run.log | head -40; \
@@ -45,12 +49,12 @@ check-holdbuf:
 check-util: check-util-bank check-util-frontend
 
 check-util-%:
-	$(PYTHON) checks/utilization.py --table checks/emt_$*.table --def build/emt_$*/final.def \
+	$(PYTHON) checks/utilization.py --table checks/emt_$*.table --def $(emt_$*_FINAL_DEF) \
 	  --lef $(call level_lefs,emt_$*)
 
 # channels between the partitions at the top
 check-channels:
-	$(PYTHON) checks/channel_widths.py --table checks/emt_top.table --def build/emt_top/final.def \
+	$(PYTHON) checks/channel_widths.py --table checks/emt_top.table --def $(emt_top_FINAL_DEF) \
 	  --lef $(TECH_LEF) $(PARTITION_LEFS)
 
 # A whole sign-off run of a level leaves its netlist and extracted wires in its output folder.
@@ -291,6 +295,18 @@ check-good:
 	$(call expect_pass,flat-FF,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,FF,0 1))
 	$(call expect_pass,scan,$(call scan_case,good))
 	$(call expect_pass,scan-top,$(call scan_top_case,good))
+
+# Spare cells of each routed level: count, mix, share of the cell area and spacing. A report for
+# the run record, not a check.
+SPARE_LEFS = $(TECH_LEF) $(SC_LEFS) $(PARTITION_LEFS) \
+             $(foreach m,$(emt_bank_MACROS) $(emt_frontend_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+.PHONY: report-spares
+report-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(foreach level,emt_bank emt_frontend emt_top,$(PYTHON) flow/common/spare_report.py --level $(level) \
+	    --def $($(level)_FINAL_DEF) --lef $(SPARE_LEFS) && ) true; } > $(CHECKS_DIR)/spare_cells.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/spare_cells.txt; exit $$status
 
 # Ten worst paths of each level from its whole sign-off run: setup at SS, hold at FF in both
 # modes. A report for the run record, not a check.

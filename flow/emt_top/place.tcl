@@ -9,9 +9,10 @@ source flow/common/scan_swap.tcl
 global_placement -density 0.65
 
 # Spare cells for metal-only fixes, one cluster in each 25 um square of logic, and richer ones,
-# with two flops each, at the reorder buffers' result registers and in the register port
+# with two flops each, at the reorder buffers' result registers and in the register port. The
+# top's logic lies thin along the bays and channels, so a square with 10 cells gets a cluster.
 set spare_pitch 25.0
-set spare_least_cells 150
+set spare_least_cells 10
 set spare_mix {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
     NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
     OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
