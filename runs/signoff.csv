@@ -3,49 +3,49 @@ emt_bank,bench_latency_cycles,13
 emt_bank,bench_lookup_rate_pct,99.77
 emt_bank,bench_occupancy_first_refusal,3530
 emt_bank,bench_occupancy_held,3799
-emt_bank,cell_area_um2,2257.14
+emt_bank,cell_area_um2,2252.57
 emt_bank,core_area_um2,10474.1
 emt_bank,die_area_um2,10474.1
 emt_bank,excepted_endpoints,0
 emt_bank,exceptions,2
-emt_bank,hold_slack_ns,0.003549
+emt_bank,hold_slack_ns,0.002099
 emt_bank,period_ns,0.943
-emt_bank,power_mw,36.2317
-emt_bank,setup_slack_ns,0.003908
+emt_bank,power_mw,36.2509
+emt_bank,setup_slack_ns,0.007184
 emt_bank,synth_cells,9628
 emt_bank,timed_endpoints,15824
-emt_bank,wire_length_um,181561
+emt_bank,wire_length_um,175984
 emt_frontend,bench_latency_cycles,13
 emt_frontend,bench_lookup_rate_pct,99.77
 emt_frontend,bench_occupancy_first_refusal,3530
 emt_frontend,bench_occupancy_held,3799
-emt_frontend,cell_area_um2,9878.5
+emt_frontend,cell_area_um2,9927.89
 emt_frontend,core_area_um2,19162.6
 emt_frontend,die_area_um2,19162.6
 emt_frontend,excepted_endpoints,820
 emt_frontend,exceptions,6
-emt_frontend,hold_slack_ns,0.003369
+emt_frontend,hold_slack_ns,0.003422
 emt_frontend,max_delays_ns,0.943
 emt_frontend,period_ns,0.943
-emt_frontend,power_mw,23.5618
-emt_frontend,setup_slack_ns,0.00311
+emt_frontend,power_mw,23.0895
+emt_frontend,setup_slack_ns,0.00074
 emt_frontend,synth_cells,47809
 emt_frontend,timed_endpoints,62340
-emt_frontend,wire_length_um,456491
+emt_frontend,wire_length_um,442178
 emt_top,bench_latency_cycles,13
 emt_top,bench_lookup_rate_pct,99.77
 emt_top,bench_occupancy_first_refusal,3530
 emt_top,bench_occupancy_held,3799
-emt_top,cell_area_um2,2985.77
+emt_top,cell_area_um2,3144.6
 emt_top,core_area_um2,95423.3
 emt_top,die_area_um2,95423.3
 emt_top,excepted_endpoints,650
 emt_top,exceptions,8
-emt_top,hold_slack_ns,0.00905
+emt_top,hold_slack_ns,0.008079
 emt_top,max_delays_ns,0.943
 emt_top,period_ns,0.943
-emt_top,power_mw,173.932
-emt_top,setup_slack_ns,0.09006
+emt_top,power_mw,150.889
+emt_top,setup_slack_ns,0.12372
 emt_top,synth_cells,13535
 emt_top,timed_endpoints,22430
-emt_top,wire_length_um,353573
+emt_top,wire_length_um,360482

@@ -1,5 +1,5 @@
 # The feed points of the static IR analysis, generated from the floorplan's bumps
-include = ["signoff/emt_top.limits.toml", "signoff/emt_top.power.toml"]
+include = ["signoff/emt_top.limits.toml", "signoff/emt_top.power.toml", "signoff/emt_top_common.toml"]
 design = "design.json"
 
 [files]
@@ -7,70 +7,8 @@ synth = "build/emt_top/synth.v"
 def = "build/emt_top/final.def"
 gds = "build/emt_top/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/emt_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/emt_top.sdc"]
-
-[[macro]]
-name = "emt_frontend"
-lef = "build/emt_frontend/views/emt_frontend.lef"
-gds = "build/emt_frontend/final.gds"
-lib = { slow = "build/emt_frontend/views/emt_frontend_SS.lib", typical = "build/emt_frontend/views/emt_frontend_TT.lib", fast = "build/emt_frontend/views/emt_frontend_FF.lib" }
-
 [[macro]]
 name = "emt_bank"
 lef = "build/emt_bank/views/emt_bank.lef"
 gds = "build/emt_bank/final.gds"
 lib = { slow = "build/emt_bank/views/emt_bank_SS.lib", typical = "build/emt_bank/views/emt_bank_TT.lib", fast = "build/emt_bank/views/emt_bank_FF.lib" }
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.v"]
-
-# Scan pins have no functional budget in the specification: they take the lookups' on the core
-# clock (chains 13 and 15 the register port's, which is longer)
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.380]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "the raw reset pins, each sampled by a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_counters.snapshot_request", "u_counters.snapshot_ack"]
-reason = "levels of the counter snapshot handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters.snapshot"]
-reason = "counter snapshot, held from the acknowledge until the next request"
