@@ -340,3 +340,95 @@ up while the gating was built.
        their hold multiplexers.
      - Sign-off's clock and slack checks at the port registers of every
        level
+
+Spare cells and the metal-only change of release 1.2
+====================================================
+
+The plan of release 1.2, which lays out release 1.1 again with spare cells
+and then makes one functional change on them in metal only, was reviewed in
+the same way before the work began, with the requirements, the plan and the
+records, RTL, flow and checks of release 1.1 to hand. E1 to E5 come from
+that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A STATUS bit that was high while ERR_UNCORRECTABLE or ERR_PARITY was
+       not 0 never fell in service. Both counters are read-only, saturate
+       and return to 0 only at a core reset, which also clears the table, so
+       after the first error the bit read 1 at every poll and could not tell
+       that another scrub was due. Its source on the register side had no
+       reset and was read before the first copy of the counters arrived, so
+       the bit was unknown for about a dozen ``reg_clk`` cycles after a
+       reset.
+     - serious
+     - No STATUS bit. A hit reports the uncorrectable way beside it with
+       error, and CONTROL bit 0 (MASK_HIT_ERROR), read-write and cleared by
+       the register reset, masks that error to give the results of release
+       1.1. The bit crosses to ``clk`` through a two-flop synchroniser, and
+       the interface specification states from which ``clk`` edge a result
+       obeys a write.
+     - ECO bench on the patched RTL, with hits beside a planted
+       uncorrectable way in ``errors`` with the bit clear and set and written
+       while lookups run, and CONTROL read back; the four-state reset run on
+       the patched RTL
+   * - E2
+     - The bank has about 2,257 um2 of cells at 56.01% utilization against
+       54% within 3 points, in a frozen outline, which leaves about 40 um2,
+       or 1.8% of its cell area. Spares at 2% would give 57.1%, and each
+       tie cell costs three quarters of a NAND2.
+     - serious
+     - The bank's spares, tie cells included, take at most about 1% of its
+       cell area. Each level's share, mix and spacing of spares is stated
+       and measured.
+     - ``make check-util`` and the spare-cell table of the run record
+       "Metal-only ECO", on the base
+   * - E3
+     - Spare flops with every input tied, the clock included. Placed before
+       the chains are stitched, they stop the stitcher, which takes no flop
+       without a clock. Added after it, they fail the floorplan check's scan
+       coverage and the check after placement, as unclocked registers.
+     - serious
+     - Only D is tied. Each spare flop takes its clock from the ungated tree
+       of its area (the core clock in the partitions, the register clock
+       beside the register port), never from behind a gate, and is stitched
+       into a chain. Spare flops count in the clock table and in the shift
+       run.
+     - ``make check-scan``, ``make check-clock`` and the floorplan check on
+       the base
+   * - E4
+     - Every spare or tie pin that the change rewires is an M1 pin, reached
+       by a V1 via with its M1 enclosure. A rule that nothing below M2 may
+       change therefore fails on every connection, and loosened until it
+       passes it proves nothing. A comparison of layouts of our own would
+       also repeat a check that sign-off already makes.
+     - serious
+     - V1 is the first layer that the ECO may change, and M1 changes only by
+       the enclosures of vias on existing pins. The proof is sign-off's
+       frozen check at each changed level, started from the base's final
+       database and keeping placement, base layers, pins and outline. No
+       comparison of our own is written.
+     - Sign-off's frozen check with placement and base_layers at each
+       changed level, in its run with ``--release``, and its figures in the
+       run record "Metal-only ECO"
+   * - E5
+     - With the bench and the model changed in place, the base's netlists
+       fail the bench, whose ``errors`` run looks up keys that hit beside a
+       planted uncorrectable way. With the new RTL in place of release 1.1's,
+       a rebuild of the base at the release commit no longer has release
+       1.1's function and cannot repeat the base's GDS.
+     - serious
+     - The RTL, the bench and the model in the tree stay release 1.1's, so
+       the base rebuilds byte for byte from committed files and release
+       1.1's bench passes on it. The new function and its bench are
+       committed as patches, which the ECO build applies to a copy of the
+       sources. The SRAM models are not patched.
+     - ``make signoff`` at the release commit, rebuilding the base's GDS,
+       the base's bench run, and the ECO bench on the patched copy

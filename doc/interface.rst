@@ -192,6 +192,11 @@ group. The outcome is the first row of the table below that applies.
      - 0
      - 1
      - 0
+   * - A valid way that is not uncorrectable holds the key after correction,
+       and another valid way is uncorrectable
+     - 1
+     - 1
+     - That way's result after correction (the lowest such way)
    * - A valid way that is not uncorrectable holds the key after correction
      - 1
      - 0
@@ -205,10 +210,15 @@ group. The outcome is the first row of the table below that applies.
      - 0
      - 0
 
-A hit is reported without error even when another valid way of the group is
-uncorrectable. Two valid ways can hold the same key only after raw writes,
-and the lowest way then wins. A lookup also adds to the counters described
-under Counters.
+A hit with error still returns the right result, from a way that was read
+correctly, and tells that another slot of the key's group can no longer be
+read. The router's firmware takes it as the sign that the group needs a
+scrub. With CONTROL bit 0 (MASK_HIT_ERROR) set, the error of a hit is masked
+and that row reads hit 1, error 0, as in release 1.1. The other rows are the
+same with the bit set or clear, and neither the counters nor the insert
+engine's read-back depend on it. Two valid ways can hold the same key only
+after raw writes, and the lowest way then wins. A lookup also adds to the
+counters described under Counters.
 
 
 Register port
@@ -366,6 +376,11 @@ after the reset that clears the register.
      - r
      - 0, core
      - Lookups that hit
+   * - 0x15
+     - CONTROL
+     - rw
+     - 0, register
+     - [0] MASK_HIT_ERROR, below
 
 "Register" means the register reset clears the value, "core" the core reset,
 and "flush" the end of the flush that either reset starts (see Resets).
@@ -410,6 +425,36 @@ it. Bits 8 and 22:16 show live state. Other bits read 0.
 Bits 0 to 3 are set when the event reaches the register side, which is a few
 ``reg_clk`` cycles after the engine or the flush caused it and no later than
 the COMPLETED value that reports the command.
+
+CONTROL
+-------
+
+CONTROL holds one bit. Bits 31:1 read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - When set
+   * - 0
+     - MASK_HIT_ERROR: a lookup that hits returns error 0 even when another
+       valid way of its group is uncorrectable, as in release 1.1 (see Lookup
+       results)
+
+A write of CONTROL takes effect at the ``reg_clk`` edge at which ``reg_ack``
+rises, and the bit reaches the lanes' result registers through a two-flop
+synchroniser on ``clk``. A result registered at the fourth rising ``clk``
+edge after that ``reg_clk`` edge or later obeys the new value, one registered
+at the first or second edge obeys the old value, and one at the third may
+obey either.
+
+The bit is applied as a result leaves its lane's reorder buffer, so it
+depends on when the result is released and not on when the lookup was
+accepted, and both lanes change at the same edge. At the specified clocks the
+fourth ``clk`` edge comes less than 3.8 ns after the write's ``reg_clk`` edge,
+so every result registered after the next access has been acknowledged obeys
+the new value.
 
 Counters
 --------
@@ -772,10 +817,10 @@ exist for both lanes, and ``bankB_*`` for B = 0 to 3.
      -
      - Scan chains, chain 5 on ``reg_clk``
 
-The top's register port decodes the register map, keeps KEY and RAW_WDATA,
-checks ``cmd_flushing`` and ``cmd_space`` before a push, drives ``cmd_valid``,
-``cmd_last`` and ``cmd_data``, and keeps the sticky STATUS bits from the
-``cmd_status`` pulses and its own refusals.
+The top's register port decodes the register map, keeps KEY, RAW_WDATA and
+CONTROL, checks ``cmd_flushing`` and ``cmd_space`` before a push, drives
+``cmd_valid``, ``cmd_last`` and ``cmd_data``, and keeps the sticky STATUS bits
+from the ``cmd_status`` pulses and its own refusals.
 
 Bank
 ----
@@ -841,7 +886,8 @@ quarter of the table and executes one op per cycle in a fixed pipeline.
      - out
      - 1
      - south
-     - As under Lookup results
+     - As under Lookup results with CONTROL bit 0 clear, because the top
+       applies the mask
    * - ``rsp_result``
      - out
      - 24
@@ -953,20 +999,27 @@ and indirection word, so every lookup after it misses. It takes about 1,050
 cycles, because the 1,024 bucket words are written one after another and
 each write's response is counted. The command in progress is aborted, the error and lookup counters
 return to 0, and a flush of the insert queue follows (see Flush). The
-register side keeps running. KEY, RAW_WDATA and STATUS keep their values.
+register side keeps running. KEY, RAW_WDATA, STATUS and CONTROL keep their
+values. The copy of CONTROL on ``clk`` returns to 0 during the core reset and
+holds CONTROL's value again two ``clk`` cycles after the reset ends, long
+before the clear has finished, so the first results after a core reset obey
+CONTROL.
 
 Register reset alone
 --------------------
 
 A register reset ends the register access in progress without an
 acknowledge. If the requester still holds ``reg_req`` when the reset ends,
-the port takes it as a new access. KEY, RAW_WDATA and STATUS return to 0. The
-reset sets a flush request, and the register port refuses every push until
+the port takes it as a new access. KEY, RAW_WDATA, STATUS and CONTROL return
+to 0, and results obey the cleared CONTROL with the delay given under CONTROL,
+counted from the ``reg_clk`` edge at which the reset takes effect. The reset
+sets a flush request, and the register port refuses every push until
 the flush has ended. The insert queue's write pointer and PUSHED are left
 alone until the clock side has stopped taking commands, because a cleared
 pointer reaching the clock side ahead of the flush would make the engine
 execute old entries. The command in progress finishes. Lookups, the table
-and the counters are not affected.
+and the counters are not affected, apart from the error of a hit, which
+follows the cleared CONTROL.
 
 Both together
 -------------
@@ -1149,6 +1202,11 @@ the table says so.
      - The write pointer moves only after the data entry, so a register reset
        leaves a partial pair outside the queue. A core reset does not stop
        the register side, and the flush discards the whole pair.
+   * - A write of CONTROL while lookups run
+     - Each result obeys the bit as it stands on ``clk`` when the result
+       leaves the reorder buffer. Around the write the results switch once
+       from the old value to the new, at the same edge on both lanes, within
+       the window given under CONTROL.
    * - A read of a counter while lookups complete
      - One value that the counter held. Exact once the counters have been
        still for 16 ``reg_clk`` cycles.

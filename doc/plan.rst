@@ -1109,6 +1109,139 @@ tool passes no clock edge through a gate whose test enable is held at 1, and
 every gated register would then go untimed.
 
 
+Error on a hit
+==============
+
+Release 1.2 reports an uncorrectable slot that a hit used to hide. A lookup
+that hits a way while another valid way of its group is uncorrectable returns
+hit 1, error 1 and the hit way's result, where release 1.1 returned error 0
+(interface specification, section Lookup results). The router's firmware
+takes the error on a hit as the sign that the group needs a scrub. Every
+other outcome, the counters and the insert engine's read-back stay as they
+were, and so do the outlines and every target of release 1.1.
+
+The change sits in the bank's compare stage, in front of the response
+register. Release 1.1 gave error only on a miss, and release 1.2 drops the
+miss from the condition. A hitting way is never uncorrectable, and a hit needs
+a good bucket word and group entry, so the error of a hit means exactly that
+another valid way is uncorrectable. The error register then takes the OR of
+the D inputs of the parity and uncorrectable event registers beside it,
+which is a single gate between existing nets. All four bank instances share
+the one master and change together.
+
+CONTROL bit 0 (MASK_HIT_ERROR) puts back release 1.1's result. The bit is a
+flop in the top's register port on ``reg_clk``, cleared by the register
+reset. It has no clock gate, so unlike KEY and RAW_WDATA it takes its write
+in the cycle of the access, as the clear of STATUS does. The mask acts in the
+top, where each reorder buffer's result output register takes the error
+AND NOT (hit AND mask). Masking there leaves the bank's ports as they are and
+needs one synchroniser for both lanes, where a mask in the bank would need a
+new partition pin and a crossing into each of the four instances.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_regport.mask_hit_error``
+     - reg_clk
+     - CONTROL bit 0
+   * - ``u_control_sync.stage[0]``, ``stage[1]``
+     - clk
+     - Two-flop synchroniser (``emt_sync``) of the bit, reset by the core
+       reset
+   * - ``u_rob0.res_error``, ``u_rob1.res_error``
+     - clk
+     - Result output registers of release 1.1, with the mask in their D input
+
+The bit changes only on a write or a register reset, and the port takes an
+access at most every second ``reg_clk`` cycle, so it crosses to ``clk`` as a
+level through the two-flop synchroniser, with no handshake. Its path to the
+first stage keeps the one-period bound of every crossing between the two
+clocks (see Clocks and budgets). When a result obeys a write is stated in the
+interface specification, section CONTROL. A core reset returns the copy on
+``clk`` to 0, but the clear that follows lasts far longer than the
+synchroniser, so no result sees that copy out of step.
+
+The change costs metal masks only. Release 1.2 first lays out release 1.1's
+RTL again with spare cells at every level, and that base rebuilds from the
+same RTL and is signed off as it would be taped out. The change described
+here is kept as a patch to that RTL, which the ECO build applies to a copy,
+and it is made on the base's spare cells by a scripted ECO that changes the
+vias and metal from V1 up, with M1 touched only by the enclosures of vias on
+existing pins. No cell is added, removed, moved or resized. The spare cells
+used and the frozen check's figures are recorded in the run record
+"Metal-only ECO".
+
+
+Spare cells
+===========
+
+Every level carries spare cells in its base layers, so that a late fix of
+the logic costs metal masks only. The spares are placed in clusters right
+after the first global placement, before the scan chains are stitched, and
+stay where they were placed through every later stage: their placement
+status is fixed, and the later stages keep repair, buffering and removal off
+them and off their ties. A cluster holds:
+
+.. list-table:: Cluster of spare cells
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cells
+     - Count
+     - Use in a fix
+   * - INVx2, BUFx2
+     - 2, 1
+     - polarity, a stronger drive on a long net
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - decodes and AND/OR terms
+   * - AOI21x1, OAI21x1
+     - 1, 1
+     - a term and its enable in one stage
+   * - AOI22x1
+     - 1
+     - a 2:1 multiplexer with one inverter; the kit has no mux cell
+   * - XOR2x1
+     - 1
+     - parity and compare bits
+   * - SDFHx1
+     - 1 (2 in the richer clusters)
+     - a new register or a synchroniser stage
+   * - TIELOx1
+     - 1
+     - holds every input of the cluster low
+
+A cluster stands in every 20 um square of the bank's logic, every 15 um
+square of the front-end's and every 25 um square of the top's that holds
+enough placed cells after the first placement (150 in the partitions, 10 at
+the top, whose logic lies thin along the bays and channels). More clusters
+go where late changes are likeliest: four at the bank's compare stage and
+response register, eight in the insert engine, and at the top two each at
+the two reorder buffers' result registers and three in the register port,
+these seven with four more gates and a second flop. Outputs are left open.
+
+A spare flop has its D input on the cluster's tie and its clock from the
+nearest ungated register's clock at the time of placement, so never from a
+clock gate: the core clock in the partitions and in most of the top, the
+register clock beside the register port. Each joins a scan chain as the
+stitcher finds it, takes its place in the clock tree and counts in the clock
+table and the shift run. The tree builder stops on a flop that it may not
+touch, so the spare flops, unlike the gates, are not protected from repair,
+which had nothing to change on them.
+
+The bank stands near the top of its utilization band in a frozen outline
+(56.01% against 54% within 3 points in release 1.1), so its spares and their
+ties take under 1% of its cell area, and only its four response clusters
+carry a flop. A first base with a flop in every bank cluster spread the
+bank's clock arrivals at FF from 13.3 to 19.6 ps, drew 389 more hold cells
+and ended at 57.28%, over the band. The measured figures of each level's base
+layout are in the run record "Metal-only ECO".
+
+
 Power
 =====
 
