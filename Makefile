@@ -15,6 +15,7 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include power.mk
+include eco.mk
 include pictures.mk
 
 # synthesis
