@@ -44,3 +44,23 @@ eco-checks: eco-source
 	  printf '%-16s exit %d\n' $$check $$status | tee -a build/eco/checks/summary.txt; \
 	done
 	@! grep -v ' exit 0$$' build/eco/checks/summary.txt
+
+# Power of release 1.2 at the workload, by kind and by register group, as make power-report
+# measures the base: the changed bank and top, the base's front-end
+.PHONY: eco-power
+eco-power: eco-source
+	$(MAKE) --no-print-directory power-workload POWER_DIR=build/eco/power POWER_LOADS=workload POWER_ECO_LEVELS="emt_bank emt_top"
+	$(MAKE) --no-print-directory power-breakdown POWER_DIR=build/eco/power POWER_LOADS=workload POWER_ECO_LEVELS="emt_bank emt_top"
+
+# The reset run on release 1.2's RTL with CONTROL's register reset taken out, which it must fail
+ECO_RESET_COPY := build/eco/checks/bad/reset
+ECO_RESET_BAD_SOURCES = $(patsubst rtl/%,$(ECO_RESET_COPY)/rtl/%,$(emt_top_RTL)) $(sort $(wildcard models/*.v)) \
+  $(RESET_CELLS) tests/emt_reset_tb.sv
+
+.PHONY: eco-check-bad
+eco-check-bad: eco-source
+	rm -rf $(ECO_RESET_COPY)
+	mkdir -p $(ECO_RESET_COPY)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_RESET_COPY)/
+	patch -s -p1 -d $(ECO_RESET_COPY) < tests/cases/reset/control_no_reset.patch
+	$(call expect_miss,eco-reset,$(call SIM_FOUR_STATE,emt_reset_tb,$(ECO_RESET_BAD_SOURCES)) || exit 1,'unknown register data')

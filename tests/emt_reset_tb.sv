@@ -105,16 +105,20 @@ module emt_reset_tb;
     lkp1_valid = 1'b0;
   endtask
 
-  // one register read of STATUS
-  task automatic read_status();
+  // one register read, whose data must be known when it is acknowledged
+  task automatic read_register(input int address);
     @(posedge reg_clk);
     #0.1;
     reg_req = 1'b1;
     reg_write = 1'b0;
-    reg_addr = REG_ADDR_W'(REG_STATUS);
+    reg_addr = REG_ADDR_W'(address);
     repeat (64) begin
       @(negedge reg_clk);
       if (reg_ack === 1'b1) begin
+        if ($isunknown(reg_rdata)) begin
+          unknown_count++;
+          $error("unknown register data at %0t: address %0h reads %h", $time, address, reg_rdata);
+        end
         break;
       end
     end
@@ -134,11 +138,13 @@ module emt_reset_tb;
     #0.1;
     reg_rst_n = 1'b1;
 
-    // a register access, then lookups once the clear has ended
-    read_status();
+    // register reads, then lookups once the clear has ended. CONTROL (0x15) is release 1.2's
+    // and reads 0 in release 1.1.
+    read_register(REG_STATUS);
+    read_register('h15);
     repeat (LOOKUP_CYCLE) @(posedge clk);
     offer_lookups();
-    read_status();
+    read_register(REG_STATUS);
     repeat (RUN_CYCLES) @(posedge clk);
 
     $display("reset run: %0d unknown control outputs, %0d results, %0d register acknowledges",
