@@ -4,7 +4,8 @@
 
 .PHONY: signoff
 
-SIGNOFF_JOBS ?= 4
+# Each whole run takes 8 jobs: on this 15-core machine one run at a time then keeps the cores busy.
+SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := build/signoff
 SIGNOFF_LEVELS := emt_bank emt_frontend emt_top emt_bank_eco emt_top_eco
@@ -18,7 +19,7 @@ signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml eco-sour
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  status=$$?; verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log); \
 	  printf '%-16s exit %d  %s\n' $$level $$status "$$verdict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
