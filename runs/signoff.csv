@@ -15,6 +15,22 @@ emt_bank,setup_slack_ns,0.007184
 emt_bank,synth_cells,9628
 emt_bank,timed_endpoints,15824
 emt_bank,wire_length_um,175984
+emt_bank_eco,bench_latency_cycles,13
+emt_bank_eco,bench_lookup_rate_pct,99.77
+emt_bank_eco,bench_occupancy_first_refusal,3530
+emt_bank_eco,bench_occupancy_held,3799
+emt_bank_eco,cell_area_um2,2252.57
+emt_bank_eco,core_area_um2,10474.1
+emt_bank_eco,die_area_um2,10474.1
+emt_bank_eco,excepted_endpoints,0
+emt_bank_eco,exceptions,2
+emt_bank_eco,hold_slack_ns,0.002103
+emt_bank_eco,period_ns,0.943
+emt_bank_eco,power_mw,36.251
+emt_bank_eco,setup_slack_ns,0.00744
+emt_bank_eco,synth_cells,9620
+emt_bank_eco,timed_endpoints,15922
+emt_bank_eco,wire_length_um,175988
 emt_frontend,bench_latency_cycles,13
 emt_frontend,bench_lookup_rate_pct,99.77
 emt_frontend,bench_occupancy_first_refusal,3530
@@ -44,8 +60,25 @@ emt_top,exceptions,8
 emt_top,hold_slack_ns,0.008079
 emt_top,max_delays_ns,0.943
 emt_top,period_ns,0.943
-emt_top,power_mw,150.889
+emt_top,power_mw,173.978
 emt_top,setup_slack_ns,0.12372
 emt_top,synth_cells,13535
 emt_top,timed_endpoints,22430
 emt_top,wire_length_um,360482
+emt_top_eco,bench_latency_cycles,13
+emt_top_eco,bench_lookup_rate_pct,99.77
+emt_top_eco,bench_occupancy_first_refusal,3530
+emt_top_eco,bench_occupancy_held,3799
+emt_top_eco,cell_area_um2,3144.6
+emt_top_eco,core_area_um2,95423.3
+emt_top_eco,die_area_um2,95423.3
+emt_top_eco,excepted_endpoints,654
+emt_top_eco,exceptions,8
+emt_top_eco,hold_slack_ns,0.008079
+emt_top_eco,max_delays_ns,0.943
+emt_top_eco,period_ns,0.943
+emt_top_eco,power_mw,173.981
+emt_top_eco,setup_slack_ns,0.109523
+emt_top_eco,synth_cells,13546
+emt_top_eco,timed_endpoints,22844
+emt_top_eco,wire_length_um,361258
