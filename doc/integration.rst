@@ -497,6 +497,16 @@ that serves the eight copies from one register bus gives each copy its own
 ``reg_req`` and its own ``reg_clk`` branch. Nothing in a copy needs the
 ``reg_clk`` pins of different copies aligned.
 
+Release 1.2 adds CONTROL at 0x15. Its bit 0 (MASK_HIT_ERROR), cleared by the
+register reset, masks the error that a hit now reports beside an
+uncorrectable way, so that results read as in release 1.1. Firmware that
+takes the error on a hit as the sign for a scrub leaves it at 0. The bit
+reaches the result registers through a two-flop synchroniser on ``clk``: a
+result registered from the fourth ``clk`` edge after the ``reg_clk`` edge
+that acknowledges the write obeys it (interface specification, section
+CONTROL). The crossing is the port's only new one, and it keeps the
+one-period bound between the clocks that the top's constraints set.
+
 An insert takes about 35 to 250 ``clk`` cycles, against one insert per 34
 ``clk`` cycles that the port can push at its full rate (specification,
 section Allocation). Sustained inserts therefore fill the 64-entry queue, and
@@ -806,6 +816,36 @@ registers and the results leave from the top's output registers. The port
 timing above and the timing views of the copy therefore do not depend on the
 SRAM views.
 
+
+Spare cells and metal-only fixes
+================================
+
+From release 1.2 every level carries clusters of spare cells in its base
+layers (specification, section Spare cells): inverters, buffers, NAND2,
+NOR2, AOI21, OAI21, AOI22 (which with an inverter stands in for a 2:1
+multiplexer, since the kit has none), XOR2 and scan flops, each cluster with
+its inputs on a TIELO of its own and its outputs open. The spare flops are
+stitched into the scan chains and sit on the ungated clock of their area, so
+they count in the clock table and the scan shift, and a chain's length
+includes them. Their names begin with ``spare_``, and the run record
+"Metal-only ECO" gives their count, mix, share and spacing at each level.
+
+A fix made on them changes vias and metal from V1 up, with M1 touched only by
+the enclosures of V1 vias on existing pins, and every base mask below that
+stays as it is. Release 1.2 itself is such a fix: its bank and top are the
+base's layouts with 2 and 30 spares rewired, and its front-end is the base's.
+For chip integration this means:
+
+* The bank's and the top's GDS, netlists, SPEF and timing views are new in
+  release 1.2, and the bank's abstract is written again from its changed
+  database with the same pins and obstructions. The front-end's are the
+  base's.
+* A chip that taped out the base can take release 1.2's metal masks from V1
+  up for the bank and the top. The base masks must then be those of the
+  base's commit, since a base rebuilt from other sources places its spares
+  elsewhere.
+* Spare cells and their ties add leakage and area only. Their inputs are held
+  low, so they do not switch.
 
 Known weaknesses and open items
 ===============================

@@ -1441,6 +1441,18 @@ Testbench runs
        the run, with every key and counter checked against the model at the
        end
 
+Release 1.2's bench, the patch ``eco/bench.patch`` on this one, keeps the
+twelve runs and adds to four of them. Every expected result is kept for
+CONTROL bit 0 clear and set and judged by the ``clk`` edge that registers it,
+so that a write of the bit may change results only where the interface
+specification allows. ``basic`` reads CONTROL back after each write and
+after reset. ``errors`` looks up keys that hit beside a planted
+uncorrectable way, in two banks so that both lanes can meet one in a cycle,
+with the bit clear, with it set and while it is written 24 times, checks the
+counters and the engine's rewrite of such a key, and repeats the double-error
+pass with the bit set. ``core_reset`` keeps the bit set across nine core
+resets, and ``reg_reset`` sees it cleared by the register reset.
+
 Our own checks
 --------------
 

@@ -234,3 +234,25 @@ stopping on its bad input under ``tests/cases/power``. Glitch power is not count
 activity comes from a simulation without cell delays. Only the TT corner and the functional
 mode were measured. The full register-group lists, one for each level and release, are in
 ``build/power/summary.txt``, which ``make power-report`` writes, and were not committed.
+
+Release 1.2
+-----------
+
+The base of release 1.2 carries spare cells with their inputs tied low, and release 1.2
+rewires 32 of them. ``make -j 2 power-report`` on the base's layouts (commit ``b9f3e7e``) and
+``make eco-power``, which measures the workload with release 1.2's bank and top configurations
+and the base's front-end, gave over one copy, in mW:
+
+============================= ========= ========= =========== ==============
+Figure                        1.1       base      1.2         Bar
+============================= ========= ========= =========== ==============
+One copy, workload            173.93    173.98    173.98      at most 215
+SRAMs' Liberty power          23.75     23.75     23.75       at most 45
+Logic, workload               51.18     51.23     51.23       at most 69
+One copy, low load            122.20    122.55    not run
+============================= ========= ========= =========== ==============
+
+The base draws 0.05 mW more than release 1.1 at the workload, with its spares, a new
+placement and new repair. The 44 spare flops at the top and the 96 in the partitions (4 in
+each bank, 80 in the front-end) sit on the ungated trees, so their clock pins switch in every
+cycle. Low load was not measured on release 1.2, whose change touches no clock.
