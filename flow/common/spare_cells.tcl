@@ -153,10 +153,7 @@ foreach cell $cells {
     set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
     dict lappend squares $key [list $x $y]
 }
-set clusters {}
-foreach key [lsort -dictionary [dict keys $squares]] {
-    set points [dict get $squares $key]
-    if {[llength $points] < $spare_least_cells} continue
+proc centroid {points} {
     set sx 0.0
     set sy 0.0
     foreach point $points {
@@ -164,7 +161,14 @@ foreach key [lsort -dictionary [dict keys $squares]] {
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
-    lappend clusters [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}] $spare_mix]
+    list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]
+}
+
+set clusters {}
+foreach key [lsort -dictionary [dict keys $squares]] {
+    set points [dict get $squares $key]
+    if {[llength $points] < $spare_least_cells} continue
+    lappend clusters [concat [centroid $points] [list $spare_mix]]
 }
 
 # A focus group is cut into strips of equal count along its longer side, a cluster at each
@@ -190,14 +194,7 @@ foreach focus $spare_focus {
     for {set strip 0} {$strip < $count} {incr strip} {
         set part [lrange $members [expr {$strip * [llength $members] / $count}] \
             [expr {($strip + 1) * [llength $members] / $count - 1}]]
-        set sx 0.0
-        set sy 0.0
-        foreach member $part {
-            lassign $member x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        lappend clusters [list [expr {round($sx / [llength $part])}] [expr {round($sy / [llength $part])}] $mix]
+        lappend clusters [concat [centroid $part] [list $mix]]
     }
 }
 
