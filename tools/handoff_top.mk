@@ -54,6 +54,10 @@ $(TOP_HANDOFF)/emt_top.lef: $(TOP_HANDOFF_LAYOUT) build/emt_top/final.def build/
 # Timing views, one session a corner, with the partitions' views of that corner, for
 # functional mode. The partitions' script writes them from a folder of its own for each corner,
 # which links the top's database and its sign-off extraction under the names that it reads.
+# laypnr times the inputs of a gate that carry one signal as switching together, where flat
+# timing takes them one by one, and on the base layouts that made the view up to 14 ps
+# pessimistic on a port whose path passes such a gate (an AO332x1 with B2 and B3 on one net gave
+# 34.3 ps of min delay against 52.6 ps). The view is therefore written with them one by one.
 TOP_HANDOFF_VIEWS := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/emt_top_$(corner).lib)
 
 $(TOP_HANDOFF_VIEWS): $(TOP_HANDOFF)/emt_top_%.lib: $(TOP_HANDOFF_LAYOUT) $(emt_top_OUT)/parasitics/%.spef \
@@ -62,24 +66,31 @@ $(TOP_HANDOFF_VIEWS): $(TOP_HANDOFF)/emt_top_%.lib: $(TOP_HANDOFF_LAYOUT) $(emt_
 	rm -rf $(@D)/view_$* && mkdir -p $(@D)/view_$*/views
 	ln -s $(abspath $(TOP_HANDOFF_LAYOUT)) $(@D)/view_$*/final.odb
 	ln -s $(abspath $(emt_top_OUT)/parasitics/$*.spef) $(@D)/view_$*/final.spef
+	printf 'set_joint_inputs 0\nsource flow/handoff/top_timing_view.tcl\n' > $(@D)/view_$*/write_view.tcl
 	LEVEL=emt_top RESULTS_DIR=$(@D)/view_$* CORNER=$* SIGNOFF_MODE=func ARRIVALS=$(@D)/emt_top_$*_arrival.txt \
 	NUM_CORES=$(TOP_HANDOFF_THREADS) LIB_FILES="$(call corner_libs,$*) $(call partition_libs,$(PARTITIONS),$*)" \
 	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call partition_lefs,$(PARTITIONS))" \
-	$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit flow/handoff/top_timing_view.tcl \
+	$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit $(@D)/view_$*/write_view.tcl \
 	  > $(@D)/emt_top_$*.log 2>&1 || (tail -30 $(@D)/emt_top_$*.log; false)
 	@! grep -E '^\[ERROR' $(@D)/emt_top_$*.log
 	mv $(@D)/view_$*/views/emt_top_$*.lib $@
 
 $(TOP_HANDOFF)/emt_top_%_arrival.txt: $(TOP_HANDOFF)/emt_top_%.lib ;
+TOP_HANDOFF_VIEW_ARRIVALS := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/emt_top_$(corner)_arrival.txt)
 
-# the ports' constraints in each mode, with the clock arrivals of every corner's view
-TOP_HANDOFF_ARRIVALS := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/emt_top_$(corner)_arrival.txt)
+# The ports' constraints in each mode. Their budgets count from the register that flat timing
+# counts from in that mode at each corner, the one nearest the mean arrival over every register
+# of the copy, so the arrivals come from flat timing (handoff.mk). The view's session also names
+# the register nearest the mean over the top's own registers (emt_top_CORNER_arrival.txt, as the
+# top's sign-off counts), which can lie over 20 ps from the flat one on reg_clk and is not used
+# here. $(call top_handoff_arrivals,MODE)
+top_handoff_arrivals = $(foreach corner,$(TOP_HANDOFF_CORNERS),$(HANDOFF_DIR)/logs/flat_arrival_$(1)_$(corner).txt)
 TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_HANDOFF_MODES),$(TOP_HANDOFF)/emt_top_$(mode).sdc)
 
 $(TOP_HANDOFF_SDCS): $(TOP_HANDOFF)/emt_top_%.sdc: flow/constraints/emt_top.sdc flow/handoff/top_constraints.tcl \
-                 $(TOP_HANDOFF_ARRIVALS)
+                 $$(call top_handoff_arrivals,$$*)
 	mkdir -p $(@D)
-	tclsh flow/handoff/top_constraints.tcl $* flow/constraints/emt_top.sdc $@ $(TOP_HANDOFF_ARRIVALS)
+	tclsh flow/handoff/top_constraints.tcl $* flow/constraints/emt_top.sdc $@ $(call top_handoff_arrivals,$*)
 
 # Port slack of the view in a wrapper under the chip's constraints, at SS and FF in each mode:
 # emt_top/emt_top_port_slack_CORNER_MODE.txt by port group, with each port's slack beside it in
@@ -149,6 +160,23 @@ $(TOP_HANDOFF_BAD)/port_slack.txt: $(TOP_HANDOFF)/emt_top_SS.lib $(TOP_HANDOFF)/
 	  status=$$?; cat $(@D)/port_slack.log; test $$status -eq 1
 	grep -q '^lookups_in .* -[0-9.]* ' $@.tmp
 	grep -q 'port slack emt_top_wrapper func: FAIL' $(@D)/port_slack.log
+	mv $@.tmp $@
+
+# Port slack at SS under constraints that count from the register nearest the mean over the
+# top's own registers, as the set did before its views and flat timing shared one reference.
+# check-handoff-bad (handoff.mk) compares it with flat timing, which must fail on the references.
+$(TOP_HANDOFF_BAD)/own_reference_ports.txt: $(TOP_HANDOFF)/emt_top_SS.lib $(TOP_HANDOFF_VIEW_ARRIVALS) \
+                                            flow/constraints/emt_top.sdc flow/handoff/top_constraints.tcl flow/handoff/view_wrapper.py \
+                                            flow/handoff/port_slack.tcl flow/handoff/sta_load.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff/top_constraints.tcl func flow/constraints/emt_top.sdc $(@D)/emt_top_func_own_reference.sdc \
+	  $(TOP_HANDOFF_VIEW_ARRIVALS)
+	python3 flow/handoff/view_wrapper.py $< --cell emt_top --module emt_top_wrapper --out $(@D)/emt_top_wrapper.v
+	SIGNOFF_MODE=func TOP=emt_top_wrapper REPORT_FILE=$(@D)/own_reference.txt PORT_FILE=$@.tmp \
+	THREADS=$(TOP_HANDOFF_THREADS) UNTIMED="$(TOP_HANDOFF_UNTIMED)" \
+	LIB_FILES="$(call corner_libs,SS) $<" NETLISTS=$(@D)/emt_top_wrapper.v \
+	SDC_FILES=$(@D)/emt_top_func_own_reference.sdc \
+	  $(STA) -no_init -exit flow/handoff/port_slack.tcl > $(@D)/own_reference.log 2>&1 || (cat $(@D)/own_reference.log; false)
 	mv $@.tmp $@
 
 # The runs on bad inputs, made again on every call, for make check-handoff-bad. The delivered
