@@ -79,21 +79,33 @@ $(HANDOFF_FLAT)/emt_top_flat.v: $(LEVEL_NETLISTS) $(HANDOFF_SOURCES) flow/handof
 	  --out $@ $(LEVEL_NETLISTS) > $(HANDOFF_LOGS)/flat_netlist.log 2>&1 || { cat $(HANDOFF_LOGS)/flat_netlist.log; exit 1; }
 	tail -1 $(HANDOFF_LOGS)/flat_netlist.log
 
-# Flat constraints of a mode at a corner, as check-flat reads them. The port budgets count from
-# the register clock pin nearest the mean arrival, which differs between the corners.
+# Flat constraints of a mode at a corner, as check-flat reads them, written by the timer. The
+# port budgets count from the register clock pin nearest the mean arrival, which differs between
+# the modes and corners. The same run writes that register's arrival for each clock, from which
+# the top's own constraints for the chip count (tools/handoff_top.mk), so that the top's views
+# and flat timing count every port from one register. It runs at every corner of the top's
+# views, and the constraints at TT stay in the logs, since the set has no flat TT run.
 flat_sdc_mode = $(word 1,$(subst _, ,$*))
 flat_sdc_corner = $(word 2,$(subst _, ,$*))
+HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_SET_MODES),$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+                      $(HANDOFF_LOGS)/flat_arrival_$(mode)_$(corner).txt))
 
-$(HANDOFF_FLAT)/emt_top_%.sdc: $(LEVEL_NETLISTS) $$(call handoff_spefs,$$(flat_sdc_corner)) $(HANDOFF_SOURCES) \
-                               flow/constraints/emt_top.sdc flow/handoff/write_constraints.tcl flow/handoff/sta_load.tcl
-	mkdir -p $(@D) $(HANDOFF_LOGS)
+$(HANDOFF_ARRIVALS): $(HANDOFF_LOGS)/flat_arrival_%.txt: $(LEVEL_NETLISTS) $$(call handoff_spefs,$$(flat_sdc_corner)) \
+                     $(HANDOFF_SOURCES) flow/constraints/emt_top.sdc flow/handoff/write_constraints.tcl flow/handoff/sta_load.tcl
+	mkdir -p $(@D)
 	CORNER=$(flat_sdc_corner) SIGNOFF_MODE=$(flat_sdc_mode) TOP=emt_top CLOCK_TREE_BUILT=1 \
 	TYPICAL_CELLS="$(FLAT_TYPICAL_CELLS)" TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" \
 	LIB_FILES="$(call corner_libs,$(flat_sdc_corner)) $(MACRO_LIBS)" NETLISTS="$(LEVEL_NETLISTS)" \
 	SPEF_FILES="$(call level_spefs,$(flat_sdc_corner))" SDC_FILES=flow/constraints/emt_top.sdc \
-	THREADS=$(HANDOFF_THREADS) OUT_FILE=$@ \
-	  $(STA) -no_init -exit flow/handoff/write_constraints.tcl > $(HANDOFF_LOGS)/emt_top_$*.sdc.log 2>&1 \
-	  || { tail -5 $(HANDOFF_LOGS)/emt_top_$*.sdc.log; exit 1; }
+	THREADS=$(HANDOFF_THREADS) OUT_FILE=$(@D)/emt_top_$*.sdc ARRIVAL_FILE=$@.tmp \
+	  $(STA) -no_init -exit flow/handoff/write_constraints.tcl > $(@D)/emt_top_$*.sdc.log 2>&1 \
+	  || { tail -5 $(@D)/emt_top_$*.sdc.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+$(HANDOFF_FLAT)/emt_top_%.sdc: $(HANDOFF_LOGS)/flat_arrival_%.txt
+	mkdir -p $(@D)
+	cp $(HANDOFF_LOGS)/emt_top_$*.sdc $@
 
 $(HANDOFF_FLAT)/load_flat.tcl: flow/handoff/load_flat.tcl
 	mkdir -p $(@D)
@@ -169,24 +181,24 @@ check-handoff-flat-%:
 
 # The top's SS and FF views in a wrapper under the chip's constraints (the port slacks of
 # tools/handoff_top.mk) against the slack at every port of the delivered flat set, in func mode:
-# check-handoff-view-SS and -FF, reported in build/handoff/logs/view_CORNER-func.txt. Every
-# difference is listed, and only a port that the view shows as more than the tolerance better
-# than flat fails. The view's budgets count from the register nearest the mean arrival over the
-# top's own registers, and flat timing's from the one nearest the mean over every register of
-# the design. At SS the flat reg_clk reference arrived 23.2 ps later (21.0 ps early) than the
-# view's in release 1.0, which moves every register port's slack by that much, so the tolerance
-# is 25 ps. In release 1.1 the two references lie 25.9 ps (late) and 24.3 ps (early) apart, and
-# the register port's outputs and a scan input exceed the tolerance (runs/handoff.rst).
-HANDOFF_VIEW_TOLERANCE ?= 25
+# check-handoff-view-SS and -FF, reported in build/handoff/logs/view_CORNER-func.txt. Both sides
+# count a clock's ports from the same register at each corner, which the check confirms, so a
+# difference is the view's own. Every difference is listed, and a port whose slack in the view
+# lies more than the tolerance from flat, either way, fails. On the base layouts every port but
+# four lay within 4.7 ps of flat (runs/handoff.rst), so that a port whose slack in the view moves
+# by 10 ps, either way, lies beyond a tolerance of 5 ps.
+HANDOFF_VIEW_TOLERANCE ?= 5
 
 # The shift-mode port slacks run too, where they only show that no port fails. The delivered
 # views and constraints are taken as they stand (make -o), so that the check never remakes a
-# view, nor the layout behind it.
+# view, nor the layout behind it. The port slacks are run again every time, since make -o would
+# also keep those of an earlier view.
 HANDOFF_VIEW_INPUTS := $(foreach corner,SS FF,$(TOP_HANDOFF)/emt_top_$(corner).lib) \
                        $(foreach mode,$(TOP_HANDOFF_MODES),$(TOP_HANDOFF)/emt_top_$(mode).sdc)
 
 check-handoff-view:
 	@for file in $(HANDOFF_VIEW_INPUTS); do test -f $$file || { echo "$@: $$file is missing" >&2; exit 2; }; done
+	@rm -f $(TOP_HANDOFF_PORT_SLACK)
 	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_VIEW_INPUTS)) $(TOP_HANDOFF_PORT_SLACK)
 	@status=0; for corner in SS FF; do $(MAKE) --no-print-directory check-handoff-view-$$corner || status=1; done; exit $$status
 
@@ -195,7 +207,7 @@ check-handoff-view-%:
 	  { echo "$@: $(HANDOFF_LOGS)/flat_$*-func.txt is missing or older than the set; run make check-handoff-flat-$*-func" >&2; exit 2; }
 	$(PYTHON) flow/handoff/compare.py view --flat $(HANDOFF_LOGS)/flat_$*-func.txt \
 	  --view $(TOP_HANDOFF)/emt_top_port_slack_$*_func_ports.txt --sdc $(TOP_HANDOFF)/emt_top_func.sdc \
-	  --untimed $(TOP_HANDOFF_UNTIMED) --tolerance $(HANDOFF_VIEW_TOLERANCE) --label $*-func \
+	  --untimed $(TOP_HANDOFF_UNTIMED) --tolerance $(HANDOFF_VIEW_TOLERANCE) --corner $* --label $*-func \
 	  --out $(HANDOFF_LOGS)/view_$*-func.txt
 
 # Every hand-off script on its bad input, which it must fail, and on a good one. The logs go to
@@ -220,8 +232,24 @@ handoff_view_case = $(PYTHON) flow/handoff/compare.py view --flat $(HANDOFF_CASE
   --view $(HANDOFF_CASES)/compare/view_$(1).txt --sdc $(HANDOFF_CASES)/compare/ports.sdc \
   --untimed scan_enable:setup scan_enable:hold --tolerance $(HANDOFF_VIEW_TOLERANCE) --label case
 
+# The delivered view's port slacks with one port moved by 10 ps, on the port where that move
+# stays nearest flat timing, up and down at each corner: each must fail and name that port.
+# $(call handoff_view_moved,CORNER,PS,NAME)
+handoff_view_moved = $(PYTHON) flow/handoff/shift_view.py --flat $(HANDOFF_LOGS)/flat_$(1)-func.txt \
+  --view $(TOP_HANDOFF)/emt_top_port_slack_$(1)_func_ports.txt --by $(2) --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+  --out $(HANDOFF_LOGS)/bad/$(3)_ports.txt --port-out $(HANDOFF_LOGS)/bad/$(3)_port.txt && \
+  $(PYTHON) flow/handoff/compare.py view --flat $(HANDOFF_LOGS)/flat_$(1)-func.txt \
+  --view $(HANDOFF_LOGS)/bad/$(3)_ports.txt --sdc $(TOP_HANDOFF)/emt_top_func.sdc \
+  --untimed $(TOP_HANDOFF_UNTIMED) --tolerance $(HANDOFF_VIEW_TOLERANCE) --corner $(1) --label $(3)
+# $(call handoff_moved_named,NAME)
+handoff_moved_named = port=$$(cat $(HANDOFF_LOGS)/bad/$(1)_port.txt) && \
+  grep -q -F "FAIL  port $$port: " $(CHECKS_DIR)/bad/handoff-$(1).log || \
+  { echo "handoff-$(1): the moved port is not the one named" >&2; exit 1; }
+HANDOFF_VIEW_BAD_INPUTS := $(foreach corner,SS FF,$(HANDOFF_LOGS)/flat_$(corner)-func.txt \
+                             $(TOP_HANDOFF)/emt_top_port_slack_$(corner)_func_ports.txt) $(TOP_HANDOFF)/emt_top_func.sdc
+
 # The loader's bad input is a set without its SPEF files, beside the delivered flat netlist.
-check-handoff-bad: $(HANDOFF_FLAT)/emt_top_flat.v check-handoff-lef-bad check-handoff-top-bad
+check-handoff-bad: $(HANDOFF_FLAT)/emt_top_flat.v check-handoff-lef-bad check-handoff-top-bad check-handoff-view-bad
 	@mkdir -p $(HANDOFF_LOGS)/bad
 	$(call expect_miss,handoff-netlist-missing,$(call handoff_netlist_case,bad,missing,top.v), \
 	  'FAIL  missing module: case_part')
@@ -245,6 +273,32 @@ check-handoff-bad: $(HANDOFF_FLAT)/emt_top_flat.v check-handoff-lef-bad check-ha
 	  ln -s $(abspath $(HANDOFF_FLAT)/emt_top_flat.v) $(HANDOFF_LOGS)/bad/set/flat/ && \
 	  $(call handoff_flat_run,SS-func,$(HANDOFF_LOGS)/bad/set,$(SS_LIBS) $(MACRO_LIBS),$(HANDOFF_LOGS)/bad/flat.txt), \
 	  'ERROR  load_flat.tcl: .*emt_top_SS.spef')
+
+# The view against flat timing on bad inputs made from the delivered set: constraints that count
+# from the top's own registers, and the view's slack moved by 10 ps on one port. The flat runs
+# of check-handoff-flat must be there.
+.PHONY: check-handoff-view-bad
+check-handoff-view-bad: CHECKS_DIR := $(HANDOFF_LOGS)
+check-handoff-view-bad:
+	@for file in $(HANDOFF_VIEW_BAD_INPUTS); do test -f $$file || \
+	  { echo "$@: $$file is missing; run make check-handoff-flat and check-handoff-view first" >&2; exit 2; }; done
+	@mkdir -p $(HANDOFF_LOGS)/bad
+	rm -f $(TOP_HANDOFF_BAD)/own_reference_ports.txt
+	$(MAKE) --no-print-directory $(addprefix -o ,$(TOP_HANDOFF)/emt_top_SS.lib $(TOP_HANDOFF_VIEW_ARRIVALS)) \
+	  $(TOP_HANDOFF_BAD)/own_reference_ports.txt
+	$(call expect_miss,handoff-view-own-reference,$(PYTHON) flow/handoff/compare.py view \
+	  --flat $(HANDOFF_LOGS)/flat_SS-func.txt --view $(TOP_HANDOFF_BAD)/own_reference_ports.txt \
+	  --sdc $(TOP_HANDOFF_BAD)/emt_top_func_own_reference.sdc --untimed $(TOP_HANDOFF_UNTIMED) \
+	  --tolerance $(HANDOFF_VIEW_TOLERANCE) --corner SS --label own-reference --out $(HANDOFF_LOGS)/bad/view_own_reference.txt, \
+	  'FAIL  reference of clk: the view.s constraints count from' 'FAIL  reference of reg_clk: the view.s constraints count from')
+	$(call expect_miss,handoff-view-SS-up,$(call handoff_view_moved,SS,10,view-SS-up),'timing view view-SS-up: FAIL')
+	@$(call handoff_moved_named,view-SS-up)
+	$(call expect_miss,handoff-view-SS-down,$(call handoff_view_moved,SS,-10,view-SS-down),'timing view view-SS-down: FAIL')
+	@$(call handoff_moved_named,view-SS-down)
+	$(call expect_miss,handoff-view-FF-up,$(call handoff_view_moved,FF,10,view-FF-up),'timing view view-FF-up: FAIL')
+	@$(call handoff_moved_named,view-FF-up)
+	$(call expect_miss,handoff-view-FF-down,$(call handoff_view_moved,FF,-10,view-FF-down),'timing view view-FF-down: FAIL')
+	@$(call handoff_moved_named,view-FF-down)
 
 check-handoff-good:
 	@mkdir -p $(HANDOFF_LOGS)/good

@@ -889,11 +889,14 @@ Other limits of what was checked:
 * Equivalence was proved with ``scan_en`` at 0 only, on each level's placed
   netlist. The scan paths rest on the shift simulation and the ``shift`` mode
   timing.
-* The comparison of the top's SS timing view with flat timing fails on the
-  register port's ports and one scan input, by 0.1 to 1.8 ps beyond its
-  25 ps tolerance: the view's budgets and flat timing's count from reference
-  registers 24 to 26 ps apart at SS (the hand-off run record). At FF it
-  passes. In shift mode, OpenSTA passes no clock edge through a clock gate
+* The comparison of the top's timing views with flat timing, both counting a
+  clock's ports from the same register, holds every port's setup and hold
+  slack within 5 ps of flat timing either way. At SS it fails on four lookup
+  key inputs (``lkp1_key[48]``, ``[51]``, ``[60]`` and ``[81]``), where the
+  view's hold slack is 5.6 to 9.5 ps smaller, because the front-end's view
+  times the inputs of a gate that carry one signal as switching together (the
+  hand-off run record). The view is pessimistic there, never optimistic. At FF
+  it passes. In shift mode, OpenSTA passes no clock edge through a clock gate
   whose test enable is held at 1; the delivered flat loader takes the gates'
   test pins at 0 in shift mode so that the registers behind them are timed,
   and another timer may need the same step.
@@ -950,9 +953,12 @@ those databases and are written again by ``make handoff``.
        commit that made it and the sign-off run behind it
 
 The Liberty views must be read with the hand-off SDC of the same copy, one
-corner at a time. The top's constraints count every port budget from the mean
-clock arrival at its port registers, which the views hide, so the hand-off SDC
-states each budget from the clock pin with that corner's arrival added. The
+corner at a time. The hand-off SDC counts every port budget
+from the mean clock arrival over every register of the copy, partitions
+included, taken at the register nearest that mean, which is the register the
+flat constraints of the same mode and corner count from. The views hide that
+register, so the SDC names it and states each budget from the clock pin with
+its arrival at the loaded corner added. The
 bound on ``rst_n`` to its first synchroniser stage likewise takes the clock
 insertion into account there. Read with the top's own SDC instead, the views
 show about 450 ps of slack on ``rst_n`` that is not there. ``make

@@ -61,7 +61,9 @@ Folder                 Files                                                    
 
 The top's timing views are written by the partitions' own script
 (``flow/common/timing_view.tcl``), from a folder for each corner that links the top's final
-database and its sign-off extraction, and they are the same files as before byte for byte.
+database and its sign-off extraction. In release 1.1's set they were the same files as before
+byte for byte. They are now written with the inputs of a gate that carry one signal timed one
+by one (below), so they differ from release 1.1's.
 The top's abstract takes its pin list, outline and pocketed obstructions from the functions
 of ``flow/common/abstract_pins.py``. After that file was split into those functions,
 ``make views`` rebuilt both partition abstracts in place, and every file in
@@ -77,13 +79,14 @@ none is the name of a library cell, so no clash had to be settled. The script ke
 that two netlists define alike once, and stops on two different modules of one name. We do
 not rename, because the partitions' LEF macros and Liberty cells carry those module names.
 
-The flat constraints are the top's own SDC as check-flat reads it, with the 10% derate on
-the SRAMs, written out by the timer with every mean clock arrival resolved. The port budgets
-then count from one register clock pin, and that pin is not the same at SS
+The flat constraints are the top's own SDC as check-flat reads it, with the 10% derate on the
+SRAMs, written out by the timer with every mean clock arrival resolved. The port budgets then
+count from one register clock pin, and that pin is not the same at SS
 (``u_frontend/u_engine.u_freemap.free_ways[913]$_DFF_P_/CLK`` for ``clk``) and at FF
-(``u_bank1/u_correct.row[499]$_DFF_P_/CLK``), so there is a file for each mode and
-corner. The writer listed the SRAM derates in a different order from one run to the next,
-so they are sorted, and two runs now give the same file. The written SDC carries no
+(``u_bank1/u_correct.row[499]$_DFF_P_/CLK``), so there is a file for each mode and corner. The
+same run now also writes each reference pin's arrival, from which the top's own constraints
+count (below). The writer listed the SRAM derates in a different order from one run to the
+next, so they are sorted, and two runs now give the same file. The written SDC carries no
 comments, so the reasons for its exceptions stay in ``flow/constraints/emt_top.sdc``.
 
 The budget files are read from the partitions' SDC by the timer, before the clock tree,
@@ -120,62 +123,113 @@ The top's timing views against flat timing
 
 ``make check-handoff-view`` puts ``emt_top_SS.lib`` and ``emt_top_FF.lib`` each in a wrapper,
 times it with the delivered ``emt_top_func.sdc`` (the port slack runs of
-``tools/handoff_top.mk``) and compares the slack at every port with the flat run of the same
-corner in func mode from ``make check-handoff-flat``. The chip SDC writes each budget from
-the macro's clock pin with that corner's arrival at the reference register, so no port delay
-has to be moved by hand. The check lists every difference, by port in
-``build/handoff/logs/view_CORNER-func.txt`` and by port group below, and fails only on a port
-that is more than 25 ps better in the view than flat, or on a port with no slack on one side.
-The FF corner passes and the SS corner fails::
+``tools/handoff_top.mk``) and compares the setup and hold slack at every port with the flat
+run of the same corner in func mode from ``make check-handoff-flat``. The chip SDC writes each
+budget from the macro's clock pin with that corner's arrival at the reference register, so no
+port delay has to be moved by hand. The check lists every difference, by port in
+``build/handoff/logs/view_CORNER-func.txt`` and by port group below.
 
-    timing view SS-func: FAIL, 390 ports, faults: 49 (tolerance 25 ps optimistic)
-    timing view FF-func: PASS, 390 ports, faults: 0 (tolerance 25 ps optimistic)
+In release 1.1's set the two sides counted a clock's ports from different registers. The
+view's constraints took the register nearest the mean arrival over the top's own registers,
+as the view's session found it with the partitions hidden behind their views, and flat timing
+the one nearest the mean over every register of the design. On ``reg_clk`` at SS the two lay
+25.9 ps apart late and 24.3 ps early, which moved every register port's slack by that much,
+and the check allowed 25 ps of optimism to cover it. That also let a view 20 ps optimistic on
+a ``clk`` port pass, where the two references lay only 4 ps apart.
 
-A positive difference means more slack in the view than flat. The last two columns give the
-worst slack of the group in the view and flat.
+Both sides now count from one register for each clock, mode and corner. The run that writes
+the flat constraints also writes the arrival, early and late, at the reference pin that they
+name for each clock (``build/handoff/logs/flat_arrival_MODE_CORNER.txt``), at SS, TT and FF,
+and ``top_constraints.tcl`` takes the chip SDC's arrivals from those files, with the
+register's name beside them. The check reads that table for the corner and fails unless each
+clock's register and arrivals are the ones flat timing counts from (within 0.05 ps). With the
+offset gone, a difference is the view's own, so the check now fails on any port that lies
+more than 5 ps from flat timing, optimistic or pessimistic.
 
-=============  =====  =================  =================  ==================  ================
-Ports, corner  Count  Setup, view-flat   Hold, view-flat    Worst setup         Worst hold
-=============  =====  =================  =================  ==================  ================
-Lookups, SS    210    -2.0 to +1.4 ps    -6.5 to +2.6 ps    141.6 / 141.6 ps    79.3 / 77.8 ps
-Results, SS    72     -4.8 to -0.7 ps    -0.0 to +3.6 ps    187.9 / 192.4 ps    136.5 / 136.5 ps
-Reg. in, SS    41     +17.4 to +26.8 ps  -41.1 to -24.6 ps  1,289.9 / 1,270.5   15.9 / 41.8 ps
-Reg. out, SS   33     -27.6 to -27.5 ps  +24.9 to +25.2 ps  2,120.1 / 2,147.7   141.9 / 116.8 ps
-``rst_n``, SS  1      +0.3 ps            untimed both       741.3 / 741.0 ps    none
-Scan in, SS    16     -1.9 to +26.6 ps   -25.5 to +1.6 ps   171.8 / 173.7 ps    16.3 / 41.7 ps
-Scan out, SS   16     -27.9 to -1.3 ps   +0.6 to +24.9 ps   234.6 / 239.0 ps    145.3 / 144.6 ps
-Lookups, FF    210    +4.6 to +6.2 ps    -8.6 to -2.2 ps    320.9 / 315.5 ps    17.2 / 20.2 ps
-Results, FF    72     -10.2 to -5.6 ps   +3.2 to +7.4 ps    373.7 / 383.7 ps    79.3 / 75.7 ps
-Reg. in, FF    41     +3.2 to +7.3 ps    -17.0 to -7.7 ps   1,834.5 / 1,830.9   3.5 / 13.6 ps
-Reg. out, FF   33     -7.9 ps            +7.7 to +7.9 ps    2,257.7 / 2,265.6   60.7 / 52.9 ps
-``rst_n``, FF  1      +1.7 ps            untimed both       846.2 / 844.5 ps    none
-Scan in, FF    16     +1.2 to +8.4 ps    -8.0 to -2.7 ps    316.1 / 311.9 ps    7.2 / 15.3 ps
-Scan out, FF   16     -10.1 to -6.0 ps   +3.3 to +7.8 ps    359.0 / 369.1 ps    81.3 / 77.5 ps
-=============  =====  =================  =================  ==================  ================
+The first comparison on one reference showed the view pessimistic beyond 5 ps on 23 ports at
+SS and one at FF, by up to 14.2 ps. The paths that we traced put the cause in how the view's
+writer times a gate that has one net on two of its inputs. The router, which writes the views,
+takes such inputs as switching together unless told otherwise, and flat timing takes them one
+by one. On ``reg_wdata[16]`` the min delay through ``_19252_``, an AO332x1 with B2 and B3 on
+one net, was 34.3 ps in the view's session against 52.6 ps flat, and the view's hold slack
+read 59.3 ps against 73.5 ps. OpenROAD, which sign-off runs, found the same worst hold path on
+that port as flat timing, at 72.4 ps in a session of the top alone. On ``reg_addr[3]`` an
+OA33x2 with A1 and B1 on one net gave 91.7 ps of max delay against 84.7 ps. The top's views
+are now written with such inputs timed one by one (``tools/handoff_top.mk``), so they are no
+longer the same files as release 1.1's. The four ports still beyond 5 ps pass the same kind of
+gate (an AO32x1 with A2 and A3 on one net) inside the front-end, whose view ``make views``
+writes with the router's default. A front-end and a bank view written the other way, outside
+the set, brought those four within 2.5 ps at SS (below).
 
-The differences are the distance between the two reference registers. The view's budgets
-count from the register nearest the mean arrival over the top's own registers
-(``u_counters.count_value[81]`` for ``reg_clk``, 292.7 ps late and 254.0 ps early at SS), and
-flat timing's from the one nearest the mean over every register of the design, which is now a
-front-end register behind a clock gate (``u_frontend/u_cmd_queue.u_cmd_write.cmd_completed[14]``,
-318.7 and 278.3 ps). The two lie 25.9 ps apart late and 24.3 ps early, against 23.2 and
-21.0 ps in release 1.0, because the front-end's gated registers arrive later than its free
-ones did. The register port's inputs therefore show up to 26.8 ps more setup slack in the view
-and its outputs up to 25.2 ps more hold slack, and the scan input of the chain on ``reg_clk``
-(``scan_in[13]``) 26.6 ps more setup slack. The 49 faults are those ports: 15 bits of
-``reg_wdata`` and ``reg_rst_n`` on setup, the 32 bits of ``reg_rdata`` on hold and
-``scan_in[13]`` on setup, each 0.1 to 1.8 ps beyond the tolerance. On ``clk`` the two
-references lie 4.1 ps (late, ``u_rob0.g_slot[26].slot_result[14]`` at 520.6 ps against
-``u_frontend/u_engine.u_freemap.free_ways[913]`` at 524.7 ps) and 3.8 ps (early) apart at SS,
-and the lookup and result ports agree within 6.5 ps. ``scan_en`` is held at 0 in func mode,
-and the view has no arc from it, so it is listed but not compared. The view has no hold check
-on ``rst_n``, and flat timing has none either.
+The run: ``make handoff`` and ``make check-handoff`` with ``HANDOFF_DIR`` set to a folder of
+their own, in a working tree on commit ``a6ab1af`` with this change, on the base layouts
+(release 1.1's function with spare cells) and their sign-off runs in
+``build/signoff/emt_bank``, ``emt_frontend`` and ``emt_top``, each SIGNOFF PASS with
+``--release``. ``make check-flat`` ran on the same folders first. ``make handoff`` took 16
+minutes with four threads a session, ``make check-handoff`` 10::
 
-This part of ``check-handoff`` fails and is left failing: the tolerance stays at 25 ps and is
-not widened to the new offset. The faults say that the two sets of constraints count the
-register port's budgets from registers 24 to 26 ps apart, not that the view's timing is off by
-that much; a check that subtracts each clock's reference offset before the tolerance would
-judge the view alone, and is not written.
+    reference of clk at SS: u_bank2/u_access.stage6_data[21]$_DFF_P_/CLK, 453.9 / 525.1 ps early / late, on both sides
+    reference of reg_clk at SS: spare_001_sdfhx1_11/CLK, 278.9 / 316.3 ps early / late, on both sides
+    FAIL  port lkp1_key[81]: hold -9.5 ps pessimistic in the view (101.7 against 111.2 ps flat)
+    FAIL  port lkp1_key[60]: hold -5.6 ps pessimistic in the view (97.8 against 103.5 ps flat)
+    FAIL  port lkp1_key[51]: hold -7.0 ps pessimistic in the view (96.0 against 103.0 ps flat)
+    FAIL  port lkp1_key[48]: hold -6.4 ps pessimistic in the view (98.6 against 105.0 ps flat)
+    timing view SS-func: FAIL, 390 ports, faults: 4 (tolerance 5 ps either way)
+    reference of clk at FF: u_bank2/u_correct.indir[27]$_DFF_P_/CLK, 295.6 / 339.4 ps early / late, on both sides
+    reference of reg_clk at FF: u_regport.g_key[2].word[5]$_DFF_P_/CLK, 170.9 / 194.5 ps early / late, on both sides
+    timing view FF-func: PASS, 390 ports, faults: 0 (tolerance 5 ps either way)
+
+Note that a spare flop beside the register port is the reference of ``reg_clk`` at SS. It is
+a register on the free-running ``reg_clk`` tree like any other, and only its clock arrival
+matters here. The top's own registers would have given references 8.8 ps (``clk``, late) and
+22.9 ps (``reg_clk``, late) earlier at SS, and 1.2 and 8.1 ps earlier at FF.
+
+The differences by port group, view less flat, with release 1.1's scheme (the top's own
+references, the views as release 1.1 wrote them) and with this change, on the same layouts:
+
+=============  =====  ==================  ==================  =================  =================
+Ports, corner  Count  Setup, before       Hold, before        Setup, after       Hold, after
+=============  =====  ==================  ==================  =================  =================
+Lookups, SS    210    +6.1 to +9.2 ps     -15.5 to -3.7 ps    -2.6 to +0.4 ps    -9.5 to +2.3 ps
+Results, SS    72     -10.6 to -8.9 ps    +5.6 to +6.9 ps     -1.9 to -0.2 ps    -0.4 to +0.9 ps
+Reg. in, SS    41     +15.0 to +23.8 ps   -38.1 to -24.8 ps   -0.3 to +0.9 ps    -1.2 to -1.0 ps
+Reg. out, SS   33     -24.5 to -24.4 ps   +24.5 to +24.6 ps   -1.6 to -1.5 ps    +0.7 to +0.8 ps
+``rst_n``, SS  1      +2.0 ps             untimed both        -4.1 ps            untimed both
+Scan in, SS    16     +5.0 to +22.8 ps    -24.0 to -2.3 ps    -3.8 to +2.0 ps    -1.8 to +3.7 ps
+Scan out, SS   16     -25.1 to -5.9 ps    +3.1 to +24.5 ps    -2.2 to +2.9 ps    -3.0 to +1.2 ps
+Lookups, FF    210    -1.0 to +1.4 ps     -5.1 to +1.5 ps     -2.2 to +0.2 ps    -4.7 to +1.9 ps
+Results, FF    72     -1.9 to -1.2 ps     -0.3 to +0.1 ps     -0.7 to -0.0 ps    -0.7 to -0.3 ps
+Reg. in, FF    41     +4.8 to +9.2 ps     -16.4 to -8.6 ps    +0.4 to +1.1 ps    -1.4 to -1.3 ps
+Reg. out, FF   33     -9.8 to -9.7 ps     +8.2 to +8.3 ps     -1.7 to -1.6 ps    +0.9 to +1.0 ps
+``rst_n``, FF  1      +2.7 ps             untimed both        +2.4 ps            untimed both
+Scan in, FF    16     -1.8 to +8.2 ps     -7.8 to +2.8 ps     -3.0 to +0.2 ps    -0.6 to +3.2 ps
+Scan out, FF   16     -10.0 to +3.2 ps    -3.9 to +8.2 ps     -1.9 to +4.4 ps    -4.2 to +0.9 ps
+=============  =====  ==================  ==================  =================  =================
+
+Release 1.1's check, 25 ps of optimism allowed, would have passed the "before" column at both
+corners, with ``clk`` ports up to 9.2 ps optimistic. The worst slacks after the change, view
+and flat, are 151.6 / 152.6 ps of setup on the lookups and 40.5 / 41.4 ps of hold on the
+register inputs at SS, and 318.7 / 319.8 and 11.9 / 13.3 ps at FF. With the references alone
+made one, and release 1.1's way of writing the views, the SS check found 23 ports beyond 5 ps
+(18 register inputs' setup at -5.2 to -7.9 ps, ``reg_wdata[16]`` hold at -14.2 ps and the four
+lookup keys) and the FF check one (``reg_wdata[16]`` hold, -9.2 ps).
+
+Every port but those four lies within 4.7 ps of flat timing (-4.7 to +4.4 ps), so a port
+whose slack in the view moves by 10 ps, either way, lands beyond the 5 ps tolerance, and a
+port 10 ps off flat timing fails. ``scan_en`` is held at 0 in func mode, and the view has no
+arc from it, so it is listed but not compared. The view has no hold check on ``rst_n``, and
+flat timing has none either. The shift-mode port slacks, on constraints from the shift-mode
+references, show no negative slack: every group has over 5,880 ps of setup, and hold is at
+least 40.5 ps at SS and 5.0 ps at FF.
+
+This part of ``check-handoff`` fails at SS on the four lookup keys, and is left failing. The
+view is pessimistic there, never optimistic, because the front-end's view takes the two inputs
+of such a gate as switching together. The fix is to write the partitions' views the same way
+as the top's. We tried it outside the set: front-end and bank views at SS written with such
+inputs one by one, and the top's SS view written over them, gave lookups -0.5 to +2.5 ps of
+hold, every other group as above, and the comparison passed with no fault. The partitions'
+views are inputs of the top's sign-off run, so that fix needs the views made again and the top
+signed off on them.
 
 The earlier comparison, which built its own constraints from the flat SDC and moved each port
 delay to the clock pin by hand, has been removed with its scripts. It disagreed by 28 to 38 ps
@@ -222,24 +276,42 @@ Top abstract, pin removed    ``FAIL  signal pins of the DEF in the abstract: 391
 Top abstract, layer M10      ``error: undefined layer (M10) referenced``, read as a failure
 Top abstract, no pockets     ``FAIL  pin access: 392 of 392 nets wired, 392 violations``
 Top SDC, lookups at 900 ps   ``port slack emt_top_wrapper func: FAIL, 2 negative`` (lookups -314.2 ps, scan in -317.3 ps)
+Top SDC, own references      ``FAIL  reference of clk: the view's constraints count from u_rob1.g_slot[0].slot_result[5]$_DFF_P_/CLK, ...``
+                             and the same for ``reg_clk``, 699 faults in all
+View moved 10 ps up, SS      ``rst_n setup: view-flat -4.1 ps, moved by +10 to +5.9 ps``, ``FAIL  port rst_n: setup +5.9 ps optimistic``
+View moved 10 ps down, SS    ``scan_in[7] hold: view-flat +3.7 ps, moved by -10 to -6.3 ps``, ``FAIL  port scan_in[7]: hold -6.3 ps pessimistic``
+View moved 10 ps up, FF      ``lkp1_key[81] hold: view-flat -4.7 ps, moved by +10 to +5.3 ps``, ``FAIL  port lkp1_key[81]: hold +5.3 ps optimistic``
+View moved 10 ps down, FF    ``scan_out[5] setup: view-flat +4.4 ps, moved by -10 to -5.6 ps``, ``FAIL  port scan_out[5]: setup -5.6 ps pessimistic``
 ===========================  =======================================================================
 
-The good case of the view comparison holds a port 20 ps optimistic and one 35 ps
+The last five cases are made from the delivered set and its flat runs, so
+``check-handoff-flat`` and ``check-handoff-view`` must have run first. The first gives the
+top's SDC the references of the top's own registers, as release 1.1's set did, and times the
+SS view under it. Each of the other four moves one port's slack in the view's port file by
+10 ps, on the port within the tolerance where that move stays nearest flat timing
+(``flow/handoff/shift_view.py``). At SS the four lookup keys of the previous section fail as
+well, so such a case passes only when the moved port is named among the faults. On the base
+layouts' set ``make check-handoff-bad`` took 30 s, and every case behaved as it must.
+
+The good case of the view comparison holds a port 4.5 ps optimistic and one 4.5 ps
 pessimistic, and passes.
 
 What was not run
 ----------------
 
-- ``HANDOFF_DIR`` and the sign-off folder overrides (``SIGNOFF_OUT``, or ``emt_top_OUT``,
-  ``emt_frontend_OUT`` and ``emt_bank_OUT``) were tried with ``make -n`` only.
-  ``check-handoff-view`` refuses flat figures older than the set's MANIFEST, so check-flat
-  must run on the same folders first.
-- The views were compared with flat timing in func mode only. In shift mode the port slack
-  runs only show that no port has negative slack (every group over 5,700 ps of setup).
-- The 25 ps tolerance was set by the ``reg_clk`` reference offset at SS in release 1.0, and
-  that offset now exceeds it, so the SS view comparison fails on 49 ports (above). On ``clk``
-  ports, whose references lie within 8 ps, a view up to about 20 ps too optimistic would still
-  pass.
+- The sign-off folder overrides (``SIGNOFF_OUT``, or ``emt_top_OUT``, ``emt_frontend_OUT`` and
+  ``emt_bank_OUT``) were tried with ``make -n`` only, and ``HANDOFF_DIR`` was first used on the
+  base layouts. ``check-handoff-view`` refuses flat figures older than the set's MANIFEST, so
+  check-flat must run on the same folders first.
+- The views were compared with flat timing in func mode only, at SS and FF. In shift mode the
+  port slack runs only show that no port has negative slack. The TT view and the TT arrivals
+  of the top's constraints were compared with nothing.
+- The comparison at SS fails on four lookup key inputs, where the view is 5.6 to 9.5 ps
+  pessimistic in hold (above). Partition views with such inputs timed one by one were tried
+  at SS only, outside the set, and no sign-off run has used such views.
+- The ``rst_n`` bound in the top's constraints is cut by the early arrival of the ``clk``
+  reference register, not by that of the synchronizer where the bound ends, and lies 4.1 ps
+  from flat timing at SS.
 - An earlier build of the set, on the runs before release 1.0, was stopped once because its
   view step remade the partitions from RTL whose files had just been rewritten; the checks
   now take the delivered views and constraints as they stand (``make -o``).

@@ -13,6 +13,9 @@ from handoff_io import read_lines, stop, verdict  # noqa: E402
 
 CHECKS = ("setup", "hold")
 
+# Both sides write an arrival to 0.001 ps, each from its own session of the timer.
+REFERENCE_TOLERANCE = 0.05
+
 
 def slack(text, path, line):
     """A slack in ps, or None where the port has no timed path."""
@@ -25,8 +28,9 @@ def slack(text, path, line):
     return None if math.isinf(value) else value
 
 
-def read_figures(path):
-    """FIGURE and PORT lines of flat_agree.tcl: {check: figures}, {port: (setup, hold)}."""
+def read_figures(path, references=None):
+    """FIGURE, PORT and REF lines of flat_agree.tcl: {check: figures}, {port: (setup, hold)}, and
+    {pin: (early, late)} in references where that is given."""
     figures, ports = {}, {}
     for line in read_lines(path):
         words = line.split()
@@ -35,7 +39,9 @@ def read_figures(path):
         elif words[:1] == ["PORT"] and len(words) == 5:
             ports[words[1]] = tuple(slack(value, path, line) for value in words[3:5])
         elif words[:1] == ["REF"] and len(words) == 4:
-            continue
+            if references is not None:
+                late, early = (slack(value, path, line) for value in words[2:4])
+                references[words[1]] = (early, late)
         elif words:
             stop(f"{path}: line not understood: {line}")
     return figures, ports
@@ -92,6 +98,53 @@ def clock_ports(path):
     return found
 
 
+def sdc_arrivals(path, corner):
+    """{clock: (register, early, late)} of one corner from the arrival table of the chip's constraints."""
+    found, inside, current = {}, False, None
+    for line in read_lines(path):
+        if line.startswith("set ::emt_top_arrivals {"):
+            inside = True
+        elif inside and line == "}":
+            break
+        elif inside and (match := re.match(r"^    (\S+) \{$", line)):
+            current = match[1]
+        elif inside and line == "    }":
+            current = None
+        elif inside and current and (match := re.match(r"^        (\S+) \{(-?[\d.]+) (-?[\d.]+) \{?([^{}\s]+)\}?\}$",
+                                                         line)):
+            if current == corner:
+                found[match[1]] = (match[4], float(match[2]), float(match[3]))
+        elif inside:
+            stop(f"{path}: arrival line not understood: {line}")
+    if not found:
+        stop(f"{path} gives no arrival at {corner}")
+    return found
+
+
+def same_reference(sdc, corner, references):
+    """Faults where the chip's constraints and flat timing count a clock's ports from different
+    registers, or from the same register at different times."""
+    faults = 0
+    counted = sdc_arrivals(sdc, corner)
+    for clock, (register, early, late) in sorted(counted.items()):
+        if register not in references:
+            print(f"FAIL  reference of {clock}: the view's constraints count from {register}, "
+                  f"flat timing from {', '.join(sorted(references)) or 'no register'}")
+            faults += 1
+            continue
+        flat_early, flat_late = references[register]
+        if abs(early - flat_early) > REFERENCE_TOLERANCE or abs(late - flat_late) > REFERENCE_TOLERANCE:
+            print(f"FAIL  reference of {clock}: {register} at {early:.3f} / {late:.3f} ps (early / late) in the "
+                  f"view's constraints, {flat_early:.3f} / {flat_late:.3f} ps flat")
+            faults += 1
+            continue
+        print(f"reference of {clock} at {corner}: {register}, {early:.1f} / {late:.1f} ps early / late, on both sides")
+    for register in sorted(set(references) - {entry[0] for entry in counted.values()}):
+        print(f"FAIL  reference {register}: flat timing counts from it, the view's constraints do not")
+        faults += 1
+    return faults
+
+
 def span(values):
     return f"{min(values):+.1f} to {max(values):+.1f}" if values else "-"
 
@@ -101,17 +154,20 @@ def worst(values):
 
 
 def view(args):
-    _, flat_ports = read_figures(args.flat)
+    references = {}
+    _, flat_ports = read_figures(args.flat, references)
     view_ports = read_view(args.view)
     clocks = clock_ports(args.sdc)
     if not flat_ports:
         stop(f"{args.flat} holds no port slack")
-    failures = 0
+    failures = same_reference(args.sdc, args.corner, references) if args.corner else 0
     for name in sorted(set(flat_ports) - set(view_ports) - clocks):
         print(f"FAIL  port {name}: in no group of the view's run")
         failures += 1
 
-    # A positive difference is slack that the view shows and flat timing does not.
+    # A positive difference is slack that the view shows and flat timing does not. Both sides count
+    # from one register per clock, so a difference is the view's own, and any beyond the tolerance
+    # fails, pessimistic or optimistic.
     groups = {}
     lines = [f"{'port':24} {'group':14} {'check':6} {'view':>10} {'flat':>10} {'view-flat':>10}"]
     for name, (group, *view_slacks) in view_ports.items():
@@ -137,8 +193,9 @@ def view(args):
             difference = mine - theirs
             entry[check][2].append(difference)
             lines.append(f"{name:24} {group:14} {check:6} {mine:10.1f} {theirs:10.1f} {difference:+10.1f}")
-            if difference > args.tolerance:
-                print(f"FAIL  port {name}: {check} {difference:+.1f} ps optimistic in the view "
+            if abs(difference) > args.tolerance:
+                print(f"FAIL  port {name}: {check} {difference:+.1f} ps "
+                      f"{'optimistic' if difference > 0 else 'pessimistic'} in the view "
                       f"({mine:.1f} against {theirs:.1f} ps flat)")
                 failures += 1
 
@@ -153,7 +210,7 @@ def view(args):
         with open(args.out, "w") as handle:
             handle.write("\n".join(table + [""] + lines) + "\n")
     verdict(failures, f"timing view {args.label}",
-            f"{len(view_ports)} ports, faults: {failures} (tolerance {args.tolerance:g} ps optimistic)")
+            f"{len(view_ports)} ports, faults: {failures} (tolerance {args.tolerance:g} ps either way)")
 
 
 def main():
@@ -169,6 +226,8 @@ def main():
     against_view.add_argument("--sdc", required=True, help="the chip's constraints, for the clock ports")
     against_view.add_argument("--untimed", nargs="*", default=[], help="GROUP:CHECK that the view leaves out")
     against_view.add_argument("--tolerance", type=float, required=True)
+    against_view.add_argument("--corner", help="the corner whose references of the chip's constraints "
+                              "must be flat timing's")
     against_view.add_argument("--label", required=True)
     against_view.add_argument("--out")
     args = parser.parse_args()

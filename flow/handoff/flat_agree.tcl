@@ -54,21 +54,7 @@ if {[catch {
     close $handle
     foreach reference $references {
         regexp {\{([^\}]+)\}} $reference -> name
-        set arrivals {}
-        foreach side {max min} {
-            set value ""
-            foreach vertex [[sta::find_pin $name] vertices] {
-                set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-                if {$path ne "NULL"} {
-                    set value [ps [$path arrival]]
-                }
-            }
-            if {$value eq ""} {
-                stop "no clock arrival at the reference pin $name"
-            }
-            lappend arrivals $value
-        }
-        puts $out "REF $name [join $arrivals]"
+        puts $out "REF $name [join [clock_arrival_ps $name]]"
     }
 
     # worst slack through each top port, for the comparison with the top's timing view

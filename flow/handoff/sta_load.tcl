@@ -73,3 +73,26 @@ proc load_design {} {
     }
     return $top
 }
+
+# Rising clock arrival at a register clock pin, late and early, in ps
+proc clock_arrival_ps {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        stop "no pin $name"
+    }
+    set arrivals {}
+    foreach side {max min} {
+        set value ""
+        foreach vertex [$pin vertices] {
+            set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+            if {$path ne "NULL"} {
+                set value [format %.3f [expr {[$path arrival] * 1e12}]]
+            }
+        }
+        if {$value eq ""} {
+            stop "no clock arrival at the reference pin $name"
+        }
+        lappend arrivals $value
+    }
+    return $arrivals
+}

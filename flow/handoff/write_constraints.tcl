@@ -39,6 +39,36 @@ if {[catch {
     puts -nonewline $handle $body
     close $handle
     puts "wrote $out_file"
+
+    # Each clock's port budgets count from one register clock pin, whose arrival the chip's
+    # constraints of the top take from here, so that the top's views and flat timing count from
+    # the same register.
+    if {[info exists ::env(ARRIVAL_FILE)]} {
+        set references {}
+        foreach line $lines {
+            if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+                     $line -> clock pin]} {
+                dict lappend references $clock $pin
+            }
+        }
+        if {![dict size $references]} {
+            stop "$out_file: no port delay counts from a reference pin"
+        }
+        sta::find_timing_cmd 1
+        set handle [open $::env(ARRIVAL_FILE) w]
+        puts $handle "# corner clock register early late mean, in ps from the clock pin, from flat timing"
+        dict for {clock pins} $references {
+            set pins [lsort -unique $pins]
+            if {[llength $pins] != 1} {
+                stop "$clock counts its ports from [llength $pins] reference pins: $pins"
+            }
+            lassign [clock_arrival_ps [lindex $pins 0]] late early
+            puts $handle [format "%s %s %s %s %s %.3f" [need_env CORNER] $clock [lindex $pins 0] $early $late \
+                              [mean_clock_arrival $clock]]
+        }
+        close $handle
+        puts "wrote $::env(ARRIVAL_FILE)"
+    }
 } message]} {
     stop $message
 }
