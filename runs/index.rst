@@ -44,9 +44,9 @@ emt_top (b081022)             top, release PASS         +90.1        0.00       
 make signoff (b20980a)        every level, PASS         +3.1         0.00       +3.4        0                0         GDS unchanged
 release 1.1 (5bfe768)         every level, --release    +3.1         0.00       +3.4        0                0         GDS unchanged
 base bank, a flop a cluster   bank, GDS                 +3.0         0.00       +5.2 (FF)   0                none run  57.28% of core, over band
-base (0959b46), bank          bank, release PASS        +7.2         0.00       +2.1        0                0         9,628 cells, 55.9% of core
-base (0959b46), front-end     front-end, release PASS   +0.7         0.00       +3.4        0                0         47,809 cells, 53.5% of core
-base (0959b46), top           top, release PASS         +123.7       0.00       +8.1        0                0         13,535 cells, 509 spares
+base (b9f3e7e), bank          bank, release PASS        +7.2         0.00       +2.1        0                0         9,628 cells, 55.9% of core
+base (b9f3e7e), front-end     front-end, release PASS   +0.7         0.00       +3.4        0                0         47,809 cells, 53.5% of core
+base (b9f3e7e), top           top, release PASS         +123.7       0.00       +8.1        0                0         13,535 cells, 509 spares
 release 1.2 (b9f3e7e), bank   bank, ECO, release PASS   +7.4         0.00       +2.1        0                0         0 cells changed, 6 nets
 release 1.2 (b9f3e7e), top    top, ECO, release PASS    +109.5       0.00       +8.1        0                0         0 cells changed, 60 nets
 make signoff (b9f3e7e)        base and 1.2, --release   +0.7         0.00       +2.1        0                0         GDS unchanged

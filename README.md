@@ -10,97 +10,113 @@ compares four ways in parallel. Inserts arrive through a 32-bit register port on
 the top `emt_top`, the front-end partition `emt_frontend` (`u_frontend`) and four instances
 of the bank partition `emt_bank` (`u_bank0` to `u_bank3`), with 26 SRAMs.
 
-![Routed top level with its five partitions](runs/emt_top_routed.png)
+![Release 1.2 top level: clock gates, spare cells and the ECO's cells marked](runs/release_1.2_emt_top.png)
 
 The specification is in `doc/plan.rst`, the ports, registers and commands in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
 integration in `doc/integration.rst`. The RTL was frozen at commit `42b0c67`
 (`runs/rtl_freeze.rst`). Release 1.1 gates the clocks of the idle register groups and SRAMs
-behind 175 integrated clock gates per copy (specification, section Clock gating), with the
-function, the outlines and every target of release 1.0 held (`runs/power.rst`,
-`runs/clock_gating.rst`).
+behind 175 integrated clock gates per copy (`runs/power.rst`, `runs/clock_gating.rst`).
+Release 1.2 returns error 1 on a hit beside an uncorrectable way, with CONTROL bit 0 to mask
+it, and makes that change in metal only, on spare cells that a new base layout of release
+1.1's RTL carries at every level (specification, sections Error on a hit and Spare cells;
+`runs/eco.rst`).
+
+## Releases
+
+| Release | Commit | What it is | How it rebuilds |
+|---|---|---|---|
+| 1.0 | `fd92852` | the first release (`runs/release_1.0.rst`) | `git checkout fd92852`, `make signoff NUM_CORES=8` (its default was 4 threads, its layouts were built with 8) |
+| 1.1 | `5bfe768` | clock gating; layouts of `6987e88` (`runs/release_1.1.rst`) | `git checkout 5bfe768`, `make signoff` |
+| base of 1.2 | `0959b46` | release 1.1's RTL laid out again with spare cells at every level | `make gds` at any later commit, byte for byte from `rtl/` |
+| 1.2 | `b9f3e7e` | the error on a hit and CONTROL, made in metal on the base's spares at the bank and the top; the front-end is the base's (`runs/release_1.2.rst`) | `make signoff` builds the base, then the change, and signs off both |
+
+`rtl/`, `tb/` and `model/` stay release 1.1's, and the base is built from them. Release 1.2's
+function lives in two patches, `eco/rtl.patch` and `eco/bench.patch`, which `make eco-source`
+applies to a copy in `build/eco/source`. `make eco` then runs the change scripts
+(`flow/emt_bank/metal_eco.tcl`, `flow/emt_top/metal_eco.tcl`) on the base's final databases
+and writes release 1.2's bank and top under `build/eco/`. Its sign-off configurations are
+`signoff/emt_bank_eco.toml` and `signoff/emt_top_eco.toml`, with the frozen check against the
+base.
 
 ## Status
 
-Release 1.1 (clock gating) is commit `5bfe768`; its layouts are those of `6987e88`. Every level
-gives SIGNOFF PASS in its release run at `5bfe768` (`signoff run --release`, bank 29 passed,
-front-end 29, top 30), every own check passes on those runs, and `signoff/pending` is empty. `make signoff` from a clean checkout of
-`b20980a` rebuilt the same GDS byte for byte and passed every level and every own check with
-the same figures, and the equivalence check proved every placed level equal to its RTL
-(`runs/release_1.1.rst`). The figures below come from the release runs
-and the own checks on them unless the table names another.
-
-Release 1.0 is commit `fd92852` (`runs/release_1.0.rst`). It rebuilds with `git checkout fd92852`
-and `make signoff NUM_CORES=8`: its Makefile's default was 4 threads, while its layouts were
-built with 8, and the placer and router repeat a layout only at the thread count it was made
-with. The Makefile now defaults to 8 (`tools/README.rst`, section Threads).
-
-Closed: every target of the specification at every level, flat timing across the levels at
-SS and FF in both modes, the power targets of release 1.1 at the workload and at low load,
-the hand-off set (`make handoff`), whose check fails in one part (below).
+Release 1.2 is commit `b9f3e7e`. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of it rebuilt the base and the change, gave SIGNOFF PASS with `--release` at every level of
+both (base bank, front-end and top; release 1.2's bank and top) and passed every own check on
+each (`runs/release_1.2.rst`). Its base is release 1.1's RTL laid out again with spare cells,
+whose layout was last changed at `0959b46`; every later commit rebuilds its GDS byte for byte
+(checked again after the refactor of `b290a0a`). The change adds, removes, moves and resizes no cell: sign-off's frozen check at the bank and
+the top found no change to placement, base layers, pins or outline (`runs/eco.rst`).
+`signoff/pending` is empty.
 
 Open, and written down in the run records:
 
 - Every SRAM has a typical view only, so paths through the SRAMs, their power and the IR drop
   are estimates (`runs/worst_paths.txt` marks each path that starts or ends at one).
-- The DRC deck ran on the windows that sign-off draws (194 of the top's 968) and on two
-  more draws in an earlier round; windows that no draw took were not run.
+- The DRC deck ran on the windows that sign-off draws (194 of the top's 968); windows that no
+  draw took were not run.
 - Sustained inserts at the register port's full rate fill the insert queue, which then
-  refuses pushes, as specified. An insert's completion time now depends on where the
-  free-map rings stopped, so the cycles of completions differ from release 1.0's.
+  refuses pushes, as specified. An insert's completion time depends on where the free-map
+  rings stopped.
 - A copy placed with MX or R180 would put the lookup and result pins of one layer off the
   routing grid (`doc/integration.rst`, section Orientation).
-- `make check-handoff` fails in one part: the top's SS timing view against flat timing, where
-  the register port's ports and one scan input lie 0.1 to 1.8 ps beyond the 25 ps tolerance,
-  because the view's budgets and flat timing's count from reference registers 24 to 26 ps
-  apart at SS (`runs/handoff.rst`). The FF view, the flat figures of the set in both modes, the
-  abstracts and the MANIFEST pass.
-- Release 1.0's insert queue moved its Gray pointers between the clocks by two steps on a raw
-  write. Release 1.1 fixes both pointers (`runs/clock_gating.rst`).
+- `make check-handoff` on the base's layouts fails in one part: the top's SS timing view is 5.6
+  to 9.5 ps pessimistic against flat timing on the hold of four lookup key inputs, beyond its
+  tolerance of 5 ps either way, now that both count each clock's ports from one register
+  (`runs/handoff.rst`). The FF view, the flat figures, the abstracts and the MANIFEST pass.
+  Release 1.2's own hand-off set, with its changed bank and top, was not built.
+- The bench's mutant draw took no mutant from release 1.2's new logic; hand-made faults of it
+  (a synchronizer of one or four stages, the mask stuck or applied to misses, CONTROL without
+  its reset, release 1.1's error rule, one lane a cycle late) were each caught by the bench, and
+  a three-stage synchronizer, which the specification allows, passed (`runs/eco.rst`).
+- Flat hold at FF in shift mode is +0.3 ps on release 1.2, on its new path from `reg_write` to
+  `reg_rdata[0]`, which has none of the hold cells of the path that it replaced (base +2.1 ps,
+  inside the bank; release 1.1 +3.4 ps).
 
 ## Targets and results
 
-Release 1.1 figures come from its release runs at `5bfe768` (layouts of `6987e88`) and the own
-checks on them, which gave the same figures as the earlier release runs at `698f034`, `6a0aaa5`
-and `b081022` and the clean checkout's `make signoff` of `b20980a`; release 1.0's from its release runs at `fd92852` and the `make signoff` of
-`2b94fb0`.
+Release 1.2 figures come from its release runs in the clean checkout of `b9f3e7e` and the own
+checks on them, the base's from the base's release runs there, and release 1.1's from its
+release runs at `5bfe768`. Release 1.0's are in `runs/release_1.0.rst`.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Lookup rate, both lanes, inserts running | at least 99% | 99.77% | 99.85% |
-| Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | the same |
-| Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,799 (bench), 3,785 mean of 16 seeds (model) | the same |
-| Cells, all levels, synthesized | about 113,000 | 99,856 (front-end 47,809, bank 9,628, top 13,535) | 108,458 (51,808, 9,730, 17,730) |
-| Outlines | bank 10,475, front-end 19,163, top 95,424 um2 at most | 10,474.1, 19,162.6 and 95,423.3 um2 | the same |
-| Bank, setup / hold over all corners | slack at least 0 | +3.9 ps / +3.5 ps | +4.6 / +3.1 ps |
-| Front-end, setup / hold | slack at least 0 | +3.1 ps / +3.4 ps | +2.9 / +4.7 ps |
-| Top, setup / hold (partitions by their views) | slack at least 0 | +90.1 ps / +9.1 ps | +73.3 / +9.5 ps |
-| Flat timing, SS / FF, func | slack at least 0 | setup +16.7 / +273.6 ps, hold +11.8 / +3.4 ps | setup +40.5 / +264.2, hold +17.2 / +4.0 ps |
-| Flat timing, shift | slack at least 0 | setup +552.8 ps SS, hold +11.8 / +3.4 ps | hold +17.2 / +4.0 ps |
-| Clock insertion from the top pin | at most 595 ps | 543.0 ps | 530.2 ps |
-| Clock skew over all sinks | within 100 ps | 33.5 ps | 29.7 ps |
-| Each instance's latency against its budget | within 20 ps of the budget | banks 239.6 to 240.7 ps, front-end 252.2 ps (budget 250) | 236.0 to 241.0 ps (budget 230) |
-| Utilization, bank / front-end | 54% / 55% | 56.01% / 53.23% | 55.35% / 54.20% |
-| Hold buffers | under 10% of cell area | 4.09% | 3.14% |
-| SLVT share | at most 35% of cells | 19.8% | 17.2% |
-| Static IR, each level | 1.5% | bank 0.54%, front-end 0.40%, top 1.02% | 0.70%, 1.17%, 1.42% |
-| Static IR, sum of the levels | 3% per rail | VDD 1.45%, VSS 1.56% | 2.42%, 2.48% |
-| Channels between partitions | at most 12 um | 10.02 to 10.04 um | the same |
-| DRC and LVS | clean | no marker, LVS passed at every level | the same |
-| Scan shift through every chain | all chains | 16 of 16 at the top, 2 of 2 bank, 6 of 6 front-end | the same |
-| Four-state reset run | no control output unknown | passed | passed |
-| Coverage, lines / branches | at least 90% | bank 100 / 100%, front-end 98.1 / 97.6%, top 98.6 / 98.0% | 100 / 100, 97.7 / 97.0, 98.4 / 97.6% |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, front-end 26 and 17, top 26 and 16 | 30 and 19, 27 and 16, 26 and 15 |
-| Power of one copy, workload (TT) | at most 215 mW (release 1.1) | 173.9 mW | 255.0 mW |
-| SRAMs' Liberty power, workload | at most 45 mW | 23.75 mW | 79.18 mW |
-| Logic, workload | at most 69 mW, 10% under 1.0 | 51.18 mW (33.4% under) | 76.83 mW |
-| All but the specified 99 mW, low load | 60% under 1.0 | 23.20 mW (83.3% under) | 139.23 mW |
-| Equivalence, placed netlist with RTL | proved at every level | proved at every level (`b20980a`'s placement) | bank only |
-| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at every level | PASS |
+| Target | Specification | Release 1.2 | Base of 1.2 | Release 1.1 |
+|---|---|---|---|---|
+| Lookup rate, both lanes, inserts running | at least 99% | 99.77% | 99.77% | 99.77% |
+| Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | the same | the same |
+| Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,799 (bench) | the same | the same |
+| Cells, all levels, synthesized | about 113,000 | the base's cells; the patched RTL synthesizes to 99,835 | 99,856 (front-end 47,809, bank 9,628, top 13,535), and 2,237 spare cells | 99,856 |
+| Outlines | bank 10,475, front-end 19,163, top 95,424 um2 at most | 10,474.1, 19,162.6 and 95,423.3 um2 | the same | the same |
+| Bank, setup / hold over all corners | slack at least 0 | +7.4 ps / +2.1 ps | +7.2 / +2.1 ps | +3.9 / +3.5 ps |
+| Front-end, setup / hold | slack at least 0 | the base's | +0.7 / +3.4 ps | +3.1 / +3.4 ps |
+| Top, setup / hold (partitions by their views) | slack at least 0 | +109.5 / +8.1 ps | +123.7 / +8.1 ps | +90.1 / +9.1 ps |
+| Flat timing, SS / FF, func | slack at least 0 | setup +17.3 / +269.1 ps, hold +11.6 / +2.1 ps | setup +17.3 / +269.1 ps, hold +12.5 / +2.1 ps | setup +16.7 / +273.6, hold +11.8 / +3.4 ps |
+| Flat timing, shift | slack at least 0 | setup +535.2 ps SS, hold +11.6 / +0.3 ps | setup +535.2 ps SS, hold +12.5 / +2.1 ps | setup +552.8 SS, hold +11.8 / +3.4 ps |
+| Clock insertion from the top pin | at most 595 ps | 537.3 ps | 537.8 ps | 543.0 ps |
+| Clock skew over all sinks | within 100 ps | 41.1 ps | 41.9 ps | 33.5 ps |
+| Each instance's latency against its budget | within 20 ps of the budget | banks 236.6 to 238.0 ps, front-end 256.0 ps (budget 250) | banks 237.4 to 238.8 ps, front-end 256.0 ps | banks 239.6 to 240.7, front-end 252.2 ps |
+| Utilization, bank / front-end | 54% / 55% | 55.90% / 53.49% | the same | 56.01% / 53.23% |
+| Spare cells, share of cell area | bank at most about 1% | the base's, 32 of them used | bank 0.77%, front-end 1.21%, top 1.92% | none |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0 at the bank and the top; 6 and 60 nets routed again | | |
+| Hold buffers | under 10% of cell area | 4.27% | 4.27% | 4.09% |
+| SLVT share | at most 35% of cells | 21.1% | 21.1% | 19.8% |
+| Static IR, each level | 1.5% | bank 0.59%, top 1.20% (front-end the base's) | bank 0.59%, front-end 0.40%, top 1.20% | bank 0.54%, front-end 0.40%, top 1.02% |
+| Static IR, sum of the levels | 3% per rail | VDD 1.50%, VSS 1.75% | VDD 1.50%, VSS 1.75% | VDD 1.45%, VSS 1.56% |
+| Channels between partitions | at most 12 um | 10.02 to 10.04 um | the same | the same |
+| DRC and LVS | clean | no marker, LVS passed at the bank and the top | no marker, LVS passed at every level | the same |
+| Scan shift through every chain | all chains | 16 of 16 at the top, spare flops included | 16 of 16 | 16 of 16 |
+| Four-state reset run | no control output unknown | passed, CONTROL read back known | passed | passed |
+| Coverage, lines / branches | at least 90% | bank 100 / 100%, top 98.6 / 98.0% (front-end the base's) | bank 100 / 100%, front-end 98.1 / 97.6%, top 98.6 / 98.0% | bank 100 / 100, front-end 98.1 / 97.6, top 98.6 / 98.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, top 26 and 18 | bank 30 and 18, front-end 26 and 17, top 26 and 16 | bank 30 and 18, front-end 26 and 17, top 26 and 16 |
+| Power of one copy, workload (TT) | at most 215 mW | 173.98 mW | 173.98 mW | 173.93 mW |
+| SRAMs' Liberty power, workload | at most 45 mW | 23.75 mW | 23.75 mW | 23.75 mW |
+| Logic, workload | at most 69 mW | 51.23 mW | 51.23 mW | 51.18 mW |
+| Equivalence | placed netlist equal to its RTL | every changed level's final netlist equal to the patched RTL (sign-off's equiv and rtl) | every placed level equal to release 1.1's RTL (`make equiv`) | the same |
+| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at the bank and the top | PASS with `--release` at every level | PASS with `--release` at every level |
 
 The clock table, the flat timing and the ten worst paths of every level are in
-`runs/clock_insertion.txt`, `runs/flat_timing_*.txt` and `runs/worst_paths.txt`, and the power
-by level and kind, at the workload and at low load, in `runs/power.rst`.
+`runs/clock_insertion.txt`, `runs/flat_timing_*.txt` and `runs/worst_paths.txt`, of release
+1.2, and the power by level and kind in `runs/power.rst`.
 
 ## Hand-off
 
@@ -124,18 +140,21 @@ layout pictures and OpenSTA runs the flat timing, and Verilator runs the testben
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
 and bench groups at every level, the mutant check at the top and the coverage check at every
-level, synthesizes and places the bank with the layout tool's run record, proves the placed bank
-and front-end equal to their RTL, runs the early sign-off checks of every level and the
-floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of
-commit `14ea853` with an empty HOME passed all 14 steps in 10 minutes (one of `9776c57` in 11).
+level, and release 1.2's bench at the bank and the top with its mutants and coverage at the
+top on the patched copy; it synthesizes and places the bank with the layout tool's run record,
+proves the placed bank and front-end equal to their RTL, runs the early sign-off checks of
+every level and the floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `a6ab1af` with an empty HOME passed
+all 18 steps in 21 minutes, beside a `make signoff` that held eight cores.
 
-`make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
-front-end and the top in that order, then the project's own checks, and writes a summary to
-`build/signoff/summary.txt`. It passes only when every level says SIGNOFF PASS and every own
+`make signoff` rebuilds every level of the base to GDS, makes release 1.2's change on it, runs
+the whole sign-off at the base's bank, front-end and top and at release 1.2's bank and top in
+that order, then the project's own checks on the base and on release 1.2, and writes a summary
+to `build/signoff/summary.txt`. It passes only when every run says SIGNOFF PASS and every own
 check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`), of
-`2b94fb0` (`runs/release_1.0.rst`) and of `b20980a` (`runs/release_1.1.rst`, 131 minutes)
-passed. `make power-report` measures every level's power at
-the workload and at low load, by kind and by register group (`runs/power.rst`).
+`2b94fb0` (`runs/release_1.0.rst`), of `b20980a` (`runs/release_1.1.rst`, 131 minutes) and of
+`b9f3e7e` with `SIGNOFF_ARGS=--release` (`runs/release_1.2.rst`, 126 minutes) passed.
+`make power-report` measures every level's power at the workload and at low load, by kind and
+by register group, and `make eco-power` release 1.2's at the workload (`runs/power.rst`).
 
 | Command | What it builds |
 |---|---|
@@ -154,7 +173,12 @@ the workload and at low load, by kind and by register group (`runs/power.rst`).
 | `make check-assertions` | each planted fault under `tests/cases/assertions` run through the bench, which must fail on its assertion (outside CI) |
 | `make report-worst` | the ten worst paths of every level's sign-off run |
 | `make record-checks` | the clock, flat timing and worst-path excerpts in `runs/`, headed by the commit |
-| `make signoff` | every level rebuilt and signed off, the own checks and the worst-path report |
+| `make signoff` | the base and release 1.2 rebuilt and signed off, the own checks and reports on each |
+| `make eco-source` | release 1.2's RTL, bench and model: the patches in `eco/` on a copy in `build/eco/source` |
+| `make eco`, or `eco-bank`, `eco-top` | release 1.2's change in metal on the base's final databases, the changed bank's views, the GDS and the slack of the changed paths, under `build/eco/` |
+| `make eco-checks`, `eco-check-bad`, `eco-power` | the own checks on release 1.2; the reset run on its bad input; its power at the workload |
+| `make report-spares` | the spare cells of every level: count, mix, share and spacing |
+| `make final-pictures`, `release-pictures` | pictures of the final layouts with clock gates, spares and ECO cells marked |
 | `make power-report`, `power-window`, `power-bad` | power by level, kind and register group at the workload and at low load; the low-load window; the power scripts on bad inputs |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make check-handoff`, `check-handoff-bad`, `check-handoff-good` | the set reloaded and compared with flat timing; its scripts on bad and good inputs |
