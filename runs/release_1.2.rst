@@ -43,13 +43,13 @@ layouts, and passed. Not applicable: ``antenna`` (the kit has no antenna rules),
 (no committed views), ``faults`` (no ``[[fault]]`` entries), ``levels`` at the partitions, and
 ``frozen`` at the base's levels. The base's runs judge release 1.1's RTL, bench and model;
 release 1.2's runs judge the patched copy, with the frozen check against the base's final
-layouts and the goals of no cell added, removed, resized or moved. Before this run the same
+layouts and the goals of no cell added, removed, resized or moved. Before this run four of the
 five configurations had passed with ``--release`` in the project's build, one at a time, on the
-same GDS.
+same GDS; the base's top had run there only in parts, for its recorded figures.
 
-``make equiv`` proved the base's placed bank, front-end and top equal to release 1.1's RTL,
-the spare cells left out of the comparison as cells that no output depends on.
-``make record-checks CHECKS_DIR=build/eco/checks`` then wrote ``clock_insertion.txt``,
+In the project's build, ``make equiv`` proved the base's placed bank, front-end and top equal to
+release 1.1's RTL, the spare cells left out of the comparison as cells that no output depends
+on. ``make record-checks CHECKS_DIR=build/eco/checks`` then wrote ``clock_insertion.txt``,
 ``flat_timing_SS-func.txt``, ``flat_timing_FF-func.txt`` and ``worst_paths.txt`` from release
 1.2's runs in the clean checkout.
 
