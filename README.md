@@ -143,8 +143,8 @@ and bench groups at every level, the mutant check at the top and the coverage ch
 level, and release 1.2's bench at the bank and the top with its mutants and coverage at the
 top on the patched copy; it synthesizes and places the bank with the layout tool's run record,
 proves the placed bank and front-end equal to their RTL, runs the early sign-off checks of
-every level and the floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `a6ab1af` with an empty HOME passed
-all 18 steps in 21 minutes, beside a `make signoff` that held eight cores.
+every level and the floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `ba3d14f` with an empty HOME passed
+all 18 steps in 20 minutes (one of `a6ab1af` in 21, beside a `make signoff`).
 
 `make signoff` rebuilds every level of the base to GDS, makes release 1.2's change on it, runs
 the whole sign-off at the base's bank, front-end and top and at release 1.2's bank and top in
