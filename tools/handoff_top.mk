@@ -14,7 +14,17 @@ STA ?= sta
 # that checks/checks.mk names too (included later, so its defaults are repeated here).
 SIGNOFF_OUT ?= build/signoff
 emt_top_OUT ?= $(SIGNOFF_OUT)/emt_top
-TOP_HANDOFF_LAYOUT := build/emt_top/final.odb
+# The layout folders of the levels, as handoff.mk names them: the base's by default, the
+# changed bank and top in build/eco for release 1.2's set. The bumps are the base floorplan's,
+# which a metal-only change keeps.
+emt_top_LAYOUT ?= build/emt_top
+emt_frontend_LAYOUT ?= build/emt_frontend
+emt_bank_LAYOUT ?= build/emt_bank
+TOP_HANDOFF_LAYOUT = $(emt_top_LAYOUT)/final.odb
+TOP_HANDOFF_DEF = $(emt_top_LAYOUT)/final.def
+TOP_HANDOFF_BUMPS := build/emt_top/bumps.txt
+top_handoff_lefs = $(foreach p,$(PARTITIONS),$($(p)_LAYOUT)/views/$(p).lef)
+top_handoff_libs = $(foreach p,$(PARTITIONS),$($(p)_LAYOUT)/views/$(p)_$(1).lib)
 
 # $(call top_read_abstract,LEF,REPORT,LOG): laypnr reads the abstract after the technology LEF.
 # It reads a shape on an unknown layer with a warning only, so any warning fails.
@@ -30,22 +40,22 @@ top_pin_access = python3 flow/handoff/pin_access_def.py $(1) --out $(2)/$(3).def
 # the macro's abstract: laypnr writes it, the pin script closes M1 to M7 round the pins and puts
 # in the supply mesh, laypnr reads it back, its pins are compared with the routed DEF, and a
 # chip block is wired to every pin
-$(TOP_HANDOFF)/emt_top.lef: $(TOP_HANDOFF_LAYOUT) build/emt_top/final.def build/emt_top/bumps.txt \
-                            $(call partition_lefs,$(PARTITIONS)) flow/handoff/top_abstract.tcl \
+$(TOP_HANDOFF)/emt_top.lef: $(TOP_HANDOFF_LAYOUT) $(TOP_HANDOFF_DEF) $(TOP_HANDOFF_BUMPS) \
+                            $(call top_handoff_lefs) flow/handoff/top_abstract.tcl \
                             flow/handoff/top_abstract_pins.py flow/common/abstract_pins.py \
                             flow/handoff/read_abstract.tcl flow/handoff/abstract_pin_check.py \
                             flow/handoff/pin_access_def.py flow/handoff/pin_access.tcl
 	mkdir -p $(@D)
 	LAYOUT=$< ABSTRACT=$@ STRAPS=$(@D)/emt_top_straps.txt \
-	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call partition_lefs,$(PARTITIONS))" \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call top_handoff_lefs)" \
 	$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit flow/handoff/top_abstract.tcl \
 	  > $(@D)/emt_top_lef.log 2>&1 || (tail -30 $(@D)/emt_top_lef.log; false)
 	python3 flow/handoff/top_abstract_pins.py $@ --straps $(@D)/emt_top_straps.txt \
-	  --bumps build/emt_top/bumps.txt >> $(@D)/emt_top_lef.log
+	  --bumps $(TOP_HANDOFF_BUMPS) >> $(@D)/emt_top_lef.log
 	$(call top_read_abstract,$@,$(@D)/emt_top_lef_read.txt,$(@D)/emt_top_lef_read.log) \
 	  || (tail -30 $(@D)/emt_top_lef_read.log; false)
 	cat $(@D)/emt_top_lef_read.txt
-	python3 flow/handoff/abstract_pin_check.py --lef $@ --def build/emt_top/final.def \
+	python3 flow/handoff/abstract_pin_check.py --lef $@ --def $(TOP_HANDOFF_DEF) \
 	  > $(@D)/emt_top_lef_pins.txt || (cat $(@D)/emt_top_lef_pins.txt; false)
 	tail -1 $(@D)/emt_top_lef_pins.txt
 	$(call top_pin_access,$@,$(@D),emt_top_pin_access) || (tail -30 $(@D)/emt_top_pin_access.log; false)
@@ -61,15 +71,15 @@ $(TOP_HANDOFF)/emt_top.lef: $(TOP_HANDOFF_LAYOUT) build/emt_top/final.def build/
 TOP_HANDOFF_VIEWS := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/emt_top_$(corner).lib)
 
 $(TOP_HANDOFF_VIEWS): $(TOP_HANDOFF)/emt_top_%.lib: $(TOP_HANDOFF_LAYOUT) $(emt_top_OUT)/parasitics/%.spef \
-                  $(call partition_lefs,$(PARTITIONS)) $$(call partition_libs,$$(PARTITIONS),$$*) \
+                  $(call top_handoff_lefs) $$(call top_handoff_libs,$$*) \
                   flow/constraints/emt_top.sdc flow/common/timing_view.tcl flow/handoff/top_timing_view.tcl
 	rm -rf $(@D)/view_$* && mkdir -p $(@D)/view_$*/views
 	ln -s $(abspath $(TOP_HANDOFF_LAYOUT)) $(@D)/view_$*/final.odb
 	ln -s $(abspath $(emt_top_OUT)/parasitics/$*.spef) $(@D)/view_$*/final.spef
 	printf 'set_joint_inputs 0\nsource flow/handoff/top_timing_view.tcl\n' > $(@D)/view_$*/write_view.tcl
 	LEVEL=emt_top RESULTS_DIR=$(@D)/view_$* CORNER=$* SIGNOFF_MODE=func ARRIVALS=$(@D)/emt_top_$*_arrival.txt \
-	NUM_CORES=$(TOP_HANDOFF_THREADS) LIB_FILES="$(call corner_libs,$*) $(call partition_libs,$(PARTITIONS),$*)" \
-	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call partition_lefs,$(PARTITIONS))" \
+	NUM_CORES=$(TOP_HANDOFF_THREADS) LIB_FILES="$(call corner_libs,$*) $(call top_handoff_libs,$*)" \
+	SC_LEF="$(SC_LEFS)" ADDITIONAL_LEFS="$(call top_handoff_lefs)" \
 	$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit $(@D)/view_$*/write_view.tcl \
 	  > $(@D)/emt_top_$*.log 2>&1 || (tail -30 $(@D)/emt_top_$*.log; false)
 	@! grep -E '^\[ERROR' $(@D)/emt_top_$*.log
@@ -137,11 +147,11 @@ $(TOP_HANDOFF_BAD)/abstract_read.txt: $(TOP_HANDOFF)/emt_top.lef flow/handoff/re
 	grep -q 'undefined layer (M10)' $@.tmp
 	mv $@.tmp $@
 
-$(TOP_HANDOFF_BAD)/abstract_pins.txt: $(TOP_HANDOFF)/emt_top.lef build/emt_top/final.def flow/handoff/abstract_pin_check.py
+$(TOP_HANDOFF_BAD)/abstract_pins.txt: $(TOP_HANDOFF)/emt_top.lef $(TOP_HANDOFF_DEF) flow/handoff/abstract_pin_check.py
 	mkdir -p $(@D)
 	sed '/^  PIN lkp1_tag\[3\]$$/,/^  END lkp1_tag\[3\]$$/d' $< > $(@D)/emt_top_no_pin.lef
 	@! grep -q 'PIN lkp1_tag\[3\]' $(@D)/emt_top_no_pin.lef
-	python3 flow/handoff/abstract_pin_check.py --lef $(@D)/emt_top_no_pin.lef --def build/emt_top/final.def \
+	python3 flow/handoff/abstract_pin_check.py --lef $(@D)/emt_top_no_pin.lef --def $(TOP_HANDOFF_DEF) \
 	  > $@.tmp; status=$$?; cat $@.tmp; test $$status -eq 1
 	grep -q 'FAIL  signal pins of the DEF in the abstract: 391 of 392, missing lkp1_tag\[3\]' $@.tmp
 	mv $@.tmp $@
@@ -184,7 +194,7 @@ $(TOP_HANDOFF_BAD)/own_reference_ports.txt: $(TOP_HANDOFF)/emt_top_SS.lib $(TOP_
 # remakes them or the layout behind them.
 TOP_HANDOFF_BAD_CASES := $(addprefix $(TOP_HANDOFF_BAD)/,abstract_pins.txt abstract_read.txt pin_access.txt port_slack.txt)
 TOP_HANDOFF_BAD_INPUTS := $(TOP_HANDOFF)/emt_top.lef $(TOP_HANDOFF)/emt_top_SS.lib $(TOP_HANDOFF)/emt_top_func.sdc \
-                          build/emt_top/final.def
+                          $(TOP_HANDOFF_DEF)
 
 .PHONY: check-handoff-top-bad
 check-handoff-top-bad:
