@@ -45,6 +45,25 @@ eco-checks: eco-source
 	done
 	@! grep -v ' exit 0$$' build/eco/checks/summary.txt
 
+# Release 1.2's hand-off set in build/eco/handoff, and its checks: the changed bank and top from
+# build/eco and their whole sign-off runs, the base's front-end. make eco-checks must have run
+# first, since the set's flat timing is compared with its check-flat in build/eco/checks.
+ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_DIR=build/eco/handoff \
+  emt_bank_LAYOUT=build/eco/emt_bank emt_top_LAYOUT=build/eco/emt_top \
+  emt_bank_MAKE_GDS=eco-bank emt_top_MAKE_GDS=eco-top emt_bank_MAKE_VIEWS=eco-views
+
+.PHONY: eco-views eco-handoff eco-check-handoff eco-check-handoff-bad
+eco-views: $(ECO_BANK_VIEWS)
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF_VARS)
+
+eco-check-handoff-bad:
+	$(MAKE) --no-print-directory check-handoff-bad $(ECO_HANDOFF_VARS)
+
 # Power of release 1.2 at the workload, by kind and by register group, as make power-report
 # measures the base: the changed bank and top, the base's front-end
 .PHONY: eco-power

@@ -26,6 +26,19 @@ endif
 # checksum that its sign-off run recorded.
 HANDOFF_REPORTS = $(foreach level,emt_top emt_frontend emt_bank,$($(level)_OUT)/report.json)
 
+# The layout folder of each level, which holds its final database and GDS (and a partition's
+# views), and the make targets that build them. The defaults are the base layouts; release 1.2's
+# set takes the changed bank and top from build/eco (make eco-handoff, eco.mk). tools/handoff_top.mk,
+# included earlier, repeats the defaults.
+emt_top_LAYOUT ?= build/emt_top
+emt_frontend_LAYOUT ?= build/emt_frontend
+emt_bank_LAYOUT ?= build/emt_bank
+emt_top_MAKE_GDS ?= gds-top
+emt_frontend_MAKE_GDS ?= gds-frontend
+emt_bank_MAKE_GDS ?= gds-bank
+emt_frontend_MAKE_VIEWS ?= views
+emt_bank_MAKE_VIEWS ?= views
+
 # $(call signed_off,DESTINATION,SOURCE,TARGET)
 signed_off = --copy $(1) $(2) 'make $(3)'
 # $(call signoff_output,DESTINATION,LEVEL,FILE)
@@ -33,24 +46,24 @@ signoff_output = --copy $(1) $($(2)_OUT)/$(3) 'signoff run signoff/$(2).toml --o
 
 # $(call partition_files,PARTITION)
 partition_files = \
-  $(call signed_off,$(1)/$(1).gds,build/$(1)/final.gds,gds-$(subst emt_,,$(1))) \
-  $(call signed_off,$(1)/$(1).lef,build/$(1)/views/$(1).lef,views) \
-  $(foreach corner,$(VIEW_CORNERS),$(call signed_off,$(1)/$(1)_$(corner).lib,build/$(1)/views/$(1)_$(corner).lib,views)) \
+  $(call signed_off,$(1)/$(1).gds,$($(1)_LAYOUT)/final.gds,$($(1)_MAKE_GDS)) \
+  $(call signed_off,$(1)/$(1).lef,$($(1)_LAYOUT)/views/$(1).lef,$($(1)_MAKE_VIEWS)) \
+  $(foreach corner,$(VIEW_CORNERS),$(call signed_off,$(1)/$(1)_$(corner).lib,$($(1)_LAYOUT)/views/$(1)_$(corner).lib,$($(1)_MAKE_VIEWS))) \
   $(call signoff_output,$(1)/$(1).v,$(1),layout/final.v) \
   $(foreach corner,$(HANDOFF_SET_CORNERS),$(call signoff_output,$(1)/$(1)_$(corner).spef,$(1),parasitics/$(corner).spef))
 
 HANDOFF_COPIES = \
-  $(call signed_off,emt_top/emt_top.gds,build/emt_top/final.gds,gds-top) \
+  $(call signed_off,emt_top/emt_top.gds,$(emt_top_LAYOUT)/final.gds,$(emt_top_MAKE_GDS)) \
   $(foreach p,$(PARTITIONS),$(call partition_files,$(p))) \
   $(foreach corner,$(HANDOFF_SET_CORNERS),$(call signoff_output,flat/emt_top_$(corner).spef,emt_top,parasitics/$(corner).spef))
 
-# The sign-off folders in use, rewritten only when they change, so that a set made from other
+# The sign-off and layout folders in use, rewritten only when they change, so that a set made from other
 # runs' outputs (a release run's --out folders, say) is made again whole.
 HANDOFF_SOURCES := $(HANDOFF_LOGS)/sources.txt
 
 $(HANDOFF_SOURCES): handoff-sources-check
 	@mkdir -p $(@D)
-	@echo '$(foreach level,emt_top emt_frontend emt_bank,$($(level)_OUT))' > $@.new
+	@echo '$(foreach level,emt_top emt_frontend emt_bank,$($(level)_OUT) $($(level)_LAYOUT))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # no file and no recipe, so the list above is looked at in every run
