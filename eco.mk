@@ -45,6 +45,33 @@ eco-checks: eco-source
 	done
 	@! grep -v ' exit 0$$' build/eco/checks/summary.txt
 
+# Faults planted by hand in a copy of release 1.2's patched RTL, one patch each in
+# tests/cases/eco/faults, since the mutant draw took none in the new logic. The bench is
+# sign-off's, with the top's release 1.2 configuration pointed at the copy, and must fail on
+# each, but pass on sync3, whose three synchronizer stages the interface specification allows.
+ECO_FAULTS_DIR := build/eco/checks/faults
+ECO_FAULTS := $(sort $(basename $(notdir $(wildcard tests/cases/eco/faults/*.patch))))
+ECO_FAULTS_GOOD := sync3
+ECO_FAULT_JOBS ?= 4
+
+# $(call eco_fault_bench,NAME)
+eco_fault_bench = rm -rf $(ECO_FAULTS_DIR)/$(1) && mkdir -p $(ECO_FAULTS_DIR)/$(1) && \
+  cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_FAULTS_DIR)/$(1)/ && \
+  patch -d $(ECO_FAULTS_DIR)/$(1) -p1 -s --no-backup-if-mismatch < tests/cases/eco/faults/$(1).patch && \
+  python3 eco/design.py design.json $(ECO_FAULTS_DIR)/$(1) > $(ECO_FAULTS_DIR)/$(1)/emt_top.json && \
+  sed 's\#^design = .*\#design = "$(ECO_FAULTS_DIR)/$(1)/emt_top.json"\#' signoff/emt_top_eco.toml > $(ECO_FAULTS_DIR)/$(1)/emt_top.toml && \
+  grep -q '^design = "$(ECO_FAULTS_DIR)/$(1)/emt_top.json"' $(ECO_FAULTS_DIR)/$(1)/emt_top.toml && \
+  signoff run $(ECO_FAULTS_DIR)/$(1)/emt_top.toml --only bench -j $(ECO_FAULT_JOBS) --out $(ECO_FAULTS_DIR)/$(1)/bench
+
+.PHONY: eco-check-faults
+eco-check-faults: eco-source
+	@status=0; for fault in $(ECO_FAULTS); do $(MAKE) --no-print-directory eco-fault-$$fault || status=1; done; exit $$status
+
+eco-fault-%: CHECKS_DIR := build/eco/checks
+eco-fault-%: eco-source
+	$(if $(filter $*,$(ECO_FAULTS_GOOD)),$(call expect_pass,eco-fault-$*,$(call eco_fault_bench,$*)),$(call expect_miss,eco-fault-$*,$(call eco_fault_bench,$*),'FAIL  bench'))
+	@grep -E '^(PASS|FAIL)  bench|fail run|BENCH FAIL' $(CHECKS_DIR)/$(if $(filter $*,$(ECO_FAULTS_GOOD)),good,bad)/eco-fault-$*.log | cut -c1-160 | head -6
+
 # Release 1.2's hand-off set in build/eco/handoff, and its checks: the changed bank and top from
 # build/eco and their whole sign-off runs, the base's front-end. make eco-checks must have run
 # first, since the set's flat timing is compared with its check-flat in build/eco/checks.

@@ -1,0 +1,15 @@
+Planted fault in release 1.2's patched RTL, for make eco-check-faults: a synchronizer of one
+stage.
+Written by hand, as a diff against the patched copy that make eco-source writes.
+
+--- a/rtl/top/emt_top.sv
++++ b/rtl/top/emt_top.sv
+@@ -662,7 +662,7 @@
+   // CONTROL bit to the core clock
+   emt_sync #(
+     .WIDTH  (1),
+-    .STAGES (2)
++    .STAGES (1)
+   ) u_control_sync (
+     .clk   (clk),
+     .rst_n (rst_sync_n),

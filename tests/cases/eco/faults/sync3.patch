@@ -1,0 +1,16 @@
+Planted fault in release 1.2's patched RTL, for make eco-check-faults: a synchronizer of three
+stages, whose results still obey the bit from the fourth clk edge after the write, as the
+interface specification allows: the good case, which the bench must pass.
+Written by hand, as a diff against the patched copy that make eco-source writes.
+
+--- a/rtl/top/emt_top.sv
++++ b/rtl/top/emt_top.sv
+@@ -662,7 +662,7 @@
+   // CONTROL bit to the core clock
+   emt_sync #(
+     .WIDTH  (1),
+-    .STAGES (2)
++    .STAGES (3)
+   ) u_control_sync (
+     .clk   (clk),
+     .rst_n (rst_sync_n),
