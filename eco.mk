@@ -77,7 +77,8 @@ eco-fault-%: eco-source
 # first, since the set's flat timing is compared with its check-flat in build/eco/checks.
 ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_DIR=build/eco/handoff \
   emt_bank_LAYOUT=build/eco/emt_bank emt_top_LAYOUT=build/eco/emt_top \
-  emt_bank_MAKE_GDS=eco-bank emt_top_MAKE_GDS=eco-top emt_bank_MAKE_VIEWS=eco-views
+  emt_bank_MAKE_GDS=eco-bank emt_top_MAKE_GDS=eco-top emt_bank_MAKE_VIEWS=eco-views \
+  emt_bank_CONFIG=signoff/emt_bank_eco.toml emt_top_CONFIG=signoff/emt_top_eco.toml
 
 .PHONY: eco-views eco-handoff eco-check-handoff eco-check-handoff-bad
 eco-views: $(ECO_BANK_VIEWS)

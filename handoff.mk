@@ -38,11 +38,15 @@ emt_frontend_MAKE_GDS ?= gds-frontend
 emt_bank_MAKE_GDS ?= gds-bank
 emt_frontend_MAKE_VIEWS ?= views
 emt_bank_MAKE_VIEWS ?= views
+# the sign-off configuration of each level's run, named in the MANIFEST
+emt_top_CONFIG ?= signoff/emt_top.toml
+emt_frontend_CONFIG ?= signoff/emt_frontend.toml
+emt_bank_CONFIG ?= signoff/emt_bank.toml
 
 # $(call signed_off,DESTINATION,SOURCE,TARGET)
 signed_off = --copy $(1) $(2) 'make $(3)'
 # $(call signoff_output,DESTINATION,LEVEL,FILE)
-signoff_output = --copy $(1) $($(2)_OUT)/$(3) 'signoff run signoff/$(2).toml --out $($(2)_OUT)'
+signoff_output = --copy $(1) $($(2)_OUT)/$(3) 'signoff run $($(2)_CONFIG) --out $($(2)_OUT)'
 
 # $(call partition_files,PARTITION)
 partition_files = \
