@@ -206,7 +206,8 @@ check-handoff-flat-%:
 # by 10 ps, either way, lies beyond a tolerance of 5 ps.
 HANDOFF_VIEW_TOLERANCE ?= 5
 
-# The shift-mode port slacks run too, where they only show that no port fails. The delivered
+# The shift-mode port slacks run too, where they only show that no port fails. A port slack run
+# that fails (a negative slack) fails the check, and the comparisons still run. The delivered
 # views and constraints are taken as they stand (make -o), so that the check never remakes a
 # view, nor the layout behind it. The port slacks are run again every time, since make -o would
 # also keep those of an earlier view.
@@ -216,8 +217,8 @@ HANDOFF_VIEW_INPUTS := $(foreach corner,SS FF,$(TOP_HANDOFF)/emt_top_$(corner).l
 check-handoff-view:
 	@for file in $(HANDOFF_VIEW_INPUTS); do test -f $$file || { echo "$@: $$file is missing" >&2; exit 2; }; done
 	@rm -f $(TOP_HANDOFF_PORT_SLACK)
-	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_VIEW_INPUTS)) $(TOP_HANDOFF_PORT_SLACK)
-	@status=0; for corner in SS FF; do $(MAKE) --no-print-directory check-handoff-view-$$corner || status=1; done; exit $$status
+	@status=0; $(MAKE) --no-print-directory -k $(addprefix -o ,$(HANDOFF_VIEW_INPUTS)) $(TOP_HANDOFF_PORT_SLACK) || status=1; \
+	for corner in SS FF; do $(MAKE) --no-print-directory check-handoff-view-$$corner || status=1; done; exit $$status
 
 check-handoff-view-%:
 	@test $(HANDOFF_LOGS)/flat_$*-func.txt -nt $(HANDOFF_DIR)/MANIFEST || \

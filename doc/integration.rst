@@ -896,7 +896,10 @@ Other limits of what was checked:
   view's hold slack is 5.6 to 9.5 ps smaller, because the front-end's view
   times the inputs of a gate that carry one signal as switching together (the
   hand-off run record). The view is pessimistic there, never optimistic. At FF
-  it passes. In shift mode, OpenSTA passes no clock edge through a clock gate
+  it passes. Release 1.2's FF view, read with the ``shift`` constraints, gives
+  ``reg_write`` -1.1 ps of hold, 1.4 ps below flat timing's +0.3 ps on the new
+  read path of CONTROL: the chip's own hold margin on that input in shift mode
+  is that thin. In shift mode, OpenSTA passes no clock edge through a clock gate
   whose test enable is held at 1; the delivered flat loader takes the gates'
   test pins at 0 in shift mode so that the registers behind them are timed,
   and another timer may need the same step.
@@ -922,7 +925,9 @@ then the top, and are judged again by ``make signoff``, which rebuilds every
 level from a clean checkout and runs the whole sign-off and our own checks. The files that ``make handoff`` writes
 itself (the abstract, timing views and constraints of the top, the flat netlist
 and constraints, the budgets, the clock table and the MANIFEST) follow from
-those databases and are written again by ``make handoff``.
+those databases and are written again by ``make handoff``. ``make
+eco-handoff`` builds the same set for release 1.2 in ``build/eco/handoff/``,
+from its changed bank and top and the base's front-end.
 
 .. list-table::
    :header-rows: 1

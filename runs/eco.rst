@@ -257,11 +257,27 @@ The patched bench passes its 12 runs on the patched RTL and fails 4 of them (bas
 core_reset, reg_reset) on release 1.1's, and release 1.1's bench passes on the base. The
 mutants that sign-off drew on the patched RTL (top 26 of 30 and 18 of 20 in control, bank 30
 and 18) include none in the new logic. Faults planted by hand in a copy of the patched RTL
-were each caught by the bench: a synchronizer of one stage or of four, the mask stuck at 0,
-the mask applied to misses, CONTROL without its reset, the bank's old error rule, and one
-lane given the bit a cycle late. A synchronizer of three stages passed, since its results
-still obey the bit from the fourth ``clk`` edge, as the specification allows. The four-state
-reset run failed on CONTROL without its reset (``make eco-check-bad``).
+stand in for them, one patch each in ``tests/cases/eco/faults``, and ``make eco-check-faults``
+runs sign-off's bench on each, with the top's release 1.2 configuration pointed at the copy.
+At ``fea1abd`` (10 min 26 s, four jobs a run) the bench failed on all seven faults and passed
+the good case:
+
+=====================================================  ============================================
+Fault                                                   Bench runs that failed
+=====================================================  ============================================
+The bank's error rule of release 1.1                    errors (677 errors), core_reset
+CONTROL without its register reset                      errors, reg_reset (CONTROL read 00000001)
+Lane 1 given the bit a ``clk`` cycle after lane 0       errors (6 errors)
+The mask also clears the error of a miss                errors, core_reset
+The mask never applied                                  errors (601 errors), core_reset
+A synchronizer of one stage                             errors (31 errors)
+A synchronizer of four stages                           errors (28 errors)
+A synchronizer of three stages (good case)              none: 16 of 16 passed
+=====================================================  ============================================
+
+Three stages pass, since the results still obey the bit from the fourth ``clk`` edge, as the
+specification allows. The four-state reset run failed on CONTROL without its reset (``make
+eco-check-bad``).
 
 
 What was not run
@@ -271,8 +287,10 @@ What was not run
 * No other spare was tried for the changed paths, since all met with margin but the CONTROL
   read path's hold at FF in shift mode.
 * The mutant draw on the patched RTL took no mutant from the new logic, so the hand-planted
-  faults above stand in for it; they are not part of any make target.
-* The hand-off set was built on the base's layouts (``handoff.rst``); a set with release 1.2's
-  bank and top was not built.
+  faults above (``make eco-check-faults``, outside CI) stand in for it.
+* Release 1.2's hand-off set (``make eco-handoff``) was built in the project's build, and
+  ``make eco-check-handoff`` fails in two parts (``handoff.rst``): the SS view on four lookup
+  key holds, pessimistic, as on the base, and the FF view's shift-mode port slack on
+  ``reg_write``, -1.1 ps of hold, where flat timing gives the new CONTROL read path +0.3 ps.
 * DRC ran on the windows that sign-off draws, as for release 1.1.
 

@@ -296,6 +296,97 @@ layouts' set ``make check-handoff-bad`` took 30 s, and every case behaved as it 
 The good case of the view comparison holds a port 4.5 ps optimistic and one 4.5 ps
 pessimistic, and passes.
 
+Release 1.2's set
+-----------------
+
+``make eco-handoff`` builds release 1.2's set in ``build/eco/handoff/`` by ``make handoff``
+with the changed bank and top: their layout folders ``build/eco/emt_bank`` and
+``build/eco/emt_top`` (GDS, final database, the bank's views), their release runs
+``build/signoff/emt_bank_eco`` and ``emt_top_eco``, and the base's front-end and its run. The
+hand-off rules take each level's layout folder, make targets and sign-off configuration from
+variables (``emt_bank_LAYOUT`` and so on), whose defaults are the base's. The top's abstract
+keeps the base floorplan's bumps, which a metal-only change does not move. ``make
+eco-check-handoff`` and ``make eco-check-handoff-bad`` run the checks on it, against
+check-flat's reports of ``make eco-checks`` in ``build/eco/checks/flat``.
+
+The run, in the project's build, on the release runs of release 1.2 (SIGNOFF PASS with
+``--release`` each, on the GDS that the clean checkout of ``b9f3e7e`` rebuilt byte for byte):
+``make eco-handoff`` at ``585da84`` made every file from empty in 15 min 23 s with four threads
+a session. The MANIFEST then named the sign-off configuration of the base for the changed
+levels' netlists and SPEF, and was written again at ``d2a54c6``, which names
+``signoff/emt_bank_eco.toml`` and ``emt_top_eco.toml`` (1 s, no other file made again; the
+budget files and the clock table name ``585da84``)::
+
+    hand-off set build/eco/handoff: PASS, 35 files in its MANIFEST, faults: 0
+
+Its copies match the checksums that the release runs recorded, the bank's GDS and views those
+of ``build/eco/emt_bank``, and the top's GDS is ``8a8d1067`` (MD5). The top's abstract passed
+its pin comparison with the changed top's DEF (392 signal and 2 supply pins) and the wiring of
+a chip block to every pin (392 of 392, no violation).
+
+``make eco-check-handoff`` took 5 min 23 s and fails in two parts:
+
+* MANIFEST: 35 checksums, PASS. Abstracts: the router read the three LEF files with no error or
+  warning, PASS.
+* Flat timing of the set: PASS in all four runs, every figure equal to check-flat's on release
+  1.2: setup / hold +17.313 / +11.597 ps at SS in func mode, +535.243 / +11.597 ps at SS in shift
+  mode, +269.108 / +2.103 ps at FF in func mode and +749.818 / +0.331 ps at FF in shift mode.
+* The top's views against flat timing, func mode: FF PASS (390 ports, no fault); SS FAIL on the
+  same four lookup key holds as on the base, 5.6 to 9.5 ps pessimistic, with the same cause
+  (the front-end's view, which release 1.2 keeps). Each side counts from one register for each
+  clock, as on the base: at SS ``u_bank1/u_input.data[96]$_DFF_P_/CLK`` for ``clk`` (455.0 /
+  523.8 ps early / late; the base's set counted from ``u_bank2/u_access.stage6_data[21]``,
+  453.9 / 525.1 ps) and ``spare_001_sdfhx1_11/CLK`` for ``reg_clk``, now release 1.2's CONTROL
+  flop (279.2 / 316.6 ps); at FF ``u_frontend/g_bank[0].u_bank_queue.storage[1055]$_DFF_P_/CLK``
+  (295.7 / 339.0 ps) and ``u_regport.g_key[2].word[5]$_DFF_P_/CLK`` (171.0 / 194.7 ps).
+* The port slack of the FF view in shift mode fails on one port, ``reg_write``, with -1.1 ps of
+  hold. Flat timing in shift mode at FF gives that port +0.3 ps, the set's worst hold, on the
+  new path from ``reg_write`` to ``u_regport.reg_rdata[0]`` through release 1.2's spare cells.
+  The view lies 1.4 ps below flat timing there, as it does on ``reg_write`` in func mode (5.8
+  against 7.2 ps) and on every register input at FF (-1.5 to -1.3 ps), so the view is within
+  its tolerance and the margin on the path is what is thin. On the base's set, where that path
+  had its hold cells, every shift-mode group kept at least 5.0 ps of hold at FF. Before this run
+  a failing port slack run stopped ``check-handoff-view`` before its comparisons; the
+  comparisons now run after it, and the failure still fails the check.
+
+The differences by port group, view less flat, on release 1.2's set:
+
+=============  =====  ==================  ==================
+Ports, corner  Count  Setup               Hold
+=============  =====  ==================  ==================
+Lookups, SS    210    -2.6 to +0.4 ps     -9.5 to +2.3 ps
+Results, SS    72     -1.9 to -0.2 ps     -0.4 to +0.9 ps
+Reg. in, SS    41     +0.1 to +0.9 ps     -1.2 to -1.0 ps
+Reg. out, SS   33     -1.8 to -1.5 ps     +0.7 to +0.9 ps
+``rst_n``, SS  1      -4.9 ps             untimed both
+Scan in, SS    16     -3.8 to +2.0 ps     -1.8 to +3.6 ps
+Scan out, SS   16     -2.2 to +2.3 ps     -2.4 to +1.2 ps
+Lookups, FF    210    -2.1 to +0.2 ps     -4.7 to +1.9 ps
+Results, FF    72     -0.7 to -0.1 ps     -0.7 to -0.3 ps
+Reg. in, FF    41     +0.6 to +1.1 ps     -1.5 to -1.3 ps
+Reg. out, FF   33     -1.7 to -1.6 ps     +0.9 to +1.0 ps
+``rst_n``, FF  1      +2.4 ps             untimed both
+Scan in, FF    16     -3.0 to +0.2 ps     -0.6 to +3.0 ps
+Scan out, FF   16     -1.9 to +3.8 ps     -3.7 to +0.9 ps
+=============  =====  ==================  ==================
+
+Against the base's set, no end of a group's range moved by more than 0.8 ps (``rst_n`` setup at
+SS, from -4.1 to -4.9 ps). The worst slacks, view and flat, are 153.1 / 154.1 ps of setup on the lookups
+and 40.5 / 41.5 ps of hold on the register inputs at SS, and 319.2 / 320.3 and 5.8 / 7.2 ps at
+FF, on ``reg_write`` (11.9 / 13.3 ps on the base's set).
+
+``make eco-check-handoff-bad`` (17 s) and ``make check-handoff-good`` passed on this set: every
+case of the table above behaved as it must. The cases made from the set moved ``rst_n`` setup
+at SS up (to +5.1 ps optimistic), ``scan_in[14]`` hold at SS down (-6.4 ps), ``lkp1_key[81]``
+hold at FF up (+5.3 ps) and ``scan_out[5]`` setup at FF down (-6.2 ps), and each failed naming
+that port; the own-reference case failed on both clocks' references (758 faults). With the
+command line's ``CHECKS_DIR`` of ``make eco-checks``, the logs of these cases are in
+``build/eco/checks/bad``.
+
+The clock table of the set equals ``clock_insertion.txt``: insertion 537.3 ps, skew 41.1 ps,
+bank latencies 236.6 to 238.0 ps and the front-end's 256.0 ps (the base's 537.8 ps, 41.9 ps
+and 237.4 to 238.8 ps). The ten worst paths of release 1.2 are in ``worst_paths.txt``.
+
 What was not run
 ----------------
 
@@ -317,3 +408,6 @@ What was not run
   now take the delivered views and constraints as they stand (``make -o``).
 - No DRC or LVS was run on the copied GDS files, which are byte for byte those that the
   sign-off runs judged.
+- Release 1.2's set was built in the project's build, on its release runs there; the clean
+  checkout of ``b9f3e7e`` made no hand-off set. Its TT views, like the base's, were compared
+  with nothing.

@@ -84,7 +84,7 @@ Records
   on a planted fault, with synthesis, bench, coverage and mutant figures unchanged.
 - ``handoff.rst``: ``make handoff``: the delivered set, its flat timing equal to check-flat's
   at SS and FF in both modes, the top's views with their chip constraints against flat timing
-  port by port, the LEF reads and the bad inputs.
+  port by port, the LEF reads and the bad inputs, for the base and for release 1.2.
 - ``release_1.0.rst``: ``make signoff`` from a clean checkout of ``2b94fb0`` and the release
   runs at ``fd92852``, every level SIGNOFF PASS; ``worst_paths.txt`` lists each level's ten
   worst paths from that run.

@@ -51,14 +51,17 @@ In the project's build, ``make equiv`` proved the base's placed bank, front-end 
 release 1.1's RTL, the spare cells left out of the comparison as cells that no output depends
 on. ``make record-checks CHECKS_DIR=build/eco/checks`` then wrote ``clock_insertion.txt``,
 ``flat_timing_SS-func.txt``, ``flat_timing_FF-func.txt`` and ``worst_paths.txt`` from release
-1.2's runs in the clean checkout.
+1.2's runs in the clean checkout. That worst-path report had timed the top over the base bank's
+views; at ``a78fff1`` the report takes the views beside the abstracts that the checks name, and
+``worst_paths.txt`` was written again from release 1.2's release runs in the project's build
+(same GDS): one line moved, the read-back row's hold from +34.0 to +33.9 ps.
 
 What moved against release 1.1: insertion fell from 543.0 to 537.3 ps and the skew rose from
 33.5 to 41.1 ps, with the bank copies 2 to 3 ps earlier and the front-end 3.8 ps later than
 before, all within 20 ps of the 250 ps budget. The bank's ten worst setup paths are still its
 east read-back inputs, now from +7.4 ps (+3.9 in release 1.1), and its worst hold at FF is a
 scan link inside the read-back register, +2.1 ps (+3.5). The top's worst hold from a partition
-is still the bank's read-back row into the front-end, +34.0 ps (+33.5). The worst flat hold at
+is still the bank's read-back row into the front-end, +33.9 ps (+33.5). The worst flat hold at
 FF in shift mode is release 1.2's new read path of CONTROL, +0.3 ps (``eco.rst``).
 
 Figures against release 1.1
@@ -96,12 +99,11 @@ What was not run
 * The DRC deck ran on the windows that sign-off draws at each level, as for release 1.1.
 * The SRAMs have typical views only, so their paths, power and IR drop are estimates.
 * Power was measured at TT in functional mode only; release 1.2 at the workload only.
-* The top's ten worst paths of release 1.2 were read with the base bank's timing views, since
-  the report takes the partitions' views from the base's build; release 1.2's bank views
-  differ from them inside the bank only.
-* The mutant draw on the patched RTL took no mutant from the new logic; hand-planted faults
-  stand in for it (``eco.rst``).
+* The mutant draw on the patched RTL took no mutant from the new logic; seven hand-planted
+  faults stand in for it, each caught by the bench (``make eco-check-faults``, ``eco.rst``).
 * No flipped copy went through DRC, LVS or timing.
-* The hand-off set was built and checked on the base's layouts and runs (``handoff.rst``), where
-  the top's SS view misses its 5 ps tolerance on four ports, pessimistic. Release 1.2's own set,
-  with its changed bank and top, was not built.
+* The hand-off sets of the base and of release 1.2 were built and checked in the project's
+  build, on the release runs there, after this run (``handoff.rst``). ``make check-handoff``
+  fails on both: the top's SS view is 5.6 to 9.5 ps pessimistic on four lookup key holds; and on
+  release 1.2 the FF view's shift-mode port slack reads -1.1 ps of hold on ``reg_write``, where
+  flat timing gives +0.3 ps on the new CONTROL read path.

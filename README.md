@@ -61,18 +61,22 @@ Open, and written down in the run records:
   rings stopped.
 - A copy placed with MX or R180 would put the lookup and result pins of one layer off the
   routing grid (`doc/integration.rst`, section Orientation).
-- `make check-handoff` on the base's layouts fails in one part: the top's SS timing view is 5.6
-  to 9.5 ps pessimistic against flat timing on the hold of four lookup key inputs, beyond its
-  tolerance of 5 ps either way, now that both count each clock's ports from one register
-  (`runs/handoff.rst`). The FF view, the flat figures, the abstracts and the MANIFEST pass.
-  Release 1.2's own hand-off set, with its changed bank and top, was not built.
-- The bench's mutant draw took no mutant from release 1.2's new logic; hand-made faults of it
-  (a synchronizer of one or four stages, the mask stuck or applied to misses, CONTROL without
-  its reset, release 1.1's error rule, one lane a cycle late) were each caught by the bench, and
-  a three-stage synchronizer, which the specification allows, passed (`runs/eco.rst`).
+- `make check-handoff` fails on the hand-off sets of the base and of release 1.2
+  (`make eco-handoff`, `make eco-check-handoff`) in the same part: the top's SS timing view is
+  5.6 to 9.5 ps pessimistic against flat timing on the hold of four lookup key inputs, beyond
+  its tolerance of 5 ps either way, because the front-end's view times a gate's inputs on one
+  net as switching together (`runs/handoff.rst`). On release 1.2's set it also fails the FF
+  view's shift-mode port slack on `reg_write`, -1.1 ps of hold, 1.4 ps below flat timing as on
+  every register input at FF. The FF view in func mode, the flat figures, the abstracts and
+  the MANIFEST pass on both.
 - Flat hold at FF in shift mode is +0.3 ps on release 1.2, on its new path from `reg_write` to
   `reg_rdata[0]`, which has none of the hold cells of the path that it replaced (base +2.1 ps,
   inside the bank; release 1.1 +3.4 ps).
+- The bench's mutant draw took no mutant from release 1.2's new logic; seven faults of it
+  planted by hand (a synchronizer of one or four stages, the mask stuck or applied to misses,
+  CONTROL without its reset, release 1.1's error rule, one lane a cycle late) are each caught by
+  the bench, and a three-stage synchronizer, which the specification allows, passes (`make
+  eco-check-faults`, outside CI; `runs/eco.rst`).
 
 ## Targets and results
 
@@ -125,7 +129,8 @@ signed-off databases and the whole sign-off runs' outputs, with no new layout: t
 GDS; the top's abstract, Liberty at SS, TT and FF and constraints by mode; the flat netlist
 with its constraints and every level's SPEF; the partitions' abstracts, Liberty, netlists,
 SPEF and budget files; the per-instance clock table; and a MANIFEST of checksums. `make
-check-handoff` reloads the set and compares it with flat timing (`runs/handoff.rst`). How the
+check-handoff` reloads the set and compares it with flat timing (`runs/handoff.rst`). `make
+eco-handoff` builds release 1.2's set, with its changed bank and top, in `build/eco/handoff/`. How the
 eight copies of `emt_top` are placed, clocked, reset, fed and tested is described in
 `doc/integration.rst`.
 
@@ -177,6 +182,8 @@ by register group, and `make eco-power` release 1.2's at the workload (`runs/pow
 | `make eco-source` | release 1.2's RTL, bench and model: the patches in `eco/` on a copy in `build/eco/source` |
 | `make eco`, or `eco-bank`, `eco-top` | release 1.2's change in metal on the base's final databases, the changed bank's views, the GDS and the slack of the changed paths, under `build/eco/` |
 | `make eco-checks`, `eco-check-bad`, `eco-power` | the own checks on release 1.2; the reset run on its bad input; its power at the workload |
+| `make eco-check-faults` | release 1.2's bench on each fault planted in its new logic (`tests/cases/eco/faults`), which it must fail, and on the allowed three-stage synchronizer, which it must pass (outside CI) |
+| `make eco-handoff`, `eco-check-handoff`, `eco-check-handoff-bad` | release 1.2's hand-off set in `build/eco/handoff/` and its checks, after `make eco-checks` |
 | `make report-spares` | the spare cells of every level: count, mix, share and spacing |
 | `make final-pictures`, `release-pictures` | pictures of the final layouts with clock gates, spares and ECO cells marked |
 | `make power-report`, `power-window`, `power-bad` | power by level, kind and register group at the workload and at low load; the low-load window; the power scripts on bad inputs |
