@@ -409,5 +409,7 @@ What was not run
 - No DRC or LVS was run on the copied GDS files, which are byte for byte those that the
   sign-off runs judged.
 - Release 1.2's set was built in the project's build, on its release runs there; the clean
-  checkout of ``b9f3e7e`` made no hand-off set. Its TT views, like the base's, were compared
+  checkout of ``b9f3e7e`` made no hand-off set. A clean clone of ``0a43da7`` on a new machine
+  built it again after its ``make signoff`` and ``make eco-check-handoff`` failed on the same
+  two parts (``release_1.2.rst``, section Again on a new machine). Its TT views, like the base's, were compared
   with nothing.

@@ -64,6 +64,20 @@ scan link inside the read-back register, +2.1 ps (+3.5). The top's worst hold fr
 is still the bank's read-back row into the front-end, +33.9 ps (+33.5). The worst flat hold at
 FF in shift mode is release 1.2's new read path of CONTROL, +0.3 ps (``eco.rst``).
 
+Again on a new machine
+----------------------
+
+On a new machine with an empty cache, ``make signoff SIGNOFF_ARGS=--release`` ran in a fresh
+clone of ``0a43da7`` (release 1.2 with its later records and hand-off rules) beside the project
+folder, with an empty ``build/``, at the Makefile's defaults, the first 29 minutes beside a CI
+run. It passed in 218 min 15 s with the same verdicts as above (base bank 29, front-end 29 and
+top 30 passed; release 1.2's bank 30 and top 31; every own check and report exit 0), and its
+five GDS are byte for byte those above (``affad82b``, ``c4aa8438``, ``0afba7ec``, ``d0d476de``,
+``8a8d1067``). In the same clone ``make eco-handoff`` then built release 1.2's set (PASS, 35
+files, 34 min) and ``make eco-check-handoff`` (17 min) failed on the same two parts as in
+``handoff.rst``: the SS view on four lookup key holds and the FF view's shift-mode port slack
+on ``reg_write``; its MANIFEST, abstracts, flat timing and FF func view passed.
+
 Figures against release 1.1
 ---------------------------
 

@@ -149,7 +149,8 @@ level, and release 1.2's bench at the bank and the top with its mutants and cove
 top on the patched copy; it synthesizes and places the bank with the layout tool's run record,
 proves the placed bank and front-end equal to their RTL, runs the early sign-off checks of
 every level and the floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `ba3d14f` with an empty HOME passed
-all 18 steps in 20 minutes (one of `a6ab1af` in 21, beside a `make signoff`).
+all 18 steps in 20 minutes (one of `a6ab1af` in 21, beside a `make signoff`); on a new
+machine, one of `0a43da7` passed all 18 in 29 minutes beside a `make signoff`.
 
 `make signoff` rebuilds every level of the base to GDS, makes release 1.2's change on it, runs
 the whole sign-off at the base's bank, front-end and top and at release 1.2's bank and top in
@@ -157,7 +158,8 @@ that order, then the project's own checks on the base and on release 1.2, and wr
 to `build/signoff/summary.txt`. It passes only when every run says SIGNOFF PASS and every own
 check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`), of
 `2b94fb0` (`runs/release_1.0.rst`), of `b20980a` (`runs/release_1.1.rst`, 131 minutes) and of
-`b9f3e7e` with `SIGNOFF_ARGS=--release` (`runs/release_1.2.rst`, 126 minutes) passed.
+`b9f3e7e` with `SIGNOFF_ARGS=--release` (`runs/release_1.2.rst`, 126 minutes) passed, and so
+did one of `0a43da7` on a new machine (218 minutes, the same five GDS byte for byte).
 `make power-report` measures every level's power at the workload and at low load, by kind and
 by register group, and `make eco-power` release 1.2's at the workload (`runs/power.rst`).
 
