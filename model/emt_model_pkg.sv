@@ -240,7 +240,11 @@ package emt_model_pkg;
     int keys_held;
     int bank_keys [BANKS];
 
+    // CONTROL bit 0
+    bit hit_error_masked;
+
     function new();
+      hit_error_masked = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         for (int i = 0; i < 256; i++) begin
           indir[b][i] = 32'd0;
@@ -342,7 +346,9 @@ package emt_model_pkg;
           end
         end
       end
-      outcome.error = !outcome.hit && outcome.uncorrectable;
+      // A hit beside an uncorrectable way keeps the error unless CONTROL masks it. The engine's probe
+      // reads hit before error, so an insert sees the same outcome either way.
+      outcome.error = outcome.uncorrectable && !(outcome.hit && hit_error_masked);
       return outcome;
     endfunction
 

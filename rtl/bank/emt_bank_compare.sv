@@ -88,7 +88,7 @@ module emt_bank_compare
   end
 
   assign hit = |match;
-  assign error = in_valid && !hit && (in_bucket_bad || (in_exists && (in_entry_bad || |uncorrectable)));
+  assign error = in_valid && (in_bucket_bad || (in_exists && (in_entry_bad || |uncorrectable)));
 
   // lookup output register
   assign lookup = in_valid && in_op == OP_LOOKUP;

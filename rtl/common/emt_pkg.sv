@@ -68,6 +68,7 @@ package emt_pkg;
   localparam int REG_ERR_PARITY = 'h12;
   localparam int REG_LOOKUPS = 'h13;
   localparam int REG_HITS = 'h14;
+  localparam int REG_CONTROL = 'h15;
 
   // commands
   localparam int CMD_W = 128;

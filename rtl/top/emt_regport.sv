@@ -30,7 +30,9 @@ module emt_regport
   input  logic [SLOT_W-1:0]          raw_rdata,
 
   input  logic [COUNTERS-1:0][31:0]  count_value,
-  input  logic                       count_ready
+  input  logic                       count_ready,
+
+  output logic                       mask_hit_error
 );
 
   localparam int RAW_ADDRESS_W = RAW_BANK_LSB + 2;
@@ -215,6 +217,15 @@ module emt_regport
     end
   end
 
+  // CONTROL
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      mask_hit_error <= 1'b0;
+    end else if (write_access && reg_addr == REG_ADDR_W'(REG_CONTROL)) begin
+      mask_hit_error <= reg_wdata[0];
+    end
+  end
+
   // read data
   always_comb begin
     case (reg_addr)
@@ -238,6 +249,7 @@ module emt_regport
       REG_ADDR_W'(REG_ERR_PARITY):        read_value = count_value[2];
       REG_ADDR_W'(REG_LOOKUPS):           read_value = count_value[3];
       REG_ADDR_W'(REG_HITS):              read_value = count_value[4];
+      REG_ADDR_W'(REG_CONTROL):           read_value = {31'd0, mask_hit_error};
       default:                            read_value = '0;
     endcase
   end

@@ -19,6 +19,7 @@ module emt_rob
   input  logic [BANKS-1:0]                  rsp_hit,
   input  logic [BANKS-1:0]                  rsp_error,
   input  logic [BANKS-1:0][RESULT_W-1:0]    rsp_result,
+  input  logic                              mask_hit_error,
 
   output logic                              res_valid,
   output logic                              res_hit,
@@ -212,7 +213,7 @@ module emt_rob
     end else begin
       if (release_head) begin
         res_hit <= head_hit;
-        res_error <= head_error;
+        res_error <= head_error && !(head_hit && mask_hit_error);
         res_result <= head_hit ? head_result : '0;
         res_tag <= head_tag;
       end

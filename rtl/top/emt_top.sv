@@ -143,6 +143,10 @@ module emt_top
   logic [4:0][31:0]                   count_value;
   logic                               count_ready;
 
+  // CONTROL bit on reg_clk and on clk
+  logic                               reg_mask_hit_error;
+  logic                               mask_hit_error;
+
   // reset synchronizers
   emt_reset_sync u_rst_sync (
     .clk        (clk),
@@ -655,47 +659,60 @@ module emt_top
     .out_parity        (land_parity[3])
   );
 
+  // CONTROL bit to the core clock
+  emt_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_control_sync (
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (reg_mask_hit_error),
+    .q     (mask_hit_error)
+  );
+
   // reorder buffers
   emt_rob #(
     .LANE (1'b0)
   ) u_rob0 (
-    .clk        (clk),
-    .rst_n      (rst_sync_n),
-    .scan_en    (scan_en),
-    .rsp_valid  (land_valid),
-    .rsp_lane   (land_lane),
-    .rsp_rob    (land_rob),
-    .rsp_tag    (land_tag),
-    .rsp_hit    (land_hit),
-    .rsp_error  (land_error),
-    .rsp_result (land_result),
-    .res_valid  (res0_valid),
-    .res_hit    (res0_hit),
-    .res_error  (res0_error),
-    .res_result (res0_result),
-    .res_tag    (res0_tag),
-    .rel        (rel0)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .rsp_valid      (land_valid),
+    .rsp_lane       (land_lane),
+    .rsp_rob        (land_rob),
+    .rsp_tag        (land_tag),
+    .rsp_hit        (land_hit),
+    .rsp_error      (land_error),
+    .rsp_result     (land_result),
+    .mask_hit_error (mask_hit_error),
+    .res_valid      (res0_valid),
+    .res_hit        (res0_hit),
+    .res_error      (res0_error),
+    .res_result     (res0_result),
+    .res_tag        (res0_tag),
+    .rel            (rel0)
   );
 
   emt_rob #(
     .LANE (1'b1)
   ) u_rob1 (
-    .clk        (clk),
-    .rst_n      (rst_sync_n),
-    .scan_en    (scan_en),
-    .rsp_valid  (land_valid),
-    .rsp_lane   (land_lane),
-    .rsp_rob    (land_rob),
-    .rsp_tag    (land_tag),
-    .rsp_hit    (land_hit),
-    .rsp_error  (land_error),
-    .rsp_result (land_result),
-    .res_valid  (res1_valid),
-    .res_hit    (res1_hit),
-    .res_error  (res1_error),
-    .res_result (res1_result),
-    .res_tag    (res1_tag),
-    .rel        (rel1)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .rsp_valid      (land_valid),
+    .rsp_lane       (land_lane),
+    .rsp_rob        (land_rob),
+    .rsp_tag        (land_tag),
+    .rsp_hit        (land_hit),
+    .rsp_error      (land_error),
+    .rsp_result     (land_result),
+    .mask_hit_error (mask_hit_error),
+    .res_valid      (res1_valid),
+    .res_hit        (res1_hit),
+    .res_error      (res1_error),
+    .res_result     (res1_result),
+    .res_tag        (res1_tag),
+    .rel            (rel1)
   );
 
   // lookup and error counters
@@ -716,27 +733,28 @@ module emt_top
 
   // register port
   emt_regport u_regport (
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_sync_n),
-    .scan_en       (scan_en),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .cmd_valid     (cmd_valid),
-    .cmd_last      (cmd_last),
-    .cmd_data      (cmd_data),
-    .cmd_space     (cmd_space),
-    .cmd_flushing  (cmd_flushing),
-    .cmd_pushed    (cmd_pushed),
-    .cmd_completed (cmd_completed),
-    .cmd_result    (cmd_result),
-    .cmd_status    (cmd_status),
-    .raw_rdata     (raw_rdata),
-    .count_value   (count_value),
-    .count_ready   (count_ready)
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_sync_n),
+    .scan_en        (scan_en),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .cmd_valid      (cmd_valid),
+    .cmd_last       (cmd_last),
+    .cmd_data       (cmd_data),
+    .cmd_space      (cmd_space),
+    .cmd_flushing   (cmd_flushing),
+    .cmd_pushed     (cmd_pushed),
+    .cmd_completed  (cmd_completed),
+    .cmd_result     (cmd_result),
+    .cmd_status     (cmd_status),
+    .raw_rdata      (raw_rdata),
+    .count_value    (count_value),
+    .count_ready    (count_ready),
+    .mask_hit_error (reg_mask_hit_error)
   );
 
   // the top's own chains
