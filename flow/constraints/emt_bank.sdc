@@ -17,10 +17,9 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 if {$mode eq "func"} {
     # Functional mode holds the scan muxes on their data inputs.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift mode holds the scan muxes on the chains.
-    set_case_analysis 1 [get_ports scan_en]
 }
+# Shift mode leaves the enable free, so that its tree to every scan flop's select pin and
+# every clock gate's test pin is timed from the pin, and both the shift and the capture paths.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
