@@ -15,7 +15,6 @@ include ci.mk
 include signoff.mk
 include handoff.mk
 include power.mk
-include eco.mk
 include pictures.mk
 
 # synthesis

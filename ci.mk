@@ -4,8 +4,7 @@
 
 CI_DIR := build/ci
 CI_LEVELS := emt_bank emt_frontend emt_top
-CI_ECO_STEPS := bench-emt_bank_eco bench-emt_top_eco mutants-emt_top_eco coverage-emt_top_eco
-CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) $(CI_ECO_STEPS) \
+CI_STEPS := mutants-emt_top $(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) \
             place-bank equiv-bank equiv-frontend $(addprefix early-,$(CI_LEVELS)) floorplan-bank
 SIGNOFF_JOBS ?= 4
 CI_CHECKS := lock,design,bench
@@ -38,13 +37,9 @@ endef
 $(CI_DIR)/bench-%.pass:
 	$(call ci_step,signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*)
 
-# mutants, drawn over the whole RTL and judged by the top's bench, on release 1.1's RTL and on
-# release 1.2's patched copy
+# mutants, drawn over the whole RTL and judged by the top's bench
 $(CI_DIR)/mutants-%.pass:
 	$(call ci_step,signoff run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$*_mutants)
-
-# release 1.2's checks read the patched copy of the sources
-$(addprefix $(CI_DIR)/,$(addsuffix .pass,$(CI_ECO_STEPS))): $$(ECO_SOURCE)/applied
 
 # line and branch coverage of each level's RTL by the top's bench
 $(CI_DIR)/coverage-%.pass:

@@ -27,9 +27,8 @@ endif
 HANDOFF_REPORTS = $(foreach level,emt_top emt_frontend emt_bank,$($(level)_OUT)/report.json)
 
 # The layout folder of each level, which holds its final database and GDS (and a partition's
-# views), and the make targets that build them. The defaults are the base layouts; release 1.2's
-# set takes the changed bank and top from build/eco (make eco-handoff, eco.mk). tools/handoff_top.mk,
-# included earlier, repeats the defaults.
+# views), and the make targets that build them. tools/handoff_top.mk, included earlier, repeats
+# the defaults.
 emt_top_LAYOUT ?= build/emt_top
 emt_frontend_LAYOUT ?= build/emt_frontend
 emt_bank_LAYOUT ?= build/emt_bank

@@ -14,9 +14,7 @@ POWER_COPIES := emt_bank=4 emt_frontend=1
 
 # The partitions' workload is their own configuration's. The top's takes the partitions' power
 # from their runs, so it has a configuration of its own at both loads.
-# POWER_ECO_LEVELS names the levels measured in their release 1.2 configuration.
-POWER_ECO_LEVELS ?=
-power_config = signoff/$(2)$(if $(filter $(2),$(POWER_ECO_LEVELS)),_eco)$(if $(filter lowload,$(1)),_lowload,$(if $(filter $(POWER_TOP),$(2)),_workload)).toml
+power_config = signoff/$(2)$(if $(filter lowload,$(1)),_lowload,$(if $(filter $(POWER_TOP),$(2)),_workload)).toml
 
 # Both together take about 25 minutes; with make -j 2 no more than two sign-off runs overlap.
 power-report:

@@ -1,6 +1,5 @@
-# Whole sign-off: every level rebuilt to GDS, the release 1.2 change made on it, the sign-off
-# command at every level of the base and of the change, bank first, and the project's own checks
-# and the worst-path report on each. Included by the Makefile.
+# Whole sign-off: every level rebuilt to GDS, the sign-off command at every level, bank first,
+# and the project's own checks and reports. Included by the Makefile.
 
 .PHONY: signoff
 
@@ -8,14 +7,13 @@
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := build/signoff
-SIGNOFF_LEVELS := emt_bank emt_frontend emt_top emt_bank_eco emt_top_eco
+SIGNOFF_LEVELS := emt_bank emt_frontend emt_top
 OWN_CHECKS := check-util check-channels check-clock check-flat check-irsum check-slvt check-holdbuf check-scan check-reset
 OWN_REPORTS := report-worst report-spares
 
 # A level's whole run goes to build/signoff/LEVEL, where the top's levels check and the flat
 # checks find it. Every step runs even when one before it fails, and the summary names each.
-signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml eco-source eco \
-         build/eco/emt_bank/synth.v build/eco/emt_top/synth.v
+signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@mkdir -p $(SIGNOFF_DIR)
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -27,9 +25,7 @@ signoff: gds-bank gds-frontend views gds-top signoff/emt_top.power.toml eco-sour
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; status=$$?; \
 	  printf '%-16s exit %d\n' $$check $$status | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_DIR)/eco-checks.log 2>&1; \
-	  sed 's/^check-/eco-check-/; s/^report-/eco-report-/' build/eco/checks/summary.txt | tee -a $(SIGNOFF_DIR)/summary.txt
-	@! grep -v -E 'exit 0  SIGNOFF PASS|^(eco-)?(check|report)-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
+	@! grep -v -E 'exit 0  SIGNOFF PASS|^(check|report)-.* exit 0$$' $(SIGNOFF_DIR)/summary.txt
 
 # The top's feed points follow the bumps that its floorplan places, listed by the placement
 # stage. The file is committed, and generated again here whenever the placement is rebuilt.

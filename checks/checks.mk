@@ -312,8 +312,8 @@ report-spares:
 # modes. A report for the run record, not a check.
 WORST_DIR := $(CHECKS_DIR)/worst
 WORST_RUNS := setup-SS-func hold-FF-func hold-FF-shift
-# the partitions' timing views at a corner, beside their abstracts in PARTITION_LEFS (release
-# 1.2's changed bank with make eco-checks): $(call partition_view_libs,CORNER)
+# the partitions' timing views at a corner, beside their abstracts in PARTITION_LEFS:
+# $(call partition_view_libs,CORNER)
 partition_view_libs = $(patsubst %.lef,%_$(1).lib,$(PARTITION_LEFS))
 worst_libs = $(call corner_libs,$(2)) $(if $(filter emt_top,$(1)),$(call partition_view_libs,$(2)),$(MACRO_LIBS))
 worst_word = $(word $(2),$(subst -, ,$(1)))
