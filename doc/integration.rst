@@ -315,7 +315,7 @@ Arrival
 release 1.1 run its pin load was about 10 fF, its transition from the same
 driver 49.2 ps at SS, and the mean arrival at its port registers 299.2 ps at
 SS, 224.6 ps at TT and 184.5 ps at FF. ``reg_clk``
-must always run slower than ``clk`` (see Resets).
+may have any period longer than that of ``clk`` (see Resets).
 
 
 Port timing
@@ -459,7 +459,8 @@ Core reset alone).
 
 The rules for the chip:
 
-* Keep both clocks running while either reset is low. The testbench holds a
+* Keep both clocks running while either reset is low. ``reg_clk`` may stop
+  while both resets are high. The testbench holds a
   core reset for 10 ``clk`` edges and a register reset for as little as one
   ``reg_clk`` edge. Shorter pulses were not tested and may be missed.
 * Until its reset has been sampled, the outputs of a copy carry whatever the
@@ -473,7 +474,7 @@ The rules for the chip:
   lookups once ``lkpN_ready`` rises. Commands are accepted once STATUS[8]
   reads 0. The first flush may set STATUS[3], because the queue pointers have
   no reset value, so software clears STATUS after power-up.
-* ``reg_clk`` must stay slower than ``clk``. The flush relies on two
+* ``reg_clk`` may have any period longer than that of ``clk``. The flush relies on two
   ``reg_clk`` cycles outlasting a two-flop synchroniser on ``clk`` (the
   specification, section What had to be decided, rule 1). The testbench ran
   only at 943 ps and 4 ns, and a bring-up mode that slows ``clk`` to the rate

@@ -158,7 +158,10 @@ registered 11 edges after the accepting edge for a key in bank 0 or 1 and 13
 edges after it for a key in bank 2 or 3. The bank is bits [1:0] of the key's
 CRC-32C. For example, a key accepted at edge 100 that hashes to bank 3 has
 ``resN_valid`` high after edge 113. A request that waits in a bank queue
-comes back later, but never out of order.
+comes back later, but never out of order. Each bank takes one request a
+cycle, engine ops first, then its lookups in the order the lanes accepted
+them, a same-cycle pair in either order, so a lookup's latency grows by the
+cycles it waits.
 
 Ready is low while a core reset or the table clear that follows it runs, and
 while the front-end's in-flight count says that one more request might not
@@ -384,6 +387,7 @@ after the reset that clears the register.
 
 "Register" means the register reset clears the value, "core" the core reset,
 and "flush" the end of the flush that either reset starts (see Resets).
+Bits that a register's row does not name read 0.
 Commands are numbered from 1 after each flush. A command's number is the
 value that PUSHED reads right after its push, and it has completed when
 COMPLETED has reached that number. PUSHED and COMPLETED are 16-bit counts that
@@ -465,7 +469,8 @@ way is a way in the mask of a group entry with good parity, under a bucket
 word with good parity whose vector bit for the tag is set. One lookup adds at
 most 1 to each counter, so a lookup that finds one corrected way and one
 uncorrectable way adds 1 to ERR_CORRECTED and 1 to ERR_UNCORRECTABLE. An
-error in the overall parity bit of a slot alone counts as corrected.
+error in the overall parity bit of a slot alone counts as corrected. So does
+a single error in one of the Hamming bits h0 to h6.
 
 The counters are kept on ``clk`` and copied to the register side. A read
 returns one value that the counter held, with every bit from the same count.
@@ -631,10 +636,13 @@ code 1, even when another way of its group is uncorrectable. Otherwise a
 lookup that met a bad word (bucket parity, group parity or an uncorrectable
 valid way) gives code 4, before the count is looked at. Then a bucket with
 eight keys gives code 2. A collision whose groups hold a bad word gives code
-4, code 3 follows when no tag select fits, and code 0 otherwise. Besides parity, the engine takes as bad a bucket
-word with a tag width above 4 and a group entry with a valid or spare bit set
-from way ``WAYS`` up. Only a raw write can make such words, and lookups check
-parity alone.
+4, code 3 follows when no tag select fits, and code 0 otherwise. Only the
+bucket's own group entries and valid ways count; other ways of the rows read
+are not checked. Besides parity, the engine takes as bad a bucket word with a
+tag width above 4 and a group entry with a valid or spare bit set from way
+``WAYS`` up. Only a raw write can make such words, and lookups check parity
+alone. A lookup through a bucket word with a tag width above 4, or whose run
+passes word 255, returns an unspecified hit, error and result.
 
 Example
 -------
@@ -643,8 +651,11 @@ To insert key 0x0A010203_C0A80007_C00001BB with result 0x012345, software
 writes KEY0 = 0xC00001BB, KEY1 = 0xC0A80007, KEY2 = 0x0A010203 and
 CMD = 0x10012345. It reads PUSHED, which now gives the command's number, say
 7. A refused push would have left PUSHED alone and set one of STATUS[6:4]. It
-then polls COMPLETED until it reads 7 or more. LAST_RESULT then reads 0x00070000 if no later command has
-completed, which is number 7 with code 0. From that point, every lookup that
+then polls COMPLETED until it reads 7 or more. If STATUS[8] reads 1, or
+PUSHED reads less than 7, a flush has restarted the numbering. The command
+then completed unless STATUS[3] is set, and if it is set software pushes the
+command again once STATUS[8] reads 0. LAST_RESULT reads 0x00070000 if no
+later command has completed, which is number 7 with code 0. From that point, every lookup that
 a lane accepts finds the key.
 
 

@@ -344,7 +344,9 @@ An insert runs in this order:
    commit.
 #. Otherwise the insert collides. The engine reads every group's indirection
    word and row (READ_INDIR, READ_ROW), and refuses the insert with code 4 if
-   any of them is bad, without writing or freeing anything. It recomputes the
+   any of them is bad, without writing or freeing anything. Only the bucket's
+   own group entries and valid ways count; other ways of the rows read are not
+   checked. It recomputes the
    tag sources, chooses the first tag select that fits (see Allocation) or
    refuses with code 3 having written nothing, writes the keys into their new
    ways, writes the new run of group entries, and writes the bucket word
