@@ -43,6 +43,7 @@ module emt_cmd_read (
   input  logic         done,
   input  logic [2:0]   done_code,
   input  logic [127:0] engine_raw_rdata,
+  input  logic         raw_read_done,
   input  logic         ev_overflow,
   input  logic         ev_no_space,
   input  logic         ev_bad_word,
@@ -289,6 +290,8 @@ module emt_cmd_read (
       end
       if (done) begin
         latest_code <= done_code;
+      end
+      if (raw_read_done) begin
         latest_raw <= engine_raw_rdata;
       end
       if (report_load) begin

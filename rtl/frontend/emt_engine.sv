@@ -41,6 +41,7 @@ module emt_engine
   output logic                          done,
   output logic [2:0]                    done_code,
   output logic [SLOT_W-1:0]             raw_rdata,
+  output logic                          raw_read_done,
   output logic                          ev_overflow,
   output logic                          ev_no_space,
   output logic                          ev_bad_word
@@ -512,6 +513,15 @@ module emt_engine
           end
         end
       end
+    end
+  end
+
+  // RAW_READ completion, beside done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_read_done <= 1'b0;
+    end else begin
+      raw_read_done <= (state == S_FINISH) && (cmd_opcode == CMD_RAW_READ);
     end
   end
 

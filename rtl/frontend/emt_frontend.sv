@@ -137,6 +137,7 @@ module emt_frontend
   logic                           done;
   logic [2:0]                     done_code;
   logic [CMD_W-1:0]               engine_raw_rdata;
+  logic                           raw_read_done;
   logic                           ev_overflow;
   logic                           ev_no_space;
   logic                           ev_bad_word;
@@ -329,6 +330,7 @@ module emt_frontend
     .done          (done),
     .done_code     (done_code),
     .raw_rdata     (engine_raw_rdata),
+    .raw_read_done (raw_read_done),
     .ev_overflow   (ev_overflow),
     .ev_no_space   (ev_no_space),
     .ev_bad_word   (ev_bad_word)
@@ -360,6 +362,7 @@ module emt_frontend
     .done             (done),
     .done_code        (done_code),
     .engine_raw_rdata (engine_raw_rdata),
+    .raw_read_done    (raw_read_done),
     .ev_overflow      (ev_overflow),
     .ev_no_space      (ev_no_space),
     .ev_bad_word      (ev_bad_word),
