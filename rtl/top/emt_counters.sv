@@ -4,7 +4,8 @@
 // snapshot, which holds still until the next request. Both sides wait a few
 // cycles after their own reset so that a handshake cut short by a reset in
 // one domain has drained before the next copy (this assumes clk is faster
-// than reg_clk).
+// than reg_clk). From a core reset until the clk side has settled again the
+// register side holds its copy at 0 and answers reads without waiting.
 module emt_counters
   import emt_pkg::*;
 #(
@@ -45,6 +46,8 @@ module emt_counters
   logic                            snapshot_ack;
   logic                            ack_seen;
   logic [4:0]                      core_settle;
+  logic                            core_settling;
+  logic                            core_settling_seen;
   logic [2:0]                      reg_settle;
   logic [COUNTERS-1:0]             count_clk;
   logic                            snapshot_clk;
@@ -110,11 +113,13 @@ module emt_counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_settle <= '0;
+      core_settling <= 1'b1;
       snapshot_ack <= 1'b0;
     end else begin
       if (core_settle != '1) begin
         core_settle <= core_settle + 5'd1;
       end
+      core_settling <= (core_settle != '1);
       snapshot_ack <= request_seen && (core_settle == '1);
     end
   end
@@ -144,11 +149,19 @@ module emt_counters
     .q     (ack_seen)
   );
 
+  // The flag stretches a core reset of any length over the settle wait, and its copy has no reset,
+  // so that it lasts through a register reset.
+  emt_sync u_sync_core_settling (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (core_settling),
+    .q     (core_settling_seen)
+  );
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_settle <= '0;
       snapshot_request <= 1'b0;
-      count_ready <= 1'b0;
     end else begin
       if (reg_settle != '1) begin
         reg_settle <= reg_settle + 3'd1;
@@ -158,15 +171,25 @@ module emt_counters
       end
       if (snapshot_request && ack_seen) begin
         snapshot_request <= 1'b0;
-        count_ready <= 1'b1;
       end
     end
   end
 
-  // register side copy, read only once count_ready is set, so it needs no reset
+  always_ff @(posedge reg_clk) begin
+    if (core_settling_seen) begin
+      count_ready <= 1'b1;
+    end else if (!reg_rst_n) begin
+      count_ready <= 1'b0;
+    end else if (snapshot_request && ack_seen) begin
+      count_ready <= 1'b1;
+    end
+  end
+
+  // register side copy, cleared while the clk side settles and otherwise
+  // read only once count_ready is set
   emt_clock_gate u_copy_gate (
     .clk         (reg_clk),
-    .enable      (!reg_rst_n || (snapshot_request && ack_seen)),
+    .enable      (!reg_rst_n || core_settling_seen || (snapshot_request && ack_seen)),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -174,7 +197,9 @@ module emt_counters
   // The copy keeps its own load condition, so the crossing stays qualified by
   // the synchronised acknowledge while a reset holds the gate open.
   always_ff @(posedge copy_clk) begin
-    if (snapshot_request && ack_seen) begin
+    if (core_settling_seen) begin
+      count_value <= '0;
+    end else if (snapshot_request && ack_seen) begin
       count_value <= snapshot;
     end
   end

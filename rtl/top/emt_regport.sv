@@ -1,7 +1,7 @@
 // Register port on reg_clk. Each request is answered by a one-cycle reg_ack,
 // never in two consecutive cycles, and a CMD write is turned into one or two
-// insert queue entries. Reads of the lookup counters wait until the first
-// snapshot has arrived after a register reset.
+// insert queue entries. Outside a core reset, reads of the lookup counters
+// wait until the first snapshot has arrived after a register reset.
 module emt_regport
   import emt_pkg::*;
 #(
