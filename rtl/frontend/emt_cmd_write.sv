@@ -6,6 +6,7 @@
 // flush handshake, after the core side has stopped reading, so no pointer can cross ahead of the flush
 // request and make the engine run old entries. Pushes resume only after a whole handshake since the
 // last register reset, once the copies of the read pointer and the completion count both read 0.
+// A core reset holds pushes off from the moment we see it until we answer the flush that follows it.
 module emt_cmd_write (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
@@ -64,6 +65,7 @@ module emt_cmd_write (
   logic         settle_done;
   logic         released;
   logic         push_hold;
+  logic         core_hold;
   logic         flush_end;
   logic         pushed_since_flush;
 
@@ -79,6 +81,7 @@ module emt_cmd_write (
   logic         accept;
   logic         commit;
   logic         flushing;
+  logic         refusing;
 
   logic         pointers_known;
   logic         report_new;
@@ -240,6 +243,19 @@ module emt_cmd_write (
     end
   end
 
+  // Core reset hold
+  // The core side drops flush_req one clk cycle into its reset, and both cross alike, so for a reset
+  // longer than a reg_clk cycle our copy of flush_req is low before core_reset_sync falls. The next
+  // answer therefore goes to the request after the table clear, and push_hold takes over from it.
+  // The hold has no reset, so that it lasts through a register reset.
+  always_ff @(posedge reg_clk) begin
+    if (core_reset_sync) begin
+      core_hold <= 1'b1;
+    end else if (settle_done) begin
+      core_hold <= 1'b0;
+    end
+  end
+
   // Only commands pushed since the last answer can be discarded by the next one. This keeps a stale
   // read pointer copy, left by a handshake cut short, from flagging a discard.
   always_ff @(posedge reg_clk) begin
@@ -297,6 +313,7 @@ module emt_cmd_write (
 
   // outputs
   assign flushing = push_hold || flush_req_sync || (flush_state != FLUSH_IDLE);
+  assign refusing = flushing || core_reset_sync || core_hold;
   assign used_next = write_pointer_next - read_pointer + {6'd0, pending_next};
 
   always_ff @(posedge reg_clk) begin
@@ -308,11 +325,11 @@ module emt_cmd_write (
       cmd_result <= '0;
       cmd_status <= '0;
     end else begin
-      cmd_flushing <= flushing;
+      cmd_flushing <= refusing;
       cmd_status[2:0] <= (report_new && !flushing) ? report_events : 3'b000;
       cmd_status[3] <= settle_done && pointers_known && pushed_since_flush && (write_pointer != read_pointer);
-      cmd_space <= flushing ? 7'd0 : 7'd64 - used_next;
-      if (flushing) begin
+      cmd_space <= refusing ? 7'd0 : 7'd64 - used_next;
+      if (refusing) begin
         cmd_pushed <= '0;
         cmd_completed <= '0;
         cmd_result <= '0;
