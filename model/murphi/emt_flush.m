@@ -5,11 +5,13 @@
 -- EARLY_RESUME: the register side takes pushes again as soon as flush_req falls
 -- CORE_RESET_CLEARS_COUNTS: a core reset clears the read pointer and completion count at once
 -- POP_AT_TAKE: the read pointer moves when the engine takes a command, not when it completes
+-- PUSH_IN_CORE_RESET: the register side takes pushes through a core reset until it sees flush_req
 const
   OLD_POINTER_RESET: 0;
   EARLY_RESUME: 0;
   CORE_RESET_CLEARS_COUNTS: 0;
   POP_AT_TAKE: 0;
+  PUSH_IN_CORE_RESET: 0;
 
   DEPTH: 2;
   COMMANDS: 6;
@@ -36,6 +38,8 @@ var
   read_pointer_copy: pointer_t;
   completed_copy: count_t;
   flush_req_copy: boolean;
+  core_reset_copy: boolean;
+  core_hold: boolean;
   memory: array [slot_t] of command_t;
 
   -- software reading the counts
@@ -45,6 +49,7 @@ var
 
   -- clk side
   clk_state: clk_state_t;
+  core_reset: boolean;
   read_pointer: pointer_t;
   completed: count_t;
   flush_req: boolean;
@@ -62,6 +67,10 @@ var
   core_resets_left: 0..CORE_RESETS;
   reset_pending: boolean;
   flush_covers_reset: boolean;
+  core_flush_due: boolean;
+  request_after_core_reset: boolean;
+  answer_after_core_reset: boolean;
+  core_reset_unflushed: boolean;
 
 function pointer_add(p: pointer_t; n: 0..3): pointer_t;
 begin
@@ -78,6 +87,12 @@ end;
 function reg_copies_settled(): boolean;
 begin
   return (write_pointer_copy = write_pointer & flush_ack_copy = flush_ack & flush_want_copy = flush_want);
+end;
+
+-- Pushes and completion counts are withheld from software while the core reset's hold stands.
+function holding(): boolean;
+begin
+  return PUSH_IN_CORE_RESET = 0 & core_hold;
 end;
 
 procedure drop_outstanding();
@@ -118,6 +133,8 @@ begin
   read_pointer_copy := 0;
   completed_copy := 0;
   flush_req_copy := false;
+  core_reset_copy := false;
+  core_hold := false;
   for s: slot_t do
     memory[s] := 0;
   end;
@@ -125,6 +142,7 @@ begin
   seen := 0;
 
   clk_state := C_RUN;
+  core_reset := false;
   read_pointer := 0;
   completed := 0;
   flush_req := false;
@@ -143,15 +161,22 @@ begin
   core_resets_left := CORE_RESETS;
   reset_pending := false;
   flush_covers_reset := false;
+  core_flush_due := false;
+  request_after_core_reset := false;
+  answer_after_core_reset := false;
+  core_reset_unflushed := false;
 end;
 
 -- register side
 
 rule "push"
-  !reg_reset & !flushing & next_command <= COMMANDS & used_entries() != DEPTH & reg_copies_settled()
-  & outstanding_count < 3
+  !reg_reset & !flushing & !holding() & next_command <= COMMANDS & used_entries() != DEPTH
+  & reg_copies_settled() & outstanding_count < 3
 ==>
 begin
+  if core_reset_unflushed then
+    error "push taken between a core reset and the end of its flush";
+  end;
   if memory[write_pointer % DEPTH] != 0 & fate[memory[write_pointer % DEPTH]] = QUEUED then
     error "push overwrote a queued command";
   end;
@@ -210,6 +235,11 @@ begin
   write_pointer := 0;
   flush_ack := true;
   flush_want := false;
+  -- an answer while the core reset is still seen leaves the hold standing
+  core_hold := core_reset_copy;
+  if request_after_core_reset then
+    answer_after_core_reset := true;
+  end;
 end;
 
 rule "flush release taken"
@@ -230,6 +260,9 @@ begin
   flushing := false;
   released := false;
   seen := 0;
+  if answer_after_core_reset then
+    core_reset_unflushed := false;
+  end;
 end;
 
 rule "read pointer crosses"
@@ -253,9 +286,24 @@ begin
   flush_req_copy := flush_req;
 end;
 
+-- The core reset lasts longer than a reg_clk cycle, and flush_req falls with it, so the copy of
+-- flush_req reads low before the copy of the reset falls.
+rule "core reset crosses"
+  core_reset_copy != core_reset & (core_reset | !flush_req_copy)
+==>
+begin
+  core_reset_copy := core_reset;
+  if core_reset then
+    core_hold := true;
+    core_reset_unflushed := true;
+    request_after_core_reset := false;
+    answer_after_core_reset := false;
+  end;
+end;
+
 -- Software takes each step of the completion count as the acknowledge of its oldest command.
 rule "acknowledge"
-  !reg_reset & !flushing & completed_copy != seen
+  !reg_reset & !flushing & !holding() & completed_copy != seen
 ==>
 begin
   if outstanding_count = 0 then
@@ -321,6 +369,8 @@ begin
   flush_req := true;
   flush_covers_reset := reset_pending;
   reset_pending := false;
+  request_after_core_reset := core_flush_due;
+  core_flush_due := false;
   clk_state := C_REQUEST;
 end;
 
@@ -365,6 +415,8 @@ begin
   end;
   undefine current;
   clk_state := C_RESET;
+  core_reset := true;
+  core_flush_due := true;
   flush_req := false;
   flush_due := true;
   write_pointer_copy := 0;
@@ -379,8 +431,15 @@ end;
 
 -- The clear after a core reset lasts 256 cycles, far longer than a round trip through the
 -- synchronisers, so by its end the register side has seen flush_req fall and dropped its answer.
+rule "core reset released"
+  core_reset
+==>
+begin
+  core_reset := false;
+end;
+
 rule "core reset and clear end"
-  clk_state = C_RESET & flush_req_copy = flush_req & !flush_ack
+  clk_state = C_RESET & !core_reset & core_reset_copy = core_reset & flush_req_copy = flush_req & !flush_ack
   & write_pointer_copy = write_pointer & flush_ack_copy = flush_ack & flush_want_copy = flush_want
 ==>
 begin
@@ -410,7 +469,7 @@ end;
 
 -- every command pushed is settled and every completion seen
 rule "quiet"
-  next_command > COMMANDS & !reg_reset & !flushing & clk_state = C_RUN & !flush_due & !flush_req
+  next_command > COMMANDS & !reg_reset & !flushing & !holding() & clk_state = C_RUN & !flush_due & !flush_req
   & write_pointer_copy = read_pointer & !flush_want_copy & reg_copies_settled()
   & completed_copy = completed & read_pointer_copy = read_pointer & flush_req_copy = flush_req
   & completed_copy = seen
