@@ -243,7 +243,11 @@ as in the table below. A CMD write that pushes a command is answered once its
 entries are in the queue, two cycles later than that for one entry and three
 for a RAW_WRITE, so that the next push already sees the room it used. A
 refused CMD write is answered at once. After a register reset, a read of a
-lookup counter waits until the first copy of the counters has arrived.
+lookup counter waits until the first copy of the counters has arrived, which
+is at most 16 ``reg_clk`` cycles after the pin rises while the core runs.
+From four ``reg_clk`` cycles after ``rst_n`` falls until the first copy after
+the core reset, a counter read waits for nothing, with or without a register
+reset before it, and is answered like any other read (see Counters).
 
 .. list-table:: Two writes at the full rate
    :header-rows: 1
@@ -470,7 +474,10 @@ error in the overall parity bit of a slot alone counts as corrected.
 The counters are kept on ``clk`` and copied to the register side. A read
 returns one value that the counter held, with every bit from the same count.
 Once no lookup has completed for 16 ``reg_clk`` cycles, a read returns the
-exact count.
+exact count. A core reset clears the copy. A read taken at the fifth
+``reg_clk`` edge after ``rst_n`` falls or later returns 0 until the first copy
+after the reset has arrived, which is long before the table clear ends and the
+lanes take lookups again.
 
 
 Commands
@@ -999,11 +1006,15 @@ and indirection word, so every lookup after it misses. It takes about 1,050
 cycles, because the 1,024 bucket words are written one after another and
 each write's response is counted. The command in progress is aborted, the error and lookup counters
 return to 0, and a flush of the insert queue follows (see Flush). The
-register side keeps running. KEY, RAW_WDATA, STATUS and CONTROL keep their
-values. The copy of CONTROL on ``clk`` returns to 0 during the core reset and
-holds CONTROL's value again two ``clk`` cycles after the reset ends, long
-before the clear has finished, so the first results after a core reset obey
-CONTROL.
+register side keeps running, and KEY, RAW_WDATA, STATUS and CONTROL keep their
+values. A core reset that holds ``rst_n`` low for at least six ``clk`` edges
+is seen by the register side within four ``reg_clk`` cycles after ``rst_n``
+falls. An access taken at the fifth ``reg_clk`` edge after the fall or later
+finds STATUS[8] set, and from then until the flush has ended every push is
+refused with STATUS[5]. The copy of CONTROL on ``clk`` returns to 0 during the
+core reset and holds CONTROL's value again two ``clk`` cycles after the reset
+ends, long before the clear has finished, so the first results after a core
+reset obey CONTROL.
 
 Register reset alone
 --------------------
@@ -1096,9 +1107,10 @@ two-flop synchroniser.
      - Sees ``flush_ack`` low and takes commands again.
 
 The flush ends, and STATUS[8] falls, only after a whole handshake since the
-last register reset and only when both copies read 0, because the clock side
-clears its read pointer and count after it sees ``flush_ack``. A core reset
-can cut a handshake short, and the register side then waits for the next one.
+last register reset or core reset and only when both copies read 0, because
+the clock side clears its read pointer and count after it sees ``flush_ack``.
+A core reset can cut a handshake short, and the register side then waits for
+the next one.
 The clock side raises ``flush_req`` only while it sees ``flush_ack`` low, so
 an answer left standing by a handshake that a core reset cut short is never
 taken for a new one.
@@ -1106,10 +1118,16 @@ taken for a new one.
 After a core reset the clock side raises ``flush_req`` once its table clear
 has finished, and steps 4 to 7 follow. The core reset has already aborted the
 command in progress, and the read pointer keeps its value so that the free
-entries stay right. The register side is not reset, so it accepts pushes
-while there is room until it sees ``flush_req``, and refuses them from then
-on. No command runs between the reset and the end of the flush, and every
-command pushed before step 4 is discarded.
+entries stay right. The register side is not reset, but it refuses pushes
+from the moment it sees the core reset, four ``reg_clk`` cycles after
+``rst_n`` falls at the latest, until the flush has ended. Only an answer in
+step 4 given after it has seen the core reset end releases this hold. The
+clock side lowers ``flush_req`` one ``clk`` cycle into the reset, so the copy
+of ``flush_req`` reads low before the register side sees the reset end, and a
+request from before the reset is never taken for the one that follows the
+clear. A register reset during the core reset leaves the hold in place. No
+command runs between the reset and the end of the flush, and every command
+pushed before step 4 is discarded.
 
 In step 4 the register side sets STATUS[3] when a command pushed since the
 previous flush has not completed. After a register reset the clock side
@@ -1177,13 +1195,16 @@ the table says so.
      - No acknowledge while the reset is in effect.
    * - A push during a flush
      - Acknowledged and refused with STATUS[5].
-   * - A push after a core reset, before the register side sees the flush
-     - Accepted if the queue has room, then discarded by the flush and
-       reported by STATUS[3]. It never executes.
+   * - A push after a core reset
+     - Taken at the fourth ``reg_clk`` edge after ``rst_n`` falls or earlier,
+       it may be accepted if the queue has room, and is then discarded by the
+       flush and reported by STATUS[3]. It never executes. Taken later and
+       until the flush has ended, it is refused with STATUS[5].
    * - A core reset during the flush of a register reset
-     - The register side may finish that flush and accept pushes, which the
-       core reset's own flush then discards and reports by STATUS[3]. None of
-       them executes.
+     - The register side may finish that flush, but it refuses pushes from
+       the moment it sees the core reset until the core reset's own flush has
+       ended. A push accepted before then is discarded by that flush and
+       reported by STATUS[3], and never executes.
    * - A lookup during a CLEAR command
      - The lanes are not held, but the clear's writes take each bank's
        dispatch in turn for 256 cycles, so ready falls once that bank's queue
