@@ -15,11 +15,12 @@ those to fail.
 ==================================  ========  ====  =============================================
 run                                 states    time  first error
 ==================================  ========  ====  =============================================
-flush                               840,706   1 s   none
-flush, OLD_POINTER_RESET            320       0 s   commands discarded without the discard flag
-flush, EARLY_RESUME                 7,527     0 s   queue holds more than its depth
-flush, CORE_RESET_CLEARS_COUNTS     1,021     0 s   queue holds more than its depth
-flush, POP_AT_TAKE                  1,913     0 s   aborted command lost without the discard flag
+flush                               2,278,011 5 s   none
+flush, OLD_POINTER_RESET            427       0 s   commands discarded without the discard flag
+flush, EARLY_RESUME                 16,375    0 s   queue holds more than its depth
+flush, CORE_RESET_CLEARS_COUNTS     1,696     0 s   queue holds more than its depth
+flush, POP_AT_TAKE                  5,274     0 s   aborted command lost without the discard flag
+flush, PUSH_IN_CORE_RESET           35        0 s   push taken between a core reset and its flush
 pipeline                            273,380   3 s   none
 pipeline, COMMIT_FIRST              127,910   5 s   lookup saw a mix of old and new bucket
 pipeline, EARLY_RELEASE             273,380   13 s  none
@@ -29,7 +30,7 @@ pipeline, NO_DRAIN                  216,860   11 s  none
 Runs with a switch use one thread, so their first counterexample does not change from run to
 run. The two passing runs with a switch take longer for that reason. Each model also has cover
 points that must be reached for a pass: in the flush model a state with every command executed
-or discarded after both kinds of reset (reached 7,103 times), and in the pipeline model the end
+or discarded after both kinds of reset (reached 19,126 times), and in the pipeline model the end
 with every insert acknowledged and the bank empty.
 
 Flush handshake
@@ -48,6 +49,13 @@ moves when a command completes, so a command aborted by a core reset is still qu
 flush flags it as discarded (``POP_AT_TAKE`` loses it silently). The clk side raises
 ``flush_req`` only while it sees ``flush_ack`` low, because a core reset can cut a handshake
 short and leave the old answer standing.
+
+The register side sees the core reset as a level of its own and refuses pushes from then until
+a flush has ended after its answer to the request that follows the clear. With
+``PUSH_IN_CORE_RESET`` it takes pushes until it sees ``flush_req``, as the RTL once did, and the
+model finds a push during the reset in 35 states. The model lets the reset's end cross only once
+the copy of ``flush_req`` reads low, which the RTL has for a core reset of at least six ``clk``
+edges. The figures above come from a run with 2 threads.
 
 The model also needs two waits that the RTL must provide: the clear after a core reset and a
 hold-off after a register reset must each outlast a round trip through the synchronisers. With
