@@ -373,6 +373,9 @@ package emt_model_pkg;
       int way;
 
       // probe
+      if (engine_word_bad(key)) begin
+        return RES_BAD_WORD;
+      end
       probe = lookup_detail(key);
       b = bank_of(key);
       k = bucket_of(key);
@@ -416,6 +419,37 @@ package emt_model_pkg;
       end
 
       return collide(key, result);
+    endfunction
+
+    // Only a raw write can make these words, and lookups check parity alone, so the engine's probe
+    // takes them as bad like a parity error and never hits through them.
+    function bit entry_format_bad(logic [15:0] entry);
+      return (entry[14:8] >> WAYS) != 7'd0;
+    endfunction
+
+    function bit engine_word_bad(logic [95:0] key);
+      logic [1:0] b;
+      logic [33:0] word;
+      logic [15:0] vector;
+      logic [3:0] tag;
+      logic [3:0] rank;
+      logic [15:0] entry;
+      b = bank_of(key);
+      word = bucket[b][bucket_of(key)];
+      if (!bucket_parity_ok(word)) begin
+        return 1'b0;
+      end
+      if (bucket_width(word) > 3'd4) begin
+        return 1'b1;
+      end
+      vector = bucket_vector(word);
+      tag = tag_of(tagsrc_of(key), bucket_width(word), bucket_offset(word));
+      if (!vector[tag]) begin
+        return 1'b0;
+      end
+      rank = rank_of(vector, tag);
+      entry = indir_entry(indir[b][indir_address(bucket_base(word), rank)], rank[0]);
+      return group_parity_ok(entry) && entry_format_bad(entry);
     endfunction
 
     function int lowest_free(logic [WAYS-1:0] mask);
@@ -476,7 +510,7 @@ package emt_model_pkg;
       for (int t = 0; t < 16; t++) begin
         if (old_vector[t]) begin
           entry = indir_entry(indir[b][indir_address(bucket_base(word), 4'(old_groups))], old_groups[0]);
-          if (!group_parity_ok(entry)) begin
+          if (!group_parity_ok(entry) || entry_format_bad(entry)) begin
             return RES_BAD_WORD;
           end
           valid = group_valid(entry);

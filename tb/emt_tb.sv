@@ -2426,6 +2426,168 @@ module emt_tb;
       planted_ranks();
       planted_slots();
       expect_status(8'h00, "planted tables");
+
+      // words outside their format
+      for (int width = 5; width <= 7; width++) begin
+        wide_bucket_case(3'(width));
+      end
+      for (int spare = 12; spare <= 14; spare++) begin
+        spare_entry_case(spare, 1'b0);
+        spare_entry_case(spare, 1'b1);
+      end
+    endtask
+
+    // Words outside their format
+    // Raw writes give a bucket word a tag width above 4, or a group entry a valid bit from way WAYS
+    // up or its spare bit, each with good parity. An insert through either must be refused with code
+    // 4 and change nothing, although a lookup checks parity alone.
+
+    static task automatic read_words(bit [13:0] addresses [$], output bit [127:0] words [$]);
+      bit [127:0] data;
+      words.delete();
+      foreach (addresses[i]) begin
+        raw_read(addresses[i], data);
+        words.push_back(data);
+      end
+    endtask
+
+    static task automatic expect_bad_word_insert(bit [95:0] key, bit [13:0] addresses [$], string where);
+      bit [127:0] old_words [$];
+      bit [127:0] new_words [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      read_words(addresses, old_words);
+      clear_status();
+      bad_places[place_of(key)] = 1'b1;
+      insert_one(key, random_result(), code);
+      if (code != CODE_BAD_WORD) begin
+        error($sformatf("%s: INSERT gave code %0d, expected 4 (a word outside its format is a bad word)", where,
+                        code));
+      end
+      read_status(status);
+      if (!status[BIT_BAD_WORD]) begin
+        error($sformatf("%s: STATUS %h, expected bit 2 (a command refused for a bad word)", where, status));
+      end
+      clear_status();
+      read_words(addresses, new_words);
+      foreach (addresses[i]) begin
+        if (new_words[i] != old_words[i]) begin
+          error($sformatf("%s: word at raw address %h changed from %h to %h (a refused command changes nothing)",
+                          where, addresses[i], old_words[i], new_words[i]));
+        end
+      end
+    endtask
+
+    // bucket and indirection words from the start of the bank, key rows 0 and 1
+    static function automatic void words_near_start(int place, int indirection, ref bit [13:0] addresses [$]);
+      int bank;
+      bank = place / 256;
+      addresses.delete();
+      addresses.push_back(raw_address_of(bank, 0, place % 256));
+      for (int i = 0; i < indirection; i++) begin
+        addresses.push_back(raw_address_of(bank, 1, i));
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        addresses.push_back(raw_address_of(bank, 2 + w, 0));
+        addresses.push_back(raw_address_of(bank, 2 + w, 1));
+      end
+    endfunction
+
+    // Three keys in a bucket of a cleared table, then a fourth through a tag width above 4.
+    static task automatic wide_bucket_case(bit [2:0] width);
+      int places [$];
+      int place;
+      bit [95:0] keys [$];
+      bit [13:0] addresses [$];
+      bit [127:0] data;
+      bit [33:0] expected;
+      bit [2:0] code;
+      string where;
+
+      where = $sformatf("bucket word of tag width %0d", width);
+      clear_one();
+      bad_places.delete();
+      place = int'($urandom_range(1023));
+      places.push_back(place);
+      keys_for_places(places, 4);
+      keys = place_pool[place];
+      for (int i = 0; i < 3; i++) begin
+        insert_one(keys[i], random_result(), code);
+      end
+      raw_read(raw_address_of(place / 256, 0, place % 256), data);
+      expected = bucket_make(16'h0001, 3'd0, 2'd0, 8'd0, 4'd3);
+      if (data[33:0] != expected) begin
+        error($sformatf("%s: three inserts into an empty bucket left word %h, expected %h", where, data[33:0],
+                        expected));
+        return;
+      end
+
+      raw_write(raw_address_of(place / 256, 0, place % 256), {94'd0, bucket_make(16'h0001, width, 2'd0, 8'd0, 4'd3)});
+      words_near_start(place, 2, addresses);
+      expect_bad_word_insert(keys[3], addresses, where);
+      clear_one();
+      bad_places.delete();
+    endtask
+
+    // Two keys of a bucket share group entry 0x0300 (row 0, ways 0 and 1), and a third goes through
+    // it once the spare bit or a way bit from WAYS up is set. With colliding set, two keys of another
+    // bucket take ways 2 and 3 of row 0 first, so that the third key cannot be added in place.
+    static task automatic spare_entry_case(int spare, bit colliding);
+      int places [$];
+      int place;
+      int other;
+      int bank;
+      bit [95:0] keys [$];
+      bit [13:0] addresses [$];
+      bit [127:0] data;
+      bit [31:0] indirection;
+      bit [14:0] fields;
+      bit [2:0] code;
+      string where;
+
+      where = $sformatf("group entry with bit %0d set, simple insert", spare);
+      if (colliding) begin
+        where = $sformatf("group entry with bit %0d set, colliding insert", spare);
+      end
+      clear_one();
+      bad_places.delete();
+      place = int'($urandom_range(1023));
+      bank = place / 256;
+      do begin
+        other = bank * 256 + int'($urandom_range(255));
+      end while (other == place);
+      places = {place, other};
+      keys_for_places(places, 3);
+      keys = place_pool[place];
+      for (int i = 0; i < 2; i++) begin
+        insert_one(keys[i], random_result(), code);
+      end
+      raw_read(raw_address_of(bank, 1, 0), data);
+      indirection = data[31:0];
+      if (indirection[15:0] != 16'h0300) begin
+        error($sformatf("%s: two inserts into an empty bucket left group entry %h, expected 0300", where,
+                        indirection[15:0]));
+        return;
+      end
+      if (colliding) begin
+        for (int i = 0; i < 2; i++) begin
+          insert_one(place_pool[other][i], random_result(), code);
+        end
+        raw_read(raw_address_of(bank, 1, 1), data);
+        if (data[15:0] != group_make(8'd0, 6'b001100)) begin
+          error($sformatf("%s: the other bucket's group entry reads %h, expected row 0 ways 2 and 3", where,
+                          data[15:0]));
+          return;
+        end
+      end
+
+      fields = 15'h0300 | (15'd1 << spare);
+      indirection[15:0] = {^fields, fields};
+      raw_write(raw_address_of(bank, 1, 0), {96'd0, indirection});
+      words_near_start(place, 3, addresses);
+      expect_bad_word_insert(keys[2], addresses, where);
+      clear_one();
+      bad_places.delete();
     endtask
 
     // Planted tables
