@@ -3722,6 +3722,51 @@ module emt_tb;
       for (int delay = 0; delay < 16; delay++) begin
         register_reset_in_core_flush(delay);
       end
+      raw_data_after_register_reset();
+    endtask
+
+    static task automatic expect_raw_data(bit [127:0] expected, string where);
+      bit [31:0] word;
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(RAW_RDATA0 + 6'(i), word);
+        if (word != expected[32*i +: 32]) begin
+          error($sformatf("%s: RAW_RDATA%0d reads %h, expected %h", where, i, word, expected[32*i +: 32]));
+        end
+      end
+    endtask
+
+    // RAW_RDATA holds the last RAW_READ completed since the flush, so it reads 0 after a register
+    // reset until a RAW_READ completes, whatever other commands run.
+    static task automatic raw_data_after_register_reset();
+      bit [13:0] address;
+      bit [127:0] data;
+      bit [127:0] written;
+      string where;
+
+      where = "RAW_RDATA after a register reset";
+      clear_one();
+      address = raw_address_of(int'($urandom_range(3)), 2 + int'($urandom_range(WAYS - 1)),
+                               int'($urandom_range(255)));
+      written = {$urandom(), $urandom(), $urandom(), $urandom()} | {4{32'h0000_0001}};
+      raw_write(address, written);
+      raw_read(address, data);
+      if (data != written) begin
+        error($sformatf("%s: RAW_READ gave %h after a RAW_WRITE of %h", where, data, written));
+      end
+
+      register_reset_pulse(6);
+      wait_flush_done();
+      pending.delete();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      expect_raw_data('0, $sformatf("%s, once the flush has ended (reset by the flush)", where));
+      written = ~written;
+      raw_write(address, written);
+      expect_raw_data('0, $sformatf("%s and a RAW_WRITE (only a RAW_READ loads it)", where));
+      raw_read(address, data);
+      if (data != written) begin
+        error($sformatf("%s and a RAW_READ: RAW_RDATA reads %h, expected %h", where, data, written));
+      end
     endtask
 
     static task automatic test_random();
