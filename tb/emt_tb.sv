@@ -234,6 +234,8 @@ module emt_tb;
   int reg_done;
   bit [31:0] reg_data_by_id [64];
   bit reg_aborted_by_id [64];
+  int reg_wait_by_id [64];
+  int unsigned reg_edge_count;
   bit reg_ack_before;
   int reg_reset_edges;
 
@@ -242,6 +244,7 @@ module emt_tb;
   // flush cases: sticky STATUS bits gathered by polls, and the forked core reset
   bit [7:0] sticky_seen;
   int core_pulse_delay;
+  int core_pulse_hold;
   bit core_pulse_done;
 
   string fill_paths [12];
@@ -2872,14 +2875,15 @@ module emt_tb;
     endtask
 
     // Core reset alone at the pin, core_pulse_delay clk edges from now, in its own process.
-    static task automatic core_reset_pulse();
+    static task automatic core_reset_pulse(int hold_edges = 10);
       core_pulse_done = 1'b0;
+      core_pulse_hold = hold_edges;
       fork
         begin
           repeat (core_pulse_delay) @(posedge clk);
           #0.29;
           rst_n_level = 1'b0;
-          repeat (10) @(posedge clk);
+          repeat (core_pulse_hold) @(posedge clk);
           #0.17;
           rst_n_level = 1'b1;
           core_pulse_done = 1'b1;
@@ -3431,6 +3435,195 @@ module emt_tb;
       for (int lead = 40; lead <= 160; lead += 60) begin
         core_reset_lanes_ready(lead);
       end
+      pushes_in_core_reset();
+      counters_in_core_reset(1'b0);
+      counters_in_core_reset(1'b1);
+    endtask
+
+    static task automatic wait_reg_edge(int unsigned edge_number);
+      while (reg_edge_count < edge_number) begin
+        @(posedge reg_clk);
+      end
+    endtask
+
+    // A core reset and the clear after it are a flush in progress, so STATUS[8] reads 1 from the
+    // fourth reg_clk edge after the pin falls until the flush ends, and every push meanwhile is
+    // refused with STATUS[5] and leaves PUSHED at 0.
+    static task automatic refused_in_core_flush(bit [95:0] key, string where);
+      bit [31:0] status;
+      bit [31:0] data;
+      sticky_seen = 8'd0;
+      poll_status(status, where);
+      if (!status[BIT_FLUSHING]) begin
+        error($sformatf("%s: STATUS reads %h, expected bit 8 (a flush is pending from the core reset)", where,
+                        status));
+      end
+      push_command(insert_command(key), 1'b1);
+      poll_status(status, where);
+      if (sticky_seen[6:4] != 3'b010) begin
+        error($sformatf("%s: push gave STATUS sticky bits %b, expected bit 5 (no push is accepted while the core is in reset or clearing)",
+                        where, sticky_seen));
+      end
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != 16'd0) begin
+        error($sformatf("%s: PUSHED reads %0d, expected 0 (a refused push leaves it alone and it reads 0 during a flush)",
+                        where, data[15:0]));
+      end
+    endtask
+
+    static task automatic pushes_in_core_reset();
+      bit [95:0] key;
+      bit [31:0] status;
+      bit [7:0] seen;
+      int unsigned fall_edge;
+      int unsigned rise_edge;
+      string where;
+
+      where = "push during a core reset";
+      key = random_key();
+      reg_write_word(KEY0, key[31:0]);
+      reg_write_word(KEY1, key[63:32]);
+      reg_write_word(KEY2, key[95:64]);
+      clear_status();
+      core_pulse_delay = 0;
+      core_reset_pulse(100);
+      wait (rst_n === 1'b0);
+      fall_edge = reg_edge_count;
+
+      // STATUS sampled at the eleventh reg_clk edge after the fall, the push at about the twentieth
+      wait_reg_edge(fall_edge + 10);
+      sticky_seen = 8'd0;
+      poll_status(status, where);
+      if (!status[BIT_FLUSHING]) begin
+        error($sformatf("%s: STATUS reads %h 11 reg_clk cycles after rst_n falls, expected bit 8 (a flush is pending from the core reset)",
+                        where, status));
+      end
+      wait_reg_edge(fall_edge + 19);
+      refused_in_core_flush(key, where);
+      seen = sticky_seen;
+
+      // again during the table clear
+      wait (core_pulse_done);
+      rise_edge = reg_edge_count;
+      forget_after_core_reset();
+      wait_reg_edge(rise_edge + 50);
+      where = "push during the clear after a core reset";
+      if (lkp0_ready !== 1'b0) begin
+        error($sformatf("%s: lanes ready 50 reg_clk cycles after the core reset, before the clear can end", where));
+      end
+      refused_in_core_flush(key, where);
+      seen |= sticky_seen;
+
+      sticky_seen = 8'd0;
+      wait_core_flush(where);
+      seen |= sticky_seen;
+      if (seen[BIT_DISCARDED]) begin
+        error($sformatf("%s: STATUS[3] set although every push was refused and nothing was queued", where));
+      end
+      poll_counts_zero("after the flush of a core reset with every push refused");
+      clear_status();
+      sticky_seen = 8'd0;
+      first_insert_after_flush(random_key(), "first push after a core reset with pushes refused");
+    endtask
+
+    // Every lookup and error counter reads 0, acknowledged no later than a STATUS read.
+    static task automatic expect_counters_zero(string where);
+      int counter_order [5] = '{3, 4, 0, 1, 2};
+      bit [31:0] data;
+      int status_wait;
+      int waited;
+      reg_read_word(STATUS, data);
+      status_wait = reg_wait_by_id[(reg_done - 1) % 64];
+      foreach (counter_order[k]) begin
+        int i;
+        i = counter_order[k];
+        reg_read_word(ERR_CORRECTED + 6'(i), data);
+        waited = reg_wait_by_id[(reg_done - 1) % 64];
+        if (data != 32'd0) begin
+          error($sformatf("%s: %s reads %0d, expected 0 (the core reset clears the lookup and error counters)",
+                          where, counter_name_all(i), data));
+        end
+        if (waited > status_wait) begin
+          error($sformatf("%s: %s read acknowledged %0d reg_clk cycles later than a STATUS read (a counter read never waits)",
+                          where, counter_name_all(i), waited - status_wait));
+        end
+      end
+    endtask
+
+    static function automatic string counter_name_all(int index);
+      case (index)
+        3: return "LOOKUPS";
+        4: return "HITS";
+        default: return counter_name(index);
+      endcase
+    endfunction
+
+    // Lookup counters through a core reset of 400 clk edges, with or without a register reset inside
+    // it. They must read 0 from the fourth reg_clk edge after the fall, with no wait, until lookups
+    // count again after the clear.
+    static task automatic counters_in_core_reset(bit with_register_reset);
+      bit [95:0] keys [$];
+      int avoid [$];
+      bit [2:0] code;
+      bit [95:0] key;
+      int damaged;
+      bit [31:0] start;
+      bit [31:0] uncorrectable;
+      int unsigned fall_edge;
+      string where;
+
+      where = "counters in a core reset";
+      if (with_register_reset) begin
+        where = "counters in a core reset after a register reset";
+      end
+
+      // 800 lookups, with hits and an uncorrectable way among them
+      lanes_quiet();
+      plant_scrub_bucket(-1, avoid, keys);
+      damaged = place_of(keys[0]);
+      while (keys.size() < 800) begin
+        key = random_key();
+        if (place_of(key) != damaged) begin
+          keys.push_back(key);
+        end
+        if (keys.size() <= 22) begin
+          insert_one(key, random_result(), code);
+        end
+      end
+      read_settled(LOOKUPS, start);
+      read_settled(ERR_UNCORRECTABLE, uncorrectable);
+      sweep(keys);
+      repeat (200) @(negedge clk);
+      expect_counter(LOOKUPS, start + 32'd800, $sformatf("LOOKUPS before the %s", where));
+      expect_counter(ERR_UNCORRECTABLE, uncorrectable + 32'd2, $sformatf("ERR_UNCORRECTABLE before the %s", where));
+      clear_status();
+      sticky_seen = 8'd0;
+
+      core_pulse_delay = 0;
+      core_reset_pulse(with_register_reset ? 600 : 400);
+      wait (rst_n === 1'b0);
+      fall_edge = reg_edge_count;
+      wait_reg_edge(fall_edge + 7);
+      if (with_register_reset) begin
+        register_reset_pulse(6);
+        expect_counters_zero(where);
+      end else begin
+        expect_counters_zero($sformatf("%s, 8 reg_clk cycles after the fall", where));
+        wait_reg_edge(fall_edge + 39);
+        expect_counters_zero($sformatf("%s, 40 reg_clk cycles after the fall", where));
+      end
+      if (rst_n !== 1'b0) begin
+        error($sformatf("%s: core reset over before the counter reads were acknowledged", where));
+      end
+
+      wait (core_pulse_done);
+      forget_after_core_reset();
+      repeat (200) @(negedge clk);
+      expect_counters_zero($sformatf("%s, during the clear", where));
+      wait_core_flush(where);
+      expect_empty_flush(where);
+      sweep(keys);
+      expect_counter(LOOKUPS, 32'd800, $sformatf("LOOKUPS after the %s", where));
     endtask
 
     // CONTROL still reads 1 after a core reset and still masks the error of a hit beside an
@@ -3962,6 +4155,7 @@ module emt_tb;
 
   always @(posedge reg_clk) begin
     reg_edge_time = $realtime;
+    reg_edge_count++;
   end
 
   always @(negedge reg_clk) begin
@@ -3993,6 +4187,7 @@ module emt_tb;
             bench::control_written(reg_current.data[0], reg_edge_time);
           end
           reg_data_by_id[reg_done % 64] = reg_rdata;
+          reg_wait_by_id[reg_done % 64] = reg_wait;
           reg_aborted_by_id[reg_done % 64] = 1'b0;
           reg_done++;
           reg_active = 1'b0;
@@ -4082,6 +4277,7 @@ module emt_tb;
     control_blurred = 1'b0;
     control_time = 0.0;
     reg_edge_time = 0.0;
+    reg_edge_count = 0;
     for (int i = 0; i < 8; i++) begin
       edge_times[i] = 0.0;
       checked_edge[i] = 0;
