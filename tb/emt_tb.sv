@@ -234,6 +234,8 @@ module emt_tb;
   int reg_done;
   bit [31:0] reg_data_by_id [64];
   bit reg_aborted_by_id [64];
+  int reg_wait_by_id [64];
+  int unsigned reg_edge_count;
   bit reg_ack_before;
   int reg_reset_edges;
 
@@ -242,6 +244,7 @@ module emt_tb;
   // flush cases: sticky STATUS bits gathered by polls, and the forked core reset
   bit [7:0] sticky_seen;
   int core_pulse_delay;
+  int core_pulse_hold;
   bit core_pulse_done;
 
   string fill_paths [12];
@@ -2426,6 +2429,168 @@ module emt_tb;
       planted_ranks();
       planted_slots();
       expect_status(8'h00, "planted tables");
+
+      // words outside their format
+      for (int width = 5; width <= 7; width++) begin
+        wide_bucket_case(3'(width));
+      end
+      for (int spare = 12; spare <= 14; spare++) begin
+        spare_entry_case(spare, 1'b0);
+        spare_entry_case(spare, 1'b1);
+      end
+    endtask
+
+    // Words outside their format
+    // Raw writes give a bucket word a tag width above 4, or a group entry a valid bit from way WAYS
+    // up or its spare bit, each with good parity. An insert through either must be refused with code
+    // 4 and change nothing, although a lookup checks parity alone.
+
+    static task automatic read_words(bit [13:0] addresses [$], output bit [127:0] words [$]);
+      bit [127:0] data;
+      words.delete();
+      foreach (addresses[i]) begin
+        raw_read(addresses[i], data);
+        words.push_back(data);
+      end
+    endtask
+
+    static task automatic expect_bad_word_insert(bit [95:0] key, bit [13:0] addresses [$], string where);
+      bit [127:0] old_words [$];
+      bit [127:0] new_words [$];
+      bit [2:0] code;
+      bit [31:0] status;
+      read_words(addresses, old_words);
+      clear_status();
+      bad_places[place_of(key)] = 1'b1;
+      insert_one(key, random_result(), code);
+      if (code != CODE_BAD_WORD) begin
+        error($sformatf("%s: INSERT gave code %0d, expected 4 (a word outside its format is a bad word)", where,
+                        code));
+      end
+      read_status(status);
+      if (!status[BIT_BAD_WORD]) begin
+        error($sformatf("%s: STATUS %h, expected bit 2 (a command refused for a bad word)", where, status));
+      end
+      clear_status();
+      read_words(addresses, new_words);
+      foreach (addresses[i]) begin
+        if (new_words[i] != old_words[i]) begin
+          error($sformatf("%s: word at raw address %h changed from %h to %h (a refused command changes nothing)",
+                          where, addresses[i], old_words[i], new_words[i]));
+        end
+      end
+    endtask
+
+    // bucket and indirection words from the start of the bank, key rows 0 and 1
+    static function automatic void words_near_start(int place, int indirection, ref bit [13:0] addresses [$]);
+      int bank;
+      bank = place / 256;
+      addresses.delete();
+      addresses.push_back(raw_address_of(bank, 0, place % 256));
+      for (int i = 0; i < indirection; i++) begin
+        addresses.push_back(raw_address_of(bank, 1, i));
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        addresses.push_back(raw_address_of(bank, 2 + w, 0));
+        addresses.push_back(raw_address_of(bank, 2 + w, 1));
+      end
+    endfunction
+
+    // Three keys in a bucket of a cleared table, then a fourth through a tag width above 4.
+    static task automatic wide_bucket_case(bit [2:0] width);
+      int places [$];
+      int place;
+      bit [95:0] keys [$];
+      bit [13:0] addresses [$];
+      bit [127:0] data;
+      bit [33:0] expected;
+      bit [2:0] code;
+      string where;
+
+      where = $sformatf("bucket word of tag width %0d", width);
+      clear_one();
+      bad_places.delete();
+      place = int'($urandom_range(1023));
+      places.push_back(place);
+      keys_for_places(places, 4);
+      keys = place_pool[place];
+      for (int i = 0; i < 3; i++) begin
+        insert_one(keys[i], random_result(), code);
+      end
+      raw_read(raw_address_of(place / 256, 0, place % 256), data);
+      expected = bucket_make(16'h0001, 3'd0, 2'd0, 8'd0, 4'd3);
+      if (data[33:0] != expected) begin
+        error($sformatf("%s: three inserts into an empty bucket left word %h, expected %h", where, data[33:0],
+                        expected));
+        return;
+      end
+
+      raw_write(raw_address_of(place / 256, 0, place % 256), {94'd0, bucket_make(16'h0001, width, 2'd0, 8'd0, 4'd3)});
+      words_near_start(place, 2, addresses);
+      expect_bad_word_insert(keys[3], addresses, where);
+      clear_one();
+      bad_places.delete();
+    endtask
+
+    // Two keys of a bucket share group entry 0x0300 (row 0, ways 0 and 1), and a third goes through
+    // it once the spare bit or a way bit from WAYS up is set. With colliding set, two keys of another
+    // bucket take ways 2 and 3 of row 0 first, so that the third key cannot be added in place.
+    static task automatic spare_entry_case(int spare, bit colliding);
+      int places [$];
+      int place;
+      int other;
+      int bank;
+      bit [95:0] keys [$];
+      bit [13:0] addresses [$];
+      bit [127:0] data;
+      bit [31:0] indirection;
+      bit [14:0] fields;
+      bit [2:0] code;
+      string where;
+
+      where = $sformatf("group entry with bit %0d set, simple insert", spare);
+      if (colliding) begin
+        where = $sformatf("group entry with bit %0d set, colliding insert", spare);
+      end
+      clear_one();
+      bad_places.delete();
+      place = int'($urandom_range(1023));
+      bank = place / 256;
+      do begin
+        other = bank * 256 + int'($urandom_range(255));
+      end while (other == place);
+      places = {place, other};
+      keys_for_places(places, 3);
+      keys = place_pool[place];
+      for (int i = 0; i < 2; i++) begin
+        insert_one(keys[i], random_result(), code);
+      end
+      raw_read(raw_address_of(bank, 1, 0), data);
+      indirection = data[31:0];
+      if (indirection[15:0] != 16'h0300) begin
+        error($sformatf("%s: two inserts into an empty bucket left group entry %h, expected 0300", where,
+                        indirection[15:0]));
+        return;
+      end
+      if (colliding) begin
+        for (int i = 0; i < 2; i++) begin
+          insert_one(place_pool[other][i], random_result(), code);
+        end
+        raw_read(raw_address_of(bank, 1, 1), data);
+        if (data[15:0] != group_make(8'd0, 6'b001100)) begin
+          error($sformatf("%s: the other bucket's group entry reads %h, expected row 0 ways 2 and 3", where,
+                          data[15:0]));
+          return;
+        end
+      end
+
+      fields = 15'h0300 | (15'd1 << spare);
+      indirection[15:0] = {^fields, fields};
+      raw_write(raw_address_of(bank, 1, 0), {96'd0, indirection});
+      words_near_start(place, 3, addresses);
+      expect_bad_word_insert(keys[2], addresses, where);
+      clear_one();
+      bad_places.delete();
     endtask
 
     // Planted tables
@@ -2710,14 +2875,15 @@ module emt_tb;
     endtask
 
     // Core reset alone at the pin, core_pulse_delay clk edges from now, in its own process.
-    static task automatic core_reset_pulse();
+    static task automatic core_reset_pulse(int hold_edges = 10);
       core_pulse_done = 1'b0;
+      core_pulse_hold = hold_edges;
       fork
         begin
           repeat (core_pulse_delay) @(posedge clk);
           #0.29;
           rst_n_level = 1'b0;
-          repeat (10) @(posedge clk);
+          repeat (core_pulse_hold) @(posedge clk);
           #0.17;
           rst_n_level = 1'b1;
           core_pulse_done = 1'b1;
@@ -3269,6 +3435,195 @@ module emt_tb;
       for (int lead = 40; lead <= 160; lead += 60) begin
         core_reset_lanes_ready(lead);
       end
+      pushes_in_core_reset();
+      counters_in_core_reset(1'b0);
+      counters_in_core_reset(1'b1);
+    endtask
+
+    static task automatic wait_reg_edge(int unsigned edge_number);
+      while (reg_edge_count < edge_number) begin
+        @(posedge reg_clk);
+      end
+    endtask
+
+    // A core reset and the clear after it are a flush in progress, so STATUS[8] reads 1 from the
+    // fourth reg_clk edge after the pin falls until the flush ends, and every push meanwhile is
+    // refused with STATUS[5] and leaves PUSHED at 0.
+    static task automatic refused_in_core_flush(bit [95:0] key, string where);
+      bit [31:0] status;
+      bit [31:0] data;
+      sticky_seen = 8'd0;
+      poll_status(status, where);
+      if (!status[BIT_FLUSHING]) begin
+        error($sformatf("%s: STATUS reads %h, expected bit 8 (a flush is pending from the core reset)", where,
+                        status));
+      end
+      push_command(insert_command(key), 1'b1);
+      poll_status(status, where);
+      if (sticky_seen[6:4] != 3'b010) begin
+        error($sformatf("%s: push gave STATUS sticky bits %b, expected bit 5 (no push is accepted while the core is in reset or clearing)",
+                        where, sticky_seen));
+      end
+      reg_read_word(PUSHED, data);
+      if (data[15:0] != 16'd0) begin
+        error($sformatf("%s: PUSHED reads %0d, expected 0 (a refused push leaves it alone and it reads 0 during a flush)",
+                        where, data[15:0]));
+      end
+    endtask
+
+    static task automatic pushes_in_core_reset();
+      bit [95:0] key;
+      bit [31:0] status;
+      bit [7:0] seen;
+      int unsigned fall_edge;
+      int unsigned rise_edge;
+      string where;
+
+      where = "push during a core reset";
+      key = random_key();
+      reg_write_word(KEY0, key[31:0]);
+      reg_write_word(KEY1, key[63:32]);
+      reg_write_word(KEY2, key[95:64]);
+      clear_status();
+      core_pulse_delay = 0;
+      core_reset_pulse(100);
+      wait (rst_n === 1'b0);
+      fall_edge = reg_edge_count;
+
+      // STATUS sampled at the eleventh reg_clk edge after the fall, the push at about the twentieth
+      wait_reg_edge(fall_edge + 10);
+      sticky_seen = 8'd0;
+      poll_status(status, where);
+      if (!status[BIT_FLUSHING]) begin
+        error($sformatf("%s: STATUS reads %h 11 reg_clk cycles after rst_n falls, expected bit 8 (a flush is pending from the core reset)",
+                        where, status));
+      end
+      wait_reg_edge(fall_edge + 19);
+      refused_in_core_flush(key, where);
+      seen = sticky_seen;
+
+      // again during the table clear
+      wait (core_pulse_done);
+      rise_edge = reg_edge_count;
+      forget_after_core_reset();
+      wait_reg_edge(rise_edge + 50);
+      where = "push during the clear after a core reset";
+      if (lkp0_ready !== 1'b0) begin
+        error($sformatf("%s: lanes ready 50 reg_clk cycles after the core reset, before the clear can end", where));
+      end
+      refused_in_core_flush(key, where);
+      seen |= sticky_seen;
+
+      sticky_seen = 8'd0;
+      wait_core_flush(where);
+      seen |= sticky_seen;
+      if (seen[BIT_DISCARDED]) begin
+        error($sformatf("%s: STATUS[3] set although every push was refused and nothing was queued", where));
+      end
+      poll_counts_zero("after the flush of a core reset with every push refused");
+      clear_status();
+      sticky_seen = 8'd0;
+      first_insert_after_flush(random_key(), "first push after a core reset with pushes refused");
+    endtask
+
+    // Every lookup and error counter reads 0, acknowledged no later than a STATUS read.
+    static task automatic expect_counters_zero(string where);
+      int counter_order [5] = '{3, 4, 0, 1, 2};
+      bit [31:0] data;
+      int status_wait;
+      int waited;
+      reg_read_word(STATUS, data);
+      status_wait = reg_wait_by_id[(reg_done - 1) % 64];
+      foreach (counter_order[k]) begin
+        int i;
+        i = counter_order[k];
+        reg_read_word(ERR_CORRECTED + 6'(i), data);
+        waited = reg_wait_by_id[(reg_done - 1) % 64];
+        if (data != 32'd0) begin
+          error($sformatf("%s: %s reads %0d, expected 0 (the core reset clears the lookup and error counters)",
+                          where, counter_name_all(i), data));
+        end
+        if (waited > status_wait) begin
+          error($sformatf("%s: %s read acknowledged %0d reg_clk cycles later than a STATUS read (a counter read never waits)",
+                          where, counter_name_all(i), waited - status_wait));
+        end
+      end
+    endtask
+
+    static function automatic string counter_name_all(int index);
+      case (index)
+        3: return "LOOKUPS";
+        4: return "HITS";
+        default: return counter_name(index);
+      endcase
+    endfunction
+
+    // Lookup counters through a core reset of 400 clk edges, with or without a register reset inside
+    // it. They must read 0 from the fourth reg_clk edge after the fall, with no wait, until lookups
+    // count again after the clear.
+    static task automatic counters_in_core_reset(bit with_register_reset);
+      bit [95:0] keys [$];
+      int avoid [$];
+      bit [2:0] code;
+      bit [95:0] key;
+      int damaged;
+      bit [31:0] start;
+      bit [31:0] uncorrectable;
+      int unsigned fall_edge;
+      string where;
+
+      where = "counters in a core reset";
+      if (with_register_reset) begin
+        where = "counters in a core reset after a register reset";
+      end
+
+      // 800 lookups, with hits and an uncorrectable way among them
+      lanes_quiet();
+      plant_scrub_bucket(-1, avoid, keys);
+      damaged = place_of(keys[0]);
+      while (keys.size() < 800) begin
+        key = random_key();
+        if (place_of(key) != damaged) begin
+          keys.push_back(key);
+        end
+        if (keys.size() <= 22) begin
+          insert_one(key, random_result(), code);
+        end
+      end
+      read_settled(LOOKUPS, start);
+      read_settled(ERR_UNCORRECTABLE, uncorrectable);
+      sweep(keys);
+      repeat (200) @(negedge clk);
+      expect_counter(LOOKUPS, start + 32'd800, $sformatf("LOOKUPS before the %s", where));
+      expect_counter(ERR_UNCORRECTABLE, uncorrectable + 32'd2, $sformatf("ERR_UNCORRECTABLE before the %s", where));
+      clear_status();
+      sticky_seen = 8'd0;
+
+      core_pulse_delay = 0;
+      core_reset_pulse(with_register_reset ? 600 : 400);
+      wait (rst_n === 1'b0);
+      fall_edge = reg_edge_count;
+      wait_reg_edge(fall_edge + 7);
+      if (with_register_reset) begin
+        register_reset_pulse(6);
+        expect_counters_zero(where);
+      end else begin
+        expect_counters_zero($sformatf("%s, 8 reg_clk cycles after the fall", where));
+        wait_reg_edge(fall_edge + 39);
+        expect_counters_zero($sformatf("%s, 40 reg_clk cycles after the fall", where));
+      end
+      if (rst_n !== 1'b0) begin
+        error($sformatf("%s: core reset over before the counter reads were acknowledged", where));
+      end
+
+      wait (core_pulse_done);
+      forget_after_core_reset();
+      repeat (200) @(negedge clk);
+      expect_counters_zero($sformatf("%s, during the clear", where));
+      wait_core_flush(where);
+      expect_empty_flush(where);
+      sweep(keys);
+      expect_counter(LOOKUPS, 32'd800, $sformatf("LOOKUPS after the %s", where));
     endtask
 
     // CONTROL still reads 1 after a core reset and still masks the error of a hit beside an
@@ -3560,6 +3915,51 @@ module emt_tb;
       for (int delay = 0; delay < 16; delay++) begin
         register_reset_in_core_flush(delay);
       end
+      raw_data_after_register_reset();
+    endtask
+
+    static task automatic expect_raw_data(bit [127:0] expected, string where);
+      bit [31:0] word;
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(RAW_RDATA0 + 6'(i), word);
+        if (word != expected[32*i +: 32]) begin
+          error($sformatf("%s: RAW_RDATA%0d reads %h, expected %h", where, i, word, expected[32*i +: 32]));
+        end
+      end
+    endtask
+
+    // RAW_RDATA holds the last RAW_READ completed since the flush, so it reads 0 after a register
+    // reset until a RAW_READ completes, whatever other commands run.
+    static task automatic raw_data_after_register_reset();
+      bit [13:0] address;
+      bit [127:0] data;
+      bit [127:0] written;
+      string where;
+
+      where = "RAW_RDATA after a register reset";
+      clear_one();
+      address = raw_address_of(int'($urandom_range(3)), 2 + int'($urandom_range(WAYS - 1)),
+                               int'($urandom_range(255)));
+      written = {$urandom(), $urandom(), $urandom(), $urandom()} | {4{32'h0000_0001}};
+      raw_write(address, written);
+      raw_read(address, data);
+      if (data != written) begin
+        error($sformatf("%s: RAW_READ gave %h after a RAW_WRITE of %h", where, data, written));
+      end
+
+      register_reset_pulse(6);
+      wait_flush_done();
+      pending.delete();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+      expect_raw_data('0, $sformatf("%s, once the flush has ended (reset by the flush)", where));
+      written = ~written;
+      raw_write(address, written);
+      expect_raw_data('0, $sformatf("%s and a RAW_WRITE (only a RAW_READ loads it)", where));
+      raw_read(address, data);
+      if (data != written) begin
+        error($sformatf("%s and a RAW_READ: RAW_RDATA reads %h, expected %h", where, data, written));
+      end
     endtask
 
     static task automatic test_random();
@@ -3755,6 +4155,7 @@ module emt_tb;
 
   always @(posedge reg_clk) begin
     reg_edge_time = $realtime;
+    reg_edge_count++;
   end
 
   always @(negedge reg_clk) begin
@@ -3786,6 +4187,7 @@ module emt_tb;
             bench::control_written(reg_current.data[0], reg_edge_time);
           end
           reg_data_by_id[reg_done % 64] = reg_rdata;
+          reg_wait_by_id[reg_done % 64] = reg_wait;
           reg_aborted_by_id[reg_done % 64] = 1'b0;
           reg_done++;
           reg_active = 1'b0;
@@ -3875,6 +4277,7 @@ module emt_tb;
     control_blurred = 1'b0;
     control_time = 0.0;
     reg_edge_time = 0.0;
+    reg_edge_count = 0;
     for (int i = 0; i < 8; i++) begin
       edge_times[i] = 0.0;
       checked_edge[i] = 0;
