@@ -227,6 +227,12 @@ flat_case = CORNER=$(3) SIGNOFF_MODE=func TOP=mini_top TYPICAL_CELLS=fakeram_256
   SDC_FILES=$(CASES)/flat/mini.sdc SPEF_FILES="$(CASES)/flat/top.spef $(foreach n,$(4),u_part$(n)=$(CASES)/flat/$(1).spef)" \
   REPORT_FILE=$(CHECKS_DIR)/$(2)/flat_timing_$(3).txt $(STA) -no_init -exit checks/flat_timing.tcl
 
+# a one-level top with scan flops and a clock gate, in shift mode
+flat_scan_case = CORNER=SS SIGNOFF_MODE=shift TOP=scan_top TYPICAL_CELLS=fakeram_256x128 TYPICAL_DERATE="$(FLAT_TYPICAL_DERATE)" \
+  LIB_FILES="$(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib" NETLISTS=$(CASES)/flat/scan_$(1).v \
+  SDC_FILES=$(CASES)/flat/$(3).sdc SPEF_FILES=$(CASES)/flat/scan_$(1).spef \
+  REPORT_FILE=$(CHECKS_DIR)/$(2)/flat_scan_$(3).txt $(STA) -no_init -exit checks/flat_timing.tcl
+
 scan_case = mkdir -p $(SCAN_DIR)/cases/$(1) && \
   $(PYTHON) checks/scan_shift.py testbench --table $(CASES)/scan/level.table --netlist $(CASES)/scan/$(1).v \
     --chains $(CASES)/scan/chains.txt --hold scan_en=1 rst_n=0 \
@@ -273,6 +279,11 @@ check-bad:
 	  'FAIL  hold SS func')
 	$(call expect_stop,flat-spef,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,good,bad,SS,0), \
 	  'ERROR  no SPEF file for the partition instance u_part1')
+	$(call expect_miss,flat-scan,mkdir -p $(CHECKS_DIR)/bad && $(call flat_scan_case,bad,bad,scan), \
+	  'FAIL  scan enable setup SS shift: 2 of 3 scan flop select pins .* -[0-9.]* ps worst. first untimed ff_out/SE' \
+	  'FAIL  scan enable hold SS shift: 2 of 3 ')
+	$(call expect_stop,flat-gate,mkdir -p $(CHECKS_DIR)/bad && $(call flat_scan_case,good,bad,scan_held), \
+	  'ERROR  2 register clock pins see no clock edge. first ff_mid/CLK ff_out/CLK')
 	$(call expect_stop,worst-paths,LEVEL=mini_top CHECK=setup CORNER=SS MODE=func RUN_DIR=$(CASES)/flat \
 	  LIB_FILES="$(call corner_libs,SS)" REPORT_FILE=$(CHECKS_DIR)/bad/worst_paths.txt $(STA) -no_init -exit checks/worst_paths.tcl, \
 	  'ERROR  tests/cases/flat/layout/final.v cannot be read')
@@ -293,6 +304,7 @@ check-good:
 	$(call expect_pass,clock,mkdir -p $(CHECKS_DIR)/good && $(call clock_case,part,good))
 	$(call expect_pass,flat-SS,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,SS,0 1))
 	$(call expect_pass,flat-FF,mkdir -p $(CHECKS_DIR)/good && $(call flat_case,good,good,FF,0 1))
+	$(call expect_pass,flat-scan,mkdir -p $(CHECKS_DIR)/good && $(call flat_scan_case,good,good,scan))
 	$(call expect_pass,scan,$(call scan_case,good))
 	$(call expect_pass,scan-top,$(call scan_top_case,good))
 

@@ -182,22 +182,6 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
 
-    # OpenSTA passes no clock edge through an integrated clock gate whose test enable is held at 1,
-    # so in shift mode every register behind a gate would go untimed. There the gates' test pins
-    # are taken at 0 instead, which times each gate as an ordinary one with its enable free, and the
-    # scan enable stays at 1 everywhere else.
-    if {$mode eq "shift"} {
-        set test_pins {}
-        foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-            lappend test_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
-        }
-        if {![llength $test_pins]} {
-            fail_to_run "shift mode finds no clock gate"
-        }
-        set_case_analysis 0 $test_pins
-        puts "shift mode: test pins of [llength $test_pins] clock gates taken at 0"
-    }
-
     progress "timing update"
     sta::find_timing_cmd 1
 
@@ -233,6 +217,66 @@ if {[catch {
     }
     if {[llength $bare_data]} {
         fail_to_run "[llength $bare_data] loaded drivers have no parasitics, first [lrange $bare_data 0 2]"
+    }
+
+    # Every register clock pin must see a clock edge, so that a clock gate that stops it shows
+    # here rather than as missing checks. The pin keeps its clock in the properties even then, so
+    # the arrival is tested.
+    progress "clocked registers"
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival < -1e9} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        fail_to_run "[llength $unclocked] register clock pins see no clock edge, first [lrange $unclocked 0 2]"
+    }
+
+    # Shift mode leaves scan_en free. Its setup and hold are judged at every scan flop's select
+    # pin and every clock gate's test pin, each of which must be reached from the port.
+    set enable_figures {}
+    if {$mode eq "shift"} {
+        progress "scan enable"
+        set enable_port [get_ports -quiet scan_en]
+        if {![llength $enable_port]} {
+            fail_to_run "shift mode finds no scan_en port"
+        }
+        set enable_pins {select {} test {}}
+        foreach {kind pattern} {select SDF* test ICG*} {
+            foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+                dict lappend enable_pins $kind {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+            }
+        }
+        if {![llength [dict get $enable_pins select]] && ![llength [dict get $enable_pins test]]} {
+            fail_to_run "shift mode finds no scan flop and no clock gate"
+        }
+        foreach {check side} {setup max hold min} {
+            set reached {}
+            foreach path_end [find_timing_paths -from $enable_port -to [concat {*}[dict values $enable_pins]] \
+                                  -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+                dict set reached [get_full_name [get_property $path_end endpoint]] [$path_end slack]
+            }
+            foreach kind {select test} {
+                set count 0
+                set worst ""
+                set missing {}
+                foreach pin [dict get $enable_pins $kind] {
+                    set name [get_full_name $pin]
+                    if {![dict exists $reached $name]} {
+                        lappend missing $name
+                        continue
+                    }
+                    incr count
+                    set slack [dict get $reached $name]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                dict set enable_figures $check $kind [list [llength [dict get $enable_pins $kind]] $count $worst $missing]
+            }
+        }
     }
 
     # slack and failing ends
@@ -280,6 +324,18 @@ if {[catch {
         lassign [dict get $crossings $key] count failing worst
         puts $report [format "%-6s %-12s %-12s %8d %8d %10s" {*}$key $count $failing [ps $worst]]
     }
+    if {[dict size $enable_figures]} {
+        puts $report ""
+        puts $report "Paths from scan_en"
+        puts $report [format "%-6s %-18s %8s %8s %10s" check pins all timed worst]
+        dict for {check kinds} $enable_figures {
+            dict for {kind counts} $kinds {
+                lassign $counts total count worst
+                puts $report [format "%-6s %-18s %8d %8d %10s" $check [dict get {select "scan flop SE" test "clock gate SE"} $kind] \
+                    $total $count [expr {$worst eq "" ? "-" : [ps $worst]}]]
+            }
+        }
+    }
     close $report
     foreach {check side} {setup max hold min} {
         report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
@@ -298,6 +354,35 @@ if {[catch {
             puts "FAIL  $check $corner $mode: $text"
             incr failures
         }
+    }
+    dict for {check kinds} $enable_figures {
+        set parts {}
+        set passed 1
+        set worst ""
+        set missing {}
+        dict for {kind counts} $kinds {
+            lassign $counts total count kind_worst kind_missing
+            lappend parts "$count of $total [dict get {select {scan flop select pins} test {clock gate test pins}} $kind]"
+            if {$count < $total} {
+                set passed 0
+                lappend missing {*}$kind_missing
+            }
+            if {$kind_worst ne "" && ($worst eq "" || $kind_worst < $worst)} {
+                set worst $kind_worst
+            }
+        }
+        set text "[join $parts { and }] timed from scan_en"
+        if {$worst ne ""} {
+            append text ", [ps $worst] ps worst"
+            if {$worst < 0} {
+                set passed 0
+            }
+        }
+        if {[llength $missing]} {
+            append text ", first untimed [lrange $missing 0 2]"
+        }
+        puts "[expr {$passed ? "PASS" : "FAIL"}]  scan enable $check $corner $mode: $text"
+        incr failures [expr {!$passed}]
     }
     set verdict [expr {$failures ? "FAIL" : "PASS"}]
     puts "flat timing $top $corner $mode: $verdict; paths in $report_file"

@@ -33,18 +33,6 @@ read_spef $spef
 set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $constraints
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift
-# mode the gates' test pins are taken at 0, which keeps the registers behind them timed.
-if {$mode eq "shift"} {
-    set test_pins {}
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-        lappend test_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
-    }
-    if {[llength $test_pins]} {
-        set_case_analysis 0 $test_pins
-    }
-}
-
 set delay [expr {$::env(CHECK) eq "setup" ? "max" : "min"}]
 set ends [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 if {[llength $ends] == 0} {
