@@ -31,19 +31,3 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 # The port budgets count from a register clock pin near the mean clock arrival, which is not
 # the same pin at SS and FF, so each corner has its own constraints.
 read_sdc $flat_dir/emt_top_${mode}_$corner.sdc
-
-# In shift mode scan_en holds every integrated clock gate's test enable at 1, and OpenSTA then
-# passes no clock edge through the gate, so every register behind one would go untimed. The
-# gates' test pins are taken at 0 instead, which times each gate as an ordinary one with its
-# enable free; the project's own flat timing does the same. The constraints themselves keep
-# scan_en at 1.
-if {$mode eq "shift"} {
-    set test_pins {}
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-        lappend test_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
-    }
-    if {![llength $test_pins]} {
-        error "load_flat.tcl: shift mode finds no clock gate"
-    }
-    set_case_analysis 0 $test_pins
-}

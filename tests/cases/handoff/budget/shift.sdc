@@ -11,4 +11,3 @@ set_input_delay 20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {sc
 set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_en}]
 set_output_delay -20.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {rsp_hit}]
 set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {rsp_hit}]
-set_case_analysis 1 [get_ports {scan_en}]
