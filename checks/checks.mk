@@ -214,9 +214,10 @@ holdbuf_case = $(PYTHON) checks/hold_buffers.py --table checks/emt_top.table --t
   --lef $(TECH_LEF) $(SC_LEFS) -- $(CASES)/holdbuf/$(1).def
 channels_case = $(PYTHON) checks/channel_widths.py --table checks/emt_top.table \
   --def $(CASES)/channels/$(1).def --lef $(TECH_LEF) $(CASES)/channels/partitions.lef
+# $(call clock_case,PART1_SPEF,DIR[,TOP_SPEF])
 clock_case = CHECK_TABLE=$(CASES)/clock/level.table LIB_FILES="$(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib" \
   NETLISTS=$(CASES)/clock/mini.v TOP=mini_top SDC_FILES=$(CASES)/clock/mini.sdc \
-  SPEF_FILES="$(CASES)/clock/top.spef u_part0=$(CASES)/clock/part.spef u_part1=$(CASES)/clock/$(1).spef" \
+  SPEF_FILES="$(CASES)/clock/$(or $(3),top).spef u_part0=$(CASES)/clock/part.spef u_part1=$(CASES)/clock/$(1).spef" \
   REPORT_FILE=$(CHECKS_DIR)/$(2)/clock_insertion.txt $(STA) -no_init -exit checks/clock_insertion.tcl
 
 irsum_case = $(PYTHON) checks/ir_sum.py --top $(CASES)/ir/top.json \
@@ -274,7 +275,9 @@ check-bad:
 	$(call expect_miss,channels,$(call channels_case,bad),'FAIL  channel u_bank1 u_bank2')
 	$(call expect_miss,irsum,$(call irsum_case,good bad),'FAIL  sum VDD')
 	$(call expect_miss,clock,mkdir -p $(CHECKS_DIR)/bad && $(call clock_case,part_slow,bad),'FAIL  latency u_part1' \
-	  'FAIL  insertion' 'FAIL  skew')
+	  'FAIL  insertion clk:' 'FAIL  skew clk:' 'PASS  insertion reg_clk:' 'PASS  skew reg_clk:')
+	$(call expect_miss,clock-register,mkdir -p $(CHECKS_DIR)/bad && $(call clock_case,part,bad,top_reg_slow), \
+	  'FAIL  insertion reg_clk: .* at reg_ff1/CLK' 'FAIL  skew reg_clk:' 'PASS  insertion clk:' 'PASS  skew clk:')
 	$(call expect_miss,flat,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,bad,bad,SS,0 1),'FAIL  setup SS func' \
 	  'FAIL  hold SS func')
 	$(call expect_stop,flat-spef,mkdir -p $(CHECKS_DIR)/bad && $(call flat_case,good,bad,SS,0), \

@@ -45,7 +45,14 @@ if {[catch {
         return $value
     }
 
-    set clock_name [table_value clock_name]
+    # Every clock named is held to the same insertion and skew. The partition latency budgets are
+    # those of the first.
+    if {![dict exists $table clock_name] || [llength [dict get $table clock_name]] != 1
+        || ![llength [lindex [dict get $table clock_name] 0]]} {
+        fail_to_run "$table_file needs exactly one 'clock_name' line with at least one clock"
+    }
+    set clock_names [lindex [dict get $table clock_name] 0]
+    set budget_clock [lindex $clock_names 0]
     set insertion_max [table_value clock_insertion_max]
     set skew_max [table_value clock_skew_max]
     set derate [table_value clock_derate_late]
@@ -80,8 +87,10 @@ if {[catch {
     foreach sdc [need_env SDC_FILES] {
         read_sdc [need_file $sdc]
     }
-    if {[get_clocks -quiet $clock_name] eq ""} {
-        fail_to_run "no clock $clock_name in the constraints"
+    foreach clock_name $clock_names {
+        if {[get_clocks -quiet $clock_name] eq ""} {
+            fail_to_run "no clock $clock_name in the constraints"
+        }
     }
 
     # Each partition's SPEF is read at its instance path, the top's with no path.
@@ -130,47 +139,10 @@ if {[catch {
         return $value
     }
 
-    set port_pin [sta::find_pin $clock_name]
-    if {$port_pin eq "NULL" || $port_pin eq ""} {
-        fail_to_run "$clock_name is no port of $top"
-    }
-    set source [arrival $port_pin]
-    if {$source eq ""} {
-        fail_to_run "no arrival at the port $clock_name"
-    }
-
-    # sinks by partition instance, the top's own under "top"
-    set groups {}
-    set unclocked {}
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-        set name [get_full_name $pin]
-        set value [arrival $pin]
-        if {$value eq ""} {
-            lappend unclocked $name
-            continue
-        }
-        set group top
-        set parts [split $name /]
-        if {[llength $parts] > 2} {
-            set outer [get_cells [lindex $parts 0]]
-            if {[dict exists $budgets [get_name [$outer cell]]]} {
-                set group [lindex $parts 0]
-            }
-        }
-        dict lappend groups $group [list $name [expr {$value - $source}]]
-    }
-    if {[llength $unclocked]} {
-        fail_to_run "[llength $unclocked] clock pins have no arrival, first [lrange $unclocked 0 2]"
-    }
-    if {![dict size $groups]} {
-        fail_to_run "no register is clocked by $clock_name"
-    }
-
-    # per-instance table
     set report_file [need_env REPORT_FILE]
     set report [open $report_file w]
-    puts $report [format "%-14s %-14s %6s %9s %9s %9s %9s %7s %9s %7s %8s" \
-        instance module sinks clock_pin first mean last skew latency budget off]
+    puts $report [format "%-8s %-14s %-14s %6s %9s %9s %9s %9s %7s %9s %7s %8s" \
+        clock instance module sinks clock_pin first mean last skew latency budget off]
     set passes 0
     set failures 0
     proc item {passed name text} {
@@ -184,59 +156,98 @@ if {[catch {
         }
     }
 
-    set all_values {}
-    set worst_name ""
-    foreach group [lsort [dict keys $groups]] {
-        set sinks [dict get $groups $group]
-        set values [lmap sink $sinks {lindex $sink 1}]
-        lappend all_values {*}$values
-        set first [tcl::mathfunc::min {*}$values]
-        set last [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        foreach sink $sinks {
-            if {[lindex $sink 1] == $last && ($worst_name eq "" || $last >= $worst_value)} {
-                set worst_name [lindex $sink 0]
-                set worst_value $last
-            }
+    foreach clock_name $clock_names {
+        set port_pin [sta::find_pin $clock_name]
+        if {$port_pin eq "NULL" || $port_pin eq ""} {
+            fail_to_run "$clock_name is no port of $top"
+        }
+        set source [arrival $port_pin]
+        if {$source eq ""} {
+            fail_to_run "no arrival at the port $clock_name"
         }
 
-        if {$group eq "top"} {
-            puts $report [format "%-14s %-14s %6d %9s %9.1f %9.1f %9.1f %7.1f %9s %7s %8s" \
-                top $top [llength $values] - $first $mean $last [expr {$last - $first}] - - -]
-            continue
-        }
-
-        # The partition's clock pin is taken at the first cells that its clock port drives.
-        set module [get_name [[get_cells $group] cell]]
-        set entry {}
-        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $group/$clock_name]] {
+        # sinks by partition instance, the top's own under "top"
+        set groups {}
+        set unclocked {}
+        foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+            set name [get_full_name $pin]
             set value [arrival $pin]
-            if {$value ne ""} {
-                lappend entry [expr {$value - $source}]
+            if {$value eq ""} {
+                lappend unclocked $name
+                continue
             }
+            set group top
+            set parts [split $name /]
+            if {[llength $parts] > 2} {
+                set outer [get_cells [lindex $parts 0]]
+                if {[dict exists $budgets [get_name [$outer cell]]]} {
+                    set group [lindex $parts 0]
+                }
+            }
+            dict lappend groups $group [list $name [expr {$value - $source}]]
         }
-        if {![llength $entry]} {
-            fail_to_run "no arrival at the clock pin $group/$clock_name"
+        if {[llength $unclocked]} {
+            fail_to_run "[llength $unclocked] clock pins of $clock_name have no arrival, first [lrange $unclocked 0 2]"
         }
-        set pin_arrival [tcl::mathfunc::min {*}$entry]
-        set latency [expr {$mean - $pin_arrival}]
-        set budget [dict get $budgets $module]
-        set off [expr {$latency - $budget}]
-        puts $report [format "%-14s %-14s %6d %9.1f %9.1f %9.1f %9.1f %7.1f %9.1f %7s %+8.1f" \
-            $group $module [llength $values] $pin_arrival $first $mean $last [expr {$last - $first}] \
-            $latency $budget $off]
-        item [expr {abs($off) <= $tolerance}] "latency $group" \
-            [format "%.1f ps from its clock pin (sinks %.1f to %.1f), budget %s +-%s" \
-                $latency [expr {$first - $pin_arrival}] [expr {$last - $pin_arrival}] $budget $tolerance]
+        if {![dict size $groups]} {
+            fail_to_run "no register is clocked by $clock_name"
+        }
+
+        # per-instance table
+        set all_values {}
+        set worst_name ""
+        foreach group [lsort [dict keys $groups]] {
+            set sinks [dict get $groups $group]
+            set values [lmap sink $sinks {lindex $sink 1}]
+            lappend all_values {*}$values
+            set first [tcl::mathfunc::min {*}$values]
+            set last [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            foreach sink $sinks {
+                if {[lindex $sink 1] == $last && ($worst_name eq "" || $last >= $worst_value)} {
+                    set worst_name [lindex $sink 0]
+                    set worst_value $last
+                }
+            }
+
+            set module [expr {$group eq "top" ? $top : [get_name [[get_cells $group] cell]]}]
+            if {$group eq "top" || $clock_name ne $budget_clock} {
+                puts $report [format "%-8s %-14s %-14s %6d %9s %9.1f %9.1f %9.1f %7.1f %9s %7s %8s" \
+                    $clock_name $group $module [llength $values] - $first $mean $last [expr {$last - $first}] - - -]
+                continue
+            }
+
+            # The partition's clock pin is taken at the first cells that its clock port drives.
+            set entry {}
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet $group/$clock_name]] {
+                set value [arrival $pin]
+                if {$value ne ""} {
+                    lappend entry [expr {$value - $source}]
+                }
+            }
+            if {![llength $entry]} {
+                fail_to_run "no arrival at the clock pin $group/$clock_name"
+            }
+            set pin_arrival [tcl::mathfunc::min {*}$entry]
+            set latency [expr {$mean - $pin_arrival}]
+            set budget [dict get $budgets $module]
+            set off [expr {$latency - $budget}]
+            puts $report [format "%-8s %-14s %-14s %6d %9.1f %9.1f %9.1f %9.1f %7.1f %9.1f %7s %+8.1f" \
+                $clock_name $group $module [llength $values] $pin_arrival $first $mean $last [expr {$last - $first}] \
+                $latency $budget $off]
+            item [expr {abs($off) <= $tolerance}] "latency $group" \
+                [format "%.1f ps from its clock pin (sinks %.1f to %.1f), budget %s +-%s" \
+                    $latency [expr {$first - $pin_arrival}] [expr {$last - $pin_arrival}] $budget $tolerance]
+        }
+
+        set first [tcl::mathfunc::min {*}$all_values]
+        set last [tcl::mathfunc::max {*}$all_values]
+        item [expr {$last <= $insertion_max}] "insertion $clock_name" \
+            [format "%.1f ps at most, at %s, over %d sinks; limit %s" $last $worst_name [llength $all_values] $insertion_max]
+        item [expr {$last - $first <= $skew_max}] "skew $clock_name" \
+            [format "%.1f ps (%.1f to %.1f); limit %s" [expr {$last - $first}] $first $last $skew_max]
     }
     close $report
-
-    set first [tcl::mathfunc::min {*}$all_values]
-    set last [tcl::mathfunc::max {*}$all_values]
-    item [expr {$last <= $insertion_max}] insertion \
-        [format "%.1f ps at most, at %s, over %d sinks; limit %s" $last $worst_name [llength $all_values] $insertion_max]
-    item [expr {$last - $first <= $skew_max}] skew \
-        [format "%.1f ps (%.1f to %.1f); limit %s" [expr {$last - $first}] $first $last $skew_max]
 
     set verdict [expr {$failures ? "FAIL" : "PASS"}]
     puts "clock insertion $top: $verdict ($passes passed, $failures failed); table in $report_file"
