@@ -212,11 +212,17 @@ still 270 ps. Each partition builds its own tree to its budget of 250 ps
 SS to every sink behind it. The top's own registers are balanced to the
 partitions' sinks.
 
-``make check-clock`` on the release 1.1 sign-off runs (commit ``8042d8e``)
-measured the insertion from the top pin to every flop and SRAM clock pin,
-flat, at SS with the 5% late derate. The last sink is reached 543.0 ps after
-the pin, at a dispatch register of the front-end, against the specification's
-limit of 595 ps, so 52.0 ps remain (64.8 ps in release 1.0). Skew over all
+``make check-clock`` times the routed levels flat at SS with the 5% late
+derate, and measures each clock from its top pin to every flop and SRAM clock
+pin that it clocks. Both ``clk`` and ``reg_clk`` are held to the
+specification's 595 ps of insertion and 100 ps of skew over their own sinks,
+and each gets its own lines in the report. The partition latency budgets of
+250 ps apply to ``clk`` only. ``reg_clk`` reaches the front-end's tree, with
+the write clocks of both 64x64 register files, and the top's register port.
+
+On the release 1.1 sign-off runs (commit ``8042d8e``) the check measured
+``clk`` alone. Its last sink is reached 543.0 ps after the pin, at a dispatch
+register of the front-end, against the specification's limit of 595 ps, so 52.0 ps remain (64.8 ps in release 1.0). Skew over all
 31,521 sinks is 33.5 ps (limit 100 ps). The per-instance table:
 
 .. list-table::
@@ -280,8 +286,8 @@ limit of 595 ps, so 52.0 ps remain (64.8 ps in release 1.0). Skew over all
      - 22.5
      - 252.2
 
-The check ran at SS only. Flat insertion at FF, and the flat insertion of
-``reg_clk`` to its sinks, were not measured.
+The check ran at SS only. Flat insertion at FF was not measured, and
+``reg_clk``'s insertion and skew have not been measured on a layout.
 
 What the spine must deliver
 ---------------------------
@@ -572,12 +578,16 @@ what went in.
 
 In shift both clocks run at 10 ns (100 MHz), so a full load of the longest
 chain takes 3,311 shifts, 33.1 us. ``scan_en`` drives every scan mux and the
-test enable of every clock gate, through a buffer tree that spans the die. It
-is timed only in the ``shift`` mode, with 3.0 ns outside from the mean clock
-arrival and a hold of 0 ps, and is held at 0 in the functional mode. It must
+test enable of every clock gate, through a buffer tree that spans the die.
+The ``shift`` mode leaves it free and times it from the pin to every scan
+flop's select pin and every clock gate's test pin, with 3.0 ns outside from
+the mean clock arrival of each sink's clock and a hold of 0 ps, along with the
+shift and capture paths at the shift clock. Sign-off times it so at every
+level, and ``make check-flat`` times it flat across the levels, where every
+select pin and every test pin must be reached from ``scan_en`` and meet setup
+and hold. The functional mode holds ``scan_en`` at 0. It must
 therefore change only while both clocks run at the shift rate, and we give no
-timing for a scan enable that switches between fast capture pulses. The top's release run of release 1.1 met the ``shift`` mode with +734.1 ps of setup at SS
-and +9.1 ps of hold at FF.
+timing for a scan enable that switches between fast capture pulses.
 
 ``make check-scan`` on the layouts of ``6987e88`` shifted a pseudo-random pattern
 through all 16 chains of the final netlists with the partitions' netlists in
@@ -899,14 +909,13 @@ Other limits of what was checked:
   it passes. Release 1.2's FF view, read with the ``shift`` constraints, gives
   ``reg_write`` -1.1 ps of hold, 1.4 ps below flat timing's +0.3 ps on the new
   read path of CONTROL: the chip's own hold margin on that input in shift mode
-  is that thin. In shift mode, OpenSTA passes no clock edge through a clock gate
-  whose test enable is held at 1; the delivered flat loader takes the gates'
-  test pins at 0 in shift mode so that the registers behind them are timed,
-  and another timer may need the same step.
+  is that thin. The top's views have no arcs from ``scan_en``, so its
+  ``shift`` mode timing inside the macro comes from the flat design only.
 
 Not measured:
 
-* Flat clock insertion at FF, and the flat insertion of ``reg_clk``.
+* Flat clock insertion at FF, and the flat insertion and skew of ``reg_clk``
+  on a layout.
 * Power at SS and FF, leakage at the hot corner, and glitch power.
 * ATPG test coverage.
 * The routing channel a copy needs below its south edge.

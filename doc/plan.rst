@@ -1103,10 +1103,9 @@ reorder buffer's control clock is open at every write and release, and
 count's carry. The four-state reset run reads the kit's model of the gate
 cell and checks that no control output is unknown after reset with every
 gate in place. The enables are timed at every level, placed and routed, like
-any other path. The flat timing in the ``shift`` mode holds ``scan_en`` at
-the scan flops' select pins rather than at the gates, because the timing
-tool passes no clock edge through a gate whose test enable is held at 1, and
-every gated register would then go untimed.
+any other path. In the ``shift`` mode ``scan_en`` is left free, so every
+gate passes the clock, and the flat timing checks that the enable reaches
+every gate's test pin and every scan flop's select pin.
 
 
 Error on a hit
