@@ -192,7 +192,7 @@ module emt_engine
   logic [GRP_VALID_W-1:0]  decide_ways;
   logic                    decide_bad;
   logic                    decide_overflow;
-  logic                    decide_uncorrectable;
+  logic                    decide_refused;
   logic [4:0]              decide_groups;
   logic                    probe_row_used;
   logic [2:0]              simple_way;
@@ -397,7 +397,7 @@ module emt_engine
 
   assign probe_row_used = decide_groups == 5'd1 && decide_exists;
   assign simple_way = lowest_way(read_ways);
-  assign simple_chosen = !decide_bad && !probe_hit && !decide_uncorrectable && !decide_overflow
+  assign simple_chosen = !decide_bad && !probe_hit && !decide_refused && !decide_overflow
                          && decide_exists && read_ways != '0;
 
   // The group's rank is registered, because its word is written at least a cycle after the tag
@@ -414,7 +414,8 @@ module emt_engine
       check_entry = indir_buffer[r / 2][(r % 2) * GRP_W +: GRP_W];
       check_row[r] = check_entry[GRP_ROW_LSB +: 8];
       check_ways[r] = check_entry[GRP_VALID_LSB +: WAYS];
-      if (5'(r) < decide_groups && ^check_entry) begin
+      if (5'(r) < decide_groups
+          && ((^check_entry) || check_entry[GRP_PARITY-1:GRP_VALID_LSB+WAYS] != '0)) begin
         check_bad = 1'b1;
       end
     end
@@ -812,7 +813,7 @@ module emt_engine
             req_valid <= BANKS'(1 << cmd_bank);
             finish_code <= RES_UPDATED;
             state <= S_WAIT;
-          end else if (decide_uncorrectable) begin
+          end else if (decide_refused) begin
             finish_code <= RES_BAD_WORD;
             state <= S_FINISH;
           end else if (decide_overflow) begin
@@ -1100,7 +1101,7 @@ module emt_engine
         if (read_aligned && !decide_bad) begin
           if (probe_hit) begin
             req_way <= probe_way;
-          end else if (!decide_uncorrectable && !decide_overflow && simple_chosen) begin
+          end else if (!decide_refused && !decide_overflow && simple_chosen) begin
             req_way <= simple_way;
           end
         end
@@ -1175,13 +1176,17 @@ module emt_engine
           decide_ways <= entry_now[GRP_VALID_LSB +: GRP_VALID_W];
           decide_bad <= (^probe_bucket) || (old_vector[key_tag_now] && (^entry_now));
           decide_overflow <= old_count >= 4'(MAX_KEYS);
-          decide_uncorrectable <= old_vector[key_tag_now]
-                                  && ((probe_uncorrectable & entry_now[GRP_VALID_LSB +: WAYS]) != '0);
+          // An uncorrectable way and a word outside its format are refused only after a hit. The
+          // bank's probe checks parity alone, so it can still find the key through such a word.
+          decide_refused <= old_width > 3'd4
+                            || (old_vector[key_tag_now]
+                                && ((probe_uncorrectable & entry_now[GRP_VALID_LSB +: WAYS]) != '0
+                                    || entry_now[GRP_PARITY-1:GRP_VALID_LSB+WAYS] != '0));
           decide_groups <= count_bits(old_vector);
         end
 
         S_DECIDE_PATH: begin
-          if (read_aligned && !decide_bad && !probe_hit && !decide_uncorrectable && !decide_overflow
+          if (read_aligned && !decide_bad && !probe_hit && !decide_refused && !decide_overflow
               && simple_chosen) begin
             simple_entry <= group_entry(decide_row, decide_ways | GRP_VALID_W'(1 << simple_way));
           end
