@@ -32,6 +32,13 @@ if {$mode eq "func"} {
 }
 # Shift mode leaves the enable free, so that its tree to every scan flop's select pin and
 # every clock gate's test pin is timed from the pin, and both the shift and the capture paths.
+if {$mode eq "shift"} {
+    # The enable reaches both clocks' flops from one pin, so half of its paths would fall under
+    # the crossing bound above, which its 3 ns outside can never meet. Every path from it gets
+    # one shift period from the launch instead, without the clocks' insertion, and keeps its
+    # hold check within a clock.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
