@@ -1,4 +1,4 @@
-# Bank partition: modes, SRAM models, scan and port budgets, for the base and the release 1.2 ECO
+# Bank partition: modes, SRAM models, scan and port budgets
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/emt_bank.sdc"]

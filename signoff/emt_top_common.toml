@@ -1,5 +1,4 @@
-# Top level: modes, the front-end and SRAM models, scan, port budgets and crossings, for the base
-# and the release 1.2 ECO
+# Top level: modes, the front-end and SRAM models, scan, port budgets and crossings
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/emt_top.sdc"]
@@ -61,3 +60,13 @@ reason = "levels of the counter snapshot handshake"
 scheme = "qualified"
 from = ["u_counters.snapshot"]
 reason = "counter snapshot, held from the acknowledge until the next request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.mask_hit_error"]
+reason = "CONTROL bit 0, a level written by the register port, through a two-flop synchronizer onto clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.core_settling"]
+reason = "level on clk from a core reset until the counters settle, through a two-flop synchronizer onto reg_clk"
