@@ -3916,6 +3916,9 @@ module emt_tb;
         register_reset_in_core_flush(delay);
       end
       raw_data_after_register_reset();
+      for (int writes = 1; writes <= 3; writes++) begin
+        raw_data_after_flush(writes);
+      end
     endtask
 
     static task automatic expect_raw_data(bit [127:0] expected, string where);
@@ -3960,6 +3963,55 @@ module emt_tb;
       if (data != written) begin
         error($sformatf("%s and a RAW_READ: RAW_RDATA reads %h, expected %h", where, data, written));
       end
+    endtask
+
+    // RAW_RDATA reads 0 after a register reset's flush until a RAW_READ completes, even when the
+    // engine still holds the data of a read from before the reset. A clear holds the engine while
+    // quick raw writes to no memory and a RAW_READ queue behind it, and RAW_RDATA0 is read back to
+    // back until the new data shows.
+    static task automatic raw_data_after_flush(int quick_writes);
+      bit [13:0] old_address;
+      bit [13:0] new_address;
+      bit [127:0] old_word;
+      bit [127:0] new_word;
+      bit [31:0] data;
+      int polls;
+      string where;
+
+      where = $sformatf("RAW_RDATA after a flush, %0d writes before the RAW_READ", quick_writes);
+      old_address = raw_address_of(1, 2, 40 + quick_writes);
+      new_address = raw_address_of(2, 3, 40 + quick_writes);
+      old_word = {$urandom(), $urandom(), $urandom(), 32'hA5A5_0000 | 32'(quick_writes)};
+      new_word = {$urandom(), $urandom(), $urandom(), 32'h5A5A_0000 | 32'(quick_writes)};
+      clear_one();
+      raw_write(old_address, old_word);
+      raw_write(new_address, new_word);
+      send_raw_read(old_address);
+      drain();
+      register_reset_pulse(6);
+      wait_flush_done();
+      pending.delete();
+      pushed_count = 16'd0;
+      completed_seen = 16'd0;
+
+      send_clear();
+      for (int i = 0; i < quick_writes; i++) begin
+        send_raw_write(raw_address_of(0, 15, 0), {4{32'hFFFF_FFFF}});
+      end
+      send_raw_read(new_address);
+      reg_settle();
+      polls = 0;
+      do begin
+        reg_read_word(RAW_RDATA0, data);
+        if (data != '0 && data != new_word[31:0]) begin
+          error($sformatf("%s: RAW_RDATA0 reads %h before the RAW_READ of %h completed", where, data,
+                          new_word[31:0]));
+          break;
+        end
+        polls++;
+      end while (data != new_word[31:0] && polls < 2000);
+      drain();
+      expect_raw_data(new_word, where);
     endtask
 
     static task automatic test_random();
