@@ -583,7 +583,10 @@ test enable of every clock gate, through a buffer tree that spans the die.
 The ``shift`` mode leaves it free and times it from the pin to every scan
 flop's select pin and every clock gate's test pin, with 3.0 ns outside from
 the mean clock arrival of each sink's clock and a hold of 0 ps, along with the
-shift and capture paths at the shift clock. Sign-off times it so at every
+shift and capture paths at the shift clock. At the front-end and the top the
+enable reaches flops of both clocks, so there its setup is bounded by one
+shift period (10 ns) from its launch without the clocks' insertion, and its
+hold is checked against each sink's own clock. Sign-off times it so at every
 level, and ``make check-flat`` times it flat across the levels, where every
 select pin and every test pin must be reached from ``scan_en`` and meet setup
 and hold. The functional mode holds ``scan_en`` at 0. It must
