@@ -1414,7 +1414,10 @@ Testbench runs
      - Buckets filled to eight keys by every mix of simple and colliding
        inserts, and a ninth refused with code 2 and STATUS[0]; for each tag
        value, eight keys that share all tag-source bits but one, whose last
-       insert must be refused with code 3
+       insert must be refused with code 3; one bank filled so that a
+       bucket's eighth key fits only with a group for each key, whose regroup
+       must take the first free run of four words, at word 148 right after a
+       taken word
    * - ``occupancy``
      - The table filled with uniform keys to the first refusal for lack of
        space and to 4,096 offered. It prints both occupancies as

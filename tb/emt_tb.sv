@@ -1934,6 +1934,7 @@ module emt_tb;
       held_keys(keys);
       sweep(keys);
       shared_groups();
+      four_word_run();
     endtask
 
     // For every tag value t, eight keys of one bucket that share every tag source bit but one. Every
@@ -1973,6 +1974,97 @@ module emt_tb;
       end
       sweep(keys);
       expect_status(8'h02, "eight keys that share one group");
+    endtask
+
+    // A colliding insert that needs a run of four words. Buckets of six keys, three in each of two
+    // rows, leave every row of one bank but row 255 with one free way at most, so only a select that
+    // gives each of eight keys a group of its own fits. Single keys then take words up to 147, and
+    // the first free run of four starts at word 148, the twentieth of its chunk of 32, right after a
+    // taken word.
+    static task automatic four_word_run();
+      int bank;
+      int buckets [$];
+      bit [11:0] shared;
+      bit [15:0] source;
+      bit [95:0] key;
+      bit [95:0] keys [$];
+      bit [2:0] code;
+      bit [127:0] data;
+      int wide_rows;
+      int base;
+
+      clear_one();
+      bank = int'($urandom_range(3));
+      for (int i = 0; i < 256; i++) begin
+        buckets.push_back(i);
+      end
+      buckets.shuffle();
+
+      // The bucket's keys share every tag source bit but the low nibble, which is even, so the seven
+      // keys take width 2 at offset 0 with groups of four and three in rows 1 and 2.
+      shared = 12'($urandom());
+      for (int i = 0; i < 7; i++) begin
+        send_insert(key_with_hash({shared, 4'(2 * i), 8'(buckets[0]), 2'(bank)}), random_result());
+      end
+
+      // Each fill bucket's first four keys share row 0, and the fifth regroups them three and two
+      // at width 1 into the two lowest empty rows, so the bucket ends with rows 2n + 1 and 2n + 2
+      // and word n + 1.
+      for (int n = 1; n <= 126; n++) begin
+        for (int i = 0; i < 6; i++) begin
+          source = 16'($urandom());
+          source[0] = i >= 3;
+          send_insert(key_with_hash({source, 8'(buckets[n]), 2'(bank)}), random_result());
+        end
+      end
+
+      // three keys in row 0 and word 0, then single keys in words 128 to 147
+      for (int i = 0; i < 3; i++) begin
+        send_insert(key_with_hash({16'($urandom()), 8'(buckets[127]), 2'(bank)}), random_result());
+      end
+      for (int n = 128; n < 148; n++) begin
+        send_insert(key_with_hash({16'($urandom()), 8'(buckets[n]), 2'(bank)}), random_result());
+      end
+      finish_last(code);
+      drain();
+
+      if (shadow_in_step) begin
+        wide_rows = 0;
+        for (int row = 0; row < 256; row++) begin
+          wide_rows += int'(shadow.free_count(shadow.way_free[bank][row]) >= 2);
+        end
+        base = shadow.find_run(2'(bank), 4);
+        if (wide_rows != 1 || base != 148 || shadow.word_free[bank][147]) begin
+          error($sformatf("four-word run: %0d rows with two free ways and first free run at %0d, %s",
+                          wide_rows, base, "the bank was not filled as built"));
+        end
+      end
+
+      // The eighth key, low nibble 1, has no group at width 2. Every select up to width 3 leaves two
+      // keys in some group, so it regroups the bucket at width 4 into eight groups and four words.
+      key = key_with_hash({shared, 4'd1, 8'(buckets[0]), 2'(bank)});
+      insert_one(key, random_result(), code);
+      if (code != CODE_INSERTED) begin
+        error($sformatf("eighth key of the four-word bucket gave code %0d", code));
+      end
+      if (shadow_in_step) begin
+        raw_read(raw_address_of(bank, 0, buckets[0]), data);
+        if (data[33:0] != shadow.bucket[bank][buckets[0]] || bucket_width(data[33:0]) != 3'd4
+            || bucket_base(data[33:0]) != 8'd148) begin
+          error($sformatf("four-word run: bucket word %h, the model placed %h at base 148", data[33:0],
+                          shadow.bucket[bank][buckets[0]]));
+        end
+        for (int index = 147; index < 152; index++) begin
+          raw_read(raw_address_of(bank, 1, index), data);
+          if (data[31:0] != shadow.indir[bank][index]) begin
+            error($sformatf("four-word run: indirection word %0d of bank %0d reads %h, the model placed %h",
+                            index, bank, data[31:0], shadow.indir[bank][index]));
+          end
+        end
+      end
+      $display("four-word run: bank %0d bucket %0d, %0d keys in the bank", bank, buckets[0], held.num());
+      held_keys(keys);
+      sweep(keys);
     endtask
 
     static function automatic bit [95:0] unused_key(int place);
