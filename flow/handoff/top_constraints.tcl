@@ -132,10 +132,19 @@ proc set_output_delay {args} {
 # reset's synchronizer, on clk.
 set bound_clocks {rst_n clk}
 
+# The views are written in functional mode and have no arc from the scan enable, so its bound
+# in shift mode would match no path of the macro. It is left out here, and the enable's tree
+# inside the macro is timed by the flat constraints only.
+set viewless_ports {scan_en}
+
 proc set_max_delay {args} {
     set from [lindex $args [lsearch -exact $args -from]+1]
     if {"-ignore_clock_latency" ni $args || [string first "$::mark\[get_ports " $from] != 0} {
         record set_max_delay {*}$args
+        return
+    }
+    if {[regexp {^.\[get_ports (\S+)\]$} $from -> port] && $port in $::viewless_ports} {
+        lappend ::commands "# set_max_delay from $port left out: the view has no arc from it"
         return
     }
     if {![regexp {^.\[get_ports (\S+)\]$} $from -> port] || ![dict exists $::bound_clocks $port]} {
