@@ -220,14 +220,16 @@ and each gets its own lines in the report. The partition latency budgets of
 250 ps apply to ``clk`` only. ``reg_clk`` reaches the front-end's tree, with
 the write clocks of both 64x64 register files, and the top's register port.
 
-On the release 1.1 sign-off runs (commit ``8042d8e``) the check measured
-``clk`` alone. Its last sink is reached 543.0 ps after the pin, at a dispatch
-register of the front-end, against the specification's limit of 595 ps, so 52.0 ps remain (64.8 ps in release 1.0). Skew over all
-31,521 sinks is 33.5 ps (limit 100 ps). The per-instance table:
+On the layouts of release 1.2.1 (sign-off runs at commit ``469ad00``) the
+last ``clk`` sink is reached 542.1 ps after the pin, at a result register of
+the second reorder buffer, against the specification's limit of 595 ps, so
+52.9 ps remain. Skew over all 31,659 ``clk`` sinks is 46.5 ps (limit 100 ps).
+``reg_clk`` reaches its 1,035 sinks between 327.5 and 338.2 ps after its pin,
+a skew of 10.7 ps. The per-instance table:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 10 10 10 10 12
+   :widths: 18 10 12 10 10 10 10 12
 
    * - Instance
      - Sinks
@@ -237,57 +239,72 @@ register of the front-end, against the specification's limit of 595 ps, so 52.0 
      - Last, ps
      - Skew, ps
      - Latency (budget 250), ps
-   * - top's own
-     - 3,311
+   * - top's own, ``clk``
+     - 3,352
      -
-     - 515.2
-     - 523.6
-     - 536.8
-     - 21.6
+     - 506.0
+     - 519.3
+     - 542.1
+     - 36.2
      -
    * - ``u_bank0``
-     - 3,343
-     - 281.5
-     - 516.0
-     - 522.2
-     - 530.1
-     - 14.0
-     - 240.7
+     - 3,347
+     - 282.1
+     - 518.4
+     - 523.9
+     - 533.3
+     - 14.9
+     - 241.8
    * - ``u_bank1``
-     - 3,343
-     - 280.2
-     - 514.1
-     - 520.3
-     - 528.1
-     - 14.0
-     - 240.1
+     - 3,347
+     - 288.0
+     - 527.1
+     - 532.6
+     - 542.0
+     - 14.9
+     - 244.6
    * - ``u_bank2``
-     - 3,343
-     - 276.1
-     - 509.6
-     - 515.7
-     - 523.6
-     - 14.0
-     - 239.6
+     - 3,347
+     - 287.0
+     - 523.3
+     - 528.8
+     - 538.2
+     - 14.9
+     - 241.8
    * - ``u_bank3``
-     - 3,343
-     - 277.0
-     - 510.8
-     - 517.0
-     - 524.9
-     - 14.0
-     - 240.0
-   * - ``u_frontend``
-     - 14,838
-     - 276.7
-     - 520.5
-     - 529.0
-     - 543.0
-     - 22.5
-     - 252.2
+     - 3,347
+     - 288.0
+     - 525.1
+     - 530.6
+     - 540.0
+     - 14.9
+     - 242.6
+   * - ``u_frontend``, ``clk``
+     - 14,919
+     - 266.2
+     - 495.6
+     - 506.8
+     - 521.6
+     - 26.0
+     - 240.7
+   * - top's own, ``reg_clk``
+     - 616
+     -
+     - 327.5
+     - 335.0
+     - 338.2
+     - 10.7
+     -
+   * - ``u_frontend``, ``reg_clk``
+     - 419
+     -
+     - 330.6
+     - 333.7
+     - 338.2
+     - 7.6
+     -
 
-The check ran at SS only. Flat insertion at FF was not measured, and
-``reg_clk``'s insertion and skew have not been measured on a layout.
+The check ran at SS only. Flat insertion at FF was not measured.
 
 What the spine must deliver
 ---------------------------
@@ -905,16 +922,17 @@ Other limits of what was checked:
   timing.
 * The comparison of the top's timing views with flat timing, both counting a
   clock's ports from the same register, holds every port's setup and hold
-  slack within 5 ps of flat timing either way. At SS it fails on four lookup
-  key inputs (``lkp1_key[48]``, ``[51]``, ``[60]`` and ``[81]``), where the
-  view's hold slack is 5.6 to 9.5 ps smaller, because the front-end's view
-  times the inputs of a gate that carry one signal as switching together (the
-  hand-off run record). The view is pessimistic there, never optimistic. At FF
-  it passes. Release 1.2's FF view, read with the ``shift`` constraints, gives
-  ``reg_write`` -1.1 ps of hold, 1.4 ps below flat timing's +0.3 ps on the new
-  read path of CONTROL: the chip's own hold margin on that input in shift mode
-  is that thin. The top's views have no arcs from ``scan_en``, so its
-  ``shift`` mode timing inside the macro comes from the flat design only.
+  slack within 5 ps of flat timing either way. On release 1.2.1's views it
+  fails on four ports at SS and two at FF (the hand-off run record). The
+  view is optimistic on the setup of ``rst_n``, by 9.3 ps at SS and 7.4 ps
+  at FF, because the bound from ``rst_n`` is cut by the clock arrival of the
+  reference register and not by that of the synchronizer where it ends, and
+  on the hold of ``scan_in[14]`` at SS, by 6.0 ps. It is pessimistic by 5.1
+  to 6.8 ps on the setup of ``scan_in[14]`` and ``lkp0_ready``. Chips that
+  time the macro by its views should keep these margins on those ports. The
+  top's views have no arcs from ``scan_en``, so its ``shift`` mode timing
+  inside the macro comes from the flat design only, and ``emt_top_shift.sdc``
+  leaves out the scan enable's bound.
 
 Not measured:
 

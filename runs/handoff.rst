@@ -387,6 +387,64 @@ The clock table of the set equals ``clock_insertion.txt``: insertion 537.3 ps, s
 bank latencies 236.6 to 238.0 ps and the front-end's 256.0 ps (the base's 537.8 ps, 41.9 ps
 and 237.4 to 238.8 ps). The ten worst paths of release 1.2 are in ``worst_paths.txt``.
 
+Release 1.2.1's set
+-------------------
+
+``make handoff`` ran in the clean clone of ``7c0e62c`` on the new machine, after its ``make
+signoff SIGNOFF_ARGS=--release`` had written every level's release run to ``build/signoff``
+(SIGNOFF PASS each) and run check-flat on them. It stopped after 33 min 38 s on the top's
+shift-mode constraints::
+
+    flow/constraints/emt_top.sdc in shift mode: set_max_delay from [get_ports scan_en]: the clock of the register where it ends is not known here
+
+Release 1.2.1 bounds every path from ``scan_en`` in shift mode by one shift period, and the
+writer of the top's constraints knew only the bound from ``rst_n``. The top's views are
+written in functional mode and have no arc from ``scan_en``, so that bound would match no path
+of the view. At ``735050d`` the writer leaves it out, with a comment line in
+``emt_top_shift.sdc``. ``make handoff`` in the same clone, fast-forwarded to ``735050d``,
+made the rest in 267 s with no layout remade::
+
+    hand-off set build/handoff: PASS, 35 files in its MANIFEST, faults: 0
+
+The MANIFEST, the budget files and the clock table name ``735050d``. The clock table equals
+``clock_insertion.txt`` line for line. ``make check-handoff`` took 19 min 19 s and failed in
+one part:
+
+* MANIFEST: 35 checksums, PASS. Abstracts: the router read the three LEF files with no error or
+  warning, PASS (``emt_top`` 436.860 x 218.430 um, 392 signal and 2 supply pins).
+* Flat timing of the set: PASS in all four runs, no figure differing from check-flat's.
+* Port slack of the top's views in a wrapper, at SS and FF in each mode: PASS.
+* The top's views against flat timing, func mode: FAIL at SS on 4 faults and at FF on 2, out
+  of 390 ports, with a tolerance of 5 ps either way.
+
+===============  ======  =====  =======================  ===========
+Port             Corner  Check  View less flat           Side
+===============  ======  =====  =======================  ===========
+``rst_n``        SS      setup  +9.3 ps (688.2 / 678.9)  optimistic
+``rst_n``        FF      setup  +7.4 ps (818.5 / 811.1)  optimistic
+``scan_in[14]``  SS      hold   +6.0 ps (126.0 / 120.0)  optimistic
+``scan_in[14]``  SS      setup  -6.8 ps (159.5 / 166.3)  pessimistic
+``scan_in[14]``  FF      setup  -5.1 ps (322.5 / 327.6)  pessimistic
+``lkp0_ready``   SS      setup  -5.4 ps (379.4 / 384.8)  pessimistic
+===============  ======  =====  =======================  ===========
+
+The ``rst_n`` bound is cut by the early arrival of the ``clk`` reference register, not by that
+of the synchronizer where the bound ends (below), so the difference follows the two registers'
+arrivals. This set's reference register arrives earlier than release 1.2's (446.8 against
+455.0 ps early at SS), and the difference moved from -4.9 ps, pessimistic, to +9.3 ps. The
+view is now optimistic there. Its setup slack is still 688.2 ps, but a chip that
+relies on the view alone would read ``rst_n`` about 9 ps better than it is. The differences on
+``scan_in[14]`` and ``lkp0_ready`` were not traced. The four lookup key holds on which release
+1.2's SS view was pessimistic now lie within the tolerance (-0.9 to +2.1 ps).
+
+The flat reader's port slack gives ``scan_en`` -1,934.9 ps of setup at SS (-1,802.6 at FF) in
+func mode, where the constraints hold it at 0 by case analysis and check-flat finds no failing
+end. The comparison takes the port as untimed in the view and counts no fault. This figure was
+not traced either.
+
+``make check-handoff-bad`` (45 s) and ``make check-handoff-good`` passed on this set: each of
+the 15 bad cases failed or stopped as it must, and every good case passed.
+
 What was not run
 ----------------
 

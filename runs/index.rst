@@ -50,6 +50,12 @@ base (b9f3e7e), top           top, release PASS         +123.7       0.00       
 release 1.2 (b9f3e7e), bank   bank, ECO, release PASS   +7.4         0.00       +2.1        0                0         0 cells changed, 6 nets
 release 1.2 (b9f3e7e), top    top, ECO, release PASS    +109.5       0.00       +8.1        0                0         0 cells changed, 60 nets
 make signoff (b9f3e7e)        base and 1.2, --release   +0.7         0.00       +2.1        0                0         GDS unchanged
+front-end, shift (e859231)    front-end, sign-off part  -2787        -40780     not read    0                not run   scan_en under the crossing
+1.2.1 bank (469ad00)          bank, sign-off PASS       +5.2         0.00       +4.1 (FF)   0                0         9,620 cells, 55.8% of core
+1.2.1 front-end (469ad00)     front-end, sign-off PASS  +3.0         0.00       +2.1 (FF)   0                0         47,153 cells, 52.9% of core
+1.2.1 top (469ad00)           top, sign-off FAIL        +89.6        0.00       +9.8 (FF)   0                0         crossings: 2 unlisted
+make signoff (7c0e62c)        every level, --release    +3.0         0.00       +2.1        0                0         GDS unchanged, 71 min
+make signoff (7c0e62c)        the same, new machine     +3.0         0.00       +2.1        0                0         GDS unchanged, 166 min
 ============================  ========================  ===========  =========  ==========  ===============  ========  ===========================
 
 Records
@@ -102,3 +108,7 @@ Records
   the sign-off of the change.
 - ``release_1.2.rst``: ``make signoff`` with ``--release`` from a clean checkout of ``b9f3e7e``,
   the base's and release 1.2's runs, and their figures against release 1.1's.
+- ``release_1.2.1.rst``: the five faults, their testbench cases before and after each mend, the
+  scan enable timed in shift mode, the register clock's tree measured, every level laid out
+  again from ``rtl/``, the sign-off and own checks of the new layouts, the two clean runs of
+  ``make signoff`` with ``--release`` and the hand-off set.

@@ -256,3 +256,9 @@ The base draws 0.05 mW more than release 1.1 at the workload, with its spares, a
 placement and new repair. The 44 spare flops at the top and the 96 in the partitions (4 in
 each bank, 80 in the front-end) sit on the ungated trees, so their clock pins switch in every
 cycle. Low load was not measured on release 1.2, whose change touches no clock.
+
+Release 1.2.1 lays every level out again. ``make power-report`` on its layouts (the sign-off
+configurations at ``7c0e62c``, layouts of ``469ad00``) gave one copy 173.55 mW at the workload,
+of which the SRAMs' Liberty power is 23.78 mW and the logic 50.77 mW, and 122.20 mW at low
+load. A bank draws 36.17 mW (36.25 in release 1.2), the front-end 23.19 mW and the top's own
+cells 5.66 mW.

@@ -10,7 +10,7 @@ compares four ways in parallel. Inserts arrive through a 32-bit register port on
 the top `emt_top`, the front-end partition `emt_frontend` (`u_frontend`) and four instances
 of the bank partition `emt_bank` (`u_bank0` to `u_bank3`), with 26 SRAMs.
 
-![Release 1.2 top level: clock gates, spare cells and the ECO's cells marked](runs/release_1.2_emt_top.png)
+![Release 1.2.1 top level: clock gates and spare cells marked](runs/release_1.2.1_emt_top.png)
 
 The specification is in `doc/plan.rst`, the ports, registers and commands in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
@@ -18,9 +18,11 @@ integration in `doc/integration.rst`. The RTL was frozen at commit `42b0c67`
 (`runs/rtl_freeze.rst`). Release 1.1 gates the clocks of the idle register groups and SRAMs
 behind 175 integrated clock gates per copy (`runs/power.rst`, `runs/clock_gating.rst`).
 Release 1.2 returns error 1 on a hit beside an uncorrectable way, with CONTROL bit 0 to mask
-it, and makes that change in metal only, on spare cells that a new base layout of release
-1.1's RTL carries at every level (specification, sections Error on a hit and Spare cells;
-`runs/eco.rst`).
+it (specification, section Error on a hit), and was made in metal only on the spare cells of
+a base layout (`runs/eco.rst`). Release 1.2.1 mends five faults of the insert engine and the
+reset handling, times the scan enable in shift mode and measures the register clock's tree,
+and lays every level out again from `rtl/`, which now holds release 1.2's function, with the
+spare cells at every level (`runs/release_1.2.1.rst`).
 
 ## Releases
 
@@ -28,99 +30,107 @@ it, and makes that change in metal only, on spare cells that a new base layout o
 |---|---|---|---|
 | 1.0 | `fd92852` | the first release (`runs/release_1.0.rst`) | `git checkout fd92852`, `make signoff NUM_CORES=8` (its default was 4 threads, its layouts were built with 8) |
 | 1.1 | `5bfe768` | clock gating; layouts of `6987e88` (`runs/release_1.1.rst`) | `git checkout 5bfe768`, `make signoff` |
-| base of 1.2 | `0959b46` | release 1.1's RTL laid out again with spare cells at every level | `make gds` at any later commit, byte for byte from `rtl/` |
-| 1.2 | `b9f3e7e` | the error on a hit and CONTROL, made in metal on the base's spares at the bank and the top; the front-end is the base's (`runs/release_1.2.rst`) | `make signoff` builds the base, then the change, and signs off both |
+| base of 1.2 | `0959b46` | release 1.1's RTL laid out again with spare cells at every level | `git checkout bdca616`, `make gds` |
+| 1.2 | `b9f3e7e` | the error on a hit and CONTROL, made in metal on the base's spares at the bank and the top; the front-end is the base's (`runs/release_1.2.rst`) | `git checkout bdca616`, `make signoff` builds the base, then the change, and signs off both |
+| 1.2.1 | `7c0e62c` | five faults mended, the scan enable timed in shift mode, the register clock's insertion measured; every level laid out again from `rtl/` (`runs/release_1.2.1.rst`) | `make signoff` |
 
-`rtl/`, `tb/` and `model/` stay release 1.1's, and the base is built from them. Release 1.2's
-function lives in two patches, `eco/rtl.patch` and `eco/bench.patch`, which `make eco-source`
-applies to a copy in `build/eco/source`. `make eco` then runs the change scripts
-(`flow/emt_bank/metal_eco.tcl`, `flow/emt_top/metal_eco.tcl`) on the base's final databases
-and writes release 1.2's bank and top under `build/eco/`. Its sign-off configurations are
-`signoff/emt_bank_eco.toml` and `signoff/emt_top_eco.toml`, with the frozen check against the
-base.
+Release 1.2's change in metal is no longer built. Its patches (`eco/`), change scripts
+(`flow/common/metal_eco.tcl`, `flow/emt_bank/metal_eco.tcl`, `flow/emt_top/metal_eco.tcl`),
+make rules (`eco.mk`, `tools/eco.mk`), sign-off configurations (`signoff/*_eco*.toml`) and
+planted faults (`tests/cases/eco`) stay in the tree, outside the build and CI, and run at
+commit `bdca616`.
 
 ## Status
 
-Release 1.2 is commit `b9f3e7e`. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of it rebuilt the base and the change, gave SIGNOFF PASS with `--release` at every level of
-both (base bank, front-end and top; release 1.2's bank and top) and passed every own check on
-each (`runs/release_1.2.rst`). Its base is release 1.1's RTL laid out again with spare cells,
-whose layout was last changed at `0959b46`; every later commit rebuilds its GDS byte for byte
-(checked again after the refactor of `b290a0a`). The change adds, removes, moves and resizes no cell: sign-off's frozen check at the bank and
-the top found no change to placement, base layers, pins or outline (`runs/eco.rst`).
-`signoff/pending` is empty.
+Release 1.2.1 is commit `7c0e62c`. `make signoff SIGNOFF_ARGS=--release` from clean clones of
+it gave SIGNOFF PASS at the bank (29 checks passed), the front-end (29) and the top (30) and
+passed every own check and report, in 71 minutes and, on a new machine with an empty cache, in
+166 minutes, with the same three GDS byte for byte (`runs/release_1.2.1.rst`). The
+sign-off runs with `--record` at `469ad00`, on the same layouts, gave SIGNOFF PASS at the bank
+and the front-end and failed the top's crossing check on two synchronizers that its
+configuration did not list (CONTROL's and the counters' new `core_settling`); they were listed
+at `ac6e8ba`, and the top's crossing check then passed on its own. `signoff/pending` is empty.
 
 Open, and written down in the run records:
 
 - Every SRAM has a typical view only, so paths through the SRAMs, their power and the IR drop
   are estimates (`runs/worst_paths.txt` marks each path that starts or ends at one).
-- The DRC deck ran on the windows that sign-off draws (194 of the top's 968); windows that no
-  draw took were not run.
+- The DRC deck ran on the windows that sign-off draws; windows that no draw took were not run.
 - Sustained inserts at the register port's full rate fill the insert queue, which then
   refuses pushes, as specified. An insert's completion time depends on where the free-map
   rings stopped.
 - A copy placed with MX or R180 would put the lookup and result pins of one layer off the
   routing grid (`doc/integration.rst`, section Orientation).
-- `make check-handoff` fails on the hand-off sets of the base and of release 1.2
-  (`make eco-handoff`, `make eco-check-handoff`) in the same part: the top's SS timing view is
-  5.6 to 9.5 ps pessimistic against flat timing on the hold of four lookup key inputs, beyond
-  its tolerance of 5 ps either way, because the front-end's view times a gate's inputs on one
-  net as switching together (`runs/handoff.rst`). On release 1.2's set it also fails the FF
-  view's shift-mode port slack on `reg_write`, -1.1 ps of hold, 1.4 ps below flat timing as on
-  every register input at FF. The FF view in func mode, the flat figures, the abstracts and
-  the MANIFEST pass on both.
-- Flat hold at FF in shift mode is +0.3 ps on release 1.2, on its new path from `reg_write` to
-  `reg_rdata[0]`, which has none of the hold cells of the path that it replaced (base +2.1 ps,
-  inside the bank; release 1.1 +3.4 ps).
-- The bench's mutant draw took no mutant from release 1.2's new logic; seven faults of it
-  planted by hand (a synchronizer of one or four stages, the mask stuck or applied to misses,
-  CONTROL without its reset, release 1.1's error rule, one lane a cycle late) are each caught by
-  the bench, and a three-stage synchronizer, which the specification allows, passes (`make
-  eco-check-faults`, outside CI; `runs/eco.rst`).
+- The hand-off set of release 1.2.1 was built at `735050d`, whose writer of the top's
+  shift-mode constraints leaves out the scan enable's bound that the views cannot carry. `make
+  check-handoff` failed on the top's views against flat timing: the view reads `rst_n` setup
+  9.3 ps (SS) and 7.4 ps (FF) and `scan_in[14]` hold 6.0 ps (SS) better than flat timing, over
+  the 5 ps tolerance, and three setups 5.1 to 6.8 ps worse. The `rst_n` bound is cut by the
+  reference register's clock arrival, not by the synchronizer's; the `scan_in[14]` and
+  `lkp0_ready` differences were not traced (`runs/handoff.rst`).
+- The register side sees a core reset only if `rst_n` stays low for at least six `clk` edges
+  (interface specification, Core reset alone); shorter core resets were not simulated.
+- For a key already held in a bucket word with a tag width above 4, an INSERT gives code 1 or 4
+  depending on whether the engine's lookup finds the key, which the specification leaves
+  unspecified for such words; the reference model gives 4.
+- The scan enable's setup at the front-end and the top is bounded by one shift period from its
+  launch without the clocks' insertion, and its hold across the two clocks is not checked,
+  since the crossing rules remove hold between them (`runs/release_1.2.1.rst`).
+- Mutants that survive the bench: at the top 4 of 30 and 2 of 20 in control, at the bank 2 of
+  20 in control, at the front-end 3 of 30 and 3 of 20. Each was traced and found unobservable
+  at the top's ports or changing only timing that the specification leaves open. The verdicts
+  rest on reasoning and on traces of the top's ports in most of the bench's runs, not on a
+  proof (`runs/release_1.2.1.rst`). The front-end's mutant 25, in the free-map run search, is
+  caught since `f595e69` by a phase of the `fill8` run that fills one bank to 787 keys; the
+  top's and the bank's mutant draws were not run again with it.
 
 ## Targets and results
 
-Release 1.2 figures come from its release runs in the clean checkout of `b9f3e7e` and the own
-checks on them, the base's from the base's release runs there, and release 1.1's from its
-release runs at `5bfe768`. Release 1.0's are in `runs/release_1.0.rst`.
+Release 1.2.1 figures come from the sign-off runs with `--record` at `469ad00` and the own
+checks on them in the project's build, on the layouts that the clean runs of `7c0e62c`
+rebuilt; the mutant counts of the front-end come from a run with `--only mutants` at `f595e69`,
+whose bench adds one phase to the release's. Release 1.2 figures come from its release runs in
+the clean checkout of `b9f3e7e` and release 1.1's from its release runs at `5bfe768`. Release
+1.0's are in `runs/release_1.0.rst`. Release 1.2's and 1.1's shift-mode figures were taken with `scan_en` held at 1.
 
-| Target | Specification | Release 1.2 | Base of 1.2 | Release 1.1 |
+| Target | Specification | Release 1.2.1 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
 | Lookup rate, both lanes, inserts running | at least 99% | 99.77% | 99.77% | 99.77% |
 | Latency, request to result | at most 16 cycles | 13 (banks 2 and 3), 11 (banks 0 and 1) | the same | the same |
 | Keys held of 4,096 uniform keys | at least 90% (3,687) | 3,799 (bench) | the same | the same |
-| Cells, all levels, synthesized | about 113,000 | the base's cells; the patched RTL synthesizes to 99,835 | 99,856 (front-end 47,809, bank 9,628, top 13,535), and 2,237 spare cells | 99,856 |
+| Cells, all levels, synthesized | about 113,000 | 99,135 (front-end 47,153, bank 9,620, top 13,502), and 2,350 spare cells (each bank copy counted) | the base's 99,856, and 2,237 spare cells | 99,856 |
 | Outlines | bank 10,475, front-end 19,163, top 95,424 um2 at most | 10,474.1, 19,162.6 and 95,423.3 um2 | the same | the same |
-| Bank, setup / hold over all corners | slack at least 0 | +7.4 ps / +2.1 ps | +7.2 / +2.1 ps | +3.9 / +3.5 ps |
-| Front-end, setup / hold | slack at least 0 | the base's | +0.7 / +3.4 ps | +3.1 / +3.4 ps |
-| Top, setup / hold (partitions by their views) | slack at least 0 | +109.5 / +8.1 ps | +123.7 / +8.1 ps | +90.1 / +9.1 ps |
-| Flat timing, SS / FF, func | slack at least 0 | setup +17.3 / +269.1 ps, hold +11.6 / +2.1 ps | setup +17.3 / +269.1 ps, hold +12.5 / +2.1 ps | setup +16.7 / +273.6, hold +11.8 / +3.4 ps |
-| Flat timing, shift | slack at least 0 | setup +535.2 ps SS, hold +11.6 / +0.3 ps | setup +535.2 ps SS, hold +12.5 / +2.1 ps | setup +552.8 SS, hold +11.8 / +3.4 ps |
-| Clock insertion from the top pin | at most 595 ps | 537.3 ps | 537.8 ps | 543.0 ps |
-| Clock skew over all sinks | within 100 ps | 41.1 ps | 41.9 ps | 33.5 ps |
-| Each instance's latency against its budget | within 20 ps of the budget | banks 236.6 to 238.0 ps, front-end 256.0 ps (budget 250) | banks 237.4 to 238.8 ps, front-end 256.0 ps | banks 239.6 to 240.7, front-end 252.2 ps |
-| Utilization, bank / front-end | 54% / 55% | 55.90% / 53.49% | the same | 56.01% / 53.23% |
-| Spare cells, share of cell area | bank at most about 1% | the base's, 32 of them used | bank 0.77%, front-end 1.21%, top 1.92% | none |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0 at the bank and the top; 6 and 60 nets routed again | | |
-| Hold buffers | under 10% of cell area | 4.27% | 4.27% | 4.09% |
-| SLVT share | at most 35% of cells | 21.1% | 21.1% | 19.8% |
-| Static IR, each level | 1.5% | bank 0.59%, top 1.20% (front-end the base's) | bank 0.59%, front-end 0.40%, top 1.20% | bank 0.54%, front-end 0.40%, top 1.02% |
-| Static IR, sum of the levels | 3% per rail | VDD 1.50%, VSS 1.75% | VDD 1.50%, VSS 1.75% | VDD 1.45%, VSS 1.56% |
+| Bank, setup / hold over all corners | slack at least 0 | +5.2 / +4.1 ps | +7.4 / +2.1 ps | +3.9 / +3.5 ps |
+| Front-end, setup / hold | slack at least 0 | +3.0 / +2.1 ps | +0.7 / +3.4 ps (the base's) | +3.1 / +3.4 ps |
+| Top, setup / hold (partitions by their views) | slack at least 0 | +89.6 / +9.8 ps | +109.5 / +8.1 ps | +90.1 / +9.1 ps |
+| Flat timing, SS / FF, func | slack at least 0 | setup +23.5 / +266.4 ps, hold +12.8 / +2.1 ps | setup +17.3 / +269.1 ps, hold +11.6 / +2.1 ps | setup +16.7 / +273.6, hold +11.8 / +3.4 ps |
+| Flat timing, shift | slack at least 0 | setup +597.6 SS / +745.7 FF, hold +12.8 / +2.1 ps | setup +535.2 ps SS, hold +11.6 / +0.3 ps | setup +552.8 SS, hold +11.8 / +3.4 ps |
+| Scan enable, shift, to 32,668 select pins and 175 gate test pins | slack at least 0 | setup +3,752.7 SS / +5,294.3 FF, hold +146.0 / +56.2 ps (flat) | not timed | not timed |
+| Clock insertion from the top pin, `clk` | at most 595 ps | 542.1 ps over 31,659 sinks | 537.3 ps | 543.0 ps |
+| Clock skew, `clk` | within 100 ps | 46.5 ps | 41.1 ps | 33.5 ps |
+| Clock insertion and skew, `reg_clk` | at most 595 ps, within 100 ps | 338.2 ps and 10.7 ps over 1,035 sinks | not measured | not measured |
+| Each instance's latency against its budget | within 20 ps of the budget | banks 241.8 to 244.6 ps, front-end 240.7 ps (budget 250) | banks 236.6 to 238.0 ps, front-end 256.0 ps | banks 239.6 to 240.7, front-end 252.2 ps |
+| Utilization, bank / front-end | 54% / 55% | 55.75% / 52.86% | 55.90% / 53.49% | 56.01% / 53.23% |
+| Spare cells, share of cell area | bank at most about 1% | bank 0.82%, front-end 1.26%, top 2.06% | bank 0.77%, front-end 1.21%, top 1.92% (32 used) | none |
+| Hold buffers | under 10% of cell area | 4.06% | 4.27% | 4.09% |
+| SLVT share | at most 35% of cells | 19.7% | 21.1% | 19.8% |
+| Static IR, each level | 1.5% | bank 0.47%, front-end 0.40%, top 1.21% | bank 0.59%, front-end 0.40%, top 1.20% | bank 0.54%, front-end 0.40%, top 1.02% |
+| Static IR, sum of the levels | 3% per rail | VDD 1.36%, VSS 1.68% | VDD 1.50%, VSS 1.75% | VDD 1.45%, VSS 1.56% |
 | Channels between partitions | at most 12 um | 10.02 to 10.04 um | the same | the same |
-| DRC and LVS | clean | no marker, LVS passed at the bank and the top | no marker, LVS passed at every level | the same |
+| DRC and LVS | clean | no marker, LVS passed at every level | no marker, LVS passed at the bank and the top | the same |
 | Scan shift through every chain | all chains | 16 of 16 at the top, spare flops included | 16 of 16 | 16 of 16 |
-| Four-state reset run | no control output unknown | passed, CONTROL read back known | passed | passed |
-| Coverage, lines / branches | at least 90% | bank 100 / 100%, top 98.6 / 98.0% (front-end the base's) | bank 100 / 100%, front-end 98.1 / 97.6%, top 98.6 / 98.0% | bank 100 / 100, front-end 98.1 / 97.6, top 98.6 / 98.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, top 26 and 18 | bank 30 and 18, front-end 26 and 17, top 26 and 16 | bank 30 and 18, front-end 26 and 17, top 26 and 16 |
-| Power of one copy, workload (TT) | at most 215 mW | 173.98 mW | 173.98 mW | 173.93 mW |
-| SRAMs' Liberty power, workload | at most 45 mW | 23.75 mW | 23.75 mW | 23.75 mW |
-| Logic, workload | at most 69 mW | 51.23 mW | 51.23 mW | 51.18 mW |
-| Equivalence | placed netlist equal to its RTL | every changed level's final netlist equal to the patched RTL (sign-off's equiv and rtl) | every placed level equal to release 1.1's RTL (`make equiv`) | the same |
-| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at the bank and the top | PASS with `--release` at every level | PASS with `--release` at every level |
+| Four-state reset run | no control output unknown | passed | passed, CONTROL read back known | passed |
+| Coverage, lines / branches | at least 90% | bank 100 / 100%, front-end 98.0 / 97.6%, top 98.6 / 98.1% | bank 100 / 100%, top 98.6 / 98.0% | bank 100 / 100, front-end 98.1 / 97.6, top 98.6 / 98.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, front-end 27 and 17, top 26 and 18 | bank 30 and 18, top 26 and 18 | bank 30 and 18, front-end 26 and 17, top 26 and 16 |
+| Power of one copy, workload (TT) | at most 215 mW | 173.55 mW | 173.98 mW | 173.93 mW |
+| SRAMs' Liberty power, workload | at most 45 mW | 23.78 mW | 23.75 mW | 23.75 mW |
+| Logic, workload | at most 69 mW | 50.77 mW | 51.23 mW | 51.18 mW |
+| Equivalence | placed netlist equal to its RTL | every placed level (`make equiv`) and every final netlist (sign-off's equiv and rtl) | every changed level's final netlist equal to the patched RTL | the same |
+| Sign-off | SIGNOFF PASS at every level | PASS with `--release` at every level (clean clones of `7c0e62c`) | PASS with `--release` at the bank and the top | PASS with `--release` at every level |
 
 The clock table, the flat timing and the ten worst paths of every level are in
 `runs/clock_insertion.txt`, `runs/flat_timing_*.txt` and `runs/worst_paths.txt`, of release
-1.2, and the power by level and kind in `runs/power.rst`.
+1.2.1, and the power by level and kind in `runs/power.rst`.
 
 ## Hand-off
 
@@ -129,8 +139,7 @@ signed-off databases and the whole sign-off runs' outputs, with no new layout: t
 GDS; the top's abstract, Liberty at SS, TT and FF and constraints by mode; the flat netlist
 with its constraints and every level's SPEF; the partitions' abstracts, Liberty, netlists,
 SPEF and budget files; the per-instance clock table; and a MANIFEST of checksums. `make
-check-handoff` reloads the set and compares it with flat timing (`runs/handoff.rst`). `make
-eco-handoff` builds release 1.2's set, with its changed bank and top, in `build/eco/handoff/`. How the
+check-handoff` reloads the set and compares it with flat timing (`runs/handoff.rst`). How the
 eight copies of `emt_top` are placed, clocked, reset, fed and tested is described in
 `doc/integration.rst`.
 
@@ -139,29 +148,31 @@ eight copies of `emt_top` are placed, clocked, reset, fed and tested is describe
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS
 counts. Synthesis, the router, the simulator and the equivalence checker are named, with
 their versions and which one runs each step, in `tools/README.rst`. OpenROAD draws the
-layout pictures and OpenSTA runs the flat timing, and Verilator runs the testbench.
+layout pictures and OpenSTA runs the flat timing, and Verilator runs the testbench. `make
+model` needs rumur, Debian's package `rumur` (2025.02.02), which `.ci/run` does not install
+because CI does not run the Murphi models.
 
 ## Building and testing
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off's lock, design
 and bench groups at every level, the mutant check at the top and the coverage check at every
-level, and release 1.2's bench at the bank and the top with its mutants and coverage at the
-top on the patched copy; it synthesizes and places the bank with the layout tool's run record,
+level; it synthesizes and places the bank with the layout tool's run record,
 proves the placed bank and front-end equal to their RTL, runs the early sign-off checks of
-every level and the floorplan check, and closes with a line `N passed, N failed`. A run from a fresh clone of commit `ba3d14f` with an empty HOME passed
-all 18 steps in 20 minutes (one of `a6ab1af` in 21, beside a `make signoff`); on a new
-machine, one of `0a43da7` passed all 18 in 29 minutes beside a `make signoff`.
+every level and the floorplan check, and closes with a line `N passed, N failed`. A run from
+a fresh clone of commit `469ad00` with an empty HOME passed all 14 steps in 8 minutes.
+One of `f595e69`, beside a whole `make signoff` on a new machine, passed all 14 in 16 minutes.
 
-`make signoff` rebuilds every level of the base to GDS, makes release 1.2's change on it, runs
-the whole sign-off at the base's bank, front-end and top and at release 1.2's bank and top in
-that order, then the project's own checks on the base and on release 1.2, and writes a summary
-to `build/signoff/summary.txt`. It passes only when every run says SIGNOFF PASS and every own
+`make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
+front-end and the top in that order, then the project's own checks and reports, and writes a
+summary to `build/signoff/summary.txt`. It passes only when every run says SIGNOFF PASS and every own
 check passes. Its runs from clean checkouts of `d0d51ad` (`runs/make_signoff.rst`), of
 `2b94fb0` (`runs/release_1.0.rst`), of `b20980a` (`runs/release_1.1.rst`, 131 minutes) and of
 `b9f3e7e` with `SIGNOFF_ARGS=--release` (`runs/release_1.2.rst`, 126 minutes) passed, and so
 did one of `0a43da7` on a new machine (218 minutes, the same five GDS byte for byte).
+So did two of `7c0e62c` with `SIGNOFF_ARGS=--release` (`runs/release_1.2.1.rst`, 71 minutes,
+and 166 on a new machine).
 `make power-report` measures every level's power at the workload and at low load, by kind and
-by register group, and `make eco-power` release 1.2's at the workload (`runs/power.rst`).
+by register group (`runs/power.rst`).
 
 | Command | What it builds |
 |---|---|
@@ -180,14 +191,9 @@ by register group, and `make eco-power` release 1.2's at the workload (`runs/pow
 | `make check-assertions` | each planted fault under `tests/cases/assertions` run through the bench, which must fail on its assertion (outside CI) |
 | `make report-worst` | the ten worst paths of every level's sign-off run |
 | `make record-checks` | the clock, flat timing and worst-path excerpts in `runs/`, headed by the commit |
-| `make signoff` | the base and release 1.2 rebuilt and signed off, the own checks and reports on each |
-| `make eco-source` | release 1.2's RTL, bench and model: the patches in `eco/` on a copy in `build/eco/source` |
-| `make eco`, or `eco-bank`, `eco-top` | release 1.2's change in metal on the base's final databases, the changed bank's views, the GDS and the slack of the changed paths, under `build/eco/` |
-| `make eco-checks`, `eco-check-bad`, `eco-power` | the own checks on release 1.2; the reset run on its bad input; its power at the workload |
-| `make eco-check-faults` | release 1.2's bench on each fault planted in its new logic (`tests/cases/eco/faults`), which it must fail, and on the allowed three-stage synchronizer, which it must pass (outside CI) |
-| `make eco-handoff`, `eco-check-handoff`, `eco-check-handoff-bad` | release 1.2's hand-off set in `build/eco/handoff/` and its checks, after `make eco-checks` |
+| `make signoff` | every level rebuilt and signed off, the own checks and reports |
 | `make report-spares` | the spare cells of every level: count, mix, share and spacing |
-| `make final-pictures`, `release-pictures` | pictures of the final layouts with clock gates, spares and ECO cells marked |
+| `make final-pictures`, `release-pictures` | pictures of the final layouts with clock gates and spares marked |
 | `make power-report`, `power-window`, `power-bad` | power by level, kind and register group at the workload and at low load; the low-load window; the power scripts on bad inputs |
 | `make handoff` | the hand-off set in `build/handoff/` |
 | `make check-handoff`, `check-handoff-bad`, `check-handoff-good` | the set reloaded and compared with flat timing; its scripts on bad and good inputs |
