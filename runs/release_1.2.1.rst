@@ -181,7 +181,10 @@ control  17 of 20                     17 of 20
 Mutant 25 is reported ``caught, test=fill8``, and the other survivors are unchanged (10, 27
 and 28 of all, 95, 98 and 108 of control). With the phase the bench at the top and at the
 front-end still passed 16 of 16, and ``fill8`` grew from 27 to 73 us of simulated time. The
-top's and the bank's draws, coverage and the gate-level runs were not run again with it.
+CI at ``f3de3ec`` ran the top's draw with it (26 of 30 and 18 of 20, as before) and
+coverage at every level: branches rose from 97.6 to 98.2% at the front-end and from 98.1 to
+98.5% at the top, lines stayed. The bank's draw and the gate-level runs were not run again with
+it.
 
 Clean runs
 ----------

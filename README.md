@@ -81,8 +81,9 @@ Open, and written down in the run records:
   at the top's ports or changing only timing that the specification leaves open. The verdicts
   rest on reasoning and on traces of the top's ports in most of the bench's runs, not on a
   proof (`runs/release_1.2.1.rst`). The front-end's mutant 25, in the free-map run search, is
-  caught since `f595e69` by a phase of the `fill8` run that fills one bank to 787 keys; the
-  top's and the bank's mutant draws were not run again with it.
+  caught since `f595e69` by a phase of the `fill8` run that fills one bank to 787 keys. CI at
+  `f3de3ec` ran the top's draw with it (26 of 30 and 18 of 20, as before); the bank's draw was
+  not run again with it.
 
 ## Targets and results
 
@@ -120,7 +121,7 @@ the clean checkout of `b9f3e7e` and release 1.1's from its release runs at `5bfe
 | DRC and LVS | clean | no marker, LVS passed at every level | no marker, LVS passed at the bank and the top | the same |
 | Scan shift through every chain | all chains | 16 of 16 at the top, spare flops included | 16 of 16 | 16 of 16 |
 | Four-state reset run | no control output unknown | passed | passed, CONTROL read back known | passed |
-| Coverage, lines / branches | at least 90% | bank 100 / 100%, front-end 98.0 / 97.6%, top 98.6 / 98.1% | bank 100 / 100%, top 98.6 / 98.0% | bank 100 / 100, front-end 98.1 / 97.6, top 98.6 / 98.0% |
+| Coverage, lines / branches | at least 90% | bank 100 / 100%, front-end 98.0 / 97.6%, top 98.6 / 98.1%; with the `fill8` phase (CI at `f3de3ec`) front-end 98.0 / 98.2%, top 98.6 / 98.5% | bank 100 / 100%, top 98.6 / 98.0% | bank 100 / 100, front-end 98.1 / 97.6, top 98.6 / 98.0% |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 18, front-end 27 and 17, top 26 and 18 | bank 30 and 18, top 26 and 18 | bank 30 and 18, front-end 26 and 17, top 26 and 16 |
 | Power of one copy, workload (TT) | at most 215 mW | 173.55 mW | 173.98 mW | 173.93 mW |
 | SRAMs' Liberty power, workload | at most 45 mW | 23.78 mW | 23.75 mW | 23.75 mW |
@@ -160,7 +161,8 @@ level; it synthesizes and places the bank with the layout tool's run record,
 proves the placed bank and front-end equal to their RTL, runs the early sign-off checks of
 every level and the floorplan check, and closes with a line `N passed, N failed`. A run from
 a fresh clone of commit `469ad00` with an empty HOME passed all 14 steps in 8 minutes.
-One of `f595e69`, beside a whole `make signoff` on a new machine, passed all 14 in 16 minutes.
+One of `f595e69`, beside a whole `make signoff` on a new machine, passed all 14 in 16 minutes,
+and one of `f3de3ec`, alone on that machine, in 14 minutes.
 
 `make signoff` rebuilds every level to GDS, runs the whole sign-off at the bank, the
 front-end and the top in that order, then the project's own checks and reports, and writes a
