@@ -483,9 +483,13 @@ Core reset alone).
 The rules for the chip:
 
 * Keep both clocks running while either reset is low. ``reg_clk`` may stop
-  while both resets are high. The testbench holds a
-  core reset for 10 ``clk`` edges and a register reset for as little as one
-  ``reg_clk`` edge. Shorter pulses were not tested and may be missed.
+  while both resets are high.
+* Hold ``rst_n`` low for at least six ``clk`` edges and two ``reg_clk``
+  cycles. The register side sees a shorter core reset late or not at all, and
+  then takes pushes that the flush after the table clear discards. The
+  testbench holds a core reset for 10 ``clk`` edges and a register reset for
+  as little as one ``reg_clk`` edge. Shorter pulses were not tested and may be
+  missed.
 * Until its reset has been sampled, the outputs of a copy carry whatever the
   flops powered up with. Ignore ``resN_valid``, ``lkpN_ready`` and ``reg_ack``
   until four edges after both resets have fallen. The four-state run of

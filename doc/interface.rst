@@ -248,9 +248,10 @@ for a RAW_WRITE, so that the next push already sees the room it used. A
 refused CMD write is answered at once. After a register reset, a read of a
 lookup counter waits until the first copy of the counters has arrived, which
 is at most 16 ``reg_clk`` cycles after the pin rises while the core runs.
-From four ``reg_clk`` cycles after ``rst_n`` falls until the first copy after
-the core reset, a counter read waits for nothing, with or without a register
-reset before it, and is answered like any other read (see Counters).
+From four ``clk`` cycles plus four ``reg_clk`` cycles after ``rst_n`` falls
+until the first copy after the core reset, a counter read waits for nothing,
+with or without a register reset before it, and is answered like any other
+read (see Counters).
 
 .. list-table:: Two writes at the full rate
    :header-rows: 1
@@ -479,10 +480,10 @@ a single error in one of the Hamming bits h0 to h6.
 The counters are kept on ``clk`` and copied to the register side. A read
 returns one value that the counter held, with every bit from the same count.
 Once no lookup has completed for 16 ``reg_clk`` cycles, a read returns the
-exact count. A core reset clears the copy. A read taken at the fifth
-``reg_clk`` edge after ``rst_n`` falls or later returns 0 until the first copy
-after the reset has arrived, which is long before the table clear ends and the
-lanes take lookups again.
+exact count. A core reset clears the copy. A read taken four ``clk`` cycles
+plus four ``reg_clk`` cycles after ``rst_n`` falls, or later, returns 0 until
+the first copy after the reset has arrived, which is long before the table
+clear ends and the lanes take lookups again.
 
 
 Commands
@@ -1018,14 +1019,14 @@ cycles, because the 1,024 bucket words are written one after another and
 each write's response is counted. The command in progress is aborted, the error and lookup counters
 return to 0, and a flush of the insert queue follows (see Flush). The
 register side keeps running, and KEY, RAW_WDATA, STATUS and CONTROL keep their
-values. A core reset that holds ``rst_n`` low for at least six ``clk`` edges
-is seen by the register side within four ``reg_clk`` cycles after ``rst_n``
-falls. An access taken at the fifth ``reg_clk`` edge after the fall or later
-finds STATUS[8] set, and from then until the flush has ended every push is
-refused with STATUS[5]. The copy of CONTROL on ``clk`` returns to 0 during the
-core reset and holds CONTROL's value again two ``clk`` cycles after the reset
-ends, long before the clear has finished, so the first results after a core
-reset obey CONTROL.
+values. A core reset must hold ``rst_n`` low for at least six ``clk`` edges
+and two ``reg_clk`` cycles. The register side sees it within four ``clk``
+cycles plus four ``reg_clk`` cycles after ``rst_n`` falls. An access taken
+later finds STATUS[8] set, and from then until the flush has ended every push
+is refused with STATUS[5]. The copy of CONTROL on ``clk`` returns to 0 during
+the core reset and holds CONTROL's value again two ``clk`` cycles after the
+reset ends, long before the clear has finished, so the first results after a
+core reset obey CONTROL.
 
 Register reset alone
 --------------------
@@ -1130,9 +1131,10 @@ After a core reset the clock side raises ``flush_req`` once its table clear
 has finished, and steps 4 to 7 follow. The core reset has already aborted the
 command in progress, and the read pointer keeps its value so that the free
 entries stay right. The register side is not reset, but it refuses pushes
-from the moment it sees the core reset, four ``reg_clk`` cycles after
-``rst_n`` falls at the latest, until the flush has ended. Only an answer in
-step 4 given after it has seen the core reset end releases this hold. The
+from the moment it sees the core reset, four ``clk`` cycles plus four
+``reg_clk`` cycles after ``rst_n`` falls at the latest, until the flush has
+ended. Only an answer in step 4 given after it has seen the core reset end
+releases this hold. The
 clock side lowers ``flush_req`` one ``clk`` cycle into the reset, so the copy
 of ``flush_req`` reads low before the register side sees the reset end, and a
 request from before the reset is never taken for the one that follows the
@@ -1207,10 +1209,11 @@ the table says so.
    * - A push during a flush
      - Acknowledged and refused with STATUS[5].
    * - A push after a core reset
-     - Taken at the fourth ``reg_clk`` edge after ``rst_n`` falls or earlier,
-       it may be accepted if the queue has room, and is then discarded by the
-       flush and reported by STATUS[3]. It never executes. Taken later and
-       until the flush has ended, it is refused with STATUS[5].
+     - Taken earlier than four ``clk`` cycles plus four ``reg_clk`` cycles
+       after ``rst_n`` falls, it may be accepted if the queue has room, and is
+       then discarded by the flush and reported by STATUS[3]. It never
+       executes. Taken later and until the flush has ended, it is refused with
+       STATUS[5].
    * - A core reset during the flush of a register reset
      - The register side may finish that flush, but it refuses pushes from
        the moment it sees the core reset until the core reset's own flush has

@@ -33,8 +33,10 @@ without the mend.
 5. During a core reset and its table clear the register port accepted pushes that the flush
    then discarded, and STATUS[8] read 0. The synchronized core reset now sets a hold on the
    register side (``core_hold``), which only the end of the flush after the reset releases.
-   From the fifth ``reg_clk`` edge after ``rst_n`` falls STATUS[8] reads 1 and every push is
-   refused with STATUS[5]. The flush's Murphi model follows the new rule
+   For a core reset of at least six ``clk`` edges and two ``reg_clk`` cycles, STATUS[8] reads 1
+   and every push is refused with STATUS[5] from four ``clk`` cycles plus four ``reg_clk``
+   cycles after ``rst_n`` falls (interface specification, Core reset alone). The bench checks
+   this at a 4 ns ``reg_clk`` only. The flush's Murphi model follows the new rule
    (``model-murphi.rst``).
 
 The bench's ``errors`` run carries faults 1 and 2 (widths 5, 6 and 7; entry bits 12, 13 and

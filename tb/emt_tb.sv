@@ -3538,9 +3538,9 @@ module emt_tb;
       end
     endtask
 
-    // A core reset and the clear after it are a flush in progress, so STATUS[8] reads 1 from the
-    // fourth reg_clk edge after the pin falls until the flush ends, and every push meanwhile is
-    // refused with STATUS[5] and leaves PUSHED at 0.
+    // A core reset and the clear after it are a flush in progress, so STATUS[8] reads 1 from four
+    // clk cycles plus four reg_clk cycles after the pin falls until the flush ends, and every push
+    // meanwhile is refused with STATUS[5] and leaves PUSHED at 0.
     static task automatic refused_in_core_flush(bit [95:0] key, string where);
       bit [31:0] status;
       bit [31:0] data;
@@ -3651,8 +3651,8 @@ module emt_tb;
     endfunction
 
     // Lookup counters through a core reset of 400 clk edges, with or without a register reset inside
-    // it. They must read 0 from the fourth reg_clk edge after the fall, with no wait, until lookups
-    // count again after the clear.
+    // it. They must read 0 from four clk cycles plus four reg_clk cycles after the fall, with no
+    // wait, until lookups count again after the clear.
     static task automatic counters_in_core_reset(bit with_register_reset);
       bit [95:0] keys [$];
       int avoid [$];

@@ -68,8 +68,10 @@ Open, and written down in the run records:
   the 5 ps tolerance, and three setups 5.1 to 6.8 ps worse. The `rst_n` bound is cut by the
   reference register's clock arrival, not by the synchronizer's; the `scan_in[14]` and
   `lkp0_ready` differences were not traced (`runs/handoff.rst`).
-- The register side sees a core reset only if `rst_n` stays low for at least six `clk` edges
-  (interface specification, Core reset alone); shorter core resets were not simulated.
+- The register side sees a core reset only if `rst_n` stays low for at least six `clk` edges and
+  two `reg_clk` cycles, and then within four `clk` cycles plus four `reg_clk` cycles after the
+  fall (interface specification, Core reset alone); the testbench runs `reg_clk` at 4 ns only and
+  shorter core resets were not simulated.
 - For a key already held in a bucket word with a tag width above 4, an INSERT gives code 1 or 4
   depending on whether the engine's lookup finds the key, which the specification leaves
   unspecified for such words; the reference model gives 4.
